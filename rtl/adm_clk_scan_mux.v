@@ -1,0 +1,38 @@
+// ============================================================================
+// adm_clk_scan_mux.v
+// Static functional or scan clock select
+// ============================================================================
+
+module adm_clk_scan_mux #(
+    parameter SCAN_DELAY_CELLS = 0
+) (
+    input  wire clk,
+    input  wire scan_clk,
+    input  wire scan_mode,
+    output wire clk_out
+);
+
+    wire [SCAN_DELAY_CELLS:0] scan_delayed;
+
+    assign scan_delayed[0] = scan_clk;
+
+    // Shift-mode balance against the other trees
+    genvar stage;
+    generate
+        for (stage = 0; stage < SCAN_DELAY_CELLS; stage = stage + 1) begin : g_scan_delay
+            sky130_fd_sc_hd__clkdlybuf4s50_1 u_delay (
+                .A (scan_delayed[stage]),
+                .X (scan_delayed[stage+1])
+            );
+        end
+    endgenerate
+
+    // scan_mode is static, so a plain cell mux cannot glitch
+    sky130_fd_sc_hd__mux2_4 u_select (
+        .A0 (clk),
+        .A1 (scan_delayed[SCAN_DELAY_CELLS]),
+        .S  (scan_mode),
+        .X  (clk_out)
+    );
+
+endmodule

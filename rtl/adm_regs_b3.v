@@ -1,0 +1,110 @@
+// ============================================================================
+// adm_regs_b3.v
+// Per-path B3 error counters, 16-bit saturating
+// ============================================================================
+
+module adm_regs_b3 (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire [3:0]  b3_strobe,
+    input  wire [23:0] b3_slot,
+    input  wire [15:0] b3_errors,
+    input  wire [5:0]  read_slot,
+    output wire [15:0] read_count
+);
+
+    reg  [3:0]   event_valid;
+    reg  [23:0]  event_slot;
+    reg  [15:0]  event_errors;
+    reg  [3:0]   lane_valid;
+    reg  [15:0]  lane_index;
+    reg  [15:0]  lane_errors;
+    wire [767:0] counts;
+    integer      lane;
+    integer      source;
+
+    // ------------------------------------------------------------------------
+    // Event capture
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_valid  <= 4'd0;
+            event_slot   <= 24'd0;
+            event_errors <= 16'd0;
+        end else begin
+            event_valid  <= b3_strobe;
+            event_slot   <= b3_slot;
+            event_errors <= b3_errors;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Route each event to the lane of its timeslot
+    // ------------------------------------------------------------------------
+
+    // Timeslot t lies in lane t % 4, and one cycle carries one byte a lane,
+    // so two events never share a lane. If they did, the lower event wins.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_valid  <= 4'd0;
+            lane_index  <= 16'd0;
+            lane_errors <= 16'd0;
+        end else begin
+            for (lane = 0; lane < 4; lane = lane + 1) begin
+                lane_valid[lane] <= 1'b0;
+                for (source = 3; source >= 0; source = source - 1) begin
+                    if (event_valid[source] && event_slot[6*source +: 2] == lane[1:0]) begin
+                        lane_valid[lane]         <= event_slot[6*source+2 +: 4] < 4'd12;
+                        lane_index[4*lane +: 4]  <= event_slot[6*source+2 +: 4];
+                        lane_errors[4*lane +: 4] <= event_errors[4*source +: 4];
+                    end
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Saturating update, one counter a lane a cycle
+    // ------------------------------------------------------------------------
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : g_lane
+            reg  [191:0] lane_counts;
+            wire         lane_clk;
+            wire [3:0]   index  = lane_index[4*bank +: 4];
+            wire [255:0] padded = {64'd0, lane_counts};
+            wire [15:0]  old    = padded[16*index +: 16];
+            wire [16:0]  sum    = {1'b0, old} + {13'd0, lane_errors[4*bank +: 4]};
+
+            // Counters only change on an event
+            adm_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (lane_valid[bank]),
+                .scan_en   (scan_en),
+                .gated_clk (lane_clk)
+            );
+
+            always @(posedge lane_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    lane_counts <= 192'd0;
+                end else begin
+                    lane_counts[16*index +: 16] <= sum[16] ? 16'hffff : sum[15:0];
+                end
+            end
+
+            // Timeslot 4k + lane is counter k of this lane
+            genvar slot;
+            for (slot = 0; slot < 12; slot = slot + 1) begin : g_slot
+                assign counts[16*(4*slot+bank) +: 16] = lane_counts[16*slot +: 16];
+            end
+        end
+    endgenerate
+
+    wire [1023:0] counts_padded = {256'd0, counts};
+
+    assign read_count = counts_padded[16*read_slot +: 16];
+
+endmodule
