@@ -9,6 +9,8 @@ module adm_ovh (
     input  wire        scan_en,
     input  wire        core_stm4,
     input  wire        core_restart,
+    input  wire        cfg_sts48c,
+    input  wire [15:0] cfg_sts3c,
 
     // FIFO stream
     input  wire [31:0] fifo_data,
@@ -119,20 +121,22 @@ module adm_ovh (
     wire [31:0] word_data;
     wire [3:0]  word_include;
     wire [3:0]  word_j1;
+    wire [3:0]  word_open;
     wire [3:0]  word_b3;
     wire [3:0]  word_h3poh;
     wire [3:0]  word_poh;
     wire [15:0] word_dest;
     wire [3:0]  word_cross;
-    wire [3:0]  word_unknown;
+    wire [15:0] word_change;
     wire [47:0] path_own;
-    wire [47:0] path_member;
 
     adm_ovh_route u_route (
         .clk          (clk),
         .rst_n        (rst_n),
         .core_stm4    (core_stm4),
         .core_restart (core_restart),
+        .cfg_sts48c   (cfg_sts48c),
+        .cfg_sts3c    (cfg_sts3c),
         .tag_valid    (tag_valid),
         .tag_row      (tag_row),
         .tag_col      (tag_col),
@@ -143,8 +147,6 @@ module adm_ovh (
         .tag_j1       (tag_j1),
         .tag_poh      (tag_poh),
         .tag_h3poh    (tag_h3poh),
-        .path_own     (path_own),
-        .path_member  (path_member),
         .word_valid   (word_valid),
         .word_row     (word_row),
         .word_col     (word_col),
@@ -153,12 +155,13 @@ module adm_ovh (
         .word_data    (word_data),
         .word_include (word_include),
         .word_j1      (word_j1),
+        .word_open    (word_open),
         .word_b3      (word_b3),
         .word_h3poh   (word_h3poh),
         .word_poh     (word_poh),
         .word_dest    (word_dest),
         .word_cross   (word_cross),
-        .word_unknown (word_unknown)
+        .word_change  (word_change)
     );
 
     // ------------------------------------------------------------------------
@@ -171,14 +174,13 @@ module adm_ovh (
         .scan_en      (scan_en),
         .core_stm4    (core_stm4),
         .core_restart (core_restart),
-        .word_group   (word_slot[1:0]),
         .word_data    (word_data),
         .word_include (word_include),
-        .word_unknown (word_unknown),
-        .word_j1      (word_j1),
+        .word_open    (word_open),
         .word_b3      (word_b3),
         .word_dest    (word_dest),
         .word_cross   (word_cross),
+        .word_change  (word_change),
         .path_own     (path_own),
         .b3_strobe    (b3_strobe),
         .b3_slot      (b3_slot),
@@ -200,14 +202,12 @@ module adm_ovh (
         .word_slot    (word_slot),
         .word_fstart  (word_fstart),
         .word_data    (word_data),
-        .word_spe     (word_include | word_unknown),
         .word_j1      (word_j1),
         .word_h3poh   (word_h3poh),
         .word_poh     (word_poh),
         .word_dest    (word_dest),
         .word_cross   (word_cross),
         .path_own     (path_own),
-        .path_member  (path_member),
         .cap_wr_en    (cap_wr_en),
         .cap_wr_addr  (cap_wr_addr),
         .cap_wr_data  (cap_wr_data),

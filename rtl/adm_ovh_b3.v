@@ -10,14 +10,13 @@ module adm_ovh_b3 (
     input  wire        core_stm4,
     input  wire        core_restart,
 
-    input  wire [1:0]  word_group,
     input  wire [31:0] word_data,
     input  wire [3:0]  word_include,
-    input  wire [3:0]  word_unknown,
-    input  wire [3:0]  word_j1,
+    input  wire [3:0]  word_open,
     input  wire [3:0]  word_b3,
     input  wire [15:0] word_dest,
     input  wire [3:0]  word_cross,
+    input  wire [15:0] word_change,
     input  wire [47:0] path_own,
 
     output reg  [3:0]  b3_strobe,
@@ -53,11 +52,6 @@ module adm_ovh_b3 (
     reg  [47:0]  check;
     reg  [47:0]  dirty;
 
-    // An unclassified byte may belong to the STS-3c primary of its lane or
-    // to the STS-48c, so both lose their next check
-    wire [3:0] suspect_slot  = core_stm4 ? 4'd0 : {2'b00, word_group};
-    wire       suspect_cross = ~core_stm4 & (|word_unknown);
-
     genvar bank;
     generate
         for (bank = 0; bank < 12; bank = bank + 1) begin : g_slot
@@ -72,13 +66,12 @@ module adm_ovh_b3 (
             reg  [31:0] saved;
 
             genvar byte_lane;
-            for (byte_lane = 0; byte_lane < 4; byte_lane = byte_lane + 1) begin : g_member
+            for (byte_lane = 0; byte_lane < 4; byte_lane = byte_lane + 1) begin : g_lane_hit
                 wire [7:0] extra = (bank == 0 && byte_lane == 0) ? cross_byte : 8'd0;
 
                 assign hit[byte_lane]     = word_include[byte_lane] & ~word_cross[byte_lane]
                                        & (word_dest[4*byte_lane +: 4] == bank);
-                assign j1_here[byte_lane] = word_j1[byte_lane] & ~word_cross[byte_lane]
-                                       & (word_dest[4*byte_lane +: 4] == bank);
+                assign j1_here[byte_lane] = word_open[byte_lane] & (word_dest[4*byte_lane +: 4] == bank);
                 assign incoming[8*byte_lane +: 8] = ({8{hit[byte_lane]}} & lane_byte[8*byte_lane +: 8]) ^ extra;
             end
 
@@ -136,11 +129,12 @@ module adm_ovh_b3 (
             assign saved_flat[32*bank +: 32] = saved;
 
             // A check is armed only when the path had a J1 before this one
-            // and every byte of the closed SPE reached the accumulator
+            // and the closed SPE was summed under one provisioning
             for (byte_lane = 0; byte_lane < 4; byte_lane = byte_lane + 1) begin : g_check
+                localparam integer GROUP16 = 4*(bank % 4) + byte_lane;
+
                 wire b3_here  = word_b3[byte_lane] & (word_dest[4*byte_lane +: 4] == bank);
-                wire suspect  = (word_unknown[byte_lane] & (suspect_slot == bank))
-                              | ((bank == 0) && (byte_lane == 0) && suspect_cross);
+                wire changed  = core_stm4 ? word_change[byte_lane] : word_change[GROUP16];
 
                 always @(posedge clk or negedge rst_n) begin
                     if (!rst_n) begin
@@ -150,15 +144,13 @@ module adm_ovh_b3 (
                         check[4*bank + byte_lane] <= 1'b0;
                         dirty[4*bank + byte_lane] <= 1'b0;
                     end else if (j1_here[byte_lane]) begin
-                        check[4*bank + byte_lane] <= path_own[4*bank + byte_lane] & ~dirty[4*bank + byte_lane];
-                        dirty[4*bank + byte_lane] <= suspect;
-                    end else begin
-                        if (b3_here) begin
-                            check[4*bank + byte_lane] <= 1'b0;
-                        end
-                        if (suspect) begin
-                            dirty[4*bank + byte_lane] <= 1'b1;
-                        end
+                        check[4*bank + byte_lane] <= path_own[4*bank + byte_lane] & ~dirty[4*bank + byte_lane] & ~changed;
+                        dirty[4*bank + byte_lane] <= 1'b0;
+                    end else if (changed) begin
+                        check[4*bank + byte_lane] <= 1'b0;
+                        dirty[4*bank + byte_lane] <= 1'b1;
+                    end else if (b3_here) begin
+                        check[4*bank + byte_lane] <= 1'b0;
                     end
                 end
             end

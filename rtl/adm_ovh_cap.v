@@ -15,7 +15,6 @@ module adm_ovh_cap (
     input  wire [3:0]  word_slot,
     input  wire        word_fstart,
     input  wire [31:0] word_data,
-    input  wire [3:0]  word_spe,
     input  wire [3:0]  word_j1,
     input  wire [3:0]  word_h3poh,
     input  wire [3:0]  word_poh,
@@ -23,7 +22,6 @@ module adm_ovh_cap (
     input  wire [3:0]  word_cross,
 
     output wire [47:0] path_own,
-    output wire [47:0] path_member,
 
     output reg  [1:0]  cap_wr_en,
     output reg  [8:0]  cap_wr_addr,
@@ -134,39 +132,6 @@ module adm_ovh_cap (
             end
 
             assign path_own[path] = ~(&live_row[4*path +: 4]) | ~(&snap_row[4*path +: 4]);
-
-            // A timeslot becomes a member of a concatenated path after two
-            // frames with SPE bytes and no J1. A path just acquired shows
-            // its J1 within one frame, so it is never taken for a member.
-            wire   spe_here = word_spe[LANE] & (word_slot == SLOT[3:0]);
-            reg    spe_seen;
-            reg    [1:0] missed;
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    spe_seen <= 1'b0;
-                    missed   <= 2'd0;
-                end else if (core_restart) begin
-                    spe_seen <= 1'b0;
-                    missed   <= 2'd0;
-                end else if (frame_start) begin
-                    spe_seen <= 1'b0;
-                    if (~(&live_row[4*path +: 4]) | ~spe_seen) begin
-                        missed <= 2'd0;
-                    end else if (~missed[1]) begin
-                        missed <= missed + 2'd1;
-                    end
-                end else begin
-                    if (spe_here) begin
-                        spe_seen <= 1'b1;
-                    end
-                    if (own_j1) begin
-                        missed <= 2'd0;
-                    end
-                end
-            end
-
-            assign path_member[path] = missed[1];
         end
     endgenerate
 

@@ -8,6 +8,8 @@ module adm_ovh_route (
     input  wire        rst_n,
     input  wire        core_stm4,
     input  wire        core_restart,
+    input  wire        cfg_sts48c,
+    input  wire [15:0] cfg_sts3c,
 
     input  wire        tag_valid,
     input  wire [3:0]  tag_row,
@@ -20,9 +22,6 @@ module adm_ovh_route (
     input  wire [3:0]  tag_poh,
     input  wire [3:0]  tag_h3poh,
 
-    input  wire [47:0] path_own,
-    input  wire [47:0] path_member,
-
     output reg         word_valid,
     output reg  [3:0]  word_row,
     output reg  [6:0]  word_col,
@@ -31,12 +30,13 @@ module adm_ovh_route (
     output reg  [31:0] word_data,
     output reg  [3:0]  word_include,
     output reg  [3:0]  word_j1,
+    output reg  [3:0]  word_open,
     output reg  [3:0]  word_b3,
     output reg  [3:0]  word_h3poh,
     output reg  [3:0]  word_poh,
     output reg  [15:0] word_dest,
     output reg  [3:0]  word_cross,
-    output reg  [3:0]  word_unknown
+    output reg  [15:0] word_change
 );
 
     // ------------------------------------------------------------------------
@@ -81,44 +81,74 @@ module adm_ovh_route (
     end
 
     // ------------------------------------------------------------------------
+    // Provisioning in use
+    // ------------------------------------------------------------------------
+
+    // Before the first frame start the provisioning is followed every cycle,
+    // so a path found in the partial first frame is checked from its first
+    // SPE. A change flags its STS-3 groups (all 16 for STS-48c), and the B3
+    // checker then drops the SPE in progress.
+    reg        frame_seen;
+    reg        active_sts48c;
+    reg [15:0] active_sts3c;
+    reg [15:0] in_change;
+
+    wire        next_sts48c = cfg_sts48c & ~core_stm4;
+    wire [15:0] next_sts3c  = core_stm4 ? {12'd0, cfg_sts3c[3:0]} : cfg_sts3c;
+    wire        take_cfg    = ~frame_seen | (tag_valid & tag_fstart);
+    wire [15:0] cfg_diff    = {16{next_sts48c ^ active_sts48c}} | (next_sts3c ^ active_sts3c);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_seen    <= 1'b0;
+            active_sts48c <= 1'b0;
+            active_sts3c  <= 16'd0;
+            in_change     <= 16'd0;
+        end else if (core_restart) begin
+            frame_seen    <= 1'b0;
+            active_sts48c <= next_sts48c;
+            active_sts3c  <= next_sts3c;
+            in_change     <= 16'd0;
+        end else begin
+            if (tag_valid & tag_fstart) begin
+                frame_seen <= 1'b1;
+            end
+            if (take_cfg) begin
+                active_sts48c <= next_sts48c;
+                active_sts3c  <= next_sts3c;
+            end
+            in_change <= take_cfg ? cfg_diff : 16'd0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Path of each lane
     // ------------------------------------------------------------------------
 
-    // A member at slot k >= 4 belongs to the STS-3c whose primary is slot
-    // k % 4 of its lane when that primary has its own J1, otherwise to the
-    // STS-48c at timeslot 0. A byte of a timeslot that is neither a primary
-    // nor a known member is left out of every accumulator.
-    wire [1:0]  group_slot   = core_stm4 ? 2'd0 : in_slot[1:0];
-    wire [63:0] own_table    = {16'd0, path_own};
-    wire [63:0] member_table = {16'd0, path_member};
-
+    // Group of timeslot 4k + j is {k[1:0], j} in STM-16 and j in STM-4.
+    // STS-48c lanes 1 to 3 are folded into the timeslot 0 accumulator.
     reg [15:0] dest;
     reg [3:0]  cross_lane;
-    reg [3:0]  unknown;
-    reg        own_slot;
-    reg        own_group;
+    reg [3:0]  primary;
+    reg [3:0]  group;
 
     integer lane;
 
     always @(*) begin
         dest       = 16'd0;
         cross_lane = 4'd0;
-        unknown    = 4'd0;
+        primary    = 4'd0;
         for (lane = 0; lane < 4; lane = lane + 1) begin
-            own_slot  = own_table[4*in_slot + lane]
-                      | in_j1[lane] | in_poh[lane] | in_h3poh[lane];
-            own_group = own_table[4*group_slot + lane];
-            if (own_slot) begin
-                dest[4*lane +: 4] = in_slot;
-            end else if (~member_table[4*in_slot + lane]) begin
-                unknown[lane] = 1'b1;
-            end else if (core_stm4) begin
+            group = core_stm4 ? lane[3:0] : {in_slot[1:0], lane[1:0]};
+            if (active_sts48c) begin
                 dest[4*lane +: 4] = 4'd0;
-            end else if ((in_slot >= 4'd4) & own_group) begin
-                dest[4*lane +: 4] = {2'b00, group_slot};
+                cross_lane[lane]  = (lane != 0);
+            end else if (active_sts3c[group]) begin
+                dest[4*lane +: 4] = core_stm4 ? 4'd0 : {2'b00, in_slot[1:0]};
             end else begin
-                cross_lane[lane] = (lane != 0);
+                dest[4*lane +: 4] = in_slot;
             end
+            primary[lane] = ~cross_lane[lane] & (dest[4*lane +: 4] == in_slot);
         end
     end
 
@@ -138,12 +168,13 @@ module adm_ovh_route (
             word_data    <= 32'd0;
             word_include <= 4'd0;
             word_j1      <= 4'd0;
+            word_open    <= 4'd0;
             word_b3      <= 4'd0;
             word_h3poh   <= 4'd0;
             word_poh     <= 4'd0;
             word_dest    <= 16'd0;
             word_cross   <= 4'd0;
-            word_unknown <= 4'd0;
+            word_change  <= 16'd0;
         end else begin
             word_valid   <= in_valid & ~core_restart;
             word_row     <= in_row;
@@ -151,14 +182,15 @@ module adm_ovh_route (
             word_slot    <= in_slot;
             word_fstart  <= in_valid & in_fstart;
             word_data    <= in_data;
-            word_include <= {4{in_valid}} & byte_used & ~unknown;
-            word_unknown <= {4{in_valid}} & byte_used & unknown;
+            word_include <= {4{in_valid}} & byte_used;
             word_j1      <= {4{in_valid}} & in_j1;
-            word_b3      <= {4{in_valid}} & (in_poh | in_h3poh) & ~in_j1;
+            word_open    <= {4{in_valid}} & in_j1 & primary;
+            word_b3      <= {4{in_valid}} & (in_poh | in_h3poh) & ~in_j1 & primary;
             word_h3poh   <= {4{in_valid}} & in_h3poh;
             word_poh     <= {4{in_valid}} & in_poh & ~in_h3poh;
             word_dest    <= dest;
             word_cross   <= {4{in_valid}} & cross_lane;
+            word_change  <= in_change & {16{~core_restart}};
         end
     end
 

@@ -358,6 +358,8 @@ module adm_slice #(
         .scan_en      (scan_en),
         .core_stm4    (core_stm4),
         .core_restart (core_restart),
+        .cfg_sts48c   (cfg_sts48c),
+        .cfg_sts3c    (cfg_sts3c),
         .fifo_data    (fifo_data),
         .fifo_tag     (fifo_tag),
         .fifo_valid   (fifo_valid),
