@@ -1,0 +1,221 @@
+==========================
+adm_slice design review
+==========================
+
+1. Scope
+========
+
+Before design work the architecture and its locked limits were reviewed
+against the requirements by reviewers who had no part in them. They worked
+concrete cases through the architecture, recomputed its budgets and reported
+only faults that they could show with a failing case. The findings R-1 to
+R-13 below came from that review and were fixed in the architecture before
+the RTL was written. A second reading of the same material gave six more
+cases, S-1 to S-6, which are settled in this specification and the RTL.
+
+The coverage column names the testbench run, project test or flow check that
+shows each case. The bench runs have not yet been run on the whole slice, so
+their status is not yet run. The select-change test has been run on the RTL
+of both clock muxes and on a synthesized mux netlist.
+
+2. Findings
+===========
+
+The findings and their fixes are given below.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R-1
+     - scan_clk at the west end of the north edge put shift-mode insertion at
+       about 3.9 ns, and a budget with one level below each tap came to 3.8
+       to 4.5 ns in every mode, over the 3.5 ns cap.
+     - high
+     - scan_clk sits with sys78_clk and bp19_clk at about x = 1,500 um. The
+       budget is redone with every level (3.28 ns, 3.44 ns derated), every
+       clocked sink lies within 2.6 mm of the pins, and the clock gates are
+       the leaf level.
+     - The project's insertion and skew scripts in every mode, on the
+       clock-tree trial and every routed run. Not yet run.
+   * - R-2
+     - bp19_clk stops while selected. The core stops, a host read of a core
+       address never gets reg_ack, and the arm cannot be switched away
+       without a bp19 edge.
+     - high
+     - Each source clock is watched in reg_clk and flagged absent after 16
+       cycles, which clears its arm. A core access unanswered for 256
+       reg_clk cycles ends with reg_ack and an error bit.
+     - clocks run. Not yet run.
+   * - R-3
+     - reg_rst_n alone returns the rate bit to its reset value and switches
+       the shelf's clocks, and traffic is lost.
+     - high
+     - The rate bit and the mux arms are cleared only while all three reset
+       pins are low together.
+     - resets run (rate and traffic through a reg reset). Not yet run.
+   * - R-4
+     - A switch from bp19_clk to sys78_clk with latch-gated arms can give an
+       output low phase under the 6.43 ns shorter input phase, because the
+       latch passes the old arm's last high phase after its flop fell.
+     - medium
+     - Each arm's enable flop is clocked on the falling edge of its own clock
+       and is the flop that the other arm synchronizes.
+     - Select-change test, 1,000 switches per mux at random phases. Passed on
+       the RTL and a synthesized mux netlist. Final netlist not yet run.
+   * - R-5
+     - A core reset just after the acknowledge rose gives reg_ack with read
+       data already cleared, and a reg reset under the core's request can
+       make the core access an address the host never gave.
+     - medium
+     - The held address, data and write flag have no reset, and each side
+       takes the other's reset only through a synchronizer. Every case ends
+       in a completed access or an error completion.
+     - resets run (each reset at every cycle of one host access). Not yet
+       run.
+   * - R-6
+     - A core of 5.81 mm2 counted macros and cells only. Taps and buffers put
+       the first placement at 46 to 48%, over 45%.
+     - medium
+     - The L-shaped core is sized at 6.04 mm2 with taps and buffers in the
+       sum, and the sum is taken again from the placed design at RTL freeze.
+     - The project's utilization script, in CI from the first placement.
+       Not yet run.
+   * - R-7
+     - A slice at 2.9% drop from its own feeds passes its check, while any
+       drop in the die's grid puts the cells over the 3% of the requirement.
+     - medium
+     - The slice's limit is 2% from its outer-edge strap ends, and the
+       integration notes leave 1% to the die.
+     - Sign-off IR check with the feed points at the strap ends. Not yet
+       run.
+   * - R-8
+     - In shift mode scan_clk reaches the drop, line and host port registers
+       through three trees about 1.9 ns apart, so the port registers are not
+       held near their mean arrival.
+     - medium
+     - The three trees are balanced to within 1.0 ns by delay cells in the
+       scan arms of the shorter ones.
+     - Sign-off clock check in shift mode and the insertion script. Not yet
+       run.
+   * - R-9
+     - An STS-1 at pointer 522 with a negative justification carries G1 in
+       H3, in the cycle in which the TOH word owns the capture port, so G1
+       is lost. Two lanes can also deliver POH bytes of different rows in
+       one cycle.
+     - medium
+     - The POH area is indexed by transport row and slot with byte masks. A
+       POH byte in H3 stays in its TOH word with a flag (see S-5).
+     - poh run (pointer 522, negative justification, captured G1). Not yet
+       run.
+   * - R-10
+     - A read-side A1 drop steps the Gray read pointer by two, from 00011 to
+       00110, and the write side can capture a value never held.
+     - medium
+     - The write side drops an A1 word when the FIFO runs full and the read
+       side repeats one when it runs empty, so each pointer steps by one.
+     - bip and workload runs at +20 and -20 ppm, and the RTL assertion that
+       each Gray pointer changes by at most one bit. Not yet run.
+   * - R-11
+     - The elastic store's two ports are on opposite corners, so in any
+       orientation one port faces away from its registers, and about 20
+       write nets a store squeeze through the channel mouths.
+     - medium
+     - The stores are placed R0 with the read port facing east. The write
+       port is reached from a 150 um west strip and 100 um channels, with
+       one more pipeline stage.
+     - Floorplan check (macro orientation) and the global-route overflow at
+       the channel mouths. Not yet run.
+   * - R-12
+     - lbu followed by beq on the loaded register. Byte select and register
+       write fall in a third cycle, and a bypass would put the SRAM flop,
+       byte select, compare and next PC into execute.
+     - medium
+     - Four stages (fetch, execute, memory, write-back), a one-cycle stall on
+       load use and no load bypass into execute.
+     - mcu run (load-use pairs) and the execute stage's slack at placement.
+       Not yet run.
+   * - R-13
+     - The locked cell limit of 74,000 lets a synthesized netlist of up to
+       111,000 cells pass, three times the estimate.
+     - high
+     - Not changed. The limit bounds the synthesized netlist, whose count
+       moves by half with synthesis settings alone. The size target is the
+       placed count against about 37,000, met by choosing INTERPRETERS and
+       reported in the README.
+     - Placed cell count in the README's targets and the runs table. Not
+       yet run.
+
+3. Second review
+================
+
+The six cases of the second review and their state are given below. All six
+are fixed in the RTL.
+
+.. list-table:: Second review cases
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or state
+     - Covered by
+   * - S-1
+     - bp19_clk stops high while selected. A latch-gated arm stays open with
+       its enable cleared, and after a switch to sys78_clk the mux output is
+       stuck high.
+     - high
+     - Fixed. Each arm is an AND of its clock and its falling-edge enable
+       flop, without a latch, so clearing the flop forces the arm low.
+     - Select-change test with each clock stopped high and low, passed on the
+       RTL. clocks run at both levels, not yet run.
+   * - S-2
+     - reg_rst_n clears the core's request synchronizer asynchronously in a
+       running core, and arbiter flops can disagree. The same holds for the
+       acknowledge in u_host and the FIFO read pointer.
+     - high
+     - Fixed. A foreign reset enters a running domain only as a stretched
+       level, synchronized there and used as a synchronous clear.
+     - resets run (each reset at every cycle of one host access) and the
+       sign-off crossing check. Not yet run.
+   * - S-3
+     - The core leaves reset just before the timeout and performs a write
+       reported as dropped. Its late acknowledge then completes the next
+       read with stale data.
+     - high
+     - Fixed. After a timeout the request and address stay held with a cancel
+       bit that blocks the write, and the next core access waits until the
+       late acknowledge has risen and fallen. A write racing the timeout is
+       specified as indeterminate.
+     - resets run (a core reset released near the timeout). Not yet run.
+   * - S-4
+     - With the framer waiting for its second match, a switch just after an
+       A1/A2 word and pointer 782 put J1 at about 5.3 frames, over the limit
+       of five.
+     - medium
+     - Fixed. Pointer acquisition starts at the first A1/A2 match, which
+       brings the worst case to about 4.4 frames.
+     - rate run, swept over the frame phase with pointers 0 and 782
+       (rate_change_frames). Not yet run.
+   * - S-5
+     - With pointer 0, a POH byte carried in H3 and the next POH byte of the
+       same row fall into one byte lane of one word, and one is lost.
+     - medium
+     - Fixed. The POH area is indexed by transport row and timeslot. A POH
+       byte in H3 stays in its TOH word, and a flag word records it for each
+       path.
+     - poh run (pointers 0 and 522). Not yet run.
+   * - S-6
+     - A map switch moves a drop timeslot from a source at pointer 0 to one
+       at pointer 682 without NDF, and the receiver reads it as a positive
+       justification.
+     - medium
+     - Fixed. The next H1 of each drop timeslot whose source changed carries
+       NDF.
+     - tsi run with a drop-bus pointer check. Not yet run.

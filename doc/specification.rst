@@ -1,0 +1,895 @@
+==========================
+adm_slice specification
+==========================
+
+1. Design
+=========
+
+adm_slice is the receive-direction datapath slice of an STM-16/STM-4 add-drop
+multiplexer. It takes the line's 32-bit words from the SerDes, finds the frame,
+descrambles it and checks B1, B2 and B3. It captures each frame's overhead for
+an RV32I microcontroller, interprets the STS-1, STS-3c or STS-48c pointer of
+every path, and delivers the payload on a 32-bit drop bus, time-slot
+interchanged and with regenerated pointers. The die carries two slices, one for
+the working line and one for the protection line, so the slice is delivered as
+a hardened block in sky130hd with nine SRAM macros.
+
+The slice moves one 32-bit word in every core cycle. The two shelf rates are
+given below.
+
+============  =========  ==============  ==============  ===========
+Rate          Rate bit   Core clock      Line rate       Frame
+============  =========  ==============  ==============  ===========
+STM-16        0          77.76 MHz       2,488.32 Mb/s   9,720 words
+STM-4         1          19.44 MHz       622.08 Mb/s     2,430 words
+============  =========  ==============  ==============  ===========
+
+A frame lasts 125 us at both rates. The units are listed below in data-flow
+order. INTERPRETERS is 4 unless synthesis shows that 2 comes nearer to the
+planned 37,000 placed cells. With 2, each interpreter takes two lanes and the
+throughput is unchanged.
+
+===================  =====================  ======  ================================================
+Unit                 Instance               Clock   Function
+===================  =====================  ======  ================================================
+line framer          u_framer               line    A1/A2 search, frame state, descrambler, B1
+line FIFO            u_framer.u_fifo        both    16-word Gray FIFO with A1 drop and insert
+overhead unit        u_ovh                  core    frame position, B2, B3, overhead capture
+pointer interpreter  u_ptr[0..3]            core    pointer states, SPE and J1 tags, store writes
+interchanger         u_tsi                  core    store reads, pointer regeneration, map, drop bus
+microcontroller      u_mcu                  core    RV32I, four stages, alarms and provisioning
+register block       u_regs                 core    registers, host and MCU arbiter, register bus
+host port            u_host                 reg     host port, rate bit, clock status, timeout
+clock roots          u_core_ck, u_line_ck   each    glitch-free muxes with a scan arm
+===================  =====================  ======  ================================================
+
+The ports, the register map and every ordering rule between requests are given
+in the interface specification (doc/interface.rst).
+
+2. Frame format
+===============
+
+2.1 Words, lanes and timeslots
+------------------------------
+
+Rows, bytes, columns and timeslots are counted from 0. Byte lane j (0 to 3) of
+a word is bits 31-8j down to 24-8j, and lane 0 carries the first byte on the
+line. Byte b of a row is in word b/4, lane b%4. The STS-1 timeslot of byte b is
+t = b%48 in STM-16 and t = b%12 in STM-4, so timeslot t always lies in lane
+t%4 at slot k = t/4 of that lane. The STS-1 column of byte b is c = b/48 (or
+b/12), from 0 to 89, and columns 0 to 2 are the transport overhead (TOH). In
+word terms, word w of a row holds slot k = w%12 (or w%3) in all four lanes and
+column c = w/12 (or w/3).
+
+The STS-3 group of timeslot t is g = t%16 (or t%4), with member m = t/16 (or
+t/4). Every STS-3 therefore lies in lane g%4, so each elastic store takes one
+write and gives one read in every cycle. In STM-16 a lane carries four STS-3
+(12 timeslots), and in STM-4 one STS-3 (3 timeslots).
+
+2.2 Paths
+---------
+
+A path is an STS-1, an STS-3c or, in STM-16 only, an STS-48c. Member 0 of an
+STS-3c and timeslot 0 of an STS-48c carry the pointer. The other timeslots of
+the path are members and carry the concatenation indication (H1 = 1001ss11,
+H2 = 0xFF). The path structures are set by provisioning (PROV and STS3C) and
+are not learned from the line.
+
+The SPE of each path type is given below.
+
+=========  ============  ======================  ==========================  ================
+Path       SPE columns   POH                     Fixed stuff                 Offset unit
+=========  ============  ======================  ==========================  ================
+STS-1      87            SPE column 0            SPE columns 29 and 58       1 byte
+STS-3c     261           first byte of group 0   none                        3 bytes
+STS-48c    4,176         timeslot 0 of group 0   15 bytes after the POH      48 bytes
+=========  ============  ======================  ==========================  ================
+
+A justification moves one offset unit, which is one byte in every timeslot of
+the path.
+
+2.3 Transport overhead
+----------------------
+
+The TOH bytes used by the slice are A1 (0xF6) and A2 (0x28) in row 0, columns
+0 and 1, J0/Z0 in row 0, column 2, B1 in row 1, column 0 of timeslot 0, H1, H2
+and H3 in row 3, columns 0 to 2, and B2 in row 4, column 0 of every timeslot.
+The other TOH bytes are captured but not interpreted.
+
+The pointer word H1H2 is NNNNssIDIDIDIDID. The ten offset bits alternate I and
+D from bit 9 (I) to bit 0 (D), and valid offsets are 0 to 782. Offset 0 is the
+byte right after H3 (row 3, column 3). The NDF field and its accepted codes
+are given below.
+
+================  ==============================  =================================
+NDF field         Codes accepted                  Meaning
+================  ==============================  =================================
+enabled           1001, 0001, 1101, 1011, 1000    new data flag
+normal            0110, 1110, 0010, 0100, 0111    normal pointer
+================  ==============================  =================================
+
+The ss bits must be 10 in SDH, and are ignored in SONET. AIS is H1 = H2 =
+0xFF. The concatenation indication has NDF 1001, any ss bits and all ten
+offset bits set (H1 = 0x93 or 0x9B, H2 = 0xFF).
+
+3. Line framer
+==============
+
+3.1 Frame search and frame state
+--------------------------------
+
+The framer holds a 64-bit window of the last two line words and looks for
+A1A1A2A2 (0xF6F62828) at all 32 bit offsets in every cycle. If two offsets
+match at once, the lowest wins. The frame state machine is given below. The
+framing pattern is checked once a frame, at the locked offset, on the last two
+A1 and first two A2 bytes.
+
+========  =====================================  ==========================
+State     Entered                                OOF
+========  =====================================  ==========================
+hunt      reset, rate change, fourth errored     1
+          pattern in a row, failed presync
+presync   first match found in hunt              1
+in frame  good pattern one frame after the       0
+          match that entered presync
+========  =====================================  ==========================
+
+In frame, one good pattern clears the error count, and OOF is declared on the
+fourth consecutive errored pattern. The frame counter then keeps running on
+the old alignment until the hunt finds a new match. The framer marks the first
+A2 word of every frame (fmark) from presync on, with OOF still set, so the
+interpreters can start on the first match (section 11).
+
+LOF is set after 24 consecutive frames (3 ms) with OOF, and cleared after 24
+consecutive frames in frame. LOS is the line_los pin, taken through a two-flop
+synchronizer. LOS does not change the frame state. LOS or LOF makes every path
+AIS on the drop bus.
+
+3.2 Descrambler and B1
+----------------------
+
+The line is scrambled with the frame-synchronous sequence of x^7 + x^6 + 1.
+The descrambler is set to all ones at the first byte after the last J0/Z0
+byte of row 0, and the row 0 TOH bytes (A1, A2 and J0/Z0) are not
+descrambled.
+
+B1 is the BIP-8 over every byte of the previous frame as received (before
+descrambling). It is compared with the B1 byte of the current frame after
+descrambling, and the error count is the number of differing bits (0 to 8).
+The count is sent once a frame with the B1 word, only in frame, and only when
+the whole previous frame was summed on the current alignment.
+
+4. Line FIFO
+============
+
+The FIFO moves the framer's words and their tags from the line clock to the
+core clock. It has 16 words of 42 bits (32 data bits and 10 tag bits) in
+flops, and each side's pointer crosses in Gray code through a two-flop
+synchronizer. Each Gray pointer changes by at most one bit a cycle, which an
+assertion in the RTL checks. The line runs up to 20 ppm off the core clock,
+which is about 0.19 words a frame in STM-16. One A1 word a frame absorbs the
+offset, as given below. Each side compares its own view of the fill, which
+lags the other side by about three words.
+
+======================  ========================================================
+Rule                    Value
+======================  ========================================================
+depth                   16 words
+start                   fifo_valid rises when the read side sees a fill of 8
+                        after a core reset or restart
+drop (write side)       an A1 word is not written when the fill is 12 or more
+insert (read side)      the head A1 word is read twice when the fill is 2 to 4
+                        and the word behind it is also A1
+limit                   at most one drop and one insert a frame, never the last
+                        A1 word of the frame
+======================  ========================================================
+
+One A1 word a frame covers 103 ppm at STM-16, against the 40 ppm needed. In
+steady state the fill settles near 8 words.
+
+If the line side stops delivering (line reset, rate restart, or an empty FIFO
+with no A1 word to repeat), fifo_valid stays high and the read side sends idle
+words (data 0xFFFFFFFF, OOF and LOF tags set) until the fill reaches 8 again.
+A fill seen above 16 on either side clears the FIFO from both sides.
+
+5. Overhead unit
+================
+
+5.1 Frame position
+------------------
+
+The overhead unit counts row, column and slot from each fmark and gives the
+positioned words to the interpreters. An inserted A1 word keeps the last A1
+position, and a dropped one shows as an early fmark, which resets the
+position.
+
+5.2 B2 and B3
+-------------
+
+B2 is computed for each STS-1 timeslot as the BIP-8 over that timeslot's bytes
+of the previous frame, after descrambling, except rows 0 to 2 of the TOH
+columns. It is compared with that timeslot's B2 byte (row 4, column 0). The
+bit errors of all timeslots are summed once a frame. A frame is checked only
+when the previous frame was summed from its own start with no unexpected
+fmark, LOS, OOF or LOF.
+
+B3 is computed for each path as the BIP-8 over every byte of the previous SPE,
+from J1 to the byte before the next J1, with the POH and fixed stuff included
+and the positive justification byte excluded. A payload byte carried in H3
+counts. It is compared with the next B3 byte, the POH byte after J1. A check is
+made only when the path had a J1 before the current one and every byte of the
+closed SPE was summed. The errors are counted per path at its pointer
+timeslot. The overhead unit takes the STS-3c and STS-48c provisioning at each
+frame start, and a change skips the B3 check of the SPE in progress on the
+groups it affects.
+
+5.3 Overhead capture
+--------------------
+
+Each frame's TOH and POH are written into one of two 512 x 32 capture SRAMs,
+chosen by frame parity. The bank changes at every frame start and is 0 after a
+reset or restart, so the first complete frame lands in bank 1. The layout of a
+captured frame is given in the interface specification. The POH area holds
+one word for each transport row and slot, with the four lanes in the byte
+lanes, written with byte masks. All POH bytes that arrive in one cycle share a
+row and a slot, so they go to one word. A POH byte carried in H3 during a
+negative justification stays in its TOH word, and the path's flag records it.
+A frame's flag words are written into its own bank in idle cycles of the next
+frame, because J1 can arrive in the last word of row 8. The frame-captured
+event follows the last flag word. The first frame after a reset or restart
+gives no flags and no event.
+
+6. Pointer interpreters
+=======================
+
+6.1 Pointer states
+------------------
+
+Each interpreter keeps one pointer state for every timeslot of its lanes. The
+pointer of a path is read at H1 and H2 of its pointer timeslot, and members
+follow their primary. The state rules below hold for SONET and SDH alike,
+except that SDH also requires ss = 10 for a normal or NDF pointer.
+
+===================================================  ==============================
+Event (consecutive frames)                           Result
+===================================================  ==============================
+normal pointer equal to the current offset (NORM)    stays NORM
+NDF enabled with a valid offset                      NORM at once, new offset
+3 equal normal pointers with a valid offset          NORM with that offset
+increment (NORM, NDF normal)                         offset + 1 (782 wraps to 0)
+decrement (NORM, NDF normal)                         offset - 1 (0 wraps to 782)
+8 invalid pointers                                   LOP
+8 NDF enabled                                        LOP
+3 AIS (H1 = H2 = 0xFF)                               AIS
+LOS or LOF on the line                               AIS at once
+===================================================  ==============================
+
+A pointer is an increment when at least three of the five I bits are
+inverted against the current offset and at most two of the D bits, and a
+decrement the other way round. A justification is taken only in NORM, with
+the NDF field normal, and only if no justification or NDF was taken in the
+previous three frames. A pointer that breaks one of these rules counts as
+invalid. From LOP or AIS, three equal normal pointers return the path to NORM.
+A normal pointer that differs from the current offset counts as invalid and
+also starts a new candidate, so three equal ones in a row take the new offset.
+Reset and restart leave every timeslot in LOP. Members are reported in the
+status register with state 3 (CONC) and their primary's offset.
+
+6.2 Justification bytes
+-----------------------
+
+In the frame whose pointer is an increment, the byte after H3 (offset 0) is
+stuff and the new offset holds from then on. In the frame whose pointer is a
+decrement, H3 carries an SPE byte. For an STS-3c or STS-48c these bytes are
+taken in every timeslot of the path.
+
+6.3 Tags and store writes
+-------------------------
+
+While a path is in NORM, its interpreter marks each SPE byte (payload, POH and
+fixed stuff, and H3 in a decrement frame) and the J1 byte, and writes each SPE
+byte into the elastic store of its lane. The byte goes to the 64-byte region of
+its timeslot at address {k, write pointer}, and the write pointer of that
+timeslot steps by one. Each write is also reported to the interchanger with
+the slot, the address, a J1 mark and a new-alignment mark. The new-alignment
+mark is set on the first write after an NDF or a new pointer was taken. In
+STS-48c, interpreter 0 owns the shared position state, which advances by up
+to four bytes and is written back in the same cycle, and broadcasts it to the
+others.
+
+7. Time-slot interchanger
+=========================
+
+7.1 Elastic stores
+------------------
+
+There are four elastic stores of 1024 x 8, one for each lane. Each store
+gives every timeslot of its lane a 64-byte region (12 regions used in STM-16,
+3 in STM-4). The interchanger keeps a copy of every write pointer and J1
+address from the write events, because the store is only eight bits wide. An
+STS-48c uses the four stores as one 32-bit store with a shared pointer. A
+store read and a write of the same byte never meet, because a path whose fill
+falls below 2 or rises above 61 bytes is realigned (section 7.2).
+
+7.2 Pointer regeneration
+------------------------
+
+The drop side runs its own frame counter, free running at 9,720 or 2,430
+words a frame from the end of a reset or restart, and regenerates the pointer
+of every source path against that frame. The fill of a path is the number of
+bytes written and not yet read in its region. The thresholds are given below.
+
+===========================  ========  ===============================================
+Threshold                    Bytes     Use
+===========================  ========  ===============================================
+start                        32        a waiting path starts reading at its J1 once
+                                       the fill counted from J1 reaches 32
+stale                        48        a J1 that reached 48 unread is dropped, and the
+                                       path waits for the next one
+low                          26        below it, a positive justification
+high                         38        above it, a negative justification
+slip                         2 and 61  below 2 or above 61, the path is realigned
+===========================  ========  ===============================================
+
+A path starts only in an SPE column of the drop frame, and only if it is not
+in LOP or AIS and no new alignment is pending. The regenerated offset is the
+drop frame's position at the start, and the next H1 carries NDF (1001).
+
+The justification is decided at the path's H1 on the drop side. It is taken
+only when the path has not justified and has not sent NDF in the previous
+three frames. A fill under 26 gives a positive justification (the I bits of
+the pointer inverted, the byte after H3 left empty, offset + 1 from H3 on),
+and a fill over 38 a negative one (the D bits inverted, H3 carrying data,
+offset - 1). The regenerated H1 carries NDF 0110 or 1001 and ss = 10 in both
+SONET and SDH. Members carry H1 = 0x9B and H2 = 0xFF.
+
+A path is dropped and waits for its next J1 when any of these occurs:
+
+* its source is in LOP or AIS,
+* the interpreter marked a new alignment (NDF or new pointer taken),
+* the fill fell below 2 or rose above 61 bytes,
+* a J1 came at a place that differs from the regenerated pointer,
+* the provisioning of STS-3c or STS-48c paths changed.
+
+While a path is dropped, its drop timeslots carry path AIS.
+
+7.3 Map and map switch
+----------------------
+
+The map gives for each drop timeslot d (0 to 47, or 0 to 11 in STM-4) the
+source timeslot whose bytes it carries. It has a shadow bank, written through
+the registers, and an active bank, used by the drop side. Both reset to the
+identity. A switch, requested through MAP_CTRL, copies the shadow bank into
+the active bank in the last cycle of the drop frame, so the new map holds
+from the next frame's first word. The map rules are these:
+
+* A source at or above the timeslot count (48, or 12 in STM-4) makes the drop
+  timeslot unequipped, and it carries path AIS.
+* An STS-3c must be mapped as a whole, member to member. A map that splits
+  one is applied byte by byte as written and is not checked.
+* In STS-48c the map is ignored.
+
+At a switch, every drop timeslot whose source changed gets NDF (1001) in the
+next H1 that it sends, unless that H1 is AIS. The receiver downstream then
+takes the new source's pointer at once instead of reading a justification
+into it.
+
+7.4 Drop bus
+------------
+
+The drop bus carries an STM-N frame with the regenerated pointers on the
+drop frame counter. Its format is given in the interface specification. A drop
+timeslot carries path AIS (H1, H2, H3 and SPE all ones, drop_valid and drop_j1
+low) while its path is dropped, in LOP or AIS, or unequipped.
+
+8. Microcontroller
+==================
+
+8.1 Instruction set
+-------------------
+
+u_mcu executes RV32I in machine mode. Every RV32I instruction is implemented
+(LUI, AUIPC, JAL, JALR, branches, LB, LH, LW, LBU, LHU, SB, SH, SW, the
+register and immediate ALU operations, FENCE, ECALL and EBREAK), together with
+FENCE.I, MRET, WFI and the six CSR instructions. FENCE and WFI execute as no
+operation, and FENCE.I refetches the next instruction. Any other encoding is
+an illegal instruction. MCU_CTRL[0] = 0 holds the MCU at PC 0 with its CSRs
+and counters cleared. Setting it starts execution at address 0.
+
+The CSRs are listed below. A CSR not in the table, or a write to a read-only
+one, is an illegal instruction.
+
+=======  ==========  ==============================================================
+Address  Name        Contents
+=======  ==========  ==============================================================
+0x300    mstatus     MIE (bit 3), MPIE (bit 7), MPP reads 11
+0x301    misa        0x40000100 (RV32I), writes ignored
+0x304    mie         MEIE (bit 11)
+0x305    mtvec       trap address, direct mode only, reset 0
+0x340    mscratch    scratch word
+0x341    mepc        trap return address
+0x342    mcause      interrupt flag (bit 31) and code
+0x343    mtval       trap value
+0x344    mip         MEIP (bit 11), writes ignored
+0xB00    mcycle      cycle count, low word (0xB80 high word)
+0xB02    minstret    retired instructions, low word (0xB82 high word)
+0xF11    mvendorid   reads 0 (also marchid, mimpid and mhartid at 0xF12 to 0xF14)
+=======  ==========  ==============================================================
+
+8.2 Traps and interrupts
+------------------------
+
+The only interrupt is the machine external interrupt, which is IRQ_STAT and
+MCU_IRQ_EN of the register block. It is taken when mstatus.MIE and mie.MEIE are
+set, on the instruction in the execute stage, but never beside a CSR write or
+MRET in the memory stage. The trap causes are given below.
+
+======  ================================================  ==================
+mcause  Exception                                         mtval
+======  ================================================  ==================
+0       jump or branch target not word aligned            target
+1       fetch outside 0x0000_0000 to 0x0000_0FFF          PC
+2       illegal instruction                               instruction
+3       EBREAK                                            0
+4, 6    misaligned load, store                            address
+5, 7    load, store outside the data memory and the bus   address
+11      ECALL                                             0
+======  ================================================  ==================
+
+The machine external interrupt sets mcause to 0x8000000B and mtval to 0.
+
+8.3 Pipeline
+------------
+
+The pipeline has four stages. Fetch drives the instruction SRAM from the PC
+flop, and the word arrives in the SRAM's output flop in the next cycle. Execute
+decodes, reads the register file, forwards, runs the ALU and resolves
+branches. Memory takes traps, CSR accesses, stores and register-bus accesses,
+and starts data-memory loads from execute's address. Write-back aligns load
+data and writes the register file. Results are forwarded from the memory and
+write-back stages into execute. A load or CSR result is ready only in
+write-back, so an instruction that uses it right away waits one cycle. No load
+data is bypassed into execute. A taken branch or jump costs two cycles, and a
+register-bus access stalls the memory stage until the register block answers.
+
+8.4 Memory map
+--------------
+
+The MCU's byte address map is given below.
+
+===========================  ====================  ==========================================
+MCU byte address             Memory                Access
+===========================  ====================  ==========================================
+0x0000_0000 to 0x0000_07FF   u_imem0 (512 x 32)    fetch only
+0x0000_0800 to 0x0000_0FFF   u_imem1 (512 x 32)    fetch only
+0x1000_0000 to 0x1000_03FF   u_dmem (256 x 32)     load and store, byte masks
+0x2000_0000 to 0x2003_FFFF   register bus          word address = (byte address - 0x2000_0000) / 4
+===========================  ====================  ==========================================
+
+A load or store anywhere else traps. A byte or halfword load from the register
+bus reads the whole word and selects its part. A byte or halfword store to the
+register bus writes the whole word with the other bytes zero, so registers
+must be written with SW. Through the register bus the MCU can also reach the
+instruction and data memories at the host's word addresses (0x2000 to 0x30FF).
+An MCU access to
+the reg-domain registers (0x0000 to 0x00FF) gets no answer and reads zero
+after the bus timeout.
+
+9. Register access
+==================
+
+u_regs serves the host and the MCU in turn, one access at a time, and drives
+the register bus to u_tsi, the interpreters and u_mcu. A slave answers within
+8 core cycles. An access to an address that no slave owns ends after 9 cycles
+and reads zero, without error. The host's requests cross from reg_clk as a
+level with held address and data, and the answer crosses back the same way.
+
+A host access to a core address that is not answered within 256 reg_clk cycles
+ends with reg_ack, reg_rdata = 0 and the error bit HOSTSTAT[0] set. If the
+request had reached the core, it stays up with a cancel bit, and the core then
+drops the write if it has not yet started it. The next core access waits until
+the late acknowledge has risen and fallen, so it can never take that answer as
+its own. A write that meets the timeout is indeterminate: it may or may not
+take effect, and the access always ends with the error.
+
+10. Clocks and resets
+=====================
+
+10.1 Source clocks
+------------------
+
+The source clocks are given below. The line clocks are recovered by the
+SerDes and are held at their +20 ppm period in the constraints.
+
+=========  =========  ============================  =====================
+Clock      Period     Source                        Drives
+=========  =========  ============================  =====================
+sys78_clk  12.860 ns  chip timing block             core in STM-16
+bp19_clk   51.440 ns  backplane pad                 core in STM-4
+rx78_clk   12.859 ns  SerDes                        line in STM-16
+rx19_clk   51.438 ns  SerDes                        line in STM-4
+reg_clk    40.000 ns  host block                    reg
+scan_clk   40.000 ns  tester                        every tree in shift
+=========  =========  ============================  =====================
+
+The modes share one layout and are given below.
+
+=====  =========  =======  =========  =========  ==========
+Mode   scan_mode  scan_en  Core tree  Line tree  Reg tree
+=====  =========  =======  =========  =========  ==========
+stm16  0          0        sys78_clk  rx78_clk   reg_clk
+stm4   0          0        bp19_clk   rx19_clk   reg_clk
+shift  1          1        scan_clk   scan_clk   scan_clk
+=====  =========  =======  =========  =========  ==========
+
+Functional clock gates are sdlclkp cells behind adm_clock_gate with SCE on
+scan_en. They gate the interpreter timeslot banks, the B2 and B3
+accumulators, the FIFO words, the interchanger's column buffers and map, and
+the MCU register file.
+
+10.2 Glitch-free clock muxes
+----------------------------
+
+The core and line tree roots (u_core_ck, u_line_ck) are glitch-free muxes
+built from kit cells. Arm A takes the 77.76 MHz clock, arm B the 19.44 MHz
+clock, and the rate bit selects B. Each functional arm is an and2_4 of its
+clock and an enable flop clocked on the falling edge of that clock, and the
+arms and the scan arm meet in an or3_4. There is no latch in the arm, so
+clearing the enable flop forces the arm low at once, even if its clock has
+stopped high.
+
+An arm's enable flop sets only when the arm is selected, its clock is present
+and the other arm's enable flop has been seen low through a two-flop
+synchronizer on this arm's clock. The enable changes only while its clock is
+low, so no output phase is shorter than the shorter input phase. The scan arm
+is an AND of scan_clk and scan_mode, and scan_mode also clears both functional
+enables. The reg root (u_reg_ck) is a plain mux2_4 between reg_clk and
+scan_clk on scan_mode. The mux flops are reset only while all three reset pins
+are low together, and then take arm A.
+
+10.3 Clock loss
+---------------
+
+Each source clock drives a toggle flop, whose output is synchronized into
+reg_clk. A clock whose toggle has not changed for 16 reg_clk cycles is flagged
+absent in CLKSTAT. The flag clears the arm's enable flop asynchronously, which
+forces the arm low and lets the other arm take over, so a switch away from a
+stopped clock completes whether it stopped high or low. The flag also holds the
+arm's absent synchronizer set, so the arm stays off for two edges of its clock
+after the clock returns. Any change of the absent flags sets the clock event in REGIRQ_STAT.
+CLKSTAT also shows which arm of each mux is on and whether a switch is still
+pending.
+
+If the selected core clock stops, every host access to a core address ends
+with the error after 256 reg_clk cycles. The host can read CLKSTAT, which is in
+the reg domain, and move the rate bit to the other shelf rate.
+
+10.4 Resets
+-----------
+
+Each domain has an active-low reset pin, asserted asynchronously and released
+through a two-flop reset synchronizer on the domain's own tree. In shift mode
+scan_mode holds the synchronized resets inactive. A domain takes another
+domain's reset only as a level, made by that domain from its own synchronized
+reset and stretched so that the slower clock sees it, which is then passed
+through a two-flop synchronizer and used as a synchronous clear. Both edges of
+such a level are therefore synchronized. The levels are given below.
+
+==============  ======  =====================================  ===================
+Level           From    High                                   Taken by
+==============  ======  =====================================  ===================
+core_busy_rst   core    in reset and 8 core cycles after       u_host
+reg_busy_rst    reg     in reset and 4 reg_clk cycles after    u_regs
+line_busy_rst   line    in reset and about 32 line cycles      u_host
+                        after
+FIFO busy       each    in reset or restart and 32 own cycles  other FIFO side
+                side    after
+==============  ======  =====================================  ===================
+
+The effect of a reset of one domain alone is given below. The rate bit is
+cleared only while all three reset pins are low together.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - Inside the domain
+     - Elsewhere
+   * - core_rst_n
+     - Every core register returns to its reset value, including PROV, STS3C,
+       the counters and MCU_CTRL, so the MCU stops. The pointer states go to
+       LOP and the map to the identity. The drop bus holds data zero and
+       drop_valid, drop_j1 and drop_fsync low.
+     - The FIFO is emptied from both sides. The framer keeps its frame. The
+       host sees HOSTSTAT[1] and every core access ends with the error after
+       one reg_clk cycle. Reg-domain registers, the rate bit and the muxes are
+       unchanged.
+   * - line_rst_n
+     - The framer returns to hunt with LOF clear, and the FIFO write side is
+       cleared.
+     - The core keeps running. The FIFO sends idle words, so every path goes
+       to AIS and the drop bus carries path AIS until the pointers are
+       acquired again. HOSTSTAT[2] is set. All registers are unchanged.
+   * - reg_rst_n
+     - u_host returns to its reset values except the rate bit. reg_ack stays
+       low. The absent flags clear and are found again after 16 cycles.
+     - The core drops a host request in progress without answering it. The
+       rate, the muxes, the traffic and every core register are unchanged.
+       A request held through the reset is served once after it.
+
+11. Rate change
+===============
+
+The host changes the rate by writing RATE[0]. The sequence is this:
+
+1. The rate bit changes in the reg domain, and both muxes switch. The old arm
+   turns off on its falling edge, and the new arm turns on after it has seen
+   the old arm off.
+2. The line domain sees its own copy of the rate bit change. The framer returns
+   to hunt and the FIFO is cleared from both sides.
+3. The core domain sees its own copy change and raises core_restart for four
+   cycles. The overhead unit, the interpreters and the interchanger restart,
+   with every path in LOP.
+4. The framer's first A1/A2 match gives an fmark with OOF still set. The
+   interpreters start reading pointers on that alignment at once, without
+   waiting for the second match. If the second match fails, the framer hunts
+   again and the next fmark moves the position. A pointer candidate built on
+   the false alignment is not cleared, and the state rules of section 6
+   replace it.
+5. Three equal pointers give NORM, the interchanger starts the path at its
+   next J1, and payload appears on the drop bus with NDF in the next H1.
+
+The rate change must be complete within five STM-4 frames. The worst case is
+derived below for a switch that ends just after an A1/A2 word has passed and
+for pointer 782, whose J1 is in the last column of row 2 of the next frame.
+
+======================================================  =============  ===========
+Step                                                    Frames         Total
+======================================================  =============  ===========
+mux switch, synchronizers, restart, FIFO refill         under 0.01     0.01
+first A1/A2 match                                       1.00           1.01
+third equal pointer (row 3 of the third frame)          2.33           3.34
+J1 of pointer 782 (row 2, column 89 of the next frame)  1.00           4.34
+fill of 32 bytes from J1 before the drop side starts    0.04           4.38
+======================================================  =============  ===========
+
+This leaves about 0.6 frame. With the interpreters waiting for the second
+match instead, the third pointer would come at 4.34 frames and J1 at 5.34,
+over the limit. The rate run sweeps the switch over the frame phase and uses
+pointers 0 and 782.
+
+12. Floorplan
+=============
+
+12.1 Outline and utilization
+----------------------------
+
+The outline is an L, a rectangle whose southwest corner is notched for the
+SerDes. The die's bounding box is 3,040 x 2,460 um with a 1,208 x 1,098 um
+notch, and the core lies 10 um inside it, a bounding box of 3,020 x 2,440 um
+with the same notch. The core area is 3,020 x 2,440 - 1,208 x 1,098 um2 =
+6.04 mm2. Coordinates below are from the core's southwest corner.
+
+Utilization counts the standard cells, the taps and the macros over the L. The
+sum behind the core size is given below.
+
+=============================================  =========
+Item                                           mm2
+=============================================  =========
+4 elastic stores, 455.30 x 446.46 um           0.813
+4 capture and instruction SRAMs, 683.10 x      1.138
+416.54 um
+1 data SRAM, 479.78 x 397.50 um                0.191
+standard cells with scan flops (estimate)      0.46
+taps, one 1.25 um2 cell every 28 um of row     0.06
+clock tree and repair buffers (estimate)       0.04
+total                                          2.70
+=============================================  =========
+
+At 45% the total needs 2.70 / 0.45 = 6.00 mm2, and the 6.04 mm2 core gives
+44.7%. The row length left by the macros is about (6.04 - 2.14) mm2 / 2.72 um
+= 1,430 mm, which gives about 51,000 taps. The outline is set again at RTL
+freeze from the placed design's cells, taps and buffers by the same sum.
+
+12.2 Regions
+------------
+
+The regions follow the data flow. The line bus fans out from the notch to the
+elastic stores in the west arm, and the interchanger, the microcontroller and
+the capture SRAMs fill the east part. The regions are given below.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - Region
+     - Extent (um)
+     - Contents
+   * - west arm
+     - x 0 to 1,208, y 1,098 to 2,440
+     - elastic stores in a 2 x 2 array, their write registers in a strip of
+       about 150 um on the west side and in the channels, their read
+       registers on the east side
+   * - reentrant corner
+     - around (1,208, 1,098)
+     - line clock mux, framer, FIFO
+   * - corner block
+     - x 1,208 to 3,020, y 1,098 to 2,440
+     - capture SRAMs side by side along the south side, overhead unit and
+       interpreters in the west part, interchanger and drop registers in the
+       east part, host port, register block and the core and reg clock roots
+       along the north edge
+   * - south arm
+     - x 1,208 to 3,020, y 0 to 1,098
+     - instruction SRAMs stacked beside the notch, data SRAM and MCU east of
+       them, no clocked cell in the east part (section 13)
+
+The west arm is 1,208 um wide and 1,342 um tall. The store array with its
+150 um write strip and a 100 um channel needs 150 + 2 x 455.3 + 100 = 1,161
+um by 2 x 446.5 + 100 = 993 um, placed 150 um above the notch for the line
+bus. The two capture SRAMs need 2 x 683.1 + 60 = 1,426 um of the corner
+block's 1,812 um width.
+
+Macros are at least 60 um apart and at least 30 um from the core edge, since
+their pins lie on all four sides. An elastic store has its write port on the
+west and south edges and its read port on the east and north edges, so the
+stores are placed R0 with the read port facing the interchanger. The write
+port is reached from the west strip and the channels, widened to about
+100 um, with one more pipeline stage on the write path. The store read
+addresses and data cross about 2 mm to the interchanger, so they get a
+register at each end and one in the middle. The other macros face port 0
+toward their writer and port 1 toward their reader.
+
+12.3 Pins
+---------
+
+The line pins are on the notch faces and are placed by explicit location,
+because the pin placer keeps to the bounding box. line_data[31:16] and
+rx78_clk are on the north face and line_data[15:0], rx19_clk and line_los on
+the east face, with both clocks 40 um from the reentrant corner. The drop bus
+leaves the upper part of the east edge. The core clock pins (sys78_clk,
+bp19_clk, scan_clk) sit together on the north edge at about x = 1,500 um with
+the core mux below them, followed by the resets, reg_clk and the host port.
+The scan control and data pins are at the west end of the north edge.
+
+13. Clock trees
+===============
+
+The core tree must reach every flop and SRAM clock pin within 3.5 ns of its
+pin, at the slow corner (ss, 1.60 V, 100 C) with 5% derate, in every mode. The
+budget below is taken from the kit's ss_100C_1v60 Liberty.
+
+================================================================  ===========
+Stage                                                             Slow corner
+================================================================  ===========
+pin buffer (clkbuf_16)                                            0.24 ns
+glitch-free mux (arm gate and or3_4)                              0.69 ns
+trunk, 2.6 mm at 0.52 ns/mm, clkbuf_16 about every 1 mm           1.35 ns
+tap driver (clkbuf_16, up to 0.35 pF)                             0.55 ns
+leaf, a functional clock gate or clkbuf_8 driving up to 24 flops  0.45 ns
+total                                                             3.28 ns
+with 5% derate                                                    3.44 ns
+================================================================  ===========
+
+The 60 ps left over allow no longer trunk, so every clocked sink must lie
+within 2.6 mm Manhattan distance of the core clock pins. In core coordinates
+that is abs(x - 1,500) + (2,440 - y) <= 2,600 um. Two corners fall outside.
+In the south arm it is every point with x - y > 1,660 um, which is the east
+part of the arm, and a small triangle at the arm's southwest corner (x + y <
+1,340 um). In the west arm it is the triangle x + y < 1,340 um at its
+southwest corner. The layout keeps every cell out of these corners with a
+50 um margin, and the macros are placed and turned so that their clock pins
+stay inside. The functional clock gates act as the leaf level and drive their
+flops directly. The trunk is built by the project's clock script with taps in
+the west arm, the corner block and the south arm, and the tree builder adds
+at most two levels below each tap. SRAM clock pins are balanced to the flops.
+
+Skew must stay under 0.6 ns on the core tree and 0.5 ns on the line tree in
+each mode. The line tree stays inside the reentrant corner, with one tap level
+and the leaves, about 0.9 ns below its mux. In shift mode scan_clk reaches the
+line mux over about 1.6 mm, about 2.8 ns with derate, and the three trees are
+balanced to within 1.0 ns of each other by delay cells in the scan arms of the
+shorter ones (SCAN_DELAY_CELLS, set from the clock-tree trial). This holds the
+port registers of scan_clk near their mean arrival.
+
+The binding paths at 77.76 MHz are expected to be the MCU's execute stage, the
+STS-48c position loop, the interchanger's 48-to-1 byte select and the SRAM
+reads. The macros latch their inputs on the rising edge and give read data
+after the falling edge, and a flop beside each macro takes it at the next
+rising edge. The SRAM read path has about 4.3 ns of slack. That figure, like
+every timing figure through the macros, rests on their typical-only models,
+so it is an estimate and is derated by 10%.
+
+14. Power
+=========
+
+Signals route on met1 to met4. The grid has met1 rails, met4 vertical straps
+and met5 horizontal straps, and reaches each SRAM's vccd1 and vssd1 on met4
+through met5 straps over it. It is fed where the die's grid meets the block,
+at the met5 strap ends on the west and east edges and the met4 strap ends on
+the north and south edges. It is never fed on the notch faces.
+
+The requirement allows 3% static drop on each rail, shared between the die's
+grid and the slice because their drops add. The slice takes 2% (36 mV at
+1.80 V), measured from its feed points at the typical corner with the
+workload's power, and 1% (18 mV) is left to the die. The SRAM power used in
+the analysis is given below. These figures are estimates, because the macros
+have typical-only models.
+
+======================================  =====  ==========  =======
+Macro                                   Count  At 77.76    Total
+                                               MHz
+======================================  =====  ==========  =======
+sky130_sram_1kbyte_1rw1r_8x1024_8       4      6 mW        24 mW
+sky130_sram_2kbyte_1rw1r_32x512_8       4      9 mW        36 mW
+sky130_sram_1kbyte_1rw1r_32x256_8       1      9 mW        9 mW
+total                                   9                  69 mW
+======================================  =====  ==========  =======
+
+15. Verification
+================
+
+The self-checking testbench is written from this specification and the
+reference model and uses the model as its scoreboard. Its runs are given
+below. None of them has been run on the whole slice yet.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 15 60 25
+
+   * - Run
+     - Checks
+     - Pass figure
+   * - workload
+     - STM-16, mixed STS-1 and STS-3c paths, line at +20 and -20 ppm, every
+       drop byte against the model
+     - words_per_cycle >= 0.9999
+   * - stm4
+     - STM-4 sustained traffic
+     - stm4_words_per_cycle >= 0.9999
+   * - sts48c
+     - one STS-48c path with pointer adjustments
+     -
+   * - rate
+     - rate changes under traffic, swept over the frame phase, pointers 0 and
+       782
+     - rate_change_frames <= 5.0
+   * - resets
+     - each reset alone in mid-traffic, each reset at every cycle of one host
+       access, an access in the first cycle after each reset ends, a core
+       reset released near the host timeout
+     -
+   * - clocks
+     - each source clock stopped high and low while selected, then a switch
+       away and a core access
+     -
+   * - pointers
+     - NDF, justifications, LOP and AIS
+     -
+   * - bip
+     - B1, B2 and B3 errors at +20 and -20 ppm with A1 drop and insert, LOS
+     -
+   * - poh
+     - POH bytes carried in H3 (pointers 0 and 522) and the capture layout
+     -
+   * - tsi
+     - map switch with NDF on changed drop timeslots, unequipped source
+     -
+   * - mcu
+     - MCU program with load-use pairs, data-memory sharing with the host
+     -
+   * - lof
+     - LOF set after 24 frames and cleared after 24 frames
+     -
+
+words_per_cycle counts, over a sustained window after lock, the core cycles
+whose drop-bus word matched the model, divided by the cycles of the window.
+The select-change test (tests/select_change) drives 1,000 switches per mux at
+random phases and fails on any output phase shorter than the shorter input
+phase. It has passed on the RTL of both muxes and on a synthesized mux netlist
+with 1,006 switches per mux, about 120 of them under a quarter period, and
+with each clock stopped high and low before a switch away. It has not yet run
+on the final netlist. A scan flush through all eight chains and a four-state
+simulation of the control outputs after reset are to run on the final
+netlist.
