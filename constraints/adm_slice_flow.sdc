@@ -1,0 +1,35 @@
+# ============================================================================
+# adm_slice_flow.sdc
+# Implementation constraints: STM-16 with shift left free
+# ============================================================================
+
+# The layout is built against STM-16, the tightest functional mode. scan_mode
+# and scan_en are left free so that placement, the tree and hold repair also
+# see the shift paths, which the shift mode's sign-off holds at scan_clk.
+
+set flow_constraints_dir [file dirname [file normalize [info script]]]
+
+source [file join $flow_constraints_dir adm_slice_stm16.sdc]
+
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Shift clock
+# ----------------------------------------------------------------------------
+
+create_clock -name scan_clk -period 40.000 [get_ports scan_clk]
+set_clock_uncertainty -setup 1.2  [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
+
+# scan_clk and the functional clocks share the trees behind the muxes but
+# never run together, because scan_mode selects one arm
+set_clock_groups -physically_exclusive \
+    -group [get_clocks scan_clk] \
+    -group [get_clocks {sys78_clk bp19_clk rx78_clk rx19_clk reg_clk}]
+
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay  {*}$scan_outside -max 16.0 [get_ports {scan_in* scan_mode scan_en}]
+set_input_delay  {*}$scan_outside -min 0.0  [get_ports {scan_in* scan_mode scan_en}]
+set_output_delay {*}$scan_outside -max 16.0 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0.0  [get_ports scan_out*]
