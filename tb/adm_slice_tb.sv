@@ -1,0 +1,1450 @@
+// ============================================================================
+// adm_slice_tb.sv
+// Self-checking top-level testbench for adm_slice
+// ============================================================================
+
+`timescale 1ns / 10fs
+
+module adm_slice_tb;
+
+    import adm_model_pkg::*;
+
+    // ------------------------------------------------------------------------
+    // Register map
+    // ------------------------------------------------------------------------
+
+    localparam logic [15:0] ID          = 16'h0000;
+    localparam logic [15:0] RATE        = 16'h0001;
+    localparam logic [15:0] CLKSTAT     = 16'h0002;
+    localparam logic [15:0] HOSTSTAT    = 16'h0003;
+    localparam logic [15:0] REGIRQ_EN   = 16'h0004;
+    localparam logic [15:0] REGIRQ_STAT = 16'h0005;
+    localparam logic [15:0] PROV        = 16'h0100;
+    localparam logic [15:0] STS3C       = 16'h0101;
+    localparam logic [15:0] LINE_ALARM  = 16'h0102;
+    localparam logic [15:0] LINE_STICKY = 16'h0103;
+    localparam logic [15:0] B1_COUNT    = 16'h0104;
+    localparam logic [15:0] B2_COUNT    = 16'h0105;
+    localparam logic [15:0] IRQ_EN      = 16'h0106;
+    localparam logic [15:0] IRQ_STAT    = 16'h0107;
+    localparam logic [15:0] MCU_CTRL    = 16'h0108;
+    localparam logic [15:0] CAP_STATUS  = 16'h010A;
+    localparam logic [15:0] LOP_P       = 16'h0110;
+    localparam logic [15:0] AIS_P       = 16'h0114;
+    localparam logic [15:0] PATH_STICKY = 16'h0118;
+    localparam logic [15:0] B3_COUNT    = 16'h0140;
+    localparam logic [15:0] MAP_SHADOW  = 16'h0200;
+    localparam logic [15:0] MAP_ACTIVE  = 16'h0240;
+    localparam logic [15:0] MAP_CTRL    = 16'h0270;
+    localparam logic [15:0] PTR_STATUS  = 16'h0300;
+    localparam logic [15:0] PTR_JUST    = 16'h0340;
+    localparam logic [15:0] CAP_BANK_A  = 16'h1000;
+    localparam logic [15:0] CAP_BANK_B  = 16'h1200;
+    localparam logic [15:0] IMEM        = 16'h2000;
+    localparam logic [15:0] DMEM        = 16'h3000;
+
+    localparam logic [31:0] ID_VALUE = 32'hADA51600;
+    localparam real         FRAME_NS = 125000.0;
+
+    // ------------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------------
+
+    logic sys78_clk = 1'b0;
+    logic bp19_clk  = 1'b0;
+    logic rx78_clk  = 1'b0;
+    logic rx19_clk  = 1'b0;
+    logic reg_clk   = 1'b0;
+    logic scan_clk  = 1'b0;
+
+    real  sys78_period = 12.860;
+    real  bp19_period  = 51.440;
+    real  rx78_period  = 12.859;
+    real  rx19_period  = 51.438;
+    real  reg_period   = 40.0;
+
+    // Each source can be stopped at either level
+    bit   sys78_run = 1'b1;
+    bit   bp19_run  = 1'b1;
+    bit   rx78_run  = 1'b1;
+    bit   rx19_run  = 1'b1;
+    logic sys78_level;
+    logic bp19_level;
+    logic rx78_level;
+    logic rx19_level;
+
+    initial forever begin
+        #(sys78_period / 2.0);
+        sys78_clk = sys78_run ? ~sys78_clk : sys78_level;
+    end
+
+    initial forever begin
+        #(bp19_period / 2.0);
+        bp19_clk = bp19_run ? ~bp19_clk : bp19_level;
+    end
+
+    initial forever begin
+        #(rx78_period / 2.0);
+        rx78_clk = rx78_run ? ~rx78_clk : rx78_level;
+    end
+
+    initial forever begin
+        #(rx19_period / 2.0);
+        rx19_clk = rx19_run ? ~rx19_clk : rx19_level;
+    end
+
+    initial forever begin
+        #(reg_period / 2.0);
+        reg_clk = ~reg_clk;
+    end
+
+    // ------------------------------------------------------------------------
+    // Device
+    // ------------------------------------------------------------------------
+
+    logic [31:0] line_data = 32'h0;
+    logic        line_los  = 1'b0;
+    wire  [31:0] drop_data;
+    wire  [3:0]  drop_valid;
+    wire  [3:0]  drop_j1;
+    wire         drop_fsync;
+    logic        reg_req   = 1'b0;
+    logic        reg_we    = 1'b0;
+    logic [15:0] reg_addr  = 16'h0;
+    logic [31:0] reg_wdata = 32'h0;
+    wire         reg_ack;
+    wire  [31:0] reg_rdata;
+    wire         reg_irq;
+    logic        core_rst_n = 1'b0;
+    logic        line_rst_n = 1'b0;
+    logic        reg_rst_n  = 1'b0;
+    logic        scan_mode  = 1'b0;
+    logic        scan_en    = 1'b0;
+    logic [7:0]  scan_in    = 8'h0;
+    wire  [7:0]  scan_out;
+
+    adm_slice dut (
+        .rx78_clk   (rx78_clk),
+        .rx19_clk   (rx19_clk),
+        .line_data  (line_data),
+        .line_los   (line_los),
+        .drop_data  (drop_data),
+        .drop_valid (drop_valid),
+        .drop_j1    (drop_j1),
+        .drop_fsync (drop_fsync),
+        .reg_req    (reg_req),
+        .reg_we     (reg_we),
+        .reg_addr   (reg_addr),
+        .reg_wdata  (reg_wdata),
+        .reg_ack    (reg_ack),
+        .reg_rdata  (reg_rdata),
+        .reg_irq    (reg_irq),
+        .sys78_clk  (sys78_clk),
+        .bp19_clk   (bp19_clk),
+        .reg_clk    (reg_clk),
+        .core_rst_n (core_rst_n),
+        .line_rst_n (line_rst_n),
+        .reg_rst_n  (reg_rst_n),
+        .scan_clk   (scan_clk),
+        .scan_mode  (scan_mode),
+        .scan_en    (scan_en),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out)
+    );
+
+    // ------------------------------------------------------------------------
+    // Bench state
+    // ------------------------------------------------------------------------
+
+    string          test_name;
+    int             seed;
+    int             failures = 0;
+    int unsigned    random_state;
+    frame_generator generator;
+    drop_checker    scoreboard;
+    bit             line_stm4 = 1'b0;
+    bit             line_drive = 1'b0;
+    bit             drop_stm4 = 1'b0;
+    bit             drop_sample = 1'b0;
+    longint         drop_cycles = 0;
+    int             active_map[48];
+    realtime        traffic_started;
+
+    function void fail(string text);
+        failures++;
+        $display("[%0t] FAIL: %s", $realtime, text);
+    endfunction
+
+    function int unsigned random_next();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 17;
+        random_state ^= random_state << 5;
+        return random_state;
+    endfunction
+
+    function int random_below(int limit);
+        return random_next() % limit;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Line stimulus and drop sampling
+    // ------------------------------------------------------------------------
+
+    // The line word changes on the falling edge of the selected rx clock
+    always @(negedge rx78_clk) begin
+        if (line_drive && !line_stm4) begin
+            line_data <= generator.next_word() & {32{!line_los}};
+        end
+    end
+
+    always @(negedge rx19_clk) begin
+        if (line_drive && line_stm4) begin
+            line_data <= generator.next_word() & {32{!line_los}};
+        end
+    end
+
+    always @(negedge sys78_clk) begin
+        if (drop_sample && !drop_stm4) begin
+            drop_cycles++;
+            scoreboard.sample(drop_data, drop_valid, drop_j1, drop_fsync);
+        end
+    end
+
+    always @(negedge bp19_clk) begin
+        if (drop_sample && drop_stm4) begin
+            drop_cycles++;
+            scoreboard.sample(drop_data, drop_valid, drop_j1, drop_fsync);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Drop bus quiet in core reset
+    // ------------------------------------------------------------------------
+
+    always @(negedge sys78_clk or negedge bp19_clk) begin
+        if (!core_rst_n) begin
+            if (drop_valid != 4'h0 || drop_j1 != 4'h0 || drop_fsync || drop_data != 32'h0) begin
+                $error("drop bus active in core reset: valid %h j1 %h fsync %b data %h",
+                       drop_valid, drop_j1, drop_fsync, drop_data);
+                failures++;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Host port
+    // ------------------------------------------------------------------------
+
+    task automatic host_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                               output logic [31:0] read_data, output bit acked, input int limit = 1000);
+        @(negedge reg_clk);
+        reg_req   = 1'b1;
+        reg_we    = write;
+        reg_addr  = address;
+        reg_wdata = data;
+        acked = 1'b0;
+        read_data = 32'h0;
+        for (int cycle = 0; cycle < limit; cycle++) begin
+            @(negedge reg_clk);
+            if (reg_ack) begin
+                acked = 1'b1;
+                read_data = reg_rdata;
+                break;
+            end
+        end
+        reg_req = 1'b0;
+    endtask
+
+    task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+        bit acked;
+        host_access(1'b0, address, 32'h0, data, acked);
+        if (!acked) fail($sformatf("read of %04h not acknowledged", address));
+    endtask
+
+    task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+        logic [31:0] unused;
+        bit          acked;
+        host_access(1'b1, address, data, unused, acked);
+        if (!acked) fail($sformatf("write of %04h not acknowledged", address));
+    endtask
+
+    task automatic expect_read(input logic [15:0] address, input logic [31:0] mask,
+                               input logic [31:0] expected, input string what);
+        logic [31:0] data;
+        reg_read(address, data);
+        if ((data & mask) != (expected & mask)) begin
+            fail($sformatf("%s: %04h reads %08h, expected %08h under mask %08h", what, address, data, expected, mask));
+        end
+    endtask
+
+    // Error completion flag, cleared after reading
+    task automatic take_error(output bit error);
+        logic [31:0] status;
+        reg_read(HOSTSTAT, status);
+        error = status[0];
+        if (error) reg_write(HOSTSTAT, 32'h1);
+    endtask
+
+    task automatic reg_cycles(input int count);
+        repeat (count) @(negedge reg_clk);
+    endtask
+
+    task automatic wait_frames(input real frames);
+        #(frames * FRAME_NS);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Traffic set-up
+    // ------------------------------------------------------------------------
+
+    // Mixed STS-1 and STS-3c provisioning
+    function automatic frame_generator mixed_line(bit stm4, bit sdh, int groups[$], int group_offsets[$]);
+        frame_generator line = new(stm4, sdh, random_below(32), seed);
+        int slots = stm4 ? 12 : 48;
+        int step = stm4 ? 4 : 16;
+        bit used[48];
+        int special[3] = '{0, 522, 782};
+        foreach (groups[g]) begin
+            line.add_sts3c(groups[g], group_offsets[g]);
+            for (int m = 0; m < 3; m++) used[groups[g] + step * m] = 1'b1;
+        end
+        for (int t = 0; t < slots; t++) begin
+            if (!used[t]) begin
+                line.add_sts1(t, (t < 3) ? special[t] : random_below(POSITIONS));
+            end
+        end
+        return line;
+    endfunction
+
+    // Builds a drop map that moves STS-3c groups by group_shift and
+    // shuffles the STS-1 paths over the remaining drop timeslots
+    function automatic void plan_map(frame_generator line, drop_checker check, int group_shift, bit shuffle,
+                                     ref int map[48]);
+        int slots = line.stm4 ? 12 : 48;
+        int step = line.stm4 ? 4 : 16;
+        int groups = line.stm4 ? 4 : 16;
+        bit taken[48];
+        int singles[$];
+        int free_slots[$];
+        for (int d = 0; d < 48; d++) map[d] = UNEQUIPPED;
+        foreach (line.paths[id]) begin
+            if (line.paths[id].width == 3) begin
+                int target = (id + ((group_shift > 0) ? group_shift : 0)) % groups;
+                for (int m = 0; m < 3; m++) begin
+                    map[target + step * m] = id + step * m;
+                    taken[target + step * m] = 1'b1;
+                end
+                check.add_path(3, target, id);
+            end else if (line.paths[id].width == 1) begin
+                singles.push_back(id);
+            end
+        end
+        for (int d = 0; d < slots; d++) begin
+            if (!taken[d]) free_slots.push_back(d);
+        end
+        for (int index = free_slots.size() - 1; index > 0 && shuffle; index--) begin
+            int other = random_below(index + 1);
+            int keep = free_slots[index];
+            free_slots[index] = free_slots[other];
+            free_slots[other] = keep;
+        end
+        foreach (singles[s]) begin
+            map[free_slots[s]] = singles[s];
+            check.add_path(1, free_slots[s], singles[s]);
+        end
+    endfunction
+
+    task automatic load_map(input int map[48], input int slots);
+        logic [31:0] pending;
+        for (int d = 0; d < slots; d++) begin
+            reg_write(MAP_SHADOW + d, map[d]);
+        end
+        reg_write(MAP_CTRL, 32'h1);
+        for (int poll = 0; poll < 200; poll++) begin
+            reg_read(MAP_CTRL, pending);
+            if (!pending[0]) break;
+            #(2000);
+        end
+        if (pending[0]) fail("map switch still pending after 400 us");
+        for (int d = 0; d < slots; d++) begin
+            expect_read(MAP_ACTIVE + d, 32'h3F, map[d], "active map");
+        end
+    endtask
+
+    task automatic provision(input frame_generator line, input bit sts48c);
+        reg_write(PROV, {30'h0, sts48c, line.sdh});
+        reg_write(STS3C, {16'h0, line.sts3c_mask()});
+    endtask
+
+    // Rate switch through the register port, with both muxes confirmed
+    task automatic set_rate(input bit stm4);
+        logic [31:0] status;
+        reg_write(RATE, {31'h0, stm4});
+        for (int poll = 0; poll < 100; poll++) begin
+            reg_read(CLKSTAT, status);
+            if (status[5:4] == 2'b00 && status[7:6] == (stm4 ? 2'b10 : 2'b01) &&
+                status[9:8] == (stm4 ? 2'b10 : 2'b01)) break;
+        end
+        if (status[5:4] != 2'b00 || status[7:6] != (stm4 ? 2'b10 : 2'b01) || status[9:8] != (stm4 ? 2'b10 : 2'b01)) begin
+            fail($sformatf("rate %0d not reached, CLKSTAT %03h", stm4, status[9:0]));
+        end
+    endtask
+
+    // Waits until every drop path carrying traffic has met its first J1
+    task automatic wait_lock(input real max_frames, output bit locked);
+        realtime limit = $realtime + max_frames * FRAME_NS;
+        locked = 1'b0;
+        while ($realtime < limit) begin
+            #(1000);
+            if (scoreboard.all_locked()) begin
+                locked = 1'b1;
+                break;
+            end
+        end
+        if (!locked) begin
+            foreach (scoreboard.paths[p]) begin
+                if (scoreboard.paths[p].expect_traffic && !scoreboard.paths[p].locked) begin
+                    $display("  drop path %0d (source %0d) not locked, reader state %0d offset %0d",
+                             scoreboard.paths[p].primary, scoreboard.paths[p].source,
+                             scoreboard.paths[p].reader.state, scoreboard.paths[p].reader.offset);
+                end
+            end
+        end
+    endtask
+
+    // Line, provisioning and map for one traffic pattern, checked from lock on
+    // A negative group shift keeps every path in its own timeslots
+    task automatic start_traffic(input frame_generator line, input int group_shift, input bit sts48c,
+                                 input real max_frames, output bit locked);
+        int map[48];
+        line_drive = 1'b0;
+        drop_sample = 1'b0;
+        generator = line;
+        line_stm4 = line.stm4;
+        drop_stm4 = line.stm4;
+        scoreboard = new(line, line.sdh);
+        if (sts48c) begin
+            for (int d = 0; d < 48; d++) map[d] = d;
+            scoreboard.add_path(48, 0, 0);
+        end else begin
+            plan_map(line, scoreboard, group_shift, group_shift >= 0, map);
+        end
+        provision(line, sts48c);
+        load_map(map, line.slots);
+        active_map = map;
+        // The other rate's clocks stand still, as in a shelf without them
+        if (test_name != "rate" && test_name != "clocks") begin
+            stop_clock(line.stm4 ? 0 : 1, 1'b0, 1'b0);
+            stop_clock(line.stm4 ? 2 : 3, 1'b0, 1'b0);
+        end
+        line_drive = 1'b1;
+        drop_sample = 1'b1;
+        traffic_started = $realtime;
+        wait_lock(max_frames, locked);
+        $display("drop bus locked %0.2f frames after the line started", ($realtime - traffic_started) / FRAME_NS);
+        if (!locked) begin
+            fail("drop bus did not lock");
+        end else begin
+            scoreboard.enabled = 1'b1;
+        end
+    endtask
+
+    task automatic report_checker(input string what);
+        $display("%s: %0d drop cycles in window, %0d matched, %0d payload bytes checked, %0d faults",
+                 what, scoreboard.window_cycles, scoreboard.matched_cycles, scoreboard.bytes_checked, scoreboard.errors);
+        if (scoreboard.errors != 0) fail($sformatf("%s: %0d drop bus faults", what, scoreboard.errors));
+    endtask
+
+    // Interpreter status of every source path against the model's reader
+    task automatic check_pointer_status(input string what);
+        logic [31:0] status;
+        foreach (generator.paths[id]) begin
+            path_source path = generator.paths[id];
+            reg_read(PTR_STATUS + path.members[0], status);
+            if (status[1:0] != path.reader.state[1:0]) begin
+                fail($sformatf("%s: timeslot %0d state %0d, model %0d", what, id, status[1:0], path.reader.state));
+            end else if (path.reader.state == ST_NORM && status[13:4] != path.reader.offset[9:0]) begin
+                fail($sformatf("%s: timeslot %0d offset %0d, model %0d", what, id, status[13:4], path.reader.offset));
+            end
+            for (int m = 1; m < path.width && m < 3; m++) begin
+                reg_read(PTR_STATUS + path.members[m], status);
+                if (path.reader.state == ST_NORM && status[1:0] != ST_CONC[1:0]) begin
+                    fail($sformatf("%s: member timeslot %0d state %0d, expected concatenation", what, path.members[m], status[1:0]));
+                end
+            end
+        end
+    endtask
+
+    // Waits for the line to reach a row, so register reads avoid row 3
+    task automatic wait_line_row(input int row);
+        int guard = 0;
+        while (generator.line_row() != row && guard < 100000) begin
+            #(200);
+            guard++;
+        end
+    endtask
+
+    task automatic power_up();
+        line_los = 1'b0;
+        core_rst_n = 1'b0;
+        line_rst_n = 1'b0;
+        reg_rst_n = 1'b0;
+        #(400);
+        reg_rst_n = 1'b1;
+        line_rst_n = 1'b1;
+        core_rst_n = 1'b1;
+        reg_cycles(8);
+        expect_read(ID, 32'hFFFFFFFF, ID_VALUE, "identification");
+    endtask
+
+    // ========================================================================
+    // Runs
+    // ========================================================================
+
+    // ------------------------------------------------------------------------
+    // workload: STM-16, mixed paths, +ppm then -ppm
+    // ------------------------------------------------------------------------
+
+    task automatic run_workload();
+        frame_generator line;
+        bit             locked;
+        real            figure;
+        line = mixed_line(1'b0, 1'b0, '{0, 5, 10}, '{0, 782, 300});
+        rx78_period = 12.859;
+        start_traffic(line, 3, 1'b0, 6.0, locked);
+        if (!locked) return;
+        scoreboard.window_open = 1'b1;
+        wait_frames(1.6);
+        rx78_period = 12.861;
+        wait_frames(1.6);
+        figure = real'(scoreboard.matched_cycles) / real'(scoreboard.window_cycles);
+        $display("FIGURE words_per_cycle %0.6f", figure);
+        report_checker("workload");
+        if (figure < 0.9999) fail("words_per_cycle below 0.9999");
+        check_pointer_status("workload");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // stm4: STM-4 sustained traffic
+    // ------------------------------------------------------------------------
+
+    task automatic run_stm4(input real period, input string figure_name);
+        frame_generator line;
+        bit             locked;
+        real            figure;
+        set_rate(1'b1);
+        rx19_period = period;
+        line = mixed_line(1'b1, 1'b0, '{1}, '{782});
+        start_traffic(line, 2, 1'b0, 6.0, locked);
+        if (!locked) return;
+        scoreboard.window_open = 1'b1;
+        wait_frames(1.6);
+        figure = real'(scoreboard.matched_cycles) / real'(scoreboard.window_cycles);
+        $display("FIGURE %s %0.6f", figure_name, figure);
+        report_checker(figure_name);
+        if (figure < 0.9999) fail($sformatf("%s below 0.9999", figure_name));
+        expect_read(RATE, 32'h1, 32'h1, "rate after STM-4 traffic");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // sts48c: one STS-48c path with justifications
+    // ------------------------------------------------------------------------
+
+    task automatic run_sts48c();
+        frame_generator line;
+        bit             locked;
+        logic [31:0]    count_before;
+        logic [31:0]    count_after;
+        line = new(1'b0, 1'b0, 13, seed);
+        line.add_sts48c(400);
+        start_traffic(line, 0, 1'b1, 6.0, locked);
+        if (!locked) return;
+
+        // Justify only once acquisition is three frames old
+        wait_frames(1.5);
+        scoreboard.window_open = 1'b1;
+        reg_read(PTR_JUST, count_before);
+        line.justify(0, 1);
+        wait_frames(3.1);
+        line.justify(0, -1);
+        wait_frames(1.3);
+        reg_read(PTR_JUST, count_after);
+        if (count_after[15:0] - count_before[15:0] != 16'd2) begin
+            fail($sformatf("STS-48c justification counter moved by %0d, expected 2", count_after[15:0] - count_before[15:0]));
+        end
+        report_checker("sts48c");
+        check_pointer_status("sts48c");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // rate: STM-16 to STM-4 and back under traffic
+    // ------------------------------------------------------------------------
+
+    task automatic rate_switch(input bit stm4, input real phase, input int offset, output real frames);
+        frame_generator line;
+        realtime        acked_at;
+        realtime        locked_at;
+        bit             locked;
+        int             groups[$];
+        int             offsets[$];
+
+        // Wait for the chosen phase of the old line frame
+        wait_line_row(int'(phase * 9.0) % 9);
+        #((phase * 9.0 - $floor(phase * 9.0)) * FRAME_NS / 9.0);
+
+        groups.push_back(2);
+        offsets.push_back(offset);
+        if (!stm4) begin
+            groups.push_back(4);
+            offsets.push_back(782 - offset);
+        end
+        line = mixed_line(stm4, 1'b0, groups, offsets);
+        foreach (line.paths[id]) begin
+            if (line.paths[id].width == 1) begin
+                line.paths[id].offset = (id % 2) ? 782 : 0;
+                line.paths[id].ndf_offset = line.paths[id].offset;
+            end
+        end
+
+        drop_sample = 1'b0;
+        reg_write(RATE, {31'h0, stm4});
+        acked_at = $realtime;
+
+        // Line and drop bus follow the new rate from the acknowledge on
+        generator = line;
+        line_stm4 = stm4;
+        drop_stm4 = stm4;
+        scoreboard = new(line, 1'b0);
+        for (int d = 0; d < 48; d++) begin
+            if (line.path_of_slot[d] == d) begin
+                scoreboard.add_path(line.paths[d].width, d, d);
+            end
+        end
+        drop_sample = 1'b1;
+        wait_lock(8.0, locked);
+        if (!locked) begin
+            fail($sformatf("no payload on the drop bus 8 frames after the switch to rate %0d", stm4));
+            frames = 99.0;
+            return;
+        end
+        locked_at = 0;
+        foreach (scoreboard.paths[p]) begin
+            if (scoreboard.paths[p].lock_time > locked_at) locked_at = scoreboard.paths[p].lock_time;
+        end
+        frames = (locked_at - acked_at) / FRAME_NS;
+        scoreboard.enabled = 1'b1;
+        wait_frames(0.7);
+        report_checker($sformatf("rate %0d phase %0.2f pointer %0d", stm4, phase, offset));
+        $display("switch to rate %0d at phase %0.2f, pointer %0d: %0.3f frames", stm4, phase, offset, frames);
+    endtask
+
+    task automatic run_rate();
+        frame_generator line;
+        bit             locked;
+        real            frames;
+        real            worst = 0.0;
+
+        // STS-3c groups 2 and 4 in STM-16, group 2 in STM-4, same timeslots
+        line = mixed_line(1'b0, 1'b0, '{2, 4}, '{0, 782});
+        start_traffic(line, -1, 1'b0, 6.0, locked);
+        if (!locked) return;
+        scoreboard.window_open = 1'b1;
+        wait_frames(0.3);
+        report_checker("rate, before the switch");
+
+        // The seed moves the switch over the frame, from just after A1/A2 on
+        rate_switch(1'b1, 0.02 + 0.37 * ((seed - 1) % 3), 782, frames);
+        if (frames > worst) worst = frames;
+        $display("FIGURE rate_change_frames %0.3f", worst);
+        if (worst > 5.0) fail($sformatf("rate change took %0.3f STM-4 frames", worst));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // resets
+    // ------------------------------------------------------------------------
+
+    task automatic pulse_reset(input int domain, input int cycles);
+        case (domain)
+            0: core_rst_n = 1'b0;
+            1: line_rst_n = 1'b0;
+            default: reg_rst_n = 1'b0;
+        endcase
+        reg_cycles(cycles);
+        core_rst_n = 1'b1;
+        line_rst_n = 1'b1;
+        reg_rst_n = 1'b1;
+    endtask
+
+    // One access with a reset pulse of one domain at a chosen cycle
+    task automatic access_under_reset(input int domain, input int position, input bit write,
+                                      input logic [15:0] address, input logic [31:0] data,
+                                      output logic [31:0] read_data, output bit acked);
+        fork
+            host_access(write, address, data, read_data, acked, 2000);
+            begin
+                @(negedge reg_clk);
+                repeat (position) @(negedge reg_clk);
+                pulse_reset(domain, 3);
+            end
+        join
+    endtask
+
+    task automatic run_resets();
+        frame_generator line;
+        bit             locked;
+        bit             acked;
+        bit             error;
+        logic [31:0]    data;
+        string          names[3] = '{"core", "line", "reg"};
+
+        // STM-4, so that a lost rate bit shows
+        set_rate(1'b1);
+        line = mixed_line(1'b1, 1'b0, '{3}, '{400});
+        start_traffic(line, 1, 1'b0, 6.0, locked);
+        if (!locked) return;
+        wait_frames(0.2);
+
+        // Reg reset alone leaves rate and traffic alone
+        pulse_reset(2, 4);
+        reg_cycles(4);
+        expect_read(RATE, 32'h1, 32'h1, "rate after reg reset");
+        expect_read(CLKSTAT, 32'h3C0, 32'h280, "clock muxes after reg reset");
+        wait_frames(0.5);
+        report_checker("reg reset in traffic");
+
+        // Core reset alone, with the reg domain serving during it
+        scoreboard.enabled = 1'b0;
+        core_rst_n = 1'b0;
+        expect_read(ID, 32'hFFFFFFFF, ID_VALUE, "identification in core reset");
+        expect_read(HOSTSTAT, 32'h2, 32'h2, "core in reset flag");
+        reg_cycles(10);
+        core_rst_n = 1'b1;
+        reg_cycles(20);
+        expect_read(PROV, 32'h3, 32'h0, "provisioning after core reset");
+        take_error(error);
+        if (error) fail("access error 20 cycles after the core reset ended");
+        scoreboard.resync_all();
+        provision(line, 1'b0);
+        load_map(active_map, line.slots);
+        take_error(error);
+        if (error) fail("access error while provisioning after the core reset");
+        wait_lock(6.0, locked);
+        if (!locked) fail("traffic not back after core reset");
+        scoreboard.enabled = 1'b1;
+        wait_frames(0.3);
+        report_checker("core reset");
+
+        // Line reset alone, with core registers served during it
+        scoreboard.enabled = 1'b0;
+        line_rst_n = 1'b0;
+        expect_read(PROV, 32'h3, 32'h0, "core register in line reset");
+        expect_read(HOSTSTAT, 32'h4, 32'h4, "line in reset flag");
+        reg_cycles(10);
+        line_rst_n = 1'b1;
+        scoreboard.resync_all();
+        wait_lock(6.0, locked);
+        if (!locked) fail("traffic not back after line reset");
+        scoreboard.enabled = 1'b1;
+        wait_frames(0.3);
+        report_checker("line reset");
+        scoreboard.enabled = 1'b0;
+        drop_sample = 1'b0;
+
+        // Scratch words in data memory
+        for (int index = 0; index < 64; index++) begin
+            reg_write(DMEM + 16'h40 + index, 32'h0);
+        end
+
+        // Each reset at every cycle of one access
+        for (int domain = 0; domain < 3; domain++) begin
+            for (int position = 0; position < 20; position++) begin
+                logic [15:0] address = DMEM + 16'h40 + position;
+                logic [31:0] value = {8'hA5, domain[3:0], 4'h0, position[7:0], 8'h5A};
+                logic [31:0] stored;
+                access_under_reset(domain, position, 1'b1, address, value, data, acked);
+                if (!acked) begin
+                    fail($sformatf("%s reset at cycle %0d: write never completed", names[domain], position));
+                    continue;
+                end
+                reg_cycles(6);
+                take_error(error);
+                reg_read(address, stored);
+                if (!error && stored != value) begin
+                    fail($sformatf("%s reset at cycle %0d: write acknowledged without error but %04h holds %08h",
+                                   names[domain], position, address, stored));
+                end
+                if (stored != value && stored != 32'h0) begin
+                    fail($sformatf("%s reset at cycle %0d: %04h holds %08h", names[domain], position, address, stored));
+                end
+                access_under_reset(domain, position, 1'b0, address, 32'h0, data, acked);
+                reg_cycles(6);
+                take_error(error);
+                if (!acked) begin
+                    fail($sformatf("%s reset at cycle %0d: read never completed", names[domain], position));
+                end else if (!error && data != stored) begin
+                    fail($sformatf("%s reset at cycle %0d: read of %04h gave %08h, holds %08h",
+                                   names[domain], position, address, data, stored));
+                end
+                reg_write(address, 32'h0);
+            end
+        end
+
+        // No write may land on an address that was not given
+        for (int index = 0; index < 64; index++) begin
+            expect_read(DMEM + 16'h40 + index, 32'hFFFFFFFF, 32'h0, "scratch word after the reset sweep");
+        end
+
+        // Access in the first cycle after each reset ends
+        reg_write(DMEM + 16'h20, 32'h1234_5678);
+        for (int domain = 0; domain < 3; domain++) begin
+            case (domain)
+                0: core_rst_n = 1'b0;
+                1: line_rst_n = 1'b0;
+                default: reg_rst_n = 1'b0;
+            endcase
+            reg_cycles(5);
+            fork
+                begin
+                    @(negedge reg_clk);
+                    core_rst_n = 1'b1;
+                    line_rst_n = 1'b1;
+                    reg_rst_n = 1'b1;
+                end
+                host_access(1'b0, DMEM + 16'h20, 32'h0, data, acked, 2000);
+            join
+            take_error(error);
+            if (!acked) begin
+                fail($sformatf("access right after the %s reset never completed", names[domain]));
+            end else if (!error && data != 32'h1234_5678) begin
+                fail($sformatf("access right after the %s reset read %08h", names[domain], data));
+            end
+            expect_read(ID, 32'hFFFFFFFF, ID_VALUE, $sformatf("identification after the %s reset", names[domain]));
+        end
+
+        // A core reset ending around the 256-cycle timeout
+        reg_write(DMEM + 16'h21, 32'hCAFE_0001);
+        for (int release_at = 250; release_at <= 262; release_at += 2) begin
+            logic [31:0] stale;
+            core_rst_n = 1'b0;
+            reg_cycles(4);
+            fork
+                host_access(1'b1, DMEM + 16'h22, 32'hBAD0_0000 | release_at, data, acked, 2000);
+                begin
+                    reg_cycles(release_at);
+                    core_rst_n = 1'b1;
+                end
+            join
+            host_access(1'b0, DMEM + 16'h21, 32'h0, stale, acked, 2000);
+            take_error(error);
+            if (!acked) begin
+                fail($sformatf("read after the timeout race at %0d never completed", release_at));
+            end else if (!error && stale != 32'hCAFE_0001) begin
+                fail($sformatf("read after the timeout race at %0d returned %08h", release_at, stale));
+            end
+            reg_read(DMEM + 16'h21, data);
+            if (data != 32'hCAFE_0001) fail($sformatf("timeout race at %0d changed a word it was not given", release_at));
+        end
+        expect_read(RATE, 32'h1, 32'h1, "rate after the reset sweeps");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // clocks: each source stopped while selected
+    // ------------------------------------------------------------------------
+
+    task automatic stop_clock(input int source, input bit run, input logic level);
+        case (source)
+            0: begin sys78_level = level; sys78_run = run; end
+            1: begin bp19_level = level; bp19_run = run; end
+            2: begin rx78_level = level; rx78_run = run; end
+            default: begin rx19_level = level; rx19_run = run; end
+        endcase
+    endtask
+
+    task automatic run_clocks();
+        logic [31:0] status;
+        bit          acked;
+        bit          error;
+        logic [31:0] data;
+        string       names[4] = '{"sys78_clk", "bp19_clk", "rx78_clk", "rx19_clk"};
+
+        reg_write(REGIRQ_EN, 32'h1);
+        for (int source = 0; source < 4; source++) begin
+            for (int level = 0; level < 2; level++) begin
+                bit stm4 = source[0];
+                string what = $sformatf("%s stopped %s", names[source], level ? "high" : "low");
+
+                set_rate(stm4);
+                reg_write(REGIRQ_STAT, 32'h1);
+                reg_write(IRQ_EN, 32'h5);
+                stop_clock(source, 1'b0, level[0]);
+                reg_cycles(40);
+
+                reg_read(CLKSTAT, status);
+                if (status[source] != 1'b1) fail($sformatf("%s: absent flag not set, CLKSTAT %03h", what, status[9:0]));
+                if (!reg_irq) fail($sformatf("%s: no clock event interrupt", what));
+
+                // A core access with the core clock gone ends in an error
+                if (source < 2) begin
+                    host_access(1'b0, IRQ_EN, 32'h0, data, acked, 400);
+                    take_error(error);
+                    if (!acked) fail($sformatf("%s: core access hung", what));
+                    if (acked && !error) fail($sformatf("%s: core access completed without a clock", what));
+                end
+
+                // Switch away and use the core
+                reg_write(RATE, {31'h0, ~stm4});
+                for (int poll = 0; poll < 50; poll++) begin
+                    reg_read(CLKSTAT, status);
+                    if (status[5:4] == 2'b00) break;
+                end
+                if (status[5:4] != 2'b00) fail($sformatf("%s: switch away still pending, CLKSTAT %03h", what, status[9:0]));
+                if (source < 2 && status[7:6] != (stm4 ? 2'b01 : 2'b10)) begin
+                    fail($sformatf("%s: core not on the other clock, CLKSTAT %03h", what, status[9:0]));
+                end
+                if (source >= 2 && status[9:8] != (stm4 ? 2'b01 : 2'b10)) begin
+                    fail($sformatf("%s: line not on the other clock, CLKSTAT %03h", what, status[9:0]));
+                end
+                reg_write(IRQ_EN, 32'h3);
+                expect_read(IRQ_EN, 32'h7, 32'h3, $sformatf("%s: core register after the switch", what));
+                take_error(error);
+                if (error) fail($sformatf("%s: error after the switch", what));
+
+                // Restart and confirm the flag clears
+                stop_clock(source, 1'b1, level[0]);
+                reg_cycles(40);
+                reg_read(CLKSTAT, status);
+                if (status[3:0] != 4'h0) fail($sformatf("%s: absent flags %h after restart", what, status[3:0]));
+                reg_write(REGIRQ_STAT, 32'h1);
+                reg_cycles(4);
+                if (reg_irq) fail($sformatf("%s: clock interrupt did not clear", what));
+            end
+        end
+
+        // Traffic after all the switching
+        begin
+            frame_generator line;
+            bit             locked;
+            set_rate(1'b0);
+            line = mixed_line(1'b0, 1'b0, '{2}, '{100});
+            start_traffic(line, 0, 1'b0, 6.0, locked);
+            wait_frames(1.0);
+            report_checker("traffic after clock loss");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // pointers: NDF, justifications, LOP and AIS at both line offsets
+    // ------------------------------------------------------------------------
+
+    task automatic run_pointers();
+        frame_generator line;
+        bit             locked;
+        logic [31:0]    count_before[4];
+        logic [31:0]    count_after;
+        logic [31:0]    status;
+        logic [31:0]    b1_before;
+        logic [31:0]    b2_before;
+        logic [31:0]    b3_before;
+        int             watched[4] = '{3, 4, 8, 9};
+        int             lost = 20;
+        int             alarmed = 21;
+        int             moved = 22;
+        int             b3_path = 7;
+
+        line = mixed_line(1'b0, 1'b0, '{1}, '{200});
+        rx78_period = 12.859;
+        start_traffic(line, 0, 1'b0, 6.0, locked);
+        if (!locked) return;
+        wait_frames(1.5);
+        for (int index = 0; index < 4; index++) begin
+            reg_read(PTR_JUST + watched[index], count_before[index]);
+        end
+        reg_read(B1_COUNT, b1_before);
+        reg_read(B2_COUNT, b2_before);
+        reg_read(B3_COUNT + b3_path, b3_before);
+        reg_write(PATH_STICKY, 32'hFFFFFFFF);
+        reg_write(PATH_STICKY + 1, 32'hFFFF);
+
+        // New pointer with NDF, lost pointer and path AIS, while others justify
+        scoreboard.path_at(map_of(moved)).ignore = 1'b1;
+        scoreboard.path_at(map_of(lost)).ignore = 1'b1;
+        scoreboard.path_at(map_of(alarmed)).ignore = 1'b1;
+        line.new_pointer(moved, 650);
+        line.set_invalid(lost, 1'b1);
+        line.set_ais(alarmed, 1'b1);
+
+        // Justifications three frames apart, at +ppm then -ppm, with parity errors
+        for (int round = 0; round < 3; round++) begin
+            if (round == 1) rx78_period = 12.861;
+            line.justify(3, 1);
+            line.justify(4, -1);
+            line.justify(1, (round % 2) ? -1 : 1);
+            if (round < 2) begin
+                line.justify(8, 1);
+                line.justify(9, -1);
+            end
+            if (round == 0) begin
+                line.inject_b1(8'b0010_0101);
+                line.inject_b2(5, 8'b1000_0001);
+                line.inject_b2(17, 8'b0000_0100);
+                line.inject_b3(b3_path, 8'b0101_0101);
+            end
+            if (round == 1) begin
+                line.inject_b1(8'b1000_0000);
+                scoreboard.path_at(map_of(moved)).ignore = 1'b0;
+            end
+            wait_frames(3.2);
+        end
+        wait_frames(0.6);
+        wait_line_row(6);
+        check_pointer_status("in LOP and AIS, after justifications");
+        for (int index = 0; index < 4; index++) begin
+            int expected = (watched[index] < 8) ? 3 : 2;
+            reg_read(PTR_JUST + watched[index], count_after);
+            if (count_after[15:0] - count_before[index][15:0] != expected) begin
+                fail($sformatf("timeslot %0d justification count moved by %0d, expected %0d",
+                               watched[index], count_after[15:0] - count_before[index][15:0], expected));
+            end
+        end
+        expect_read(LOP_P, 32'h1 << lost, 32'h1 << lost, "LOP bits");
+        expect_read(AIS_P, 32'h1 << alarmed, 32'h1 << alarmed, "AIS bits");
+        expect_read(PATH_STICKY, (32'h1 << lost) | (32'h1 << alarmed), (32'h1 << lost) | (32'h1 << alarmed),
+                    "path alarm sticky");
+        expect_read(B1_COUNT, 32'hFFFFFFFF, b1_before + 4, "B1 count");
+        expect_read(B2_COUNT, 32'hFFFFFFFF, b2_before + 3, "B2 count");
+        expect_read(B3_COUNT + b3_path, 32'hFFFF, b3_before + 4, "B3 count");
+        expect_read(B3_COUNT + 8, 32'hFFFF, 32'h0, "B3 count of a clean path");
+
+        // Drop timeslots of the failed paths carry AIS
+        scoreboard.path_at(map_of(lost)).ignore = 1'b0;
+        scoreboard.path_at(map_of(alarmed)).ignore = 1'b0;
+        scoreboard.path_at(map_of(lost)).expect_traffic = 1'b0;
+        scoreboard.path_at(map_of(alarmed)).expect_traffic = 1'b0;
+        wait_frames(1.0);
+
+        // Recovery by three equal pointers
+        scoreboard.path_at(map_of(lost)).ignore = 1'b1;
+        scoreboard.path_at(map_of(alarmed)).ignore = 1'b1;
+        line.set_invalid(lost, 1'b0);
+        line.set_ais(alarmed, 1'b0);
+        wait_frames(4.2);
+        wait_line_row(6);
+        check_pointer_status("after recovery");
+        reg_read(LOP_P, status);
+        if (status != 32'h0) fail($sformatf("LOP bits %08h after recovery", status));
+        if (scoreboard.path_at(map_of(lost)).lock_count < 2 || scoreboard.path_at(map_of(alarmed)).lock_count < 2 ||
+            scoreboard.path_at(map_of(moved)).lock_count < 2) begin
+            fail("recovered paths not back on the drop bus");
+        end
+        report_checker("pointers");
+    endtask
+
+    // Drop timeslot that carries a source timeslot under the current map
+    function automatic int map_of(int source);
+        foreach (scoreboard.paths[p]) begin
+            if (scoreboard.paths[p].source == source) return scoreboard.paths[p].primary;
+        end
+        return 0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // bip: parity errors, line alarms and interrupts
+    // ------------------------------------------------------------------------
+
+    task automatic run_bip();
+        frame_generator line;
+        bit             locked;
+
+        line = mixed_line(1'b0, 1'b0, '{0}, '{10});
+        start_traffic(line, 0, 1'b0, 6.0, locked);
+        if (!locked) return;
+
+        // Interrupt routing
+        reg_write(IRQ_STAT, 32'h7);
+        reg_write(LINE_STICKY, 32'h7);
+        reg_write(IRQ_EN, 32'h1);
+        reg_write(REGIRQ_EN, 32'h2);
+        reg_cycles(20);
+        if (reg_irq) fail("interrupt raised before any alarm");
+
+        // Loss of signal
+        scoreboard.enabled = 1'b0;
+        line_los = 1'b1;
+        #(10000);
+        expect_read(LINE_ALARM, 32'h1, 32'h1, "LOS alarm");
+        reg_cycles(10);
+        if (!reg_irq) fail("no interrupt for LOS");
+        line_los = 1'b0;
+        wait_frames(1.5);
+        expect_read(LINE_ALARM, 32'h1, 32'h0, "LOS after the signal returns");
+        expect_read(LINE_STICKY, 32'h1, 32'h1, "LOS sticky");
+        expect_read(IRQ_STAT, 32'h1, 32'h1, "line alarm interrupt status");
+        reg_write(LINE_STICKY, 32'h7);
+        reg_write(IRQ_STAT, 32'h7);
+        reg_cycles(10);
+        if (reg_irq) fail("interrupt stays after clearing");
+        wait_frames(1.0);
+        reg_write(LINE_STICKY, 32'h7);
+        reg_write(IRQ_STAT, 32'h7);
+
+        // Out of frame after four errored framing patterns, no LOF
+        line.corrupt_framing(4);
+        wait_frames(4.8);
+        expect_read(LINE_STICKY, 32'h6, 32'h2, "OOF sticky without LOF");
+        expect_read(LINE_ALARM, 32'h4, 32'h0, "no LOF after 4 frames");
+        if (!reg_irq) fail("no interrupt for OOF");
+        wait_frames(2.5);
+        expect_read(LINE_ALARM, 32'h6, 32'h0, "in frame two frames after the framing returns");
+    endtask
+
+    // Loss of frame after 3 ms of OOF, on an STM-4 line below nominal rate
+    task automatic run_lof();
+        frame_generator line;
+        run_stm4(51.442, "stm4_slow_words_per_cycle");
+        line = generator;
+        scoreboard.enabled = 1'b0;
+        reg_write(LINE_STICKY, 32'h7);
+        line.corrupt_framing(36);
+        wait_frames(20.0);
+        expect_read(LINE_ALARM, 32'h6, 32'h2, "OOF stored 3 ms");
+        wait_frames(11.0);
+        expect_read(LINE_ALARM, 32'h6, 32'h6, "LOF after 3 ms");
+        wait_frames(9.0);
+        expect_read(LINE_ALARM, 32'h2, 32'h0, "in frame after the framing returns");
+        expect_read(LINE_STICKY, 32'h6, 32'h6, "LOF sticky");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // poh: POH bytes carried in H3 and the capture layout
+    // ------------------------------------------------------------------------
+
+    task automatic read_capture(input int frame, output bit found, output logic [15:0] bank_base);
+        logic [31:0] status;
+        logic [31:0] stamp_low;
+        logic [31:0] stamp_high;
+        found = 1'b0;
+        for (int poll = 0; poll < 400 && !found; poll++) begin
+            reg_read(CAP_STATUS, status);
+            bank_base = status[0] ? CAP_BANK_B : CAP_BANK_A;
+            reg_read(bank_base + 72, stamp_low);
+            reg_read(bank_base + 84, stamp_high);
+            if ({stamp_high[31:24], stamp_low[31:24]} == frame[15:0]) begin
+                found = 1'b1;
+            end else if (int'({stamp_high[31:24], stamp_low[31:24]}) > frame) begin
+                break;
+            end else begin
+                #(3000);
+            end
+        end
+    endtask
+
+    task automatic check_capture(input int frame, input logic [15:0] bank_base, input int slots_watched[$]);
+        logic [31:0] data;
+        int          row_words = 36;
+
+        // Overhead words holding the watched timeslots
+        foreach (slots_watched[s]) begin
+            int t = slots_watched[s];
+            for (int row = 0; row < ROWS; row++) begin
+                for (int column = 0; column < 3; column++) begin
+                    int index = column * 48 + t;
+                    logic [7:0] expected = generator.toh_history[frame][row * 144 + index];
+                    reg_read(bank_base + row * row_words + index / 4, data);
+                    if (data[31 - 8 * (index % 4) -: 8] != expected) begin
+                        fail($sformatf("capture frame %0d row %0d column %0d timeslot %0d: %02h, expected %02h",
+                                       frame, row, column, t, data[31 - 8 * (index % 4) -: 8], expected));
+                    end
+                end
+            end
+        end
+
+        // POH words by transport row and slot, and the path flags
+        foreach (slots_watched[s]) begin
+            int t = slots_watched[s];
+            int flag_expected;
+            for (int row = 0; row < ROWS; row++) begin
+                if (generator.poh_history.exists(frame) && generator.poh_history[frame].exists(row * 48 + t)) begin
+                    reg_read(bank_base + 324 + 12 * row + t / 4, data);
+                    if (data[31 - 8 * (t % 4) -: 8] != generator.poh_history[frame][row * 48 + t][7:0]) begin
+                        fail($sformatf("capture frame %0d POH row %0d timeslot %0d: %02h, expected %02h", frame, row, t,
+                                       data[31 - 8 * (t % 4) -: 8], generator.poh_history[frame][row * 48 + t][7:0]));
+                    end
+                end
+            end
+            flag_expected = (generator.j1_row.exists(frame) && generator.j1_row[frame].exists(t)) ?
+                            generator.j1_row[frame][t] : 15;
+            if (generator.h3_poh_flag.exists(frame) && generator.h3_poh_flag[frame].exists(t)) begin
+                flag_expected |= 8'h80;
+            end
+            reg_read(bank_base + 432 + t / 4, data);
+            if ((data[31 - 8 * (t % 4) -: 8] & 8'h8F) != flag_expected[7:0]) begin
+                fail($sformatf("capture frame %0d flags of timeslot %0d: %02h, expected %02h", frame, t,
+                               data[31 - 8 * (t % 4) -: 8], flag_expected[7:0]));
+            end
+        end
+    endtask
+
+    task automatic run_poh();
+        frame_generator line;
+        bit             locked;
+        bit             found;
+        logic [15:0]    bank_base;
+        int             watched[$] = '{5, 6, 7};
+        int             target;
+
+        line = mixed_line(1'b0, 1'b0, '{0}, '{300});
+        line.paths[5].offset = 522;
+        line.paths[5].ndf_offset = 522;
+        line.paths[6].offset = 0;
+        line.paths[6].ndf_offset = 0;
+        line.paths[7].offset = 86;
+        line.paths[7].ndf_offset = 86;
+        start_traffic(line, 0, 1'b0, 6.0, locked);
+        if (!locked) return;
+
+        // A plain frame
+        target = line.frame_number + 2;
+        read_capture(target, found, bank_base);
+        if (!found) fail($sformatf("frame %0d never seen in the capture banks", target));
+        else check_capture(target, bank_base, watched);
+
+        // Negative justifications put G1 (pointer 522) and J1 (pointer 0) into H3
+        wait_line_row(5);
+        line.justify(5, -1);
+        line.justify(6, -1);
+        target = line.frame_number + 1;
+        read_capture(target, found, bank_base);
+        if (!found) fail($sformatf("frame %0d never seen in the capture banks", target));
+        else check_capture(target, bank_base, watched);
+        if (!line.h3_poh_flag.exists(target) || !line.h3_poh_flag[target].exists(5) ||
+            !line.h3_poh_flag[target].exists(6)) begin
+            fail("model put no POH byte into H3");
+        end
+        wait_frames(0.5);
+        report_checker("poh");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // tsi: map switch with new data flags and an unequipped entry
+    // ------------------------------------------------------------------------
+
+    task automatic run_tsi();
+        frame_generator line;
+        bit             locked;
+        int             map[48];
+        int             changed[$];
+        int             ndf_before[48];
+        logic [31:0]    pending;
+
+        line = mixed_line(1'b0, 1'b0, '{2}, '{150});
+        line.paths[10].offset = 0;
+        line.paths[10].ndf_offset = 0;
+        line.paths[11].offset = 682;
+        line.paths[11].ndf_offset = 682;
+        start_traffic(line, 0, 1'b0, 6.0, locked);
+        if (!locked) return;
+        scoreboard.window_open = 1'b1;
+        wait_frames(0.3);
+
+        // Current map, read back
+        for (int d = 0; d < 48; d++) begin
+            logic [31:0] entry;
+            reg_read(MAP_ACTIVE + d, entry);
+            map[d] = entry[5:0];
+        end
+
+        // Swap two STS-1 sources (pointers 0 and 682), rotate three more, unequip one
+        begin
+            int a = map_of(10);
+            int b = map_of(11);
+            int c = map_of(12);
+            int e = map_of(13);
+            int f = map_of(14);
+            int u = map_of(15);
+            map[a] = 11;
+            map[b] = 10;
+            map[c] = 13;
+            map[e] = 14;
+            map[f] = 12;
+            map[u] = UNEQUIPPED;
+            changed = '{a, b, c, e, f, u};
+            scoreboard.remap(a, 11);
+            scoreboard.remap(b, 10);
+            scoreboard.remap(c, 13);
+            scoreboard.remap(e, 14);
+            scoreboard.remap(f, 12);
+            scoreboard.remap(u, -1);
+        end
+        foreach (changed[i]) ndf_before[changed[i]] = scoreboard.path_at(changed[i]).ndf_frames;
+        for (int d = 0; d < 48; d++) reg_write(MAP_SHADOW + d, map[d]);
+        reg_write(MAP_CTRL, 32'h1);
+        for (int poll = 0; poll < 100; poll++) begin
+            reg_read(MAP_CTRL, pending);
+            if (!pending[0]) break;
+            #(2000);
+        end
+        if (pending[0]) fail("map switch still pending");
+        scoreboard.remap_armed = 1'b1;
+        wait_frames(2.2);
+
+        foreach (changed[i]) begin
+            drop_path path = scoreboard.path_at(changed[i]);
+            if (path.remap_pending) begin
+                fail($sformatf("drop timeslot %0d: no new data flag or AIS after its source changed", changed[i]));
+            end else if (path.source >= 0 && path.ndf_frames == ndf_before[changed[i]]) begin
+                fail($sformatf("drop timeslot %0d: no new data flag after the map switch", changed[i]));
+            end else if (path.source >= 0 && !path.locked) begin
+                fail($sformatf("drop timeslot %0d not locked to its new source", changed[i]));
+            end
+        end
+        for (int d = 0; d < 48; d++) begin
+            expect_read(MAP_ACTIVE + d, 32'h3F, map[d], "active map after the switch");
+        end
+        report_checker("tsi");
+    endtask
+
+    // ------------------------------------------------------------------------
+    // mcu: program with load-use pairs, host port while it runs
+    // ------------------------------------------------------------------------
+
+    function automatic logic [31:0] op_i(int immediate, int source, int funct3, int destination, int opcode);
+        return {immediate[11:0], source[4:0], funct3[2:0], destination[4:0], opcode[6:0]};
+    endfunction
+
+    function automatic logic [31:0] op_s(int immediate, int value, int base, int funct3);
+        return {immediate[11:5], value[4:0], base[4:0], funct3[2:0], immediate[4:0], 7'b0100011};
+    endfunction
+
+    function automatic logic [31:0] op_r(int funct7, int second, int first, int funct3, int destination);
+        return {funct7[6:0], second[4:0], first[4:0], funct3[2:0], destination[4:0], 7'b0110011};
+    endfunction
+
+    function automatic logic [31:0] op_b(int offset, int second, int first, int funct3);
+        return {offset[12], offset[10:5], second[4:0], first[4:0], funct3[2:0], offset[4:1], offset[11], 7'b1100011};
+    endfunction
+
+    function automatic logic [31:0] op_lui(int upper, int destination);
+        return {upper[19:0], destination[4:0], 7'b0110111};
+    endfunction
+
+    function automatic logic [31:0] op_jal(int offset, int destination);
+        return {offset[20], offset[10:1], offset[11], offset[19:12], destination[4:0], 7'b1101111};
+    endfunction
+
+    task automatic run_mcu();
+        logic [31:0] program_words[$];
+        logic [31:0] data;
+        logic [31:0] sum = 32'h0;
+        int          stub;
+        int          loop;
+
+        reg_write(MCU_CTRL, 32'h0);
+        reg_write(PROV, 32'h1);
+
+        // Data: sixteen words, the low byte of odd ones zero
+        for (int index = 0; index < 16; index++) begin
+            logic [31:0] value = {8'h10 + index[7:0], 8'h3C, (index % 2) ? 8'h00 : 8'h77, 8'h01 + index[7:0]};
+            reg_write(DMEM + index, value);
+            sum += value;
+            if (value[15:8] != 8'h00) sum += 32'h1;
+        end
+        for (int index = 64; index < 72; index++) reg_write(DMEM + index, 32'h0);
+
+        // Program
+        program_words.push_back(op_lui(32'h10000, 1));             // x1 = data base
+        program_words.push_back(op_i(0, 0, 0, 2, 7'b0010011));      // x2 = 0
+        program_words.push_back(op_i(16, 0, 0, 3, 7'b0010011));     // x3 = 16
+        loop = program_words.size();
+        program_words.push_back(op_i(0, 1, 3'b010, 4, 7'b0000011)); // lw x4, 0(x1)
+        program_words.push_back(op_r(0, 4, 2, 0, 2));               // add x2, x2, x4
+        program_words.push_back(op_i(1, 1, 3'b100, 5, 7'b0000011)); // lbu x5, 1(x1)
+        program_words.push_back(op_b(8, 0, 5, 3'b000));             // beq x5, x0, +8
+        program_words.push_back(op_i(1, 2, 0, 2, 7'b0010011));      // addi x2, x2, 1
+        program_words.push_back(op_i(4, 1, 0, 1, 7'b0010011));      // addi x1, x1, 4
+        program_words.push_back(op_i(-1, 3, 0, 3, 7'b0010011));     // addi x3, x3, -1
+        program_words.push_back(op_b((loop - program_words.size()) * 4, 0, 3, 3'b001)); // bne x3, x0, loop
+        program_words.push_back(op_lui(32'h10000, 6));              // x6 = data base
+        program_words.push_back(op_s(256, 2, 6, 3'b010));           // sw x2, 256(x6)
+        program_words.push_back(op_lui(32'h20000, 7));              // x7 = register bus
+        program_words.push_back(op_i(32'h400, 7, 3'b010, 8, 7'b0000011)); // lw x8, PROV
+        program_words.push_back(op_s(260, 8, 6, 3'b010));           // sw x8, 260(x6)
+        program_words.push_back(op_i(1, 0, 0, 9, 7'b0010011));      // x9 = 1
+        program_words.push_back(op_s(264, 9, 6, 3'b010));           // sw x9, 264(x6)
+        stub = program_words.size();
+        program_words.push_back(op_jal(0, 0));                      // spin until patched
+        program_words.push_back(op_i(2, 0, 0, 9, 7'b0010011));      // x9 = 2
+        program_words.push_back(op_s(268, 9, 6, 3'b010));           // sw x9, 268(x6)
+        program_words.push_back(op_jal(0, 0));
+        foreach (program_words[index]) reg_write(IMEM + index, program_words[index]);
+        foreach (program_words[index]) expect_read(IMEM + index, 32'hFFFFFFFF, program_words[index], "instruction memory");
+
+        // Run, with host data-memory traffic alongside
+        reg_write(MCU_CTRL, 32'h1);
+        for (int index = 0; index < 16; index++) begin
+            expect_read(DMEM + index, 32'hFFFFFFFF,
+                        {8'h10 + index[7:0], 8'h3C, (index % 2) ? 8'h00 : 8'h77, 8'h01 + index[7:0]},
+                        "data memory while the MCU runs");
+        end
+        for (int poll = 0; poll < 200; poll++) begin
+            reg_read(DMEM + 66, data);
+            if (data == 32'h1) break;
+        end
+        if (data != 32'h1) fail("MCU program did not finish");
+        expect_read(DMEM + 64, 32'hFFFFFFFF, sum, "MCU sum with load-use pairs");
+        expect_read(DMEM + 65, 32'h3, 32'h1, "MCU read of PROV over the register bus");
+
+        // Patch the spin loop while the MCU fetches it
+        reg_write(IMEM + stub, op_jal(4, 0));
+        for (int poll = 0; poll < 200; poll++) begin
+            reg_read(DMEM + 67, data);
+            if (data == 32'h2) break;
+        end
+        if (data != 32'h2) fail("instruction-memory write while running did not take effect");
+        expect_read(ID, 32'hFFFFFFFF, ID_VALUE, "identification");
+    endtask
+
+    // ========================================================================
+    // Main
+    // ========================================================================
+
+    initial begin
+        real watchdog_ns;
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        random_state = 32'h1234_5678 ^ seed;
+        void'(random_next());
+
+        watchdog_ns = 12.0e6;
+        fork
+            begin
+                #(watchdog_ns);
+                $display("[%0t] watchdog expired in run %s", $realtime, test_name);
+                $display("BENCH FAIL");
+                $finish;
+            end
+        join_none
+
+        power_up();
+        case (test_name)
+            "workload": run_workload();
+            "stm4":     run_stm4(51.438, "stm4_words_per_cycle");
+            "sts48c":   run_sts48c();
+            "rate":     run_rate();
+            "resets":   run_resets();
+            "clocks":   run_clocks();
+            "pointers": run_pointers();
+            "bip":      run_bip();
+            "poh":      run_poh();
+            "tsi":      run_tsi();
+            "mcu":      run_mcu();
+            "lof":      run_lof();
+            default:    fail($sformatf("unknown run %s", test_name));
+        endcase
+
+        $display("run %s: %0d failures, %0.1f us simulated", test_name, failures, $realtime / 1000.0);
+        if (failures == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule
