@@ -209,7 +209,10 @@ package adm_model_pkg;
             if (state == ST_NORM) begin
                 i_flips = ones((value ^ offset[9:0]) & I_BITS);
                 d_flips = ones((value ^ offset[9:0]) & D_BITS);
-                if (i_flips >= 3 && d_flips < 3 && since_adjust >= 3) begin
+
+                // Three quiet frames must pass, so the fourth frame after the
+                // last justification or NDF is the first that can move
+                if (i_flips >= 3 && d_flips < 3 && since_adjust >= 4) begin
                     if (strict && (value ^ offset[9:0]) != I_BITS) begin
                         fault = "increment with bit errors";
                     end
@@ -220,7 +223,7 @@ package adm_model_pkg;
                     adjust_count++;
                     return ACT_INC;
                 end
-                if (d_flips >= 3 && i_flips < 3 && since_adjust >= 3) begin
+                if (d_flips >= 3 && i_flips < 3 && since_adjust >= 4) begin
                     if (strict && (value ^ offset[9:0]) != D_BITS) begin
                         fault = "decrement with bit errors";
                     end
@@ -232,7 +235,7 @@ package adm_model_pkg;
                     return ACT_DEC;
                 end
                 if (i_flips >= 3 || d_flips >= 3) begin
-                    fault = "justification less than three frames after the last";
+                    fault = "justification within three frames of the last";
                 end else begin
                     fault = $sformatf("pointer moved from %0d to %0d without a new data flag", offset, value);
                 end
@@ -834,6 +837,10 @@ package adm_model_pkg;
         bit         first_match_seen;
         logic [7:0] member_h1[48];
         bit         remap_armed;
+        int         at_row;
+        int         at_column;
+        realtime    first_valid_time;
+        realtime    first_j1_time;
 
         function new(frame_generator generator, bit sdh_mode);
             source = generator;
@@ -852,6 +859,8 @@ package adm_model_pkg;
             matched_cycles = 0;
             bytes_checked = 0;
             first_match_seen = 0;
+            first_valid_time = 0;
+            first_j1_time = 0;
             for (int t = 0; t < 48; t++) begin
                 path_of_slot[t] = -1;
                 member_of_slot[t] = 0;
@@ -955,6 +964,8 @@ package adm_model_pkg;
             cycle_ok = 1;
             row = word_index / row_words;
             row_word = word_index % row_words;
+            if (valid != 4'h0 && first_valid_time == 0) first_valid_time = $realtime;
+            if (j1 != 4'h0 && first_j1_time == 0) first_j1_time = $realtime;
             for (int lane = 0; lane < 4; lane++) begin
                 check_byte(row, 4 * row_word + lane, data[31 - 8 * lane -: 8], valid[lane], j1[lane]);
             end
@@ -991,6 +1002,8 @@ package adm_model_pkg;
             if (path_of_slot[t] < 0) begin
                 return;
             end
+            at_row = row;
+            at_column = column;
             path = paths[path_of_slot[t]];
             member = member_of_slot[t];
             if (path.ignore && !(row == 3 && column < 2)) begin
@@ -1195,8 +1208,9 @@ package adm_model_pkg;
             expected = source.expected_byte(path.source, path.frame, path.index);
             bytes_checked++;
             if (value != expected) begin
-                if (enabled) fault($sformatf("drop path %0d (source %0d) SPE %0d byte %0d is %02h, expected %02h",
-                                             path.primary, path.source, path.frame, path.index, value, expected));
+                if (enabled) fault($sformatf("drop path %0d (source %0d) row %0d column %0d: SPE %0d byte %0d is %02h, expected %02h",
+                                             path.primary, path.source, at_row, at_column, path.frame, path.index,
+                                             value, expected));
             end else begin
                 path.bytes_matched++;
                 if (!first_match_seen && path.index > 0) begin

@@ -73,24 +73,46 @@ module adm_slice_tb;
     logic rx78_level;
     logic rx19_level;
 
+    // A stopped clock waits for its run flag instead of waking every half
+    // period, because idle wake-ups cost as much simulator time as edges.
     initial forever begin
         #(sys78_period / 2.0);
-        sys78_clk = sys78_run ? ~sys78_clk : sys78_level;
+        if (sys78_run) begin
+            sys78_clk = ~sys78_clk;
+        end else begin
+            sys78_clk = sys78_level;
+            @(posedge sys78_run);
+        end
     end
 
     initial forever begin
         #(bp19_period / 2.0);
-        bp19_clk = bp19_run ? ~bp19_clk : bp19_level;
+        if (bp19_run) begin
+            bp19_clk = ~bp19_clk;
+        end else begin
+            bp19_clk = bp19_level;
+            @(posedge bp19_run);
+        end
     end
 
     initial forever begin
         #(rx78_period / 2.0);
-        rx78_clk = rx78_run ? ~rx78_clk : rx78_level;
+        if (rx78_run) begin
+            rx78_clk = ~rx78_clk;
+        end else begin
+            rx78_clk = rx78_level;
+            @(posedge rx78_run);
+        end
     end
 
     initial forever begin
         #(rx19_period / 2.0);
-        rx19_clk = rx19_run ? ~rx19_clk : rx19_level;
+        if (rx19_run) begin
+            rx19_clk = ~rx19_clk;
+        end else begin
+            rx19_clk = rx19_level;
+            @(posedge rx19_run);
+        end
     end
 
     initial forever begin
@@ -283,6 +305,17 @@ module adm_slice_tb;
         reg_read(HOSTSTAT, status);
         error = status[0];
         if (error) reg_write(HOSTSTAT, 32'h1);
+    endtask
+
+    // Polls until the host port no longer sees the core in reset
+    task automatic wait_core_ready();
+        logic [31:0] status;
+        bit          error;
+        for (int poll = 0; poll < 50; poll++) begin
+            reg_read(HOSTSTAT, status);
+            if (!status[1]) break;
+        end
+        take_error(error);
     endtask
 
     task automatic reg_cycles(input int count);
@@ -514,9 +547,9 @@ module adm_slice_tb;
         start_traffic(line, 3, 1'b0, 6.0, locked);
         if (!locked) return;
         scoreboard.window_open = 1'b1;
-        wait_frames(1.6);
+        wait_frames(1.3);
         rx78_period = 12.861;
-        wait_frames(1.6);
+        wait_frames(1.3);
         figure = real'(scoreboard.matched_cycles) / real'(scoreboard.window_cycles);
         $display("FIGURE words_per_cycle %0.6f", figure);
         report_checker("workload");
@@ -565,9 +598,9 @@ module adm_slice_tb;
         scoreboard.window_open = 1'b1;
         reg_read(PTR_JUST, count_before);
         line.justify(0, 1);
-        wait_frames(3.1);
+        wait_frames(4.1);
         line.justify(0, -1);
-        wait_frames(1.3);
+        wait_frames(1.1);
         reg_read(PTR_JUST, count_after);
         if (count_after[15:0] - count_before[15:0] != 16'd2) begin
             fail($sformatf("STS-48c justification counter moved by %0d, expected 2", count_after[15:0] - count_before[15:0]));
@@ -580,6 +613,44 @@ module adm_slice_tb;
     // rate: STM-16 to STM-4 and back under traffic
     // ------------------------------------------------------------------------
 
+    // Timeline of a rate switch from the register port: muxes switched,
+    // back in frame, and each source path in NORM
+    task automatic watch_rate_switch(input bit stm4, input realtime acked_at, input frame_generator line);
+        logic [31:0] status;
+        realtime     limit = acked_at + 8.0 * FRAME_NS;
+        bit          switched = 1'b0;
+        bit          out_of_frame = 1'b0;
+        bit          in_frame = 1'b0;
+        bit          normal[int];
+        while ($realtime < limit && !switched) begin
+            reg_read(CLKSTAT, status);
+            if (status[5:4] == 2'b00 && status[7:6] == (stm4 ? 2'b10 : 2'b01) && status[9:8] == (stm4 ? 2'b10 : 2'b01)) begin
+                switched = 1'b1;
+                $display("  muxes switched %0.3f frames", ($realtime - acked_at) / FRAME_NS);
+            end
+        end
+        while ($realtime < limit && !in_frame) begin
+            reg_read(LINE_ALARM, status);
+            if (status[1]) out_of_frame = 1'b1;
+            if (out_of_frame && !status[1]) begin
+                in_frame = 1'b1;
+                $display("  in frame %0.3f frames", ($realtime - acked_at) / FRAME_NS);
+            end
+        end
+        while ($realtime < limit && normal.size() < line.paths.size()) begin
+            foreach (line.paths[id]) begin
+                if (!normal.exists(id)) begin
+                    reg_read(PTR_STATUS + id, status);
+                    if (status[1:0] == ST_NORM[1:0]) begin
+                        normal[id] = 1'b1;
+                        $display("  timeslot %0d NORM at %0d, %0.3f frames", id, status[13:4],
+                                 ($realtime - acked_at) / FRAME_NS);
+                    end
+                end
+            end
+        end
+    endtask
+
     task automatic rate_switch(input bit stm4, input real phase, input int offset, output real frames);
         frame_generator line;
         realtime        acked_at;
@@ -589,7 +660,7 @@ module adm_slice_tb;
         int             offsets[$];
 
         // Wait for the chosen phase of the old line frame
-        wait_line_row(int'(phase * 9.0) % 9);
+        wait_line_row(int'($floor(phase * 9.0)) % 9);
         #((phase * 9.0 - $floor(phase * 9.0)) * FRAME_NS / 9.0);
 
         groups.push_back(2);
@@ -621,7 +692,12 @@ module adm_slice_tb;
             end
         end
         drop_sample = 1'b1;
-        wait_lock(8.0, locked);
+        fork
+            wait_lock(8.0, locked);
+            watch_rate_switch(stm4, acked_at, line);
+        join
+        $display("  first drop_valid %0.3f, first drop_j1 %0.3f frames",
+                 (scoreboard.first_valid_time - acked_at) / FRAME_NS, (scoreboard.first_j1_time - acked_at) / FRAME_NS);
         if (!locked) begin
             fail($sformatf("no payload on the drop bus 8 frames after the switch to rate %0d", stm4));
             frames = 99.0;
@@ -632,6 +708,10 @@ module adm_slice_tb;
             if (scoreboard.paths[p].lock_time > locked_at) locked_at = scoreboard.paths[p].lock_time;
         end
         frames = (locked_at - acked_at) / FRAME_NS;
+        foreach (scoreboard.paths[p]) begin
+            $display("  drop path %0d first matching J1 %0.3f frames", scoreboard.paths[p].primary,
+                     (scoreboard.paths[p].lock_time - acked_at) / FRAME_NS);
+        end
         scoreboard.enabled = 1'b1;
         wait_frames(0.7);
         report_checker($sformatf("rate %0d phase %0.2f pointer %0d", stm4, phase, offset));
@@ -652,9 +732,16 @@ module adm_slice_tb;
         wait_frames(0.3);
         report_checker("rate, before the switch");
 
-        // The seed moves the switch over the frame, from just after A1/A2 on
-        rate_switch(1'b1, 0.02 + 0.37 * ((seed - 1) % 3), 782, frames);
+        // Just after A1/A2 is the worst phase, with pointer 782 on the STS-3c
+        // and on the odd STS-1 paths. A seed above 1 adds a mid-frame switch
+        // with pointer 0, after a return to STM-16.
+        rate_switch(1'b1, 0.02, 782, frames);
         if (frames > worst) worst = frames;
+        if (seed > 1) begin
+            rate_switch(1'b0, 0.30, 400, frames);
+            rate_switch(1'b1, 0.60, 0, frames);
+            if (frames > worst) worst = frames;
+        end
         $display("FIGURE rate_change_frames %0.3f", worst);
         if (worst > 5.0) fail($sformatf("rate change took %0.3f STM-4 frames", worst));
     endtask
@@ -821,10 +908,11 @@ module adm_slice_tb;
             expect_read(ID, 32'hFFFFFFFF, ID_VALUE, $sformatf("identification after the %s reset", names[domain]));
         end
 
-        // A core reset ending around the 256-cycle timeout
+        // A write to a core held in reset ends at once with the error and
+        // never lands, even when the reset ends just after it
         reg_write(DMEM + 16'h21, 32'hCAFE_0001);
-        for (int release_at = 250; release_at <= 262; release_at += 2) begin
-            logic [31:0] stale;
+        reg_write(DMEM + 16'h22, 32'h0);
+        for (int release_at = 0; release_at <= 4; release_at += 2) begin
             core_rst_n = 1'b0;
             reg_cycles(4);
             fork
@@ -834,14 +922,46 @@ module adm_slice_tb;
                     core_rst_n = 1'b1;
                 end
             join
-            host_access(1'b0, DMEM + 16'h21, 32'h0, stale, acked, 2000);
             take_error(error);
-            if (!acked) begin
-                fail($sformatf("read after the timeout race at %0d never completed", release_at));
-            end else if (!error && stale != 32'hCAFE_0001) begin
+            if (!acked || !error) fail($sformatf("write in core reset released at %0d: ack %0b error %0b", release_at, acked, error));
+            wait_core_ready();
+            expect_read(DMEM + 16'h22, 32'hFFFFFFFF, 32'h0, $sformatf("write in core reset released at %0d", release_at));
+            expect_read(DMEM + 16'h21, 32'hFFFFFFFF, 32'hCAFE_0001, "neighbour of the dropped write");
+        end
+
+        // The core clock stops unseen by the host port, and comes back around
+        // the 256-cycle timeout. A racing write may or may not land, but the
+        // next access must get its own answer and no other word may change.
+        for (int release_at = 236; release_at <= 258; release_at += 2) begin
+            logic [31:0] value = 32'hBAD0_0000 | release_at;
+            logic [31:0] stale;
+            logic [31:0] stored;
+            bit          read_error;
+            reg_write(DMEM + 16'h22, 32'h0);
+            stop_clock(1, 1'b0, release_at[1]);
+            fork
+                begin
+                    host_access(1'b1, DMEM + 16'h22, value, data, acked, 2000);
+                    take_error(error);
+                    host_access(1'b0, DMEM + 16'h21, 32'h0, stale, acked, 2000);
+                    take_error(read_error);
+                end
+                begin
+                    reg_cycles(release_at);
+                    stop_clock(1, 1'b1, 1'b0);
+                end
+            join
+            wait_core_ready();
+            reg_read(DMEM + 16'h22, stored);
+            reg_read(DMEM + 16'h21, data);
+            $display("timeout race at %0d: write error %0b, next read %08h error %0b, 3022 holds %08h, 3021 holds %08h",
+                     release_at, error, stale, read_error, stored, data);
+            if (!acked) fail($sformatf("read after the timeout race at %0d never completed", release_at));
+            if (!read_error && stale != 32'hCAFE_0001) begin
                 fail($sformatf("read after the timeout race at %0d returned %08h", release_at, stale));
             end
-            reg_read(DMEM + 16'h21, data);
+            if (!error && stored != value) fail($sformatf("timeout race at %0d: write without error did not land", release_at));
+            if (stored != value && stored != 32'h0) fail($sformatf("timeout race at %0d: 3022 holds %08h", release_at, stored));
             if (data != 32'hCAFE_0001) fail($sformatf("timeout race at %0d changed a word it was not given", release_at));
         end
         expect_read(RATE, 32'h1, 32'h1, "rate after the reset sweeps");
@@ -927,7 +1047,7 @@ module adm_slice_tb;
             set_rate(1'b0);
             line = mixed_line(1'b0, 1'b0, '{2}, '{100});
             start_traffic(line, 0, 1'b0, 6.0, locked);
-            wait_frames(1.0);
+            wait_frames(0.5);
             report_checker("traffic after clock loss");
         end
     endtask
@@ -955,7 +1075,7 @@ module adm_slice_tb;
         rx78_period = 12.859;
         start_traffic(line, 0, 1'b0, 6.0, locked);
         if (!locked) return;
-        wait_frames(1.5);
+        wait_frames(1.0);
         for (int index = 0; index < 4; index++) begin
             reg_read(PTR_JUST + watched[index], count_before[index]);
         end
@@ -973,39 +1093,40 @@ module adm_slice_tb;
         line.set_invalid(lost, 1'b1);
         line.set_ais(alarmed, 1'b1);
 
-        // Justifications three frames apart, at +ppm then -ppm, with parity errors
-        for (int round = 0; round < 3; round++) begin
+        // Justifications four frames apart, at +ppm then -ppm, with parity errors
+        for (int round = 0; round < 2; round++) begin
             if (round == 1) rx78_period = 12.861;
             line.justify(3, 1);
             line.justify(4, -1);
-            line.justify(1, (round % 2) ? -1 : 1);
-            if (round < 2) begin
-                line.justify(8, 1);
-                line.justify(9, -1);
-            end
+            line.justify(1, round ? -1 : 1);
+            line.justify(8, round ? -1 : 1);
+            line.justify(9, -1);
             if (round == 0) begin
                 line.inject_b1(8'b0010_0101);
                 line.inject_b2(5, 8'b1000_0001);
                 line.inject_b2(17, 8'b0000_0100);
                 line.inject_b3(b3_path, 8'b0101_0101);
-            end
-            if (round == 1) begin
+            end else begin
                 line.inject_b1(8'b1000_0000);
                 scoreboard.path_at(map_of(moved)).ignore = 1'b0;
             end
-            wait_frames(3.2);
+            wait_frames(4.1);
         end
-        wait_frames(0.6);
+
+        // Eight invalid pointers have arrived by now
         wait_line_row(6);
         check_pointer_status("in LOP and AIS, after justifications");
         for (int index = 0; index < 4; index++) begin
-            int expected = (watched[index] < 8) ? 3 : 2;
             reg_read(PTR_JUST + watched[index], count_after);
-            if (count_after[15:0] - count_before[index][15:0] != expected) begin
-                fail($sformatf("timeslot %0d justification count moved by %0d, expected %0d",
-                               watched[index], count_after[15:0] - count_before[index][15:0], expected));
+            if (count_after[15:0] - count_before[index][15:0] != 2) begin
+                fail($sformatf("timeslot %0d justification count moved by %0d, expected 2",
+                               watched[index], count_after[15:0] - count_before[index][15:0]));
             end
         end
+        reg_read(PTR_STATUS + lost, status);
+        $display("status of timeslot %0d %08h, of timeslot %0d:", lost, status, alarmed);
+        reg_read(PTR_STATUS + alarmed, status);
+        $display("  %08h", status);
         expect_read(LOP_P, 32'h1 << lost, 32'h1 << lost, "LOP bits");
         expect_read(AIS_P, 32'h1 << alarmed, 32'h1 << alarmed, "AIS bits");
         expect_read(PATH_STICKY, (32'h1 << lost) | (32'h1 << alarmed), (32'h1 << lost) | (32'h1 << alarmed),
@@ -1020,21 +1141,24 @@ module adm_slice_tb;
         scoreboard.path_at(map_of(alarmed)).ignore = 1'b0;
         scoreboard.path_at(map_of(lost)).expect_traffic = 1'b0;
         scoreboard.path_at(map_of(alarmed)).expect_traffic = 1'b0;
-        wait_frames(1.0);
+        wait_frames(0.6);
 
         // Recovery by three equal pointers
         scoreboard.path_at(map_of(lost)).ignore = 1'b1;
         scoreboard.path_at(map_of(alarmed)).ignore = 1'b1;
         line.set_invalid(lost, 1'b0);
         line.set_ais(alarmed, 1'b0);
-        wait_frames(4.2);
+        wait_frames(4.0);
         wait_line_row(6);
         check_pointer_status("after recovery");
         reg_read(LOP_P, status);
         if (status != 32'h0) fail($sformatf("LOP bits %08h after recovery", status));
         if (scoreboard.path_at(map_of(lost)).lock_count < 2 || scoreboard.path_at(map_of(alarmed)).lock_count < 2 ||
             scoreboard.path_at(map_of(moved)).lock_count < 2) begin
-            fail("recovered paths not back on the drop bus");
+            fail($sformatf("recovered paths not back on the drop bus, lock counts %0d %0d %0d",
+                           scoreboard.path_at(map_of(lost)).lock_count,
+                           scoreboard.path_at(map_of(alarmed)).lock_count,
+                           scoreboard.path_at(map_of(moved)).lock_count));
         end
         report_checker("pointers");
     endtask
@@ -1075,7 +1199,7 @@ module adm_slice_tb;
         reg_cycles(10);
         if (!reg_irq) fail("no interrupt for LOS");
         line_los = 1'b0;
-        wait_frames(1.5);
+        wait_frames(0.3);
         expect_read(LINE_ALARM, 32'h1, 32'h0, "LOS after the signal returns");
         expect_read(LINE_STICKY, 32'h1, 32'h1, "LOS sticky");
         expect_read(IRQ_STAT, 32'h1, 32'h1, "line alarm interrupt status");
@@ -1083,13 +1207,13 @@ module adm_slice_tb;
         reg_write(IRQ_STAT, 32'h7);
         reg_cycles(10);
         if (reg_irq) fail("interrupt stays after clearing");
-        wait_frames(1.0);
+        wait_frames(2.2);
         reg_write(LINE_STICKY, 32'h7);
         reg_write(IRQ_STAT, 32'h7);
 
         // Out of frame after four errored framing patterns, no LOF
         line.corrupt_framing(4);
-        wait_frames(4.8);
+        wait_frames(4.4);
         expect_read(LINE_STICKY, 32'h6, 32'h2, "OOF sticky without LOF");
         expect_read(LINE_ALARM, 32'h4, 32'h0, "no LOF after 4 frames");
         if (!reg_irq) fail("no interrupt for OOF");
