@@ -1,0 +1,78 @@
+# ============================================================================
+# floorplan.tcl
+# L-shaped core checks, pins and clock-reach keep-outs
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The die is a polygon and the rows fill an L. The reentrant corner is the one
+# die vertex that lies on no side of the bounding box, and the core's corner
+# sits one margin inside it.
+set core_box [$block getCoreArea]
+set core_x0  [$core_box xMin]
+set core_y0  [$core_box yMin]
+set core_x1  [$core_box xMax]
+set core_y1  [$core_box yMax]
+set die_box  [$block getDieArea]
+
+set notch_x ""
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x != [$die_box xMin] && $x != [$die_box xMax] && $y != [$die_box yMin] && $y != [$die_box yMax]} {
+        set notch_x [expr {$x + $core_x0 - [$die_box xMin]}]
+        set notch_y [expr {$y + $core_y0 - [$die_box yMin]}]
+    }
+}
+if {$notch_x eq ""} {
+    utl::error FLW 1 "die area is not L-shaped"
+}
+
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $dbu / $dbu}]
+}
+puts [format "L-shaped core: box %.1f x %.1f um, notch %.1f x %.1f um, rows %.0f um2" \
+    [expr {double($core_x1 - $core_x0) / $dbu}] [expr {double($core_y1 - $core_y0) / $dbu}] \
+    [expr {double($notch_x - $core_x0) / $dbu}] [expr {double($notch_y - $core_y0) / $dbu}] \
+    $row_area]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] pins.tcl]
+
+# ----------------------------------------------------------------------------
+# Clock reach keep-outs
+# ----------------------------------------------------------------------------
+
+# Every clocked sink must lie within 2.6 mm Manhattan of the core clock pins.
+# The placer cannot keep out flops alone, so every cell is kept out of the
+# two corners beyond that reach: the east part of the south arm and the
+# southwest corner of the west arm. A 50 um margin covers leaf buffers.
+set clock_pin   [[$block findBTerm sys78_clk] getBBox]
+set clock_x     [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+set clock_y     [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]
+set reach       [expr {(2600 - 50) * $dbu}]
+set step        [expr {50 * $dbu}]
+
+for {set y $core_y0} {$y < $core_y1} {incr y $step} {
+    set band_top [expr {min($y + $step, $core_y1)}]
+    set slack    [expr {$reach - ($clock_y - $y)}]
+    set east_x   [expr {$clock_x + $slack}]
+    set west_x   [expr {$clock_x - $slack}]
+    set row_x0   [expr {$y < $notch_y ? $notch_x : $core_x0}]
+
+    if {$east_x < $core_x1} {
+        odb::dbBlockage_create $block [expr {max($east_x, $row_x0)}] $y $core_x1 $band_top
+    }
+    if {$west_x > $row_x0} {
+        odb::dbBlockage_create $block $row_x0 $y [expr {min($west_x, $core_x1)}] $band_top
+    }
+}
