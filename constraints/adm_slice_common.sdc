@@ -33,5 +33,6 @@ set_timing_derate -late  1.10 -cell_delay $sram_masters
 
 # The macros' own 40 ps input limit is met by no cell of the kit; their
 # address, data and control pins are held to 0.5 ns here instead.
-set sram_inputs [get_pins -quiet -hierarchical -filter "direction == input" */u_macro/*]
+set sram_cells  [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]
+set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
 set_max_transition 0.5 $sram_inputs

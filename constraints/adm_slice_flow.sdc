@@ -28,8 +28,14 @@ set_clock_groups -physically_exclusive \
     -group [get_clocks scan_clk] \
     -group [get_clocks {sys78_clk bp19_clk rx78_clk rx19_clk reg_clk}]
 
+unset_case_analysis [get_ports scan_in*]
+
 set scan_outside [at_mean_arrival scan_clk]
-set_input_delay  {*}$scan_outside -max 16.0 [get_ports {scan_in* scan_mode scan_en}]
-set_input_delay  {*}$scan_outside -min 0.0  [get_ports {scan_in* scan_mode scan_en}]
+set_input_delay  {*}$scan_outside -max 16.0 [get_ports {scan_in* scan_en}]
+set_input_delay  {*}$scan_outside -min 0.0  [get_ports {scan_in* scan_en}]
+
+# scan_mode is set by the tester before any clock runs and never changes
+# under a clock, so it is timed to no edge (its gate checks included)
+set_false_path -from [get_ports scan_mode]
 set_output_delay {*}$scan_outside -max 16.0 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0.0  [get_ports scan_out*]

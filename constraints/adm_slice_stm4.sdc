@@ -27,6 +27,10 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# scan_in reaches only the scan inputs of the chain heads, which scan_en = 0
+# deselects, so it carries no functional path in this mode
+set_case_analysis 0 [get_ports scan_in*]
+
 # Rate 1: the core mux passes bp19_clk and the line mux rx19_clk. The
 # other arms' enables are low in this mode, so their clocks stop at the gate.
 set_case_analysis 0 [get_pins u_core_ck/u_gate_a/B]
