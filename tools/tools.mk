@@ -37,3 +37,18 @@ VIEWER_CMD     = $(PIN) $(VIEWER_EXE) -no_init -exit
 
 SIM_TOOL      := poppy
 EQUIV_TOOL    := eqcheck
+
+# ----------------------------------------------------------------------------
+# Presence
+# ----------------------------------------------------------------------------
+
+REQUIRED_TOOLS := $(SYNTHESIS_TOOL) laypnr openroad $(SIM_TOOL) $(EQUIV_TOOL) signoff verilator klayout
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(REQUIRED_TOOLS); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present: $(REQUIRED_TOOLS)"
+
+SIM_HOOK      := tools/sim_run.sh
