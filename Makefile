@@ -173,3 +173,6 @@ picture: $(STAMPS)/place.$(PLACE_HASH)
 
 clean:
 	rm -rf $(BUILD)
+
+include tests/select_change/select_change.mk
+include ci.mk
