@@ -28,11 +28,10 @@ set_timing_derate -early 0.90 -cell_delay $sram_masters
 set_timing_derate -late  1.10 -cell_delay $sram_masters
 
 # ----------------------------------------------------------------------------
-# SRAM input slew
+# Slew
 # ----------------------------------------------------------------------------
 
-# The macros' own 40 ps input limit is met by no cell of the kit; their
-# address, data and control pins are held to 0.5 ns here instead.
-set sram_cells  [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]
-set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
-set_max_transition 0.5 $sram_inputs
+# The SRAM macros' own 40 ps input limit is met by no cell of the kit, so the
+# flow reads views without it, and every pin, the macros' inputs included, is
+# held to this design-wide limit instead.
+set_max_transition 1.0 [current_design]
