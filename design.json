@@ -112,8 +112,7 @@
       "+test=resets",
       "+test=clocks",
       "+test=pointers",
-      "+test=bip",
-      "+test=poh",
+      "+test=overhead",
       "+test=tsi",
       "+test=mcu"
     ],

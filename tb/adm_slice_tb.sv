@@ -28,6 +28,7 @@ module adm_slice_tb;
     localparam logic [15:0] IRQ_EN      = 16'h0106;
     localparam logic [15:0] IRQ_STAT    = 16'h0107;
     localparam logic [15:0] MCU_CTRL    = 16'h0108;
+    localparam logic [15:0] MCU_IRQ_EN  = 16'h0109;
     localparam logic [15:0] CAP_STATUS  = 16'h010A;
     localparam logic [15:0] LOP_P       = 16'h0110;
     localparam logic [15:0] AIS_P       = 16'h0114;
@@ -115,9 +116,16 @@ module adm_slice_tb;
         end
     end
 
+    bit   reg_run = 1'b1;
+
     initial forever begin
         #(reg_period / 2.0);
-        reg_clk = ~reg_clk;
+        if (reg_run) begin
+            reg_clk = ~reg_clk;
+        end else begin
+            reg_clk = 1'b0;
+            @(posedge reg_run);
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -254,6 +262,35 @@ module adm_slice_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Control outputs known after reset
+    // ------------------------------------------------------------------------
+
+    // Only a four-state simulator can see an unknown here. Each check starts
+    // at the first clock edge that finds its reset asserted.
+    bit core_reset_seen = 1'b0;
+    bit reg_reset_seen  = 1'b0;
+
+    always @(negedge sys78_clk or negedge bp19_clk) begin
+        if (!core_rst_n) begin
+            core_reset_seen <= 1'b1;
+        end
+        if (core_reset_seen && $isunknown({drop_valid, drop_j1, drop_fsync})) begin
+            $error("unknown drop control: valid %b j1 %b fsync %b", drop_valid, drop_j1, drop_fsync);
+            failures++;
+        end
+    end
+
+    always @(negedge reg_clk) begin
+        if (!reg_rst_n) begin
+            reg_reset_seen <= 1'b1;
+        end
+        if (reg_reset_seen && $isunknown({reg_ack, reg_irq})) begin
+            $error("unknown host control: reg_ack %b reg_irq %b", reg_ack, reg_irq);
+            failures++;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Host port
     // ------------------------------------------------------------------------
 
@@ -324,6 +361,24 @@ module adm_slice_tb;
 
     task automatic wait_frames(input real frames);
         #(frames * FRAME_NS);
+    endtask
+
+    task automatic wait_until(input realtime start, input real frames);
+        if ($realtime < start + frames * FRAME_NS) #(start + frames * FRAME_NS - $realtime);
+    endtask
+
+    // Polls until the line generator starts the given frame
+    task automatic wait_line_frame(input int number);
+        while (generator.frame_number < number) #(200);
+    endtask
+
+    // Holds reg_clk low during a long wait with no host access, because its
+    // edges cost the simulator almost as much as the core's in STM-4
+    task automatic hold_host_clock(input realtime start, input real frames);
+        reg_run = 1'b0;
+        wait_until(start, frames);
+        reg_run = 1'b1;
+        reg_cycles(4);
     endtask
 
     // ------------------------------------------------------------------------
@@ -543,13 +598,13 @@ module adm_slice_tb;
         bit             locked;
         real            figure;
         line = mixed_line(1'b0, 1'b0, '{0, 5, 10}, '{0, 782, 300});
-        rx78_period = 12.859;
+        rx78_period = 12.859743;
         start_traffic(line, 3, 1'b0, 6.0, locked);
         if (!locked) return;
         scoreboard.window_open = 1'b1;
-        wait_frames(1.3);
-        rx78_period = 12.861;
-        wait_frames(1.3);
+        wait_frames(1.2);
+        rx78_period = 12.860257;
+        wait_frames(1.2);
         figure = real'(scoreboard.matched_cycles) / real'(scoreboard.window_cycles);
         $display("FIGURE words_per_cycle %0.6f", figure);
         report_checker("workload");
@@ -659,10 +714,6 @@ module adm_slice_tb;
         int             groups[$];
         int             offsets[$];
 
-        // Wait for the chosen phase of the old line frame
-        wait_line_row(int'($floor(phase * 9.0)) % 9);
-        #((phase * 9.0 - $floor(phase * 9.0)) * FRAME_NS / 9.0);
-
         groups.push_back(2);
         offsets.push_back(offset);
         if (!stm4) begin
@@ -677,6 +728,9 @@ module adm_slice_tb;
             end
         end
 
+        // The new line starts at the given fraction of its frame
+        repeat (int'(phase * line.frame_words)) void'(line.next_word());
+
         drop_sample = 1'b0;
         reg_write(RATE, {31'h0, stm4});
         acked_at = $realtime;
@@ -684,6 +738,7 @@ module adm_slice_tb;
         // Line and drop bus follow the new rate from the acknowledge on
         generator = line;
         line_stm4 = stm4;
+        line_drive = 1'b1;
         drop_stm4 = stm4;
         scoreboard = new(line, 1'b0);
         for (int d = 0; d < 48; d++) begin
@@ -713,7 +768,7 @@ module adm_slice_tb;
                      (scoreboard.paths[p].lock_time - acked_at) / FRAME_NS);
         end
         scoreboard.enabled = 1'b1;
-        wait_frames(0.7);
+        wait_frames(0.4);
         report_checker($sformatf("rate %0d phase %0.2f pointer %0d", stm4, phase, offset));
         $display("switch to rate %0d at phase %0.2f, pointer %0d: %0.3f frames", stm4, phase, offset, frames);
     endtask
@@ -732,16 +787,20 @@ module adm_slice_tb;
         wait_frames(0.3);
         report_checker("rate, before the switch");
 
-        // Just after A1/A2 is the worst phase, with pointer 782 on the STS-3c
-        // and on the odd STS-1 paths. A seed above 1 adds a mid-frame switch
-        // with pointer 0, after a return to STM-16.
-        rate_switch(1'b1, 0.02, 782, frames);
+        // A new line that starts on A1 as the switch is acknowledged is the
+        // worst case, because the restarted framer misses that frame's A1/A2
+        rate_switch(1'b1, 0.0, 782, frames);
         if (frames > worst) worst = frames;
-        if (seed > 1) begin
-            rate_switch(1'b0, 0.30, 400, frames);
-            rate_switch(1'b1, 0.60, 0, frames);
-            if (frames > worst) worst = frames;
-        end
+        rate_switch(1'b0, 0.5, 0, frames);
+        rate_switch(1'b1, 0.45, 0, frames);
+        if (frames > worst) worst = frames;
+
+        // Brief STM-16 without traffic, then a third phase
+        drop_sample = 1'b0;
+        line_drive = 1'b0;
+        set_rate(1'b0);
+        rate_switch(1'b1, 0.8, 782, frames);
+        if (frames > worst) worst = frames;
         $display("FIGURE rate_change_frames %0.3f", worst);
         if (worst > 5.0) fail($sformatf("rate change took %0.3f STM-4 frames", worst));
     endtask
@@ -1044,16 +1103,16 @@ module adm_slice_tb;
         begin
             frame_generator line;
             bit             locked;
-            set_rate(1'b0);
-            line = mixed_line(1'b0, 1'b0, '{2}, '{100});
+            set_rate(1'b1);
+            line = mixed_line(1'b1, 1'b0, '{2}, '{100});
             start_traffic(line, 0, 1'b0, 6.0, locked);
-            wait_frames(0.5);
+            wait_frames(0.4);
             report_checker("traffic after clock loss");
         end
     endtask
 
     // ------------------------------------------------------------------------
-    // pointers: NDF, justifications, LOP and AIS at both line offsets
+    // pointers: pointer events while out of frame, then LOF
     // ------------------------------------------------------------------------
 
     task automatic run_pointers();
@@ -1062,28 +1121,36 @@ module adm_slice_tb;
         logic [31:0]    count_before[4];
         logic [31:0]    count_after;
         logic [31:0]    status;
-        logic [31:0]    b1_before;
-        logic [31:0]    b2_before;
-        logic [31:0]    b3_before;
-        int             watched[4] = '{3, 4, 8, 9};
-        int             lost = 20;
-        int             alarmed = 21;
-        int             moved = 22;
-        int             b3_path = 7;
+        int             ais_before[$];
+        int             watched[4] = '{3, 4, 8, 6};
+        int             lost = 10;
+        int             alarmed = 11;
+        int             moved = 7;
+        realtime        lost_at;
+        realtime        found_at;
 
-        line = mixed_line(1'b0, 1'b0, '{1}, '{200});
-        rx78_period = 12.859;
+        set_rate(1'b1);
+        rx19_period = 51.438;
+        line = mixed_line(1'b1, 1'b0, '{1}, '{200});
         start_traffic(line, 0, 1'b0, 6.0, locked);
         if (!locked) return;
-        wait_frames(1.0);
+        wait_frames(0.5);
         for (int index = 0; index < 4; index++) begin
             reg_read(PTR_JUST + watched[index], count_before[index]);
         end
-        reg_read(B1_COUNT, b1_before);
-        reg_read(B2_COUNT, b2_before);
-        reg_read(B3_COUNT + b3_path, b3_before);
-        reg_write(PATH_STICKY, 32'hFFFFFFFF);
-        reg_write(PATH_STICKY + 1, 32'hFFFF);
+        reg_write(PATH_STICKY, 32'hFFF);
+        reg_write(LINE_STICKY, 32'h7);
+        reg_write(IRQ_STAT, 32'h7);
+        reg_write(IRQ_EN, 32'h1);
+        reg_write(REGIRQ_EN, 32'h2);
+        reg_cycles(20);
+        if (reg_irq) fail("interrupt raised before any alarm");
+
+        // Framing bytes errored from the next frame on. The payload keeps its
+        // alignment, so the pointer cases below run out of frame until LOF.
+        line.corrupt_framing(1000000);
+        wait_line_frame(line.frame_number + 1);
+        lost_at = $realtime;
 
         // New pointer with NDF, lost pointer and path AIS, while others justify
         scoreboard.path_at(map_of(moved)).ignore = 1'b1;
@@ -1093,27 +1160,29 @@ module adm_slice_tb;
         line.set_invalid(lost, 1'b1);
         line.set_ais(alarmed, 1'b1);
 
-        // Justifications four frames apart, at +ppm then -ppm, with parity errors
+        // Justifications four frames apart, line fast then slow
         for (int round = 0; round < 2; round++) begin
-            if (round == 1) rx78_period = 12.861;
+            if (round == 1) rx19_period = 51.442;
             line.justify(3, 1);
             line.justify(4, -1);
             line.justify(1, round ? -1 : 1);
             line.justify(8, round ? -1 : 1);
-            line.justify(9, -1);
+            line.justify(6, -1);
             if (round == 0) begin
-                line.inject_b1(8'b0010_0101);
-                line.inject_b2(5, 8'b1000_0001);
-                line.inject_b2(17, 8'b0000_0100);
-                line.inject_b3(b3_path, 8'b0101_0101);
+                wait_until(lost_at, 2.6);
+                expect_read(LINE_ALARM, 32'h6, 32'h0, "in frame after three errored framing patterns");
+                wait_until(lost_at, 3.6);
+                expect_read(LINE_ALARM, 32'h6, 32'h2, "OOF after four errored framing patterns");
+                expect_read(LINE_STICKY, 32'h6, 32'h2, "OOF sticky without LOF");
+                if (!reg_irq) fail("no interrupt for OOF");
+                wait_until(lost_at, 4.1);
             end else begin
-                line.inject_b1(8'b1000_0000);
                 scoreboard.path_at(map_of(moved)).ignore = 1'b0;
+                wait_until(lost_at, 8.2);
             end
-            wait_frames(4.1);
         end
 
-        // Eight invalid pointers have arrived by now
+        // Eight invalid pointers have arrived by row 6
         wait_line_row(6);
         check_pointer_status("in LOP and AIS, after justifications");
         for (int index = 0; index < 4; index++) begin
@@ -1127,21 +1196,29 @@ module adm_slice_tb;
         $display("status of timeslot %0d %08h, of timeslot %0d:", lost, status, alarmed);
         reg_read(PTR_STATUS + alarmed, status);
         $display("  %08h", status);
-        expect_read(LOP_P, 32'h1 << lost, 32'h1 << lost, "LOP bits");
-        expect_read(AIS_P, 32'h1 << alarmed, 32'h1 << alarmed, "AIS bits");
+        expect_read(LOP_P, 32'hFFF, 32'h1 << lost, "LOP bits");
+        expect_read(AIS_P, 32'hFFF, 32'h1 << alarmed, "AIS bits");
         expect_read(PATH_STICKY, (32'h1 << lost) | (32'h1 << alarmed), (32'h1 << lost) | (32'h1 << alarmed),
                     "path alarm sticky");
-        expect_read(B1_COUNT, 32'hFFFFFFFF, b1_before + 4, "B1 count");
-        expect_read(B2_COUNT, 32'hFFFFFFFF, b2_before + 3, "B2 count");
-        expect_read(B3_COUNT + b3_path, 32'hFFFF, b3_before + 4, "B3 count");
-        expect_read(B3_COUNT + 8, 32'hFFFF, 32'h0, "B3 count of a clean path");
 
-        // Drop timeslots of the failed paths carry AIS
-        scoreboard.path_at(map_of(lost)).ignore = 1'b0;
-        scoreboard.path_at(map_of(alarmed)).ignore = 1'b0;
-        scoreboard.path_at(map_of(lost)).expect_traffic = 1'b0;
-        scoreboard.path_at(map_of(alarmed)).expect_traffic = 1'b0;
-        wait_frames(0.6);
+        // Drop timeslots of the failed paths carry AIS. The drop side may turn
+        // to AIS within a frame, so the payload is judged from the first AIS
+        // pointer on.
+        begin
+            drop_path lost_path = scoreboard.path_at(map_of(lost));
+            drop_path alarmed_path = scoreboard.path_at(map_of(alarmed));
+            int       lost_ais = lost_path.ais_frames;
+            int       alarmed_ais = alarmed_path.ais_frames;
+            realtime  limit = $realtime + 1.5 * FRAME_NS;
+            lost_path.expect_traffic = 1'b0;
+            alarmed_path.expect_traffic = 1'b0;
+            while ((lost_path.ais_frames == lost_ais || alarmed_path.ais_frames == alarmed_ais) && $realtime < limit) begin
+                #(1000);
+            end
+            lost_path.ignore = 1'b0;
+            alarmed_path.ignore = 1'b0;
+            wait_frames(0.6);
+        end
 
         // Recovery by three equal pointers
         scoreboard.path_at(map_of(lost)).ignore = 1'b1;
@@ -1151,8 +1228,8 @@ module adm_slice_tb;
         wait_frames(4.0);
         wait_line_row(6);
         check_pointer_status("after recovery");
-        reg_read(LOP_P, status);
-        if (status != 32'h0) fail($sformatf("LOP bits %08h after recovery", status));
+        expect_read(LOP_P, 32'hFFF, 32'h0, "LOP bits after recovery");
+        expect_read(AIS_P, 32'hFFF, 32'h0, "AIS bits after recovery");
         if (scoreboard.path_at(map_of(lost)).lock_count < 2 || scoreboard.path_at(map_of(alarmed)).lock_count < 2 ||
             scoreboard.path_at(map_of(moved)).lock_count < 2) begin
             fail($sformatf("recovered paths not back on the drop bus, lock counts %0d %0d %0d",
@@ -1161,6 +1238,54 @@ module adm_slice_tb;
                            scoreboard.path_at(map_of(moved)).lock_count));
         end
         report_checker("pointers");
+
+        // LOF 24 frames after OOF, with every drop path in AIS
+        hold_host_clock(lost_at, 26.6);
+        expect_read(LINE_ALARM, 32'h6, 32'h2, "no LOF 23.6 frames after OOF");
+        report_checker("traffic out of frame");
+        foreach (scoreboard.paths[p]) scoreboard.paths[p].ignore = 1'b1;
+        wait_until(lost_at, 27.6);
+        expect_read(LINE_ALARM, 32'h6, 32'h6, "LOF 24 frames after OOF");
+        expect_read(LINE_STICKY, 32'h6, 32'h6, "LOF sticky");
+        foreach (scoreboard.paths[p]) begin
+            scoreboard.paths[p].expect_traffic = 1'b0;
+            ais_before.push_back(scoreboard.paths[p].ais_frames);
+        end
+        wait_until(lost_at, 28.8);
+        foreach (scoreboard.paths[p]) begin
+            if (scoreboard.paths[p].ais_frames == ais_before[p]) begin
+                fail($sformatf("drop path %0d sends no AIS pointer under LOF", scoreboard.paths[p].primary));
+            end
+        end
+
+        // Framing back: in frame after two patterns, LOF kept 24 frames more
+        line.corrupt_framing(0);
+        wait_line_frame(line.frame_number + 1);
+        found_at = $realtime;
+        wait_until(found_at, 0.6);
+        expect_read(LINE_ALARM, 32'h6, 32'h6, "OOF after one good framing pattern");
+        wait_until(found_at, 1.5);
+        expect_read(LINE_ALARM, 32'h6, 32'h4, "in frame after two good framing patterns, LOF kept");
+        drop_sample = 1'b0;
+        hold_host_clock(found_at, 24.6);
+        expect_read(LINE_ALARM, 32'h6, 32'h4, "LOF 23.6 frames in frame");
+        wait_until(found_at, 25.5);
+        expect_read(LINE_ALARM, 32'h6, 32'h0, "LOF cleared 24 frames in frame");
+        if (!reg_irq) fail("line alarm interrupt lost while the host clock was held");
+
+        // Traffic back after LOF
+        scoreboard.enabled = 1'b0;
+        foreach (scoreboard.paths[p]) begin
+            scoreboard.paths[p].ignore = 1'b0;
+            scoreboard.paths[p].expect_traffic = (scoreboard.paths[p].source >= 0);
+        end
+        scoreboard.resync_all();
+        drop_sample = 1'b1;
+        wait_lock(6.0, locked);
+        if (!locked) fail("traffic not back after LOF");
+        scoreboard.enabled = 1'b1;
+        wait_frames(0.3);
+        report_checker("traffic after LOF");
     endtask
 
     // Drop timeslot that carries a source timeslot under the current map
@@ -1172,86 +1297,20 @@ module adm_slice_tb;
     endfunction
 
     // ------------------------------------------------------------------------
-    // bip: parity errors, line alarms and interrupts
-    // ------------------------------------------------------------------------
-
-    task automatic run_bip();
-        frame_generator line;
-        bit             locked;
-
-        line = mixed_line(1'b0, 1'b0, '{0}, '{10});
-        start_traffic(line, 0, 1'b0, 6.0, locked);
-        if (!locked) return;
-
-        // Interrupt routing
-        reg_write(IRQ_STAT, 32'h7);
-        reg_write(LINE_STICKY, 32'h7);
-        reg_write(IRQ_EN, 32'h1);
-        reg_write(REGIRQ_EN, 32'h2);
-        reg_cycles(20);
-        if (reg_irq) fail("interrupt raised before any alarm");
-
-        // Loss of signal
-        scoreboard.enabled = 1'b0;
-        line_los = 1'b1;
-        #(10000);
-        expect_read(LINE_ALARM, 32'h1, 32'h1, "LOS alarm");
-        reg_cycles(10);
-        if (!reg_irq) fail("no interrupt for LOS");
-        line_los = 1'b0;
-        wait_frames(0.3);
-        expect_read(LINE_ALARM, 32'h1, 32'h0, "LOS after the signal returns");
-        expect_read(LINE_STICKY, 32'h1, 32'h1, "LOS sticky");
-        expect_read(IRQ_STAT, 32'h1, 32'h1, "line alarm interrupt status");
-        reg_write(LINE_STICKY, 32'h7);
-        reg_write(IRQ_STAT, 32'h7);
-        reg_cycles(10);
-        if (reg_irq) fail("interrupt stays after clearing");
-        wait_frames(2.2);
-        reg_write(LINE_STICKY, 32'h7);
-        reg_write(IRQ_STAT, 32'h7);
-
-        // Out of frame after four errored framing patterns, no LOF
-        line.corrupt_framing(4);
-        wait_frames(4.4);
-        expect_read(LINE_STICKY, 32'h6, 32'h2, "OOF sticky without LOF");
-        expect_read(LINE_ALARM, 32'h4, 32'h0, "no LOF after 4 frames");
-        if (!reg_irq) fail("no interrupt for OOF");
-        wait_frames(2.5);
-        expect_read(LINE_ALARM, 32'h6, 32'h0, "in frame two frames after the framing returns");
-    endtask
-
-    // Loss of frame after 3 ms of OOF, on an STM-4 line below nominal rate
-    task automatic run_lof();
-        frame_generator line;
-        run_stm4(51.442, "stm4_slow_words_per_cycle");
-        line = generator;
-        scoreboard.enabled = 1'b0;
-        reg_write(LINE_STICKY, 32'h7);
-        line.corrupt_framing(36);
-        wait_frames(20.0);
-        expect_read(LINE_ALARM, 32'h6, 32'h2, "OOF stored 3 ms");
-        wait_frames(11.0);
-        expect_read(LINE_ALARM, 32'h6, 32'h6, "LOF after 3 ms");
-        wait_frames(9.0);
-        expect_read(LINE_ALARM, 32'h2, 32'h0, "in frame after the framing returns");
-        expect_read(LINE_STICKY, 32'h6, 32'h6, "LOF sticky");
-    endtask
-
-    // ------------------------------------------------------------------------
-    // poh: POH bytes carried in H3 and the capture layout
+    // overhead: parity errors, POH capture and loss of signal
     // ------------------------------------------------------------------------
 
     task automatic read_capture(input int frame, output bit found, output logic [15:0] bank_base);
         logic [31:0] status;
         logic [31:0] stamp_low;
         logic [31:0] stamp_high;
+        int          stamp = 2 * 3 * generator.slots / 4;
         found = 1'b0;
         for (int poll = 0; poll < 400 && !found; poll++) begin
             reg_read(CAP_STATUS, status);
             bank_base = status[0] ? CAP_BANK_B : CAP_BANK_A;
-            reg_read(bank_base + 72, stamp_low);
-            reg_read(bank_base + 84, stamp_high);
+            reg_read(bank_base + stamp, stamp_low);
+            reg_read(bank_base + stamp + generator.slots / 4, stamp_high);
             if ({stamp_high[31:24], stamp_low[31:24]} == frame[15:0]) begin
                 found = 1'b1;
             end else if (int'({stamp_high[31:24], stamp_low[31:24]}) > frame) begin
@@ -1264,15 +1323,16 @@ module adm_slice_tb;
 
     task automatic check_capture(input int frame, input logic [15:0] bank_base, input int slots_watched[$]);
         logic [31:0] data;
-        int          row_words = 36;
+        int          slots = generator.slots;
+        int          row_words = 3 * generator.slots / 4;
 
         // Overhead words holding the watched timeslots
         foreach (slots_watched[s]) begin
             int t = slots_watched[s];
             for (int row = 0; row < ROWS; row++) begin
                 for (int column = 0; column < 3; column++) begin
-                    int index = column * 48 + t;
-                    logic [7:0] expected = generator.toh_history[frame][row * 144 + index];
+                    int index = column * slots + t;
+                    logic [7:0] expected = generator.toh_history[frame][row * 3 * slots + index];
                     reg_read(bank_base + row * row_words + index / 4, data);
                     if (data[31 - 8 * (index % 4) -: 8] != expected) begin
                         fail($sformatf("capture frame %0d row %0d column %0d timeslot %0d: %02h, expected %02h",
@@ -1308,15 +1368,22 @@ module adm_slice_tb;
         end
     endtask
 
-    task automatic run_poh();
+    task automatic run_overhead();
         frame_generator line;
         bit             locked;
         bit             found;
         logic [15:0]    bank_base;
+        logic [31:0]    b1_before;
+        logic [31:0]    b2_before;
+        logic [31:0]    b3_before[int];
         int             watched[$] = '{5, 6, 7};
         int             target;
+        int             b3_path = 3;
 
-        line = mixed_line(1'b0, 1'b0, '{0}, '{300});
+        // Line 200 ppm fast, so the FIFO drops A1 words within a few frames
+        set_rate(1'b1);
+        rx19_period = 51.4297;
+        line = mixed_line(1'b1, 1'b0, '{0}, '{300});
         line.paths[5].offset = 522;
         line.paths[5].ndf_offset = 522;
         line.paths[6].offset = 0;
@@ -1326,14 +1393,27 @@ module adm_slice_tb;
         start_traffic(line, 0, 1'b0, 6.0, locked);
         if (!locked) return;
 
+        reg_read(B1_COUNT, b1_before);
+        reg_read(B2_COUNT, b2_before);
+        foreach (line.paths[id]) reg_read(B3_COUNT + id, b3_before[id]);
+        reg_write(IRQ_STAT, 32'h7);
+        reg_write(LINE_STICKY, 32'h7);
+        reg_write(IRQ_EN, 32'h1);
+        reg_write(REGIRQ_EN, 32'h2);
+
         // A plain frame
-        target = line.frame_number + 2;
+        target = line.frame_number + 1;
         read_capture(target, found, bank_base);
         if (!found) fail($sformatf("frame %0d never seen in the capture banks", target));
         else check_capture(target, bank_base, watched);
 
-        // Negative justifications put G1 (pointer 522) and J1 (pointer 0) into H3
+        // Parity errors, and negative justifications that put G1 (pointer
+        // 522) and J1 (pointer 0) into H3, all in one frame
         wait_line_row(5);
+        line.inject_b1(8'b0010_0101);
+        line.inject_b2(5, 8'b1000_0001);
+        line.inject_b2(9, 8'b0000_0100);
+        line.inject_b3(b3_path, 8'b0101_0101);
         line.justify(5, -1);
         line.justify(6, -1);
         target = line.frame_number + 1;
@@ -1344,8 +1424,38 @@ module adm_slice_tb;
             !line.h3_poh_flag[target].exists(6)) begin
             fail("model put no POH byte into H3");
         end
-        wait_frames(0.5);
-        report_checker("poh");
+
+        // Line 200 ppm slow, so the FIFO repeats A1 words
+        rx19_period = 51.4503;
+        line.inject_b1(8'b1000_0000);
+        wait_frames(2.0);
+        wait_line_row(6);
+        expect_read(B1_COUNT, 32'hFFFFFFFF, b1_before + 4, "B1 count");
+        expect_read(B2_COUNT, 32'hFFFFFFFF, b2_before + 3, "B2 count");
+        foreach (line.paths[id]) begin
+            expect_read(B3_COUNT + id, 32'hFFFF, b3_before[id] + ((id == b3_path) ? 4 : 0),
+                        $sformatf("B3 count of timeslot %0d", id));
+        end
+        expect_read(LINE_STICKY, 32'h7, 32'h0, "no line alarm in traffic");
+        if (reg_irq) fail("interrupt raised before any alarm");
+        report_checker("overhead");
+
+        // Loss of signal
+        scoreboard.enabled = 1'b0;
+        line_los = 1'b1;
+        #(10000);
+        expect_read(LINE_ALARM, 32'h1, 32'h1, "LOS alarm");
+        reg_cycles(10);
+        if (!reg_irq) fail("no interrupt for LOS");
+        line_los = 1'b0;
+        wait_frames(0.3);
+        expect_read(LINE_ALARM, 32'h1, 32'h0, "LOS after the signal returns");
+        expect_read(LINE_STICKY, 32'h1, 32'h1, "LOS sticky");
+        expect_read(IRQ_STAT, 32'h1, 32'h1, "line alarm interrupt status");
+        reg_write(LINE_STICKY, 32'h7);
+        reg_write(IRQ_STAT, 32'h7);
+        reg_cycles(10);
+        if (reg_irq) fail("interrupt stays after clearing");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1360,18 +1470,19 @@ module adm_slice_tb;
         int             ndf_before[48];
         logic [31:0]    pending;
 
-        line = mixed_line(1'b0, 1'b0, '{2}, '{150});
-        line.paths[10].offset = 0;
-        line.paths[10].ndf_offset = 0;
-        line.paths[11].offset = 682;
-        line.paths[11].ndf_offset = 682;
+        set_rate(1'b1);
+        line = mixed_line(1'b1, 1'b0, '{2}, '{150});
+        line.paths[1].offset = 0;
+        line.paths[1].ndf_offset = 0;
+        line.paths[3].offset = 682;
+        line.paths[3].ndf_offset = 682;
         start_traffic(line, 0, 1'b0, 6.0, locked);
         if (!locked) return;
         scoreboard.window_open = 1'b1;
         wait_frames(0.3);
 
         // Current map, read back
-        for (int d = 0; d < 48; d++) begin
+        for (int d = 0; d < line.slots; d++) begin
             logic [31:0] entry;
             reg_read(MAP_ACTIVE + d, entry);
             map[d] = entry[5:0];
@@ -1379,28 +1490,28 @@ module adm_slice_tb;
 
         // Swap two STS-1 sources (pointers 0 and 682), rotate three more, unequip one
         begin
-            int a = map_of(10);
-            int b = map_of(11);
-            int c = map_of(12);
-            int e = map_of(13);
-            int f = map_of(14);
-            int u = map_of(15);
-            map[a] = 11;
-            map[b] = 10;
-            map[c] = 13;
-            map[e] = 14;
-            map[f] = 12;
+            int a = map_of(1);
+            int b = map_of(3);
+            int c = map_of(4);
+            int e = map_of(5);
+            int f = map_of(7);
+            int u = map_of(8);
+            map[a] = 3;
+            map[b] = 1;
+            map[c] = 5;
+            map[e] = 7;
+            map[f] = 4;
             map[u] = UNEQUIPPED;
             changed = '{a, b, c, e, f, u};
-            scoreboard.remap(a, 11);
-            scoreboard.remap(b, 10);
-            scoreboard.remap(c, 13);
-            scoreboard.remap(e, 14);
-            scoreboard.remap(f, 12);
+            scoreboard.remap(a, 3);
+            scoreboard.remap(b, 1);
+            scoreboard.remap(c, 5);
+            scoreboard.remap(e, 7);
+            scoreboard.remap(f, 4);
             scoreboard.remap(u, -1);
         end
         foreach (changed[i]) ndf_before[changed[i]] = scoreboard.path_at(changed[i]).ndf_frames;
-        for (int d = 0; d < 48; d++) reg_write(MAP_SHADOW + d, map[d]);
+        for (int d = 0; d < line.slots; d++) reg_write(MAP_SHADOW + d, map[d]);
         reg_write(MAP_CTRL, 32'h1);
         for (int poll = 0; poll < 100; poll++) begin
             reg_read(MAP_CTRL, pending);
@@ -1421,14 +1532,14 @@ module adm_slice_tb;
                 fail($sformatf("drop timeslot %0d not locked to its new source", changed[i]));
             end
         end
-        for (int d = 0; d < 48; d++) begin
+        for (int d = 0; d < line.slots; d++) begin
             expect_read(MAP_ACTIVE + d, 32'h3F, map[d], "active map after the switch");
         end
         report_checker("tsi");
     endtask
 
     // ------------------------------------------------------------------------
-    // mcu: program with load-use pairs, host port while it runs
+    // mcu: test programs, load use, host access while it runs
     // ------------------------------------------------------------------------
 
     function automatic logic [31:0] op_i(int immediate, int source, int funct3, int destination, int opcode);
@@ -1455,13 +1566,98 @@ module adm_slice_tb;
         return {offset[20], offset[10:1], offset[11], offset[19:12], destination[4:0], 7'b1101111};
     endfunction
 
+    // Stops the MCU, loads a program at word 0, clears data words 0 to 3,
+    // starts it and polls word 3 for the done flag
+    task automatic run_program(input logic [31:0] words[int], input string name);
+        logic [31:0] done;
+        reg_write(MCU_CTRL, 32'h0);
+        foreach (words[index]) reg_write(IMEM + index, words[index]);
+        for (int index = 0; index < 4; index++) reg_write(DMEM + index, 32'h0);
+        reg_write(MCU_CTRL, 32'h1);
+        for (int poll = 0; poll < 100; poll++) begin
+            reg_read(DMEM + 3, done);
+            if (done == 32'h1) break;
+        end
+        if (done != 32'h1) fail($sformatf("program %s did not finish", name));
+    endtask
+
     task automatic run_mcu();
         logic [31:0] program_words[$];
+        logic [31:0] words[int];
         logic [31:0] data;
         logic [31:0] sum = 32'h0;
         int          stub;
         int          loop;
 
+        // Program A: store, load and use, then lbu and a branch on it
+        words.delete();
+        words[0]  = 32'h10000437;   // lui  s0, 0x10000
+        words[1]  = 32'h12300293;   // addi t0, x0, 0x123
+        words[2]  = 32'h00542023;   // sw   t0, 0(s0)
+        words[3]  = 32'h00042303;   // lw   t1, 0(s0)
+        words[4]  = 32'h00130393;   // addi t2, t1, 1
+        words[5]  = 32'h00742223;   // sw   t2, 4(s0)
+        words[6]  = 32'h00042423;   // sw   x0, 8(s0)
+        words[7]  = 32'h00100e93;   // addi t4, x0, 1
+        words[8]  = 32'h00144e03;   // lbu  t3, 1(s0)
+        words[9]  = 32'h01de0463;   // beq  t3, t4, ok
+        words[10] = 32'h0100006f;   // jal  x0, end
+        words[11] = 32'h05a00f13;   // ok: addi t5, x0, 0x5A
+        words[12] = 32'h01e41523;   // sh   t5, 10(s0)
+        words[13] = 32'h01d42623;   // sw   t4, 12(s0)
+        words[14] = 32'h0000006f;   // end: jal x0, end
+        run_program(words, "A");
+        expect_read(DMEM + 0, 32'hFFFFFFFF, 32'h0000_0123, "program A store");
+        expect_read(DMEM + 1, 32'hFFFFFFFF, 32'h0000_0124, "program A load use");
+        expect_read(DMEM + 2, 32'hFFFFFFFF, 32'h005A_0000, "program A lbu and branch");
+
+        // Program B: loop, register bus read and write
+        words.delete();
+        words[0]  = 32'h10000437;   // lui  s0, 0x10000
+        words[1]  = 32'h200004b7;   // lui  s1, 0x20000
+        words[2]  = 32'h00a00293;   // addi t0, x0, 10
+        words[3]  = 32'h00000313;   // addi t1, x0, 0
+        words[4]  = 32'h00530333;   // loop: add t1, t1, t0
+        words[5]  = 32'hfff28293;   // addi t0, t0, -1
+        words[6]  = 32'hfe029ce3;   // bne  t0, x0, loop
+        words[7]  = 32'h00642023;   // sw   t1, 0(s0)
+        words[8]  = 32'h4204a383;   // lw   t2, 0x420(s1)
+        words[9]  = 32'h00742223;   // sw   t2, 4(s0)
+        words[10] = 32'h00500e13;   // addi t3, x0, 5
+        words[11] = 32'h43c4a223;   // sw   t3, 0x424(s1)
+        words[12] = 32'h4244ae83;   // lw   t4, 0x424(s1)
+        words[13] = 32'h01d42423;   // sw   t4, 8(s0)
+        words[14] = 32'h00100f13;   // addi t5, x0, 1
+        words[15] = 32'h01e42623;   // sw   t5, 12(s0)
+        words[16] = 32'h0000006f;   // end: jal x0, end
+        run_program(words, "B");
+        expect_read(DMEM + 0, 32'hFFFFFFFF, 32'd55, "program B loop sum");
+        expect_read(DMEM + 1, 32'hFFFFFFFF, 32'h1, "program B read of MCU_CTRL");
+        expect_read(DMEM + 2, 32'hFFFFFFFF, 32'h5, "program B read of MCU_IRQ_EN");
+        expect_read(MCU_IRQ_EN, 32'hFFFFFFFF, 32'h5, "MCU_IRQ_EN written by program B");
+        reg_write(MCU_IRQ_EN, 32'h0);
+
+        // Program C: ECALL, handler at 0x40, MRET
+        words.delete();
+        words[0]  = 32'h10000437;   // lui   s0, 0x10000
+        words[1]  = 32'h04000293;   // addi  t0, x0, 0x40
+        words[2]  = 32'h30529073;   // csrrw x0, mtvec, t0
+        words[3]  = 32'h00000073;   // ecall
+        words[4]  = 32'h34202373;   // csrrs t1, mcause, x0
+        words[5]  = 32'h00642223;   // sw    t1, 4(s0)
+        words[6]  = 32'h00100f13;   // addi  t5, x0, 1
+        words[7]  = 32'h01e42623;   // sw    t5, 12(s0)
+        words[8]  = 32'h0000006f;   // end: jal x0, end
+        words[16] = 32'h341023f3;   // csrrs t2, mepc, x0
+        words[17] = 32'h00742023;   // sw    t2, 0(s0)
+        words[18] = 32'h00438393;   // addi  t2, t2, 4
+        words[19] = 32'h34139073;   // csrrw x0, mepc, t2
+        words[20] = 32'h30200073;   // mret
+        run_program(words, "C");
+        expect_read(DMEM + 0, 32'hFFFFFFFF, 32'h0000_000C, "program C mepc");
+        expect_read(DMEM + 1, 32'hFFFFFFFF, 32'h0000_000B, "program C mcause");
+
+        // Checksum program, with the host in data memory while it runs
         reg_write(MCU_CTRL, 32'h0);
         reg_write(PROV, 32'h1);
 
@@ -1474,7 +1670,6 @@ module adm_slice_tb;
         end
         for (int index = 64; index < 72; index++) reg_write(DMEM + index, 32'h0);
 
-        // Program
         program_words.push_back(op_lui(32'h10000, 1));             // x1 = data base
         program_words.push_back(op_i(0, 0, 0, 2, 7'b0010011));      // x2 = 0
         program_words.push_back(op_i(16, 0, 0, 3, 7'b0010011));     // x3 = 16
@@ -1502,7 +1697,6 @@ module adm_slice_tb;
         foreach (program_words[index]) reg_write(IMEM + index, program_words[index]);
         foreach (program_words[index]) expect_read(IMEM + index, 32'hFFFFFFFF, program_words[index], "instruction memory");
 
-        // Run, with host data-memory traffic alongside
         reg_write(MCU_CTRL, 32'h1);
         for (int index = 0; index < 16; index++) begin
             expect_read(DMEM + index, 32'hFFFFFFFF,
@@ -1557,11 +1751,9 @@ module adm_slice_tb;
             "resets":   run_resets();
             "clocks":   run_clocks();
             "pointers": run_pointers();
-            "bip":      run_bip();
-            "poh":      run_poh();
+            "overhead": run_overhead();
             "tsi":      run_tsi();
             "mcu":      run_mcu();
-            "lof":      run_lof();
             default:    fail($sformatf("unknown run %s", test_name));
         endcase
 
