@@ -66,7 +66,7 @@ module adm_ptr #(
     output reg  [31:0]           rb_rdata
 );
 
-    localparam VIEW_WIDTH = 23;
+    localparam VIEW_WIDTH = 24;
 
     genvar lane;
     genvar slot;
@@ -210,6 +210,8 @@ module adm_ptr #(
     // ------------------------------------------------------------------------
 
     wire [VIEW_WIDTH*LANES-1:0] first_view;
+    wire [LANES-1:0]            store_valid;
+    wire [LANES-1:0]            store_j1;
     wire [10*LANES-1:0]         store_addr;
     wire [32*LANES-1:0]         read_status;
     wire [16*LANES-1:0]         read_count;
@@ -247,6 +249,8 @@ module adm_ptr #(
                 .tag_j1       (tag_j1[lane]),
                 .tag_poh      (tag_poh[lane]),
                 .tag_h3poh    (tag_h3poh[lane]),
+                .store_valid  (store_valid[lane]),
+                .store_j1     (store_j1[lane]),
                 .store_addr   (store_addr[10*lane +: 10]),
                 .store_new    (wev_new[lane]),
                 .path_lop     (path_lop[12*lane +: 12]),
@@ -257,13 +261,13 @@ module adm_ptr #(
                 .read_count   (read_count[16*lane +: 16])
             );
 
-            assign es_wr_en[lane]             = tag_spe[lane];
+            assign es_wr_en[lane]             = store_valid[lane];
             assign es_wr_addr[10*lane +: 10]  = store_addr[10*lane +: 10];
             assign es_wr_data[8*lane +: 8]    = tag_data[8*lane +: 8];
-            assign wev_valid[lane]            = tag_spe[lane];
+            assign wev_valid[lane]            = store_valid[lane];
             assign wev_slot[4*lane +: 4]      = store_addr[10*lane + 6 +: 4];
             assign wev_addr[6*lane +: 6]      = store_addr[10*lane +: 6];
-            assign wev_j1[lane]               = tag_j1[lane];
+            assign wev_j1[lane]               = store_j1[lane];
         end
     endgenerate
 

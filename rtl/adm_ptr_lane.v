@@ -30,8 +30,8 @@ module adm_ptr_lane (
     input  wire [47:0] slot_primary,
     input  wire [11:0] slot_member,
     input  wire [11:0] slot_used,
-    input  wire [22:0] cat_view,
-    output wire [22:0] first_view,
+    input  wire [23:0] cat_view,
+    output wire [23:0] first_view,
 
     // Tagged byte and store write
     output reg  [7:0]  tag_data,
@@ -39,6 +39,8 @@ module adm_ptr_lane (
     output reg         tag_j1,
     output reg         tag_poh,
     output reg         tag_h3poh,
+    output reg         store_valid,
+    output reg         store_j1,
     output reg  [9:0]  store_addr,
     output reg         store_new,
 
@@ -118,7 +120,7 @@ module adm_ptr_lane (
     wire [255:0] bank_count;
     wire [95:0] bank_write_pointer;
     wire [15:0] bank_seen;
-    wire [367:0] bank_view;
+    wire [383:0] bank_view;
 
     wire [11:0] pointer_write;
     wire [11:0] h1_write;
@@ -189,8 +191,9 @@ module adm_ptr_lane (
                 .seen                 (bank_seen[slot])
             );
 
-            // View of a path: column, offset, NDF seen, generation, just, state
-            assign bank_view[23*slot +: 23] = {
+            // View of a path: candidate, column, offset, NDF seen, generation, just, state
+            assign bank_view[24*slot +: 24] = {
+                bank_candidate_count[2*slot +: 2] != 2'd0,
                 bank_column[7*slot +: 7],
                 bank_offset[10*slot +: 10],
                 bank_ndf_seen[slot],
@@ -215,11 +218,11 @@ module adm_ptr_lane (
             assign bank_count[16*slot +: 16]         = 16'd0;
             assign bank_write_pointer[6*slot +: 6]   = 6'd0;
             assign bank_seen[slot]                   = 1'b0;
-            assign bank_view[23*slot +: 23]          = 23'd0;
+            assign bank_view[24*slot +: 24]          = 24'd0;
         end
     endgenerate
 
-    assign first_view = bank_view[22:0];
+    assign first_view = bank_view[23:0];
 
     // ------------------------------------------------------------------------
     // Stage 1: read the slot and its path
@@ -236,7 +239,7 @@ module adm_ptr_lane (
     reg [6:0]  read_column;
     reg [9:0]  read_position;
     reg        read_member;
-    reg [22:0] read_view;
+    reg [23:0] read_view;
     reg [7:0]  read_h1;
     reg [9:0]  read_candidate;
     reg [1:0]  read_candidate_count;
@@ -266,7 +269,7 @@ module adm_ptr_lane (
             read_column          <= 7'd0;
             read_position        <= 10'd0;
             read_member          <= 1'b0;
-            read_view            <= 23'd0;
+            read_view            <= 24'd0;
             read_h1              <= 8'd0;
             read_candidate       <= 10'd0;
             read_candidate_count <= 2'd0;
@@ -288,7 +291,7 @@ module adm_ptr_lane (
             read_column          <= in_column;
             read_position        <= in_position;
             read_member          <= in_member;
-            read_view            <= path_cat ? cat_view : bank_view[23*in_primary +: 23];
+            read_view            <= path_cat ? cat_view : bank_view[24*in_primary +: 24];
             read_h1              <= bank_h1[8*in_slot +: 8];
             read_candidate       <= bank_candidate[10*in_slot +: 10];
             read_candidate_count <= bank_candidate_count[2*in_slot +: 2];
@@ -306,46 +309,56 @@ module adm_ptr_lane (
     wire       view_generation = read_view[4];
     wire [9:0] view_offset     = read_view[15:6];
     wire [6:0] view_column     = read_view[22:16];
+    wire       view_candidate  = read_view[23];
 
     // ------------------------------------------------------------------------
     // Stage 2: tags and store write
     // ------------------------------------------------------------------------
 
+    // The store follows a pending candidate outside NORM, the tags do not
     wire       in_norm      = (view_state == STATE_NORM) & ~read_alarm;
+    wire       tracking     = in_norm | (view_candidate & ~read_alarm);
     wire       negative_h3  = view_just[JUST_DEC] & read_h3;
     wire       positive_gap = view_just[JUST_INC] & read_stuff;
-    wire       spe          = read_valid & ~restart & in_norm & ((read_payload & ~positive_gap) | negative_h3);
+    wire       stored       = read_valid & ~restart & tracking & ((read_payload & ~positive_gap) | negative_h3);
     wire [6:0] spe_column   = negative_h3 ? LAST_COLUMN : read_column;
     wire [9:0] spe_position = negative_h3 ? LAST_OFFSET : read_position;
-    wire       poh          = spe & ~read_member & (spe_column == view_column);
-    wire       j1           = poh & (spe_position == view_offset);
+    wire       stored_poh   = stored & ~read_member & (spe_column == view_column);
+    wire       stored_j1    = stored_poh & (spe_position == view_offset);
+    wire       spe          = stored & in_norm;
+    wire       poh          = stored_poh & in_norm;
+    wire       j1           = stored_j1 & in_norm;
 
     assign next_write_pointer = read_write_pointer + 6'd1;
     assign next_seen          = view_generation;
 
     generate
         for (slot = 0; slot < 12; slot = slot + 1) begin : g_store_write
-            assign store_write[slot] = spe & (read_slot_index == slot);
+            assign store_write[slot] = stored & (read_slot_index == slot);
         end
     endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tag_data   <= 8'd0;
-            tag_spe    <= 1'b0;
-            tag_j1     <= 1'b0;
-            tag_poh    <= 1'b0;
-            tag_h3poh  <= 1'b0;
-            store_addr <= 10'd0;
-            store_new  <= 1'b0;
+            tag_data    <= 8'd0;
+            tag_spe     <= 1'b0;
+            tag_j1      <= 1'b0;
+            tag_poh     <= 1'b0;
+            tag_h3poh   <= 1'b0;
+            store_valid <= 1'b0;
+            store_j1    <= 1'b0;
+            store_addr  <= 10'd0;
+            store_new   <= 1'b0;
         end else begin
-            tag_data   <= read_byte;
-            tag_spe    <= spe;
-            tag_j1     <= j1;
-            tag_poh    <= poh;
-            tag_h3poh  <= poh & negative_h3;
-            store_addr <= {read_slot_index, read_write_pointer};
-            store_new  <= read_seen ^ view_generation;
+            tag_data    <= read_byte;
+            tag_spe     <= spe;
+            tag_j1      <= j1;
+            tag_poh     <= poh;
+            tag_h3poh   <= poh & negative_h3;
+            store_valid <= stored;
+            store_j1    <= stored_j1;
+            store_addr  <= {read_slot_index, read_write_pointer};
+            store_new   <= read_seen ^ view_generation;
         end
     end
 
@@ -463,6 +476,8 @@ module adm_ptr_lane (
     wire [9:0] old_offset     = decode_offset;
     wire [6:0] old_column     = decode_column;
     wire       was_norm       = old_state == STATE_NORM;
+    wire       was_lop        = old_state == STATE_LOP;
+    wire       was_tracking   = ~was_norm & (decode_candidate_count != 2'd0) & (decode_value == old_offset);
     wire       may_justify    = was_norm & decode_normal & (decode_holdoff == 2'd3);
     wire       saturated      = decode_invalid_count == 3'd7;
 
@@ -492,11 +507,12 @@ module adm_ptr_lane (
                 next_state = STATE_AIS;
             end
 
+        // Only three equal pointers leave LOP, so an NDF there counts as invalid
         end else if (decode_ndf) begin
             next_ndf_count = decode_ndf_count + 3'd1;
             if (decode_ndf_count == 3'd7) begin
                 next_state = STATE_LOP;
-            end else if (decode_in_range) begin
+            end else if (decode_in_range & ~was_lop) begin
                 next_state      = STATE_NORM;
                 next_offset     = decode_value;
                 next_column     = decode_value_column;
@@ -539,7 +555,7 @@ module adm_ptr_lane (
                         next_state           = STATE_NORM;
                         next_offset          = decode_value;
                         next_column          = decode_value_column;
-                        next_generation      = ~old_generation;
+                        next_generation      = was_tracking ? old_generation : ~old_generation;
                         next_candidate_count = 2'd0;
                         next_invalid_count   = 3'd0;
                     end
@@ -547,6 +563,15 @@ module adm_ptr_lane (
                     next_candidate       = decode_value;
                     next_candidate_count = 2'd1;
                 end
+            end
+
+            // Outside NORM the offset field holds the candidate, and the store
+            // writes on it from its first pointer. Its acceptance then keeps
+            // the generation, so the store sees one new alignment, not two.
+            if ((next_state != STATE_NORM) & (next_candidate_count != 2'd0) & ~was_tracking) begin
+                next_offset     = decode_value;
+                next_column     = decode_value_column;
+                next_generation = ~old_generation;
             end
         end
     end
@@ -593,7 +618,7 @@ module adm_ptr_lane (
     // ------------------------------------------------------------------------
 
     wire [3:0]  read_primary = primaries[4*read_slot +: 4];
-    wire [22:0] status_view  = path_cat ? cat_view : bank_view[23*read_primary +: 23];
+    wire [22:0] status_view  = path_cat ? cat_view[22:0] : bank_view[24*read_primary +: 23];
     wire [1:0]  status_state = members[read_slot] ? STATE_CONC :
                                alarm ? STATE_AIS : status_view[1:0];
     wire        status_ndf   = status_view[5];
