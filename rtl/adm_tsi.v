@@ -48,7 +48,8 @@ module adm_tsi (
     reg [15:0] sts3c;
     reg        realign;
 
-    wire next_cat48 = cfg_sts48c && !core_stm4;
+    wire next_cat48  = cfg_sts48c && !core_stm4;
+    wire restart_now = core_restart || (core_stm4 != stm4);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -60,7 +61,7 @@ module adm_tsi (
             realign <= 1'b0;
         end else begin
             started <= 1'b1;
-            restart <= !started || core_restart || (core_stm4 != stm4);
+            restart <= !started || restart_now;
             stm4    <= core_stm4;
             cat48   <= next_cat48;
             sts3c   <= cfg_sts3c;
@@ -184,6 +185,7 @@ module adm_tsi (
     wire [47:0] source_bad = path_lop | path_ais;
     wire [47:0] next_bad;
     reg  [47:0] path_bad;
+    reg  [47:0] path_fail;
 
     genvar timeslot;
     generate
@@ -203,9 +205,11 @@ module adm_tsi (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            path_bad <= {48{1'b1}};
+            path_bad  <= {48{1'b1}};
+            path_fail <= 48'd0;
         end else begin
-            path_bad <= next_bad;
+            path_bad  <= next_bad;
+            path_fail <= next_bad & ~path_bad;
         end
     end
 
@@ -226,9 +230,11 @@ module adm_tsi (
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
             wire [11:0] lane_bad;
+            wire [11:0] lane_fail;
             genvar slot;
             for (slot = 0; slot < 12; slot = slot + 1) begin : g_bad
-                assign lane_bad[slot] = path_bad[4*slot + lane];
+                assign lane_bad[slot]  = path_bad[4*slot + lane];
+                assign lane_fail[slot] = path_fail[4*slot + lane];
             end
 
             adm_tsi_lane #(
@@ -248,6 +254,7 @@ module adm_tsi (
                 .wev_j1             (wev_j1[lane]),
                 .wev_new            (wev_new[lane]),
                 .path_bad           (lane_bad),
+                .path_fail          (lane_fail),
                 .a_live             (a_live),
                 .a_column           (a_column),
                 .a_slot             (a_slot),
@@ -346,6 +353,7 @@ module adm_tsi (
         .rst_n       (rst_n),
         .stm4        (stm4),
         .cat48       (cat48),
+        .clear       (restart_now || restart),
         .live        (d_live),
         .row         (d_row),
         .column      (d_column),

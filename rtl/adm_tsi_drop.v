@@ -9,6 +9,7 @@ module adm_tsi_drop (
     input  wire         stm4,
     input  wire         cat48,
 
+    input  wire         clear,
     input  wire         live,
     input  wire [3:0]   row,
     input  wire [6:0]   column,
@@ -116,8 +117,15 @@ module adm_tsi_drop (
         end
     end
 
+    // Clear the outputs from the restart request itself rather than through
+    // the two select stages, so that no word of the old frame follows it.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            drop_data  <= 32'd0;
+            drop_valid <= 4'd0;
+            drop_j1    <= 4'd0;
+            drop_fsync <= 1'b0;
+        end else if (clear) begin
             drop_data  <= 32'd0;
             drop_valid <= 4'd0;
             drop_j1    <= 4'd0;

@@ -21,6 +21,7 @@ module adm_tsi_lane #(
     input  wire        wev_j1,
     input  wire        wev_new,
     input  wire [11:0] path_bad,
+    input  wire [11:0] path_fail,
 
     input  wire        a_live,
     input  wire [6:0]  a_column,
@@ -323,9 +324,15 @@ module adm_tsi_lane #(
                         j1_addr <= wev_addr;
                     end
 
+                    // A J1 written before the source failed is dropped when
+                    // LOP or AIS rises. The writes may resume on another
+                    // alignment without a new-alignment mark, and a start on
+                    // the old J1 would then send a misplaced SPE.
                     if (write_here && wev_j1) begin
                         j1_pending <= 1'b1;
                     end else if (write_here && wev_new) begin
+                        j1_pending <= 1'b0;
+                    end else if (path_fail[slot]) begin
                         j1_pending <= 1'b0;
                     end else if ((b_here && is_j1) || (a_here && a_stale)) begin
                         j1_pending <= 1'b0;
