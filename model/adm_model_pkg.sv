@@ -174,30 +174,34 @@ package adm_model_pkg;
                 return count_invalid();
             end
 
-            if (!ss_ok || !(flag_set || flag_normal) || (flag_set && value > 10'd782)) begin
-                fault = $sformatf("invalid pointer word %04h", word);
-                return count_invalid();
-            end
-
-            // New data flag
-            if (flag_set) begin
+            // New data flag. NORM and AIS take it at once, but LOP is left
+            // only by three equal normal pointers (the drop-side reader in
+            // strict mode takes it from LOP too).
+            if (flag_set && ss_ok) begin
                 ndf_count++;
-                if (state == ST_NORM || strict) begin
+                candidate_count = 0;
+                if (ndf_count >= 8) begin
+                    state = ST_LOP;
+                    return ACT_INVALID;
+                end
+                if (value <= 10'd782 && (state != ST_LOP || strict)) begin
                     state = ST_NORM;
-                    if (ndf_count >= 8) begin
-                        state = ST_LOP;
-                        return ACT_INVALID;
-                    end
                     offset = value;
-                    candidate_count = 0;
                     invalid_count = 0;
                     since_adjust = 0;
                     ndf_seen = 1;
                     return ACT_NDF;
                 end
+                fault = $sformatf("invalid pointer word %04h", word);
                 return count_invalid();
             end
             ndf_count = 0;
+
+            if (!ss_ok || !flag_normal) begin
+                fault = $sformatf("invalid pointer word %04h", word);
+                candidate_count = 0;
+                return count_invalid();
+            end
 
             // Normal new data flag
             if (state == ST_NORM && value == offset) begin
@@ -810,6 +814,7 @@ package adm_model_pkg;
         int            pending_source;
         bit            remap_pending;
         bit            ignore;
+        bit            returning;
         realtime       lock_time;
     endclass
 
@@ -887,6 +892,7 @@ package adm_model_pkg;
             path.pending_source = -1;
             path.remap_pending = 0;
             path.ignore = 0;
+            path.returning = 0;
             path.lock_time = 0;
             path.action_now = ACT_INVALID;
             path.action_before = ACT_INVALID;
@@ -1055,8 +1061,11 @@ package adm_model_pkg;
             earlier = (row < 3);
 
             // A map switch takes effect at the frame start, so the old SPE's
-            // tail in rows 0-2 of that frame is cut and left unchecked.
+            // tail in rows 0-2 of that frame is cut and left unchecked. The
+            // path is unlocked, because a J1 skipped here would leave the byte
+            // count behind when the switch comes a frame later.
             if (earlier && path.remap_pending) begin
+                path.locked = 0;
                 cycle_ok = 0;
                 return;
             end
@@ -1066,6 +1075,12 @@ package adm_model_pkg;
             ais = earlier ? path.ais_before : path.ais_now;
             space_valid = earlier ? path.valid_before : path.valid_now;
             if (ais) begin
+                // A returning path starts at its J1 in an SPE column and sends
+                // its NDF in the next H1, so the rest of an AIS frame may
+                // already carry its payload.
+                if (path.returning && valid) begin
+                    return;
+                end
                 if (enabled && value != 8'hFF) fault($sformatf("timeslot %0d payload %02h under AIS", t, value));
                 expect_idle(path, valid, j1, "AIS payload");
                 return;
@@ -1122,9 +1137,12 @@ package adm_model_pkg;
                 path.resync = 1;
                 path.locked = 0;
             end
+            if (!path.ais_now) begin
+                path.returning = 0;
+            end
             if (path.ais_now) begin
                 path.locked = 0;
-                if (enabled && path.expect_traffic && !path.ignore) begin
+                if (enabled && path.expect_traffic && !path.ignore && !path.returning) begin
                     fault($sformatf("drop path %0d carries AIS where traffic is expected", path.primary));
                 end
                 return;

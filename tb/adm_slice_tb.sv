@@ -145,9 +145,9 @@ module adm_slice_tb;
     wire         reg_ack;
     wire  [31:0] reg_rdata;
     wire         reg_irq;
-    logic        core_rst_n = 1'b0;
-    logic        line_rst_n = 1'b0;
-    logic        reg_rst_n  = 1'b0;
+    logic        core_rst_n = 1'b1;
+    logic        line_rst_n = 1'b1;
+    logic        reg_rst_n  = 1'b1;
     logic        scan_mode  = 1'b0;
     logic        scan_en    = 1'b0;
     logic [7:0]  scan_in    = 8'h0;
@@ -196,6 +196,7 @@ module adm_slice_tb;
     bit             line_drive = 1'b0;
     bit             drop_stm4 = 1'b0;
     bit             drop_sample = 1'b0;
+    bit             one_rate = 1'b0;
     longint         drop_cycles = 0;
     int             active_map[48];
     realtime        traffic_started;
@@ -363,6 +364,14 @@ module adm_slice_tb;
         #(frames * FRAME_NS);
     endtask
 
+    // Waits with reg_clk held low, for waits without host access
+    task automatic quiet_frames(input real frames);
+        reg_run = 1'b0;
+        wait_frames(frames);
+        reg_run = 1'b1;
+        reg_cycles(4);
+    endtask
+
     task automatic wait_until(input realtime start, input real frames);
         if ($realtime < start + frames * FRAME_NS) #(start + frames * FRAME_NS - $realtime);
     endtask
@@ -370,6 +379,13 @@ module adm_slice_tb;
     // Polls until the line generator starts the given frame
     task automatic wait_line_frame(input int number);
         while (generator.frame_number < number) #(200);
+    endtask
+
+    task automatic quiet_line_frame(input int number);
+        reg_run = 1'b0;
+        wait_line_frame(number);
+        reg_run = 1'b1;
+        reg_cycles(4);
     endtask
 
     // Holds reg_clk low during a long wait with no host access, because its
@@ -442,12 +458,30 @@ module adm_slice_tb;
         end
     endfunction
 
-    task automatic load_map(input int map[48], input int slots);
-        logic [31:0] pending;
+    // The switch waits for the next drop frame, so reg_clk is held until
+    // drop_fsync has passed
+    task automatic request_map(input int map[48], input int slots);
         for (int d = 0; d < slots; d++) begin
             reg_write(MAP_SHADOW + d, map[d]);
         end
         reg_write(MAP_CTRL, 32'h1);
+        reg_run = 1'b0;
+        fork
+            begin
+                fork
+                    @(posedge drop_fsync);
+                    #(1.1 * FRAME_NS);
+                join_any
+                disable fork;
+            end
+        join
+        #(200);
+        reg_run = 1'b1;
+        reg_cycles(4);
+    endtask
+
+    task automatic check_map(input int map[48], input int slots);
+        logic [31:0] pending;
         for (int poll = 0; poll < 200; poll++) begin
             reg_read(MAP_CTRL, pending);
             if (!pending[0]) break;
@@ -459,9 +493,31 @@ module adm_slice_tb;
         end
     endtask
 
+    task automatic load_map(input int map[48], input int slots);
+        request_map(map, slots);
+        check_map(map, slots);
+    endtask
+
     task automatic provision(input frame_generator line, input bit sts48c);
         reg_write(PROV, {30'h0, sts48c, line.sdh});
         reg_write(STS3C, {16'h0, line.sts3c_mask()});
+    endtask
+
+    // Stops the clocks of the rate not in use, as in a shelf without them
+    task automatic keep_rate_clocks(input bit stm4);
+        stop_clock(stm4 ? 0 : 1, 1'b0, 1'b0);
+        stop_clock(stm4 ? 2 : 3, 1'b0, 1'b0);
+    endtask
+
+    // Restarts every source clock and waits for the absent flags to clear
+    task automatic start_all_clocks();
+        logic [31:0] status;
+        for (int source = 0; source < 4; source++) stop_clock(source, 1'b1, 1'b0);
+        for (int poll = 0; poll < 20; poll++) begin
+            reg_read(CLKSTAT, status);
+            if (status[3:0] == 4'h0) break;
+        end
+        if (status[3:0] != 4'h0) fail($sformatf("absent flags %h after the clocks restarted", status[3:0]));
     endtask
 
     // Rate switch through the register port, with both muxes confirmed
@@ -476,6 +532,7 @@ module adm_slice_tb;
         if (status[5:4] != 2'b00 || status[7:6] != (stm4 ? 2'b10 : 2'b01) || status[9:8] != (stm4 ? 2'b10 : 2'b01)) begin
             fail($sformatf("rate %0d not reached, CLKSTAT %03h", stm4, status[9:0]));
         end
+        if (one_rate) keep_rate_clocks(stm4);
     endtask
 
     // Waits until every drop path carrying traffic has met its first J1
@@ -517,18 +574,26 @@ module adm_slice_tb;
         end else begin
             plan_map(line, scoreboard, group_shift, group_shift >= 0, map);
         end
-        provision(line, sts48c);
-        load_map(map, line.slots);
         active_map = map;
-        // The other rate's clocks stand still, as in a shelf without them
-        if (test_name != "rate" && test_name != "clocks") begin
-            stop_clock(line.stm4 ? 0 : 1, 1'b0, 1'b0);
-            stop_clock(line.stm4 ? 2 : 3, 1'b0, 1'b0);
-        end
+        foreach (line.paths[id]) line.paths[id].reader.state = ST_AIS;
+
+        // The line comes up after a loss of signal, which leaves every
+        // interpreter in AIS, so the NDF of the first frame is taken at once.
+        line_los = 1'b1;
+        provision(line, sts48c);
+
+        // The map is ignored in STS-48c and its reset value is the identity,
+        // so no switch is requested
+        if (!sts48c) request_map(map, line.slots);
+        line_los = 1'b0;
         line_drive = 1'b1;
         drop_sample = 1'b1;
         traffic_started = $realtime;
+        check_map(map, line.slots);
+        reg_run = 1'b0;
         wait_lock(max_frames, locked);
+        reg_run = 1'b1;
+        reg_cycles(4);
         $display("drop bus locked %0.2f frames after the line started", ($realtime - traffic_started) / FRAME_NS);
         if (!locked) begin
             fail("drop bus did not lock");
@@ -572,8 +637,13 @@ module adm_slice_tb;
         end
     endtask
 
+    // The resets start released and fall once the reset synchronizers have
+    // let go. A two-state simulator starts those at zero, so a reset low from
+    // time zero gives no falling edge and flops on gated clocks keep their
+    // start values.
     task automatic power_up();
         line_los = 1'b0;
+        #(200);
         core_rst_n = 1'b0;
         line_rst_n = 1'b0;
         reg_rst_n = 1'b0;
@@ -602,9 +672,9 @@ module adm_slice_tb;
         start_traffic(line, 3, 1'b0, 6.0, locked);
         if (!locked) return;
         scoreboard.window_open = 1'b1;
-        wait_frames(1.2);
+        quiet_frames(1.1);
         rx78_period = 12.860257;
-        wait_frames(1.2);
+        quiet_frames(1.1);
         figure = real'(scoreboard.matched_cycles) / real'(scoreboard.window_cycles);
         $display("FIGURE words_per_cycle %0.6f", figure);
         report_checker("workload");
@@ -626,7 +696,7 @@ module adm_slice_tb;
         start_traffic(line, 2, 1'b0, 6.0, locked);
         if (!locked) return;
         scoreboard.window_open = 1'b1;
-        wait_frames(1.6);
+        quiet_frames(1.2);
         figure = real'(scoreboard.matched_cycles) / real'(scoreboard.window_cycles);
         $display("FIGURE %s %0.6f", figure_name, figure);
         report_checker(figure_name);
@@ -643,19 +713,26 @@ module adm_slice_tb;
         bit             locked;
         logic [31:0]    count_before;
         logic [31:0]    count_after;
+        int             first;
         line = new(1'b0, 1'b0, 13, seed);
         line.add_sts48c(400);
         start_traffic(line, 0, 1'b1, 6.0, locked);
         if (!locked) return;
 
-        // Justify only once acquisition is three frames old
-        wait_frames(1.5);
+        // The NDF of frame 0 brought the path up, so frame 4 is the first
+        // that may justify. The decrement follows four frames later.
         scoreboard.window_open = 1'b1;
         reg_read(PTR_JUST, count_before);
+        quiet_line_frame(3);
         line.justify(0, 1);
-        wait_frames(4.1);
+        first = line.frame_number + 1;
+        quiet_line_frame(first + 3);
         line.justify(0, -1);
-        wait_frames(1.1);
+        quiet_line_frame(first + 4);
+        reg_run = 1'b0;
+        wait_line_row(5);
+        reg_run = 1'b1;
+        reg_cycles(4);
         reg_read(PTR_JUST, count_after);
         if (count_after[15:0] - count_before[15:0] != 16'd2) begin
             fail($sformatf("STS-48c justification counter moved by %0d, expected 2", count_after[15:0] - count_before[15:0]));
@@ -682,6 +759,7 @@ module adm_slice_tb;
             if (status[5:4] == 2'b00 && status[7:6] == (stm4 ? 2'b10 : 2'b01) && status[9:8] == (stm4 ? 2'b10 : 2'b01)) begin
                 switched = 1'b1;
                 $display("  muxes switched %0.3f frames", ($realtime - acked_at) / FRAME_NS);
+                keep_rate_clocks(stm4);
             end
         end
         while ($realtime < limit && !in_frame) begin
@@ -704,6 +782,7 @@ module adm_slice_tb;
                 end
             end
         end
+        reg_run = 1'b0;
     endtask
 
     task automatic rate_switch(input bit stm4, input real phase, input int offset, output real frames);
@@ -731,6 +810,7 @@ module adm_slice_tb;
         // The new line starts at the given fraction of its frame
         repeat (int'(phase * line.frame_words)) void'(line.next_word());
 
+        start_all_clocks();
         drop_sample = 1'b0;
         reg_write(RATE, {31'h0, stm4});
         acked_at = $realtime;
@@ -751,6 +831,8 @@ module adm_slice_tb;
             wait_lock(8.0, locked);
             watch_rate_switch(stm4, acked_at, line);
         join
+        reg_run = 1'b1;
+        reg_cycles(4);
         $display("  first drop_valid %0.3f, first drop_j1 %0.3f frames",
                  (scoreboard.first_valid_time - acked_at) / FRAME_NS, (scoreboard.first_j1_time - acked_at) / FRAME_NS);
         if (!locked) begin
@@ -768,7 +850,7 @@ module adm_slice_tb;
                      (scoreboard.paths[p].lock_time - acked_at) / FRAME_NS);
         end
         scoreboard.enabled = 1'b1;
-        wait_frames(0.4);
+        quiet_frames(0.4);
         report_checker($sformatf("rate %0d phase %0.2f pointer %0d", stm4, phase, offset));
         $display("switch to rate %0d at phase %0.2f, pointer %0d: %0.3f frames", stm4, phase, offset, frames);
     endtask
@@ -780,11 +862,12 @@ module adm_slice_tb;
         real            worst = 0.0;
 
         // STS-3c groups 2 and 4 in STM-16, group 2 in STM-4, same timeslots
+        keep_rate_clocks(1'b0);
         line = mixed_line(1'b0, 1'b0, '{2, 4}, '{0, 782});
         start_traffic(line, -1, 1'b0, 6.0, locked);
         if (!locked) return;
         scoreboard.window_open = 1'b1;
-        wait_frames(0.3);
+        quiet_frames(0.3);
         report_checker("rate, before the switch");
 
         // A new line that starts on A1 as the switch is acknowledged is the
@@ -798,6 +881,7 @@ module adm_slice_tb;
         // Brief STM-16 without traffic, then a third phase
         drop_sample = 1'b0;
         line_drive = 1'b0;
+        start_all_clocks();
         set_rate(1'b0);
         rate_switch(1'b1, 0.8, 782, frames);
         if (frames > worst) worst = frames;
@@ -848,14 +932,14 @@ module adm_slice_tb;
         line = mixed_line(1'b1, 1'b0, '{3}, '{400});
         start_traffic(line, 1, 1'b0, 6.0, locked);
         if (!locked) return;
-        wait_frames(0.2);
+        quiet_frames(0.2);
 
         // Reg reset alone leaves rate and traffic alone
         pulse_reset(2, 4);
         reg_cycles(4);
         expect_read(RATE, 32'h1, 32'h1, "rate after reg reset");
         expect_read(CLKSTAT, 32'h3C0, 32'h280, "clock muxes after reg reset");
-        wait_frames(0.5);
+        quiet_frames(0.5);
         report_checker("reg reset in traffic");
 
         // Core reset alone, with the reg domain serving during it
@@ -874,10 +958,13 @@ module adm_slice_tb;
         load_map(active_map, line.slots);
         take_error(error);
         if (error) fail("access error while provisioning after the core reset");
+        reg_run = 1'b0;
         wait_lock(6.0, locked);
+        reg_run = 1'b1;
+        reg_cycles(4);
         if (!locked) fail("traffic not back after core reset");
         scoreboard.enabled = 1'b1;
-        wait_frames(0.3);
+        quiet_frames(0.3);
         report_checker("core reset");
 
         // Line reset alone, with core registers served during it
@@ -888,13 +975,17 @@ module adm_slice_tb;
         reg_cycles(10);
         line_rst_n = 1'b1;
         scoreboard.resync_all();
+        reg_run = 1'b0;
         wait_lock(6.0, locked);
+        reg_run = 1'b1;
+        reg_cycles(4);
         if (!locked) fail("traffic not back after line reset");
         scoreboard.enabled = 1'b1;
-        wait_frames(0.3);
+        quiet_frames(0.3);
         report_checker("line reset");
         scoreboard.enabled = 1'b0;
         drop_sample = 1'b0;
+        line_drive = 1'b0;
 
         // Scratch words in data memory
         for (int index = 0; index < 64; index++) begin
@@ -1104,9 +1195,10 @@ module adm_slice_tb;
             frame_generator line;
             bit             locked;
             set_rate(1'b1);
+            keep_rate_clocks(1'b1);
             line = mixed_line(1'b1, 1'b0, '{2}, '{100});
             start_traffic(line, 0, 1'b0, 6.0, locked);
-            wait_frames(0.4);
+            quiet_frames(0.4);
             report_checker("traffic after clock loss");
         end
     endtask
@@ -1134,7 +1226,7 @@ module adm_slice_tb;
         line = mixed_line(1'b1, 1'b0, '{1}, '{200});
         start_traffic(line, 0, 1'b0, 6.0, locked);
         if (!locked) return;
-        wait_frames(0.5);
+        quiet_frames(0.5);
         for (int index = 0; index < 4; index++) begin
             reg_read(PTR_JUST + watched[index], count_before[index]);
         end
@@ -1169,16 +1261,16 @@ module adm_slice_tb;
             line.justify(8, round ? -1 : 1);
             line.justify(6, -1);
             if (round == 0) begin
-                wait_until(lost_at, 2.6);
+                hold_host_clock(lost_at, 2.6);
                 expect_read(LINE_ALARM, 32'h6, 32'h0, "in frame after three errored framing patterns");
-                wait_until(lost_at, 3.6);
+                hold_host_clock(lost_at, 3.6);
                 expect_read(LINE_ALARM, 32'h6, 32'h2, "OOF after four errored framing patterns");
                 expect_read(LINE_STICKY, 32'h6, 32'h2, "OOF sticky without LOF");
                 if (!reg_irq) fail("no interrupt for OOF");
-                wait_until(lost_at, 4.1);
+                hold_host_clock(lost_at, 4.1);
             end else begin
                 scoreboard.path_at(map_of(moved)).ignore = 1'b0;
-                wait_until(lost_at, 8.2);
+                hold_host_clock(lost_at, 8.2);
             end
         end
 
@@ -1217,15 +1309,20 @@ module adm_slice_tb;
             end
             lost_path.ignore = 1'b0;
             alarmed_path.ignore = 1'b0;
-            wait_frames(0.6);
+            quiet_frames(0.6);
         end
 
-        // Recovery by three equal pointers
-        scoreboard.path_at(map_of(lost)).ignore = 1'b1;
-        scoreboard.path_at(map_of(alarmed)).ignore = 1'b1;
+        // Recovery: three equal pointers leave LOP, the NDF leaves AIS at once.
+        // The drop paths may send AIS until the interchanger starts them again,
+        // and every byte is checked from their first J1 on.
+        for (int index = 0; index < 2; index++) begin
+            drop_path path = scoreboard.path_at(map_of(index ? alarmed : lost));
+            path.expect_traffic = 1'b1;
+            path.returning = 1'b1;
+        end
         line.set_invalid(lost, 1'b0);
         line.set_ais(alarmed, 1'b0);
-        wait_frames(4.0);
+        quiet_frames(4.0);
         wait_line_row(6);
         check_pointer_status("after recovery");
         expect_read(LOP_P, 32'hFFF, 32'h0, "LOP bits after recovery");
@@ -1244,14 +1341,14 @@ module adm_slice_tb;
         expect_read(LINE_ALARM, 32'h6, 32'h2, "no LOF 23.6 frames after OOF");
         report_checker("traffic out of frame");
         foreach (scoreboard.paths[p]) scoreboard.paths[p].ignore = 1'b1;
-        wait_until(lost_at, 27.6);
+        hold_host_clock(lost_at, 27.6);
         expect_read(LINE_ALARM, 32'h6, 32'h6, "LOF 24 frames after OOF");
         expect_read(LINE_STICKY, 32'h6, 32'h6, "LOF sticky");
         foreach (scoreboard.paths[p]) begin
             scoreboard.paths[p].expect_traffic = 1'b0;
             ais_before.push_back(scoreboard.paths[p].ais_frames);
         end
-        wait_until(lost_at, 28.8);
+        hold_host_clock(lost_at, 28.8);
         foreach (scoreboard.paths[p]) begin
             if (scoreboard.paths[p].ais_frames == ais_before[p]) begin
                 fail($sformatf("drop path %0d sends no AIS pointer under LOF", scoreboard.paths[p].primary));
@@ -1262,14 +1359,14 @@ module adm_slice_tb;
         line.corrupt_framing(0);
         wait_line_frame(line.frame_number + 1);
         found_at = $realtime;
-        wait_until(found_at, 0.6);
+        hold_host_clock(found_at, 0.6);
         expect_read(LINE_ALARM, 32'h6, 32'h6, "OOF after one good framing pattern");
-        wait_until(found_at, 1.5);
+        hold_host_clock(found_at, 1.5);
         expect_read(LINE_ALARM, 32'h6, 32'h4, "in frame after two good framing patterns, LOF kept");
         drop_sample = 1'b0;
         hold_host_clock(found_at, 24.6);
         expect_read(LINE_ALARM, 32'h6, 32'h4, "LOF 23.6 frames in frame");
-        wait_until(found_at, 25.5);
+        hold_host_clock(found_at, 25.5);
         expect_read(LINE_ALARM, 32'h6, 32'h0, "LOF cleared 24 frames in frame");
         if (!reg_irq) fail("line alarm interrupt lost while the host clock was held");
 
@@ -1281,10 +1378,13 @@ module adm_slice_tb;
         end
         scoreboard.resync_all();
         drop_sample = 1'b1;
+        reg_run = 1'b0;
         wait_lock(6.0, locked);
+        reg_run = 1'b1;
+        reg_cycles(4);
         if (!locked) fail("traffic not back after LOF");
         scoreboard.enabled = 1'b1;
-        wait_frames(0.3);
+        quiet_frames(0.3);
         report_checker("traffic after LOF");
     endtask
 
@@ -1428,7 +1528,7 @@ module adm_slice_tb;
         // Line 200 ppm slow, so the FIFO repeats A1 words
         rx19_period = 51.4503;
         line.inject_b1(8'b1000_0000);
-        wait_frames(2.0);
+        quiet_frames(2.0);
         wait_line_row(6);
         expect_read(B1_COUNT, 32'hFFFFFFFF, b1_before + 4, "B1 count");
         expect_read(B2_COUNT, 32'hFFFFFFFF, b2_before + 3, "B2 count");
@@ -1448,7 +1548,7 @@ module adm_slice_tb;
         reg_cycles(10);
         if (!reg_irq) fail("no interrupt for LOS");
         line_los = 1'b0;
-        wait_frames(0.3);
+        quiet_frames(0.1);
         expect_read(LINE_ALARM, 32'h1, 32'h0, "LOS after the signal returns");
         expect_read(LINE_STICKY, 32'h1, 32'h1, "LOS sticky");
         expect_read(IRQ_STAT, 32'h1, 32'h1, "line alarm interrupt status");
@@ -1479,7 +1579,7 @@ module adm_slice_tb;
         start_traffic(line, 0, 1'b0, 6.0, locked);
         if (!locked) return;
         scoreboard.window_open = 1'b1;
-        wait_frames(0.3);
+        quiet_frames(0.3);
 
         // Current map, read back
         for (int d = 0; d < line.slots; d++) begin
@@ -1503,15 +1603,12 @@ module adm_slice_tb;
             map[f] = 4;
             map[u] = UNEQUIPPED;
             changed = '{a, b, c, e, f, u};
-            scoreboard.remap(a, 3);
-            scoreboard.remap(b, 1);
-            scoreboard.remap(c, 5);
-            scoreboard.remap(e, 7);
-            scoreboard.remap(f, 4);
-            scoreboard.remap(u, -1);
         end
         foreach (changed[i]) ndf_before[changed[i]] = scoreboard.path_at(changed[i]).ndf_frames;
         for (int d = 0; d < line.slots; d++) reg_write(MAP_SHADOW + d, map[d]);
+
+        // The checker takes the new sources from their new data flags
+        foreach (changed[i]) scoreboard.remap(changed[i], map[changed[i]] == UNEQUIPPED ? -1 : map[changed[i]]);
         reg_write(MAP_CTRL, 32'h1);
         for (int poll = 0; poll < 100; poll++) begin
             reg_read(MAP_CTRL, pending);
@@ -1520,7 +1617,7 @@ module adm_slice_tb;
         end
         if (pending[0]) fail("map switch still pending");
         scoreboard.remap_armed = 1'b1;
-        wait_frames(2.2);
+        quiet_frames(2.2);
 
         foreach (changed[i]) begin
             drop_path path = scoreboard.path_at(changed[i]);
@@ -1721,6 +1818,19 @@ module adm_slice_tb;
         expect_read(ID, 32'hFFFFFFFF, ID_VALUE, "identification");
     endtask
 
+    // ------------------------------------------------------------------------
+    // power: short power-up for the four-state simulator
+    // ------------------------------------------------------------------------
+
+    task automatic run_power();
+        set_rate(1'b1);
+        expect_read(RATE, 32'h1, 32'h1, "rate after power-up");
+        expect_read(CLKSTAT, 32'h3C0, 32'h280, "clock muxes after power-up");
+        reg_write(IRQ_EN, 32'h7);
+        reg_write(REGIRQ_EN, 32'h3);
+        wait_frames(0.05);
+    endtask
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -1742,7 +1852,11 @@ module adm_slice_tb;
             end
         join_none
 
+        // Runs at one rate stop the other rate's clocks once the muxes are on
+        // their own
+        one_rate = (test_name != "rate" && test_name != "clocks");
         power_up();
+        if (test_name == "workload" || test_name == "sts48c") keep_rate_clocks(1'b0);
         case (test_name)
             "workload": run_workload();
             "stm4":     run_stm4(51.438, "stm4_words_per_cycle");
@@ -1754,6 +1868,7 @@ module adm_slice_tb;
             "overhead": run_overhead();
             "tsi":      run_tsi();
             "mcu":      run_mcu();
+            "power":    run_power();
             default:    fail($sformatf("unknown run %s", test_name));
         endcase
 
