@@ -9,12 +9,13 @@ SHELL           := /bin/bash
 .SHELLFLAGS     := -eo pipefail -c
 
 INTERPRETERS    ?= 4
-BUILD           := build/flow
+BUILD           ?= build/flow
 STAMPS          := $(BUILD)/stamps
 FLOW_SDC        ?= constraints/adm_slice_flow.sdc
 SDC_HELPER_DIR  ?= /opt/signoff
 RTL_FILES       ?= $(sort $(wildcard rtl/*.v))
 FLOW_CONFIG     := flow/config.mk
+LATE_CONFIG     := flow/config_late.mk
 
 PLATFORM_DIR    := $(FLOW_HOME)/platforms/sky130hd
 KIT_LIB_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -40,15 +41,21 @@ hash_of = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 text_hash = $(shell echo '$(1)' | sha256sum | cut -c1-16)
 
 VIEWS_HASH      := $(call hash_of,flow/sram_views.tcl)
-SYNTH_HASH      := $(call text_hash,$(VIEWS_HASH) $(INTERPRETERS) $(RTL_FILES) $(FLOW_SDC) \
+SYNTH_HASH      := $(call text_hash,$(VIEWS_HASH) $(INTERPRETERS) $(SYNTH_PERIOD_SCALE) $(RTL_FILES) $(FLOW_SDC) \
                    $(call hash_of,$(RTL_FILES) $(wildcard constraints/*.sdc) $(FLOW_SDC) \
-                   $(SYNTHESIS_SCRIPT) tools/tools.mk))
+                   $(SYNTHESIS_SCRIPT)) $(SYNTHESIS_TOOL))
 FLOORPLAN_HASH  := $(call text_hash,$(SYNTH_HASH) \
                    $(call hash_of,$(FLOW_CONFIG) $(FLOW_SDC) flow/floorplan.tcl flow/pins.tcl \
                    flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/power_sources.tcl flow/scan_swap.tcl))
 PLACE_HASH      := $(call text_hash,$(FLOORPLAN_HASH) \
-                   $(call hash_of,flow/scan_stitch.tcl flow/padding.tcl))
-ROUTE_HASH      := $(call text_hash,$(PLACE_HASH) $(call hash_of,flow/congestion.tcl))
+                   $(call hash_of,flow/clock_roots.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
+                   flow/padding.tcl))
+CONGESTION_HASH := $(call text_hash,$(PLACE_HASH) $(call hash_of,flow/congestion.tcl))
+CTS_HASH        := $(call text_hash,$(PLACE_HASH) \
+                   $(call hash_of,$(LATE_CONFIG) flow/cts_trunk.tcl flow/cts_post.tcl))
+GRT_HASH        := $(call text_hash,$(CTS_HASH) $(call hash_of,flow/route_setup.tcl flow/antennas.tcl))
+ROUTE_HASH      := $(call text_hash,$(GRT_HASH) $(call hash_of,tools/post_route.tcl))
+FINAL_HASH      := $(call text_hash,$(ROUTE_HASH) $(call hash_of,flow/gds_pins.py))
 
 # Marks a stage done under its hash and drops older marks
 define mark_done
@@ -56,8 +63,9 @@ rm -f $(STAMPS)/$(1).*
 touch $(STAMPS)/$(1).$(2)
 endef
 
-.PHONY: all views synth floorplan place congestion check-floorplan \
-        check-floorplan-negative picture clean
+.PHONY: all views synth floorplan place congestion cts grt route final check-floorplan \
+        check-floorplan-negative ci-flow eqcheck early clock-report clock-report-negative \
+        timing-report picture layout-picture clean
 
 all: place
 
@@ -86,6 +94,7 @@ $(STAMPS)/synth.$(SYNTH_HASH): $(STAMPS)/views.$(VIEWS_HASH)
 	SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
 	SYNTH_OUTPUT=$(BUILD)/synth/adm_slice.v \
 	SYNTH_THREADS=$(THREADS) \
+	SYNTH_PERIOD_SCALE=$(SYNTH_PERIOD_SCALE) \
 	INTERPRETERS=$(INTERPRETERS) \
 	DONT_USE_CELLS="sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*" \
 	SLOW_LIB=$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -128,17 +137,72 @@ $(STAMPS)/place.$(PLACE_HASH): $(STAMPS)/floorplan.$(FLOORPLAN_HASH)
 	rm -f $(ORFS_RESULTS)/3_*
 	$(ORFS) $(addprefix -o ,$(FLOORPLAN_RESULTS)) place
 	STAGE_ODB=$(ORFS_RESULTS)/3_place.odb STAGE_DEF=$(BUILD)/adm_slice_placed.def \
-	$(PNR_CMD) flow/write_def.tcl
+	STAGE_NETLIST=$(BUILD)/adm_slice_placed.v $(PNR_CMD) flow/write_def.tcl
 	$(call mark_done,place,$(PLACE_HASH))
 
-congestion: $(STAMPS)/congestion.$(ROUTE_HASH)
+congestion: $(STAMPS)/congestion.$(CONGESTION_HASH)
 
-$(STAMPS)/congestion.$(ROUTE_HASH): $(STAMPS)/place.$(PLACE_HASH)
+$(STAMPS)/congestion.$(CONGESTION_HASH): $(STAMPS)/place.$(PLACE_HASH)
 	PLACED_ODB=$(ORFS_RESULTS)/3_place.odb PLACED_SDC=$(ORFS_RESULTS)/3_place.sdc \
 	CONGESTION_REPORT=$(BUILD)/congestion.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
 	TIMING_LIBS="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach macro,$(SRAM_MACROS),$(BUILD)/views/$(macro).lib)" \
 	$(PNR_CMD) flow/congestion.tcl 2>&1 | tee $(BUILD)/congestion.log
-	$(call mark_done,congestion,$(ROUTE_HASH))
+	$(call mark_done,congestion,$(CONGESTION_HASH))
+
+# ----------------------------------------------------------------------------
+# Clock trees, global route, detailed route and fill
+# ----------------------------------------------------------------------------
+
+# Each stage starts from the last one's database in the results folder, and
+# writes its own database and a DEF beside the others.
+stage_def = STAGE_ODB=$(ORFS_RESULTS)/$(1).odb STAGE_DEF=$(BUILD)/adm_slice_$(2).def \
+            $(PNR_CMD) flow/write_def.tcl
+
+cts: $(STAMPS)/cts.$(CTS_HASH)
+
+$(STAMPS)/cts.$(CTS_HASH): $(STAMPS)/place.$(PLACE_HASH)
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS) do-cts
+	$(call stage_def,4_cts,cts)
+	$(call mark_done,cts,$(CTS_HASH))
+
+grt: $(STAMPS)/grt.$(GRT_HASH)
+
+$(STAMPS)/grt.$(GRT_HASH): $(STAMPS)/cts.$(CTS_HASH)
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS) do-grt
+	$(call stage_def,5_1_grt,grt)
+	$(call mark_done,grt,$(GRT_HASH))
+
+route: $(STAMPS)/route.$(ROUTE_HASH)
+
+$(STAMPS)/route.$(ROUTE_HASH): $(STAMPS)/grt.$(GRT_HASH)
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call stage_def,5_route,route)
+	$(call mark_done,route,$(ROUTE_HASH))
+
+# ----------------------------------------------------------------------------
+# Hand-off: final database, DEF, GDS and netlist
+# ----------------------------------------------------------------------------
+
+FINAL_DIR := $(BUILD)/final
+
+final: $(STAMPS)/final.$(FINAL_HASH)
+
+$(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS) do-finish
+	$(ORFS) $(addprefix -o ,$(ORFS_RESULTS)/6_final.def $(ORFS_RESULTS)/6_final.v) \
+	    $(ORFS_RESULTS)/6_final.gds
+	mkdir -p $(FINAL_DIR)
+	cp $(ORFS_RESULTS)/6_final.odb $(FINAL_DIR)/adm_slice.odb
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/adm_slice.def
+	cp $(ORFS_RESULTS)/6_final.v   $(FINAL_DIR)/adm_slice.v
+	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/adm_slice.sdc
+	$(STREAM_CMD) -rd input=$(ORFS_RESULTS)/6_final.gds -rd output=$(FINAL_DIR)/adm_slice.gds \
+	    -r flow/gds_pins.py
+	$(call mark_done,final,$(FINAL_HASH))
 
 # ----------------------------------------------------------------------------
 # Checks and picture
@@ -167,12 +231,86 @@ check-floorplan-negative: $(STAMPS)/place.$(PLACE_HASH)
 	    echo "check-floorplan failed the bad floorplan, as it should"; \
 	fi
 
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+CI_CONSTRAINTS := $(FLOW_SDC) constraints/adm_slice_stm16.sdc constraints/adm_slice_stm4.sdc \
+                  constraints/adm_slice_shift.sdc
+
+# Every constraint file is read on the placed design in a session of its
+# own, and any failure fails the target after all have run.
+ci-flow: $(STAMPS)/place.$(PLACE_HASH)
+	status=0; \
+	for sdc in $(CI_CONSTRAINTS); do \
+	    $(CHECK_ENV) PLACED_DEF=$(BUILD)/adm_slice_placed.def CI_SDC=$$sdc \
+	        $(VIEWER_CMD) scripts/ci_flow_check.tcl || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
+
+EQUIV_LIBS := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+              $(foreach macro,$(SRAM_MACROS),$(BUILD)/views/$(macro).lib)
+
+eqcheck: $(STAMPS)/place.$(PLACE_HASH)
+	$(EQUIV_CMD) $(BUILD)/adm_slice_placed.v $(BUILD)/synth/stages $(BUILD)/eqcheck $(THREADS) \
+	    $(EQUIV_LIBS) -- $(RTL_FILES)
+
+early: $(STAMPS)/place.$(PLACE_HASH)
+	$(SIGNOFF_CMD) run signoff/adm_slice.toml --early $(BUILD)/adm_slice_placed.def \
+	    --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# Clock trees by mode
+# ----------------------------------------------------------------------------
+
+CLOCK_DEF ?= $(BUILD)/adm_slice_cts.def
+CLOCK_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(BUILD)/views CLOCK_DEF=$(CLOCK_DEF)
+
+clock-report:
+	status=0; \
+	for mode in stm16 stm4 shift; do \
+	    $(CLOCK_ENV) CLOCK_MODE=$$mode $(VIEWER_CMD) scripts/clock_report.tcl \
+	        | grep -E '^(PASS|FAIL|INFO)|clock_report' || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Timing of the final layout by mode and corner
+# ----------------------------------------------------------------------------
+
+TIMING_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(BUILD)/views TIMING_DEF=$(FINAL_DIR)/adm_slice.def \
+             TIMING_SPEF=$(FINAL_DIR)/adm_slice.spef
+
+timing-report: $(STAMPS)/final.$(FINAL_HASH)
+	rm -f $(FINAL_DIR)/adm_slice.spef
+	for mode in stm16 stm4 shift; do \
+	    for corner in slow fast; do \
+	        $(TIMING_ENV) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	            $(VIEWER_CMD) scripts/timing_report.tcl | sed -n '/^TIMING/,$$p'; \
+	    done; \
+	done | tee $(FINAL_DIR)/timing.rpt
+
+# Delay cells ahead of the line tap must fail the report.
+clock-report-negative:
+	$(CLOCK_ENV) BAD_DEF=$(BUILD)/bad_clock.def $(VIEWER_CMD) tests/cases/clock_delay_cell.tcl
+	if $(MAKE) --no-print-directory clock-report CLOCK_DEF=$(BUILD)/bad_clock.def; then \
+	    echo "clock-report passed a bad tree"; exit 1; \
+	else \
+	    echo "clock-report failed the bad tree, as it should"; \
+	fi
+
 picture: $(STAMPS)/place.$(PLACE_HASH)
 	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(BUILD)/views PLACED_DEF=$(BUILD)/adm_slice_placed.def \
 	IMAGE=runs/placed.png QT_QPA_PLATFORM=offscreen $(VIEWER_CMD) flow/picture.tcl
+
+layout-picture: $(STAMPS)/final.$(FINAL_HASH)
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(BUILD)/views ROUTED_DEF=$(FINAL_DIR)/adm_slice.def \
+	IMAGE=runs/layout.png QT_QPA_PLATFORM=offscreen $(VIEWER_CMD) flow/picture_routed.tcl
 
 clean:
 	rm -rf $(BUILD)
 
 include tests/select_change/select_change.mk
 include ci.mk
+include tests/four_state/four_state.mk
