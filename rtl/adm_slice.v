@@ -76,7 +76,9 @@ module adm_slice #(
         .clk_out   (core_clk)
     );
 
-    adm_clk_mux u_line_ck (
+    // Shift mode: the line and reg trees are shorter than the core tree, so
+    // their scan arms carry delay cells that bring all three to one arrival
+    adm_clk_mux #(.SCAN_DELAY_CELLS(1)) u_line_ck (
         .clk_a     (rx78_clk),
         .clk_b     (rx19_clk),
         .scan_clk  (scan_clk),
@@ -91,7 +93,7 @@ module adm_slice #(
         .clk_out   (line_clk)
     );
 
-    adm_clk_scan_mux u_reg_ck (
+    adm_clk_scan_mux #(.SCAN_DELAY_CELLS(3)) u_reg_ck (
         .clk       (reg_clk),
         .scan_clk  (scan_clk),
         .scan_mode (scan_mode),
