@@ -3,13 +3,18 @@
 # Sign-off configuration of the slice, following the implementation
 # ============================================================================
 
-include = "signoff/adm_slice.limits.toml"
+include = ["signoff/adm_slice.limits.toml", "signoff/adm_slice.power.toml"]
 design  = "design.json"
 
+# A finished layout can be judged from a copy with -D layout=FOLDER
+[vars]
+layout = "build/flow/final"
+netlist = "build/flow/synth/adm_slice.v"
+
 [files]
-synth = "build/adm_slice/synth/adm_slice.v"
-def   = "build/adm_slice/final/adm_slice.def"
-gds   = "build/adm_slice/final/adm_slice.gds"
+synth = "$netlist"
+def   = "$layout/adm_slice.def"
+gds   = "$layout/adm_slice.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
