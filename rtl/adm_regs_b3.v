@@ -72,7 +72,7 @@ module adm_regs_b3 (
     genvar bank;
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : g_lane
-            reg  [191:0] lane_counts;
+            wire [191:0] lane_counts;
             wire         lane_clk;
             wire [3:0]   index  = lane_index[4*bank +: 4];
             wire [255:0] padded = {64'd0, lane_counts};
@@ -87,18 +87,24 @@ module adm_regs_b3 (
                 .gated_clk (lane_clk)
             );
 
-            always @(posedge lane_clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    lane_counts <= 192'd0;
-                end else begin
-                    lane_counts[16*index +: 16] <= sum[16] ? 16'hffff : sum[15:0];
-                end
-            end
+            wire [15:0] updated = sum[16] ? 16'hffff : sum[15:0];
 
-            // Timeslot 4k + lane is counter k of this lane
+            // Timeslot 4k + lane is counter k of this lane. Each counter has
+            // its own decoded write, so no tool needs an indexed store.
             genvar slot;
             for (slot = 0; slot < 12; slot = slot + 1) begin : g_slot
-                assign counts[16*(4*slot+bank) +: 16] = lane_counts[16*slot +: 16];
+                reg [15:0] count;
+
+                always @(posedge lane_clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        count <= 16'd0;
+                    end else if (index == slot) begin
+                        count <= updated;
+                    end
+                end
+
+                assign lane_counts[16*slot +: 16]         = count;
+                assign counts[16*(4*slot+bank) +: 16] = count;
             end
         end
     endgenerate
