@@ -811,6 +811,9 @@ package adm_model_pkg;
         int            ndf_frames;
         int            last_ndf_frame;
         int            ais_frames;
+        int            increments;
+        logic [15:0]   switch_word;
+        bit            switch_seen;
         int            pending_source;
         bit            remap_pending;
         bit            ignore;
@@ -842,6 +845,8 @@ package adm_model_pkg;
         bit         first_match_seen;
         logic [7:0] member_h1[48];
         bit         remap_armed;
+        bit         switch_request;
+        bit         switch_watch;
         int         at_row;
         int         at_column;
         realtime    first_valid_time;
@@ -889,6 +894,9 @@ package adm_model_pkg;
             path.ndf_frames = 0;
             path.last_ndf_frame = -1;
             path.ais_frames = 0;
+            path.increments = 0;
+            path.switch_word = 16'h0;
+            path.switch_seen = 0;
             path.pending_source = -1;
             path.remap_pending = 0;
             path.ignore = 0;
@@ -958,6 +966,11 @@ package adm_model_pkg;
                 word_index = 0;
                 frames++;
                 start_frame();
+                if (switch_request) begin
+                    switch_request = 0;
+                    switch_watch = 1;
+                    foreach (paths[p]) paths[p].switch_seen = 0;
+                end
             end else if (word_index == frame_words) begin
                 if (enabled) fault("frame sync missing");
                 word_index = 0;
@@ -1119,6 +1132,12 @@ package adm_model_pkg;
             if (path.word == 16'hFFFF) begin
                 path.ais_frames++;
             end
+
+            // First pointer of every path after a requested map switch
+            if (switch_watch && !path.switch_seen) begin
+                path.switch_word = path.word;
+                path.switch_seen = 1;
+            end
             if (path.remap_pending && remap_armed && (path.word == 16'hFFFF) == (path.pending_source < 0) &&
                 (path.word == 16'hFFFF || path.word[15:12] == NDF_SET)) begin
                 path.source = path.pending_source;
@@ -1127,6 +1146,7 @@ package adm_model_pkg;
                 path.locked = 0;
             end
             action = path.reader.step(path.word, 0);
+            if (action == ACT_INC) path.increments++;
             path.action_now = action;
             path.offset_now = path.reader.offset;
             path.ais_now = (path.word == 16'hFFFF);

@@ -666,13 +666,39 @@ module adm_slice_tb;
     task automatic run_workload();
         frame_generator line;
         bit             locked;
+        bit             found;
         real            figure;
-        line = mixed_line(1'b0, 1'b0, '{0, 5, 10}, '{0, 782, 300});
+        int             target;
+        int             errored;
+        logic [15:0]    bank_base;
+        logic [31:0]    b3_before[48];
+        logic [7:0]     b3_mask[int];
+
+        // Timeslots 26 and 30 share byte lane 2 in neighbouring slots, so
+        // timeslot 26 carries a J1 of its own and timeslot 30 none.
+        line = mixed_line(1'b0, 1'b0, '{0, 5, 14}, '{0, 782, 300});
+        line.paths[26].offset = 100;
+        line.paths[26].ndf_offset = 100;
         rx78_period = 12.859743;
         start_traffic(line, 3, 1'b0, 6.0, locked);
         if (!locked) return;
         scoreboard.window_open = 1'b1;
-        quiet_frames(1.1);
+
+        // Path flags and POH area of every timeslot
+        target = line.frame_number + 1;
+        read_capture(target, found, bank_base);
+        if (!found) fail($sformatf("frame %0d never seen in the capture banks", target));
+        else check_path_capture(target, bank_base);
+
+        // B3 errors in one frame on every path, in every lane and slot,
+        // with counts that differ between neighbours
+        for (int t = 0; t < 48; t++) reg_read(B3_COUNT + t, b3_before[t]);
+        foreach (line.paths[id]) begin
+            b3_mask[id] = 8'hFF >> (7 - id % 8);
+            line.inject_b3(id, b3_mask[id]);
+        end
+        errored = line.frame_number + 1;
+
         rx78_period = 12.860257;
         quiet_frames(1.1);
         figure = real'(scoreboard.matched_cycles) / real'(scoreboard.window_cycles);
@@ -680,6 +706,18 @@ module adm_slice_tb;
         report_checker("workload");
         if (figure < 0.9999) fail("words_per_cycle below 0.9999");
         check_pointer_status("workload");
+
+        // The errored B3 bytes may lie in rows 0 to 2 of the frame after
+        quiet_line_frame(errored + 1);
+        reg_run = 1'b0;
+        wait_line_row(6);
+        reg_run = 1'b1;
+        reg_cycles(4);
+        for (int t = 0; t < 48; t++) begin
+            int count = 0;
+            if (b3_mask.exists(t)) count = $countones(b3_mask[t]);
+            expect_read(B3_COUNT + t, 32'hFFFF, b3_before[t] + count, $sformatf("B3 count of timeslot %0d", t));
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -702,6 +740,22 @@ module adm_slice_tb;
         report_checker(figure_name);
         if (figure < 0.9999) fail($sformatf("%s below 0.9999", figure_name));
         expect_read(RATE, 32'h1, 32'h1, "rate after STM-4 traffic");
+
+        // Line 350 ppm slow, close to the one A1 word a frame that the FIFO
+        // can repeat, and increments on source 4. Its store runs low, so the
+        // drop side must send an increment of its own.
+        begin
+            drop_path watched = scoreboard.path_at(map_of(4));
+            int       start = line.frame_number;
+            rx19_period = 51.458;
+            for (int frame = 0; frame < 24 && watched.increments == 0; frame++) begin
+                if (frame % 4 == 0) line.justify(4, 1);
+                quiet_line_frame(line.frame_number + 1);
+            end
+            $display("drop increment for source 4 after %0d frames", line.frame_number - start);
+            if (watched.increments == 0) fail("no drop-side increment while source 4 ran low");
+            report_checker("slow line");
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -803,12 +857,19 @@ module adm_slice_tb;
         foreach (line.paths[id]) begin
             if (line.paths[id].width == 1) begin
                 line.paths[id].offset = (id % 2) ? 782 : 0;
+                if (!stm4 && id % 4 == 3) line.paths[id].offset = 781;
                 line.paths[id].ndf_offset = line.paths[id].offset;
             end
         end
 
         // The new line starts at the given fraction of its frame
         repeat (int'(phase * line.frame_words)) void'(line.next_word());
+
+        // The restart puts every STM-16 timeslot into LOP, which none of
+        // timeslots 12 to 47 reported in STM-4
+        if (!stm4) begin
+            for (int word = 0; word < 3; word++) reg_write(PATH_STICKY + word, 32'hFFFF);
+        end
 
         start_all_clocks();
         drop_sample = 1'b0;
@@ -852,6 +913,11 @@ module adm_slice_tb;
         scoreboard.enabled = 1'b1;
         quiet_frames(0.4);
         report_checker($sformatf("rate %0d phase %0.2f pointer %0d", stm4, phase, offset));
+        if (!stm4) begin
+            for (int word = 0; word < 3; word++) begin
+                expect_read(PATH_STICKY + word, 32'hFFFF, 32'hFFFF, "path alarm sticky after the restart");
+            end
+        end
         $display("switch to rate %0d at phase %0.2f, pointer %0d: %0.3f frames", stm4, phase, offset, frames);
     endtask
 
@@ -1468,6 +1534,46 @@ module adm_slice_tb;
         end
     endtask
 
+    // POH area and path flags of every timeslot, one read per word
+    task automatic check_path_capture(input int frame, input logic [15:0] bank_base);
+        logic [31:0] data;
+        int          slots = generator.slots;
+
+        for (int row = 0; row < ROWS; row++) begin
+            for (int word = 0; word < slots / 4; word++) begin
+                bit read_done = 1'b0;
+                for (int lane = 0; lane < 4; lane++) begin
+                    int t = 4 * word + lane;
+                    logic [7:0] expected;
+                    if (!generator.poh_history.exists(frame) || !generator.poh_history[frame].exists(row * 48 + t)) continue;
+                    if (!read_done) reg_read(bank_base + 324 + 12 * row + word, data);
+                    read_done = 1'b1;
+                    expected = generator.poh_history[frame][row * 48 + t][7:0];
+                    if (data[31 - 8 * lane -: 8] != expected) begin
+                        fail($sformatf("capture frame %0d POH row %0d timeslot %0d: %02h, expected %02h",
+                                       frame, row, t, data[31 - 8 * lane -: 8], expected));
+                    end
+                end
+            end
+        end
+
+        for (int word = 0; word < slots / 4; word++) begin
+            reg_read(bank_base + 432 + word, data);
+            for (int lane = 0; lane < 4; lane++) begin
+                int t = 4 * word + lane;
+                int flag_expected = (generator.j1_row.exists(frame) && generator.j1_row[frame].exists(t)) ?
+                                    generator.j1_row[frame][t] : 15;
+                if (generator.h3_poh_flag.exists(frame) && generator.h3_poh_flag[frame].exists(t)) begin
+                    flag_expected |= 8'h80;
+                end
+                if ((data[31 - 8 * lane -: 8] & 8'h8F) != flag_expected[7:0]) begin
+                    fail($sformatf("capture frame %0d flags of timeslot %0d: %02h, expected %02h", frame, t,
+                                   data[31 - 8 * lane -: 8], flag_expected[7:0]));
+                end
+            end
+        end
+    endtask
+
     task automatic run_overhead();
         frame_generator line;
         bit             locked;
@@ -1610,6 +1716,7 @@ module adm_slice_tb;
         // The checker takes the new sources from their new data flags
         foreach (changed[i]) scoreboard.remap(changed[i], map[changed[i]] == UNEQUIPPED ? -1 : map[changed[i]]);
         reg_write(MAP_CTRL, 32'h1);
+        scoreboard.switch_request = 1'b1;
         for (int poll = 0; poll < 100; poll++) begin
             reg_read(MAP_CTRL, pending);
             if (!pending[0]) break;
@@ -1631,6 +1738,24 @@ module adm_slice_tb;
         end
         for (int d = 0; d < line.slots; d++) begin
             expect_read(MAP_ACTIVE + d, 32'h3F, map[d], "active map after the switch");
+        end
+
+        // First H1 of the switch frame, whatever the checker took from it
+        foreach (scoreboard.paths[p]) begin
+            drop_path    path = scoreboard.path_at(scoreboard.paths[p].primary);
+            bit          moved = 1'b0;
+            logic [15:0] word = path.switch_word;
+            foreach (changed[i]) if (changed[i] == path.primary) moved = 1'b1;
+            $display("drop timeslot %0d first pointer after the switch %04h", path.primary, word);
+            if (!path.switch_seen) begin
+                fail($sformatf("drop timeslot %0d: no pointer seen after the map switch", path.primary));
+            end else if (moved && path.source < 0 && word != 16'hFFFF) begin
+                fail($sformatf("drop timeslot %0d: pointer %04h after it was unequipped, expected AIS", path.primary, word));
+            end else if (moved && path.source >= 0 && word[15:12] != NDF_SET) begin
+                fail($sformatf("drop timeslot %0d: pointer %04h after its source changed, expected NDF", path.primary, word));
+            end else if (!moved && word[15:12] != NDF_NORMAL) begin
+                fail($sformatf("drop timeslot %0d: pointer %04h with its source kept, expected normal NDF", path.primary, word));
+            end
         end
         report_checker("tsi");
     endtask
@@ -1662,6 +1787,23 @@ module adm_slice_tb;
     function automatic logic [31:0] op_jal(int offset, int destination);
         return {offset[20], offset[10:1], offset[11], offset[19:12], destination[4:0], 7'b1101111};
     endfunction
+
+    function automatic logic [31:0] op_csr(int csr, int source, int funct3, int destination);
+        return op_i(csr, source, funct3, destination, 7'b1110011);
+    endfunction
+
+    // Stores a register into data word 16 + n and notes its expected value
+    function automatic void keep_result(ref logic [31:0] program_words[$], ref logic [31:0] expected[$],
+                                        input int register, input logic [31:0] value);
+        program_words.push_back(op_s(64 + 4 * expected.size(), register, 8, 3'b010));
+        expected.push_back(value);
+    endfunction
+
+    task automatic check_results(input logic [31:0] expected[$], input string name);
+        foreach (expected[index]) begin
+            expect_read(DMEM + 16 + index, 32'hFFFFFFFF, expected[index], $sformatf("program %s result %0d", name, index));
+        end
+    endtask
 
     // Stops the MCU, loads a program at word 0, clears data words 0 to 3,
     // starts it and polls word 3 for the done flag
@@ -1753,6 +1895,159 @@ module adm_slice_tb;
         run_program(words, "C");
         expect_read(DMEM + 0, 32'hFFFFFFFF, 32'h0000_000C, "program C mepc");
         expect_read(DMEM + 1, 32'hFFFFFFFF, 32'h0000_000B, "program C mcause");
+
+        // Program D: every ALU operation, CSRs, the upper registers, and
+        // register-bus stores and halfword loads
+        begin
+            logic [31:0] expected[$];
+            logic [31:0] a = 32'h8765_4321;
+            logic [31:0] b = 32'h0000_006B;
+            int          jump;
+
+            program_words.delete();
+            program_words.push_back(op_lui(32'h10000, 8));                      // x8 = data base
+            program_words.push_back(op_lui(32'h87654, 10));
+            program_words.push_back(op_i(32'h321, 10, 0, 10, 7'b0010011));     // x10 = a
+            program_words.push_back(op_i(32'h06B, 0, 0, 11, 7'b0010011));      // x11 = b
+
+            // Register operations
+            program_words.push_back(op_r(7'h00, 11, 10, 3'b000, 12));
+            keep_result(program_words, expected, 12, a + b);
+            program_words.push_back(op_r(7'h20, 11, 10, 3'b000, 12));
+            keep_result(program_words, expected, 12, a - b);
+            program_words.push_back(op_r(7'h00, 11, 10, 3'b001, 12));
+            keep_result(program_words, expected, 12, a << b[4:0]);
+            program_words.push_back(op_r(7'h00, 11, 10, 3'b010, 12));
+            keep_result(program_words, expected, 12, 32'd1);
+            program_words.push_back(op_r(7'h00, 11, 10, 3'b011, 12));
+            keep_result(program_words, expected, 12, 32'd0);
+            program_words.push_back(op_r(7'h00, 10, 11, 3'b010, 12));
+            keep_result(program_words, expected, 12, 32'd0);
+            program_words.push_back(op_r(7'h00, 10, 11, 3'b011, 12));
+            keep_result(program_words, expected, 12, 32'd1);
+            program_words.push_back(op_r(7'h00, 11, 10, 3'b100, 12));
+            keep_result(program_words, expected, 12, a ^ b);
+            program_words.push_back(op_r(7'h00, 11, 10, 3'b101, 12));
+            keep_result(program_words, expected, 12, a >> b[4:0]);
+            program_words.push_back(op_r(7'h20, 11, 10, 3'b101, 12));
+            keep_result(program_words, expected, 12, $signed(a) >>> b[4:0]);
+            program_words.push_back(op_r(7'h00, 11, 10, 3'b110, 12));
+            keep_result(program_words, expected, 12, a | b);
+            program_words.push_back(op_r(7'h00, 11, 10, 3'b111, 12));
+            keep_result(program_words, expected, 12, a & b);
+
+            // Immediate operations
+            program_words.push_back(op_i(-5, 10, 3'b010, 12, 7'b0010011));
+            keep_result(program_words, expected, 12, 32'd1);
+            program_words.push_back(op_i(32'h06B, 11, 3'b010, 12, 7'b0010011));
+            keep_result(program_words, expected, 12, 32'd0);
+            program_words.push_back(op_i(32'h070, 11, 3'b011, 12, 7'b0010011));
+            keep_result(program_words, expected, 12, 32'd1);
+            program_words.push_back(op_i(32'h5A5, 10, 3'b100, 12, 7'b0010011));
+            keep_result(program_words, expected, 12, a ^ 32'h5A5);
+            program_words.push_back(op_i(32'h0F0, 10, 3'b110, 12, 7'b0010011));
+            keep_result(program_words, expected, 12, a | 32'h0F0);
+            program_words.push_back(op_i(-16, 10, 3'b111, 12, 7'b0010011));
+            keep_result(program_words, expected, 12, a & 32'hFFFF_FFF0);
+            program_words.push_back(op_i(7, 10, 3'b001, 12, 7'b0010011));
+            keep_result(program_words, expected, 12, a << 7);
+            program_words.push_back(op_i(9, 10, 3'b101, 12, 7'b0010011));
+            keep_result(program_words, expected, 12, a >> 9);
+            program_words.push_back(op_i(32'h409, 10, 3'b101, 12, 7'b0010011));
+            keep_result(program_words, expected, 12, $signed(a) >>> 9);
+
+            // AUIPC, and a JALR over one instruction
+            jump = 4 * program_words.size();
+            program_words.push_back({20'h12345, 5'd12, 7'b0010111});
+            keep_result(program_words, expected, 12, jump + 32'h1234_5000);
+            jump = 4 * program_words.size();
+            program_words.push_back({20'h00000, 5'd13, 7'b0010111});
+            program_words.push_back(op_i(12, 13, 3'b000, 12, 7'b1100111));
+            program_words.push_back(op_i(0, 0, 0, 12, 7'b0010011));
+            keep_result(program_words, expected, 12, jump + 8);
+
+            // CSRs
+            program_words.push_back(op_csr(12'h300, 0, 3'b010, 12));
+            keep_result(program_words, expected, 12, 32'h0000_1800);
+            program_words.push_back(op_csr(12'h301, 0, 3'b010, 12));
+            keep_result(program_words, expected, 12, 32'h4000_0100);
+            program_words.push_back(op_csr(12'h340, 10, 3'b001, 0));
+            program_words.push_back(op_csr(12'h340, 11, 3'b011, 12));
+            keep_result(program_words, expected, 12, a);
+            program_words.push_back(op_csr(12'h340, 0, 3'b010, 12));
+            keep_result(program_words, expected, 12, a & ~b);
+            program_words.push_back(op_csr(12'h343, 11, 3'b001, 0));
+            program_words.push_back(op_csr(12'h343, 0, 3'b010, 12));
+            keep_result(program_words, expected, 12, b);
+            program_words.push_back(op_lui(32'h00001, 13));
+            program_words.push_back(op_i(-2048, 13, 3'b000, 13, 7'b0010011));
+            program_words.push_back(op_csr(12'h304, 13, 3'b010, 0));
+            program_words.push_back(op_csr(12'h304, 0, 3'b010, 12));
+            keep_result(program_words, expected, 12, 32'h0000_0800);
+            program_words.push_back(op_csr(12'h344, 0, 3'b010, 12));
+            keep_result(program_words, expected, 12, 32'h0);
+
+            // x16 and x24 differ only in bit 3 of their number
+            program_words.push_back(op_i(32'h161, 0, 3'b000, 16, 7'b0010011));
+            program_words.push_back(op_i(32'h242, 0, 3'b000, 24, 7'b0010011));
+            repeat (3) program_words.push_back(op_i(0, 0, 3'b000, 0, 7'b0010011));
+            keep_result(program_words, expected, 16, 32'h161);
+            keep_result(program_words, expected, 24, 32'h242);
+
+            // Register bus: stores to data words 56 and 57, loads of word 58
+            program_words.push_back(op_lui(32'h20000, 9));
+            program_words.push_back(op_lui(32'h2000C, 14));
+            program_words.push_back(op_s(32'h0E0, 9, 14, 3'b010));
+            program_words.push_back(op_r(7'h00, 10, 9, 3'b110, 15));
+            program_words.push_back(op_s(32'h0E4, 15, 14, 3'b010));
+            program_words.push_back(op_i(32'h0E8, 14, 3'b101, 12, 7'b0000011));
+            keep_result(program_words, expected, 12, 32'h0000_5678);
+            program_words.push_back(op_i(32'h0EA, 14, 3'b001, 12, 7'b0000011));
+            keep_result(program_words, expected, 12, 32'hFFFF_9234);
+            program_words.push_back(op_i(32'h0E8, 14, 3'b001, 12, 7'b0000011));
+            keep_result(program_words, expected, 12, 32'h0000_5678);
+            program_words.push_back(op_i(32'h0EA, 14, 3'b101, 12, 7'b0000011));
+            keep_result(program_words, expected, 12, 32'h0000_9234);
+            program_words.push_back(op_i(32'h0EB, 14, 3'b000, 12, 7'b0000011));
+            keep_result(program_words, expected, 12, 32'hFFFF_FF92);
+            program_words.push_back(op_i(32'h0E8, 14, 3'b100, 12, 7'b0000011));
+            keep_result(program_words, expected, 12, 32'h0000_0078);
+
+            program_words.push_back(op_i(1, 0, 3'b000, 12, 7'b0010011));
+            program_words.push_back(op_s(12, 12, 8, 3'b010));
+            program_words.push_back(op_jal(0, 0));
+
+            words.delete();
+            foreach (program_words[index]) words[index] = program_words[index];
+            for (int index = 16; index < 60; index++) reg_write(DMEM + index, 32'h0);
+            reg_write(DMEM + 58, 32'h9234_5678);
+            run_program(words, "D");
+            check_results(expected, "D");
+            expect_read(DMEM + 56, 32'hFFFFFFFF, 32'h2000_0000, "program D register-bus store");
+            expect_read(DMEM + 57, 32'hFFFFFFFF, a | 32'h2000_0000, "program D register-bus store");
+
+            // Program E: a stop returns the CSRs to their reset values
+            expected.delete();
+            program_words.delete();
+            program_words.push_back(op_lui(32'h10000, 8));
+            program_words.push_back(op_csr(12'h304, 0, 3'b010, 12));
+            keep_result(program_words, expected, 12, 32'h0);
+            program_words.push_back(op_csr(12'h340, 0, 3'b010, 12));
+            keep_result(program_words, expected, 12, 32'h0);
+            program_words.push_back(op_csr(12'h343, 0, 3'b010, 12));
+            keep_result(program_words, expected, 12, 32'h0);
+            program_words.push_back(op_csr(12'h300, 0, 3'b010, 12));
+            keep_result(program_words, expected, 12, 32'h0000_1800);
+            program_words.push_back(op_i(1, 0, 3'b000, 12, 7'b0010011));
+            program_words.push_back(op_s(12, 12, 8, 3'b010));
+            program_words.push_back(op_jal(0, 0));
+            words.delete();
+            foreach (program_words[index]) words[index] = program_words[index];
+            for (int index = 16; index < 20; index++) reg_write(DMEM + index, 32'hFFFF_FFFF);
+            run_program(words, "E");
+            check_results(expected, "E");
+            program_words.delete();
+        end
 
         // Checksum program, with the host in data memory while it runs
         reg_write(MCU_CTRL, 32'h0);
