@@ -57,3 +57,66 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and the scan_out gating are added by the layout flow after the first placement"
+
+# ----------------------------------------------------------------------------
+# SRAM input pins
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["*.u_macro/addr*", "*.u_macro/din*", "*.u_macro/csb*", "*.u_macro/web*", "*.u_macro/wmask*"]
+reason = "the macros' typical view sets a 40 ps input transition that no cell of the kit can drive; these pins are held to the constraints' 1.0 ns limit"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, open only in shift"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["u_host.u_presence.clk_absent"]
+to     = ["u_core_ck.enable_a", "u_core_ck.enable_b", "u_line_ck.enable_a", "u_line_ck.enable_b", "u_core_ck.u_absent_*", "u_line_ck.u_absent_*"]
+reason = "an absent flag clears the enable flop of an arm whose clock has stopped, asynchronously; with no edges on that clock nothing can go metastable, and the flag is synchronized before the arm may open again"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["line_los"]
+to     = ["u_framer.u_los_sync.stage1"]
+reason = "loss of signal is an outside pin, asynchronous to the line clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_ck.enable_b", "u_core_ck.toggle_a", "u_core_ck.toggle_b", "u_line_ck.toggle_a", "u_line_ck.toggle_b",
+          "u_framer.u_fifo.core_busy", "u_framer.u_fifo.line_busy", "u_framer.u_fifo.line_busy_rst",
+          "u_framer.u_fifo.read_gray", "u_framer.u_fifo.write_gray",
+          "u_host.host_cancel", "u_host.host_req", "u_host.rate_stm4",
+          "u_regs.core_irq", "u_regs.host_ack"]
+reason = "levels into two-flop synchronizers: Gray FIFO pointers, reset-busy indications, the host request and acknowledge, the rate bit, the clock-presence toggles, the mux arms' enables and the interrupt"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "line_rst_n", "reg_rst_n", "u_host.busy_stretch[3]", "u_regs.busy_stretch[7]"]
+reason = "reset pins and the stretched reset-busy levels, each taken through a synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host.host_addr", "u_host.host_we", "u_host.host_wdata"]
+reason = "held in flops from before the request rises until the acknowledge falls, and taken only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.host_rdata"]
+to     = ["u_host.reg_rdata"]
+reason = "held by the core from before the acknowledge rises until the request falls, and sampled only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_framer.u_fifo.g_word[*].contents"]
+reason = "FIFO words, read only where the synchronized Gray write pointer shows them written"
