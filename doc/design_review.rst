@@ -13,10 +13,12 @@ R-13 below came from that review and were fixed in the architecture before
 the RTL was written. A second reading of the same material gave six more
 cases, S-1 to S-6, which are settled in this specification and the RTL.
 
-The coverage column names the testbench run, project test or flow check that
-shows each case. The bench runs have not yet been run on the whole slice, so
-their status is not yet run. The select-change test has been run on the RTL
-of both clock muxes and on a synthesized mux netlist.
+The last column names the testbench run, project test or flow check that
+shows each case, with its result. Every testbench run passes on the RTL of
+the whole slice. The flow results are from the last routed run (R11), extracted
+from its routed wires at the slow corner with 5% derate. The sign-off
+checks of the final layout, including IR drop, have not yet been run.
+Sign-off ran once on an earlier routed layout (section 4).
 
 2. Findings
 ===========
@@ -31,7 +33,7 @@ The findings and their fixes are given below.
      - Failing case
      - Severity
      - Fix or reason
-     - Covered by
+     - Covered by, result
    * - R-1
      - scan_clk at the west end of the north edge put shift-mode insertion at
        about 3.9 ns, and a budget with one level below each tap came to 3.8
@@ -41,8 +43,8 @@ The findings and their fixes are given below.
        budget is redone with every level (3.28 ns, 3.44 ns derated), every
        clocked sink lies within 2.6 mm of the pins, and the clock gates are
        the leaf level.
-     - The project's insertion and skew scripts in every mode, on the
-       clock-tree trial and every routed run. Not yet run.
+     - Clock report in every mode on every routed run. Pass: insertion
+       3.09 ns core and 2.17 ns line, skew 0.54 ns core and 0.33 ns line.
    * - R-2
      - bp19_clk stops while selected. The core stops, a host read of a core
        address never gets reg_ack, and the arm cannot be switched away
@@ -51,14 +53,14 @@ The findings and their fixes are given below.
      - Each source clock is watched in reg_clk and flagged absent after 16
        cycles, which clears its arm. A core access unanswered for 256
        reg_clk cycles ends with reg_ack and an error bit.
-     - clocks run. Not yet run.
+     - clocks run. Pass.
    * - R-3
      - reg_rst_n alone returns the rate bit to its reset value and switches
        the shelf's clocks, and traffic is lost.
      - high
      - The rate bit and the mux arms are cleared only while all three reset
        pins are low together.
-     - resets run (rate and traffic through a reg reset). Not yet run.
+     - resets run (rate and traffic through a reg reset). Pass.
    * - R-4
      - A switch from bp19_clk to sys78_clk with latch-gated arms can give an
        output low phase under the 6.43 ns shorter input phase, because the
@@ -66,8 +68,9 @@ The findings and their fixes are given below.
      - medium
      - Each arm's enable flop is clocked on the falling edge of its own clock
        and is the flop that the other arm synchronizes.
-     - Select-change test, 1,000 switches per mux at random phases. Passed on
-       the RTL and a synthesized mux netlist. Final netlist not yet run.
+     - Select-change test. Pass on the RTL and a synthesized mux netlist,
+       1,006 switches a mux, shortest output phase equal to the shorter
+       input phase, a broken mux caught. Final netlist not yet run.
    * - R-5
      - A core reset just after the acknowledge rose gives reg_ack with read
        data already cleared, and a reg reset under the core's request can
@@ -76,16 +79,15 @@ The findings and their fixes are given below.
      - The held address, data and write flag have no reset, and each side
        takes the other's reset only through a synchronizer. Every case ends
        in a completed access or an error completion.
-     - resets run (each reset at every cycle of one host access). Not yet
-       run.
+     - resets run (each reset at every cycle of one host access). Pass.
    * - R-6
      - A core of 5.81 mm2 counted macros and cells only. Taps and buffers put
        the first placement at 46 to 48%, over 45%.
      - medium
-     - The L-shaped core is sized at 6.04 mm2 with taps and buffers in the
-       sum, and the sum is taken again from the placed design at RTL freeze.
-     - The project's utilization script, in CI from the first placement.
-       Not yet run.
+     - The L-shaped core is sized with taps and buffers in the sum, and the
+       sum was taken again from a placed trial of the full RTL, which gave
+       6.91 mm2.
+     - Floorplan check. Pass, 43.8% after placement.
    * - R-7
      - A slice at 2.9% drop from its own feeds passes its check, while any
        drop in the die's grid puts the cells over the 3% of the requirement.
@@ -101,8 +103,10 @@ The findings and their fixes are given below.
      - medium
      - The three trees are balanced to within 1.0 ns by delay cells in the
        scan arms of the shorter ones.
-     - Sign-off clock check in shift mode and the insertion script. Not yet
-       run.
+     - Clock report in shift mode. The routed tree gave a spread of
+       1.54 ns, so two delay cells were put in the reg root's scan arm and
+       none in the line mux, about 0.5 ns by calculation. The routed run with
+       the cells is not yet measured.
    * - R-9
      - An STS-1 at pointer 522 with a negative justification carries G1 in
        H3, in the cycle in which the TOH word owns the capture port, so G1
@@ -111,16 +115,17 @@ The findings and their fixes are given below.
      - medium
      - The POH area is indexed by transport row and slot with byte masks. A
        POH byte in H3 stays in its TOH word with a flag (see S-5).
-     - poh run (pointer 522, negative justification, captured G1). Not yet
-       run.
+     - overhead run (pointer 522, negative justification, captured G1).
+       Pass.
    * - R-10
      - A read-side A1 drop steps the Gray read pointer by two, from 00011 to
        00110, and the write side can capture a value never held.
      - medium
      - The write side drops an A1 word when the FIFO runs full and the read
        side repeats one when it runs empty, so each pointer steps by one.
-     - bip and workload runs at +20 and -20 ppm, and the RTL assertion that
-       each Gray pointer changes by at most one bit. Not yet run.
+     - workload run at +20 and -20 ppm, overhead run at +200 and -200 ppm,
+       and the RTL assertion that each Gray pointer changes by at most one
+       bit. Pass.
    * - R-11
      - The elastic store's two ports are on opposite corners, so in any
        orientation one port faces away from its registers, and about 20
@@ -129,8 +134,8 @@ The findings and their fixes are given below.
      - The stores are placed R0 with the read port facing east. The write
        port is reached from a 150 um west strip and 100 um channels, with
        one more pipeline stage.
-     - Floorplan check (macro orientation) and the global-route overflow at
-       the channel mouths. Not yet run.
+     - Floorplan check (macro orientation) and routing. Pass, routed with 0
+       router violations.
    * - R-12
      - lbu followed by beq on the loaded register. Byte select and register
        write fall in a third cycle, and a bypass would put the SRAM flop,
@@ -138,8 +143,8 @@ The findings and their fixes are given below.
      - medium
      - Four stages (fetch, execute, memory, write-back), a one-cycle stall on
        load use and no load bypass into execute.
-     - mcu run (load-use pairs) and the execute stage's slack at placement.
-       Not yet run.
+     - mcu run (load-use pairs). Pass. Setup slack after routing is
+       positive in every mode.
    * - R-13
      - The locked cell limit of 74,000 lets a synthesized netlist of up to
        111,000 cells pass, three times the estimate.
@@ -148,14 +153,16 @@ The findings and their fixes are given below.
        moves by half with synthesis settings alone. The size target is the
        placed count against about 37,000, met by choosing INTERPRETERS and
        reported in the README.
-     - Placed cell count in the README's targets and the runs table. Not
-       yet run.
+     - Synthesized and placed cell counts in the runs table. The
+       synthesized netlist has 53,984 cells, under the limit. The placed
+       count (60,994 in P8) is over the 37,000 target, and INTERPRETERS does
+       not change it.
 
 3. Second review
 ================
 
 The six cases of the second review and their state are given below. All six
-are fixed in the RTL.
+are fixed in the RTL, and each is shown by a passing run.
 
 .. list-table:: Second review cases
    :header-rows: 1
@@ -165,7 +172,7 @@ are fixed in the RTL.
      - Failing case
      - Severity
      - Fix or state
-     - Covered by
+     - Covered by, result
    * - S-1
      - bp19_clk stops high while selected. A latch-gated arm stays open with
        its enable cleared, and after a switch to sys78_clk the mux output is
@@ -173,17 +180,18 @@ are fixed in the RTL.
      - high
      - Fixed. Each arm is an AND of its clock and its falling-edge enable
        flop, without a latch, so clearing the flop forces the arm low.
-     - Select-change test with each clock stopped high and low, passed on the
-       RTL. clocks run at both levels, not yet run.
+     - clocks run, each clock stopped high and low while selected. Pass.
+       Select-change test with the same stops. Pass.
    * - S-2
      - reg_rst_n clears the core's request synchronizer asynchronously in a
        running core, and arbiter flops can disagree. The same holds for the
        acknowledge in u_host and the FIFO read pointer.
      - high
      - Fixed. A foreign reset enters a running domain only as a stretched
-       level, synchronized there and used as a synchronous clear.
-     - resets run (each reset at every cycle of one host access) and the
-       sign-off crossing check. Not yet run.
+       level, synchronized there on both edges and used as a synchronous
+       clear.
+     - resets run (each reset at every cycle of one host access). Pass.
+       Crossing check on the routed trial. Pass.
    * - S-3
      - The core leaves reset just before the timeout and performs a write
        reported as dropped. Its late acknowledge then completes the next
@@ -193,16 +201,18 @@ are fixed in the RTL.
        bit that blocks the write, and the next core access waits until the
        late acknowledge has risen and fallen. A write racing the timeout is
        specified as indeterminate.
-     - resets run (a core reset released near the timeout). Not yet run.
+     - resets run (the core clock restarted around the timeout, a write to a
+       core in reset). Pass.
    * - S-4
      - With the framer waiting for its second match, a switch just after an
        A1/A2 word and pointer 782 put J1 at about 5.3 frames, over the limit
        of five.
      - medium
-     - Fixed. Pointer acquisition starts at the first A1/A2 match, which
-       brings the worst case to about 4.4 frames.
-     - rate run, swept over the frame phase with pointers 0 and 782
-       (rate_change_frames). Not yet run.
+     - Fixed. Pointer acquisition starts at the first A1/A2 match, and a
+       path outside NORM writes its store on a pending candidate's
+       alignment, so the J1 is ready at acquisition.
+     - rate run, switch at 0, 0.45 and 0.8 of the frame with pointers 0 and
+       782. Pass, 4.39 frames.
    * - S-5
      - With pointer 0, a POH byte carried in H3 and the next POH byte of the
        same row fall into one byte lane of one word, and one is lost.
@@ -210,7 +220,7 @@ are fixed in the RTL.
      - Fixed. The POH area is indexed by transport row and timeslot. A POH
        byte in H3 stays in its TOH word, and a flag word records it for each
        path.
-     - poh run (pointers 0 and 522). Not yet run.
+     - overhead run (POH in H3 at pointers 522 and 0). Pass.
    * - S-6
      - A map switch moves a drop timeslot from a source at pointer 0 to one
        at pointer 682 without NDF, and the receiver reads it as a positive
@@ -218,4 +228,39 @@ are fixed in the RTL.
      - medium
      - Fixed. The next H1 of each drop timeslot whose source changed carries
        NDF.
-     - tsi run with a drop-bus pointer check. Not yet run.
+     - tsi run, NDF checked on the changed drop timeslots by an independent
+       pointer interpreter on the drop bus. Pass.
+
+4. Results
+==========
+
+The results behind the last column are summarized below.
+
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - testbench runs
+     - All ten pass. words_per_cycle 1.000000, stm4_words_per_cycle
+       1.000000, rate_change_frames 4.39.
+   * - four-state test
+     - Pass.
+   * - mutants
+     - Pass, 27 of 30 and 18 of 20 caught.
+   * - coverage
+     - 95.3% of lines, 91.4% of branches.
+   * - routed layout
+     - 0 router violations, 43.8% utilization after placement.
+   * - timing after routing
+     - Setup positive in every mode and hold positive in stm16 and stm4.
+       Shift-mode hold misses at reg_rdata before the scan-arm delay cells.
+   * - sign-off on R8, an earlier routed run
+     - Routing, LVS, antenna, grid, corners and constraints pass.
+       Parasitics, electrical (SRAM pin slew and load), slack (shift-mode
+       hold at reg_rdata) and clocks (leaf slew at the typical corner, scan
+       port skew) fail, and the gate-level simulation did not build.
+   * - select-change test on the final netlist, scan flush, IR drop,
+       sign-off of the final layout including DRC
+     - Not yet run.

@@ -201,7 +201,10 @@ The signals are given below.
        member) and H3, which is zero unless it carries data.
 
 The regenerated H1 has NDF 0110, or 1001 in the first H1 after a path starts
-or after a map switch changed its source, and ss = 10. A drop timeslot whose
+or after a map switch changed its source, and ss = 10. A path starts at a J1
+in the middle of a drop frame, and it carries SPE bytes and that J1 from the
+start point while the frame's H1 and H2 still carry AIS. A downstream
+receiver takes the payload from the J1 after the NDF. A drop timeslot whose
 path is dropped, in LOP or AIS, or unequipped carries path AIS. Its H1, H2, H3
 and SPE bytes are all ones, and drop_valid and drop_j1 are low. While the core
 is in reset, and in the cycles of a restart, drop_data is zero and the other
@@ -288,7 +291,8 @@ Range              Block        Contents
 =================  ===========  =========================================
 
 The host serves 0x0000 to 0x00FF only for the host. An MCU access there gets
-no answer and reads zero after the register bus timeout.
+no answer and reads zero after the register bus timeout. A byte or halfword
+store by the MCU writes the whole register with the other bytes zero.
 
 5.2 Reg-domain registers
 ------------------------
@@ -484,10 +488,12 @@ clear wins over the clear. The counters clear only on a core reset.
      - RO
      - 0
      - B3 bit errors of the path whose pointer timeslot is t, at 0x0140 + t,
-       saturating.
+       saturating. Member timeslots read 0.
 
-LOP_P and AIS_P show every timeslot of a path, members included. LOS or LOF
-shows as AIS on every used timeslot.
+LOP_P and AIS_P pack 16 timeslots a word and show every timeslot of a path,
+members included, with the primary's state. In STM-4 timeslots 12 to 47 read
+0. LOS or LOF shows as AIS on every used timeslot. Each B3 counter is a
+register of its own and adds the errors of every checked B3 of its path.
 
 5.4 Drop map
 ------------
@@ -555,19 +561,22 @@ only. Addresses 0x0330 to 0x033F and 0x0370 to 0x037F read zero.
      - 13:4
      - RO
      - 0
-     - Current offset. A member shows its primary's offset.
+     - Current offset. A member shows its primary's offset. In LOP with a
+       candidate pending, the candidate's offset.
    * -
      -
      - 16
      - RO
      - 0
-     - An NDF was taken since the last reset or restart.
+     - An NDF was taken since the last reset or restart. A member shows its
+       primary's flag.
    * - 0x0340 + t
      - JUST_COUNT
      - 15:0
      - RO
      - 0
-     - Increments and decrements taken, wrapping.
+     - Increments and decrements taken, wrapping. Not cleared by a restart.
+       Member timeslots read 0.
 
 5.6 Capture banks
 -----------------
@@ -644,14 +653,15 @@ below.
    * - data SRAM port
      - MCU load or store and a host access
      - The MCU goes first and the host waits. After one refused cycle the MCU
-       holds its next load or store, so the host waits at most two core
-       cycles.
+       holds its next load or store, so every host access is answered within
+       6 core cycles.
    * - instruction memory
      - a host write to the word that the MCU fetches in the same cycle
      - The fetch is repeated one cycle later, and the MCU runs the new word.
    * - instruction memory
      - a host write to a word that the MCU has already fetched
-     - The MCU runs the word it fetched. FENCE.I makes it fetch again.
+     - The MCU runs the word it fetched. FENCE.I makes it fetch again from
+       the next instruction.
    * - map shadow bank
      - a shadow write and a switch in one cycle (the last cycle of the drop
        frame)
@@ -699,8 +709,8 @@ releases the domain.
        access waits while the core masks requests for the 4 reg_clk cycles of
        reg_busy_rst and is then served.
    * - core_rst_n
-     - Every core address ends with the error after one reg_clk cycle.
-       Reg-domain registers are served as usual.
+     - Every core address ends with the error after one reg_clk cycle, and a
+       write does not take effect. Reg-domain registers are served as usual.
      - Ends with the error while HOSTSTAT[1] still reads 1, which lasts
        8 core cycles and a synchronizer after the release. After that the
        access is served, with every core register at its reset value. A

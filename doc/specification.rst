@@ -25,9 +25,9 @@ STM-4         1          19.44 MHz       622.08 Mb/s     2,430 words
 ============  =========  ==============  ==============  ===========
 
 A frame lasts 125 us at both rates. The units are listed below in data-flow
-order. INTERPRETERS is 4 unless synthesis shows that 2 comes nearer to the
-planned 37,000 placed cells. With 2, each interpreter takes two lanes and the
-throughput is unchanged.
+order. INTERPRETERS is 4. With 2, each interpreter takes two lanes and the
+throughput is unchanged, but the size barely moves, because the state is held
+for each timeslot whatever the number of instances.
 
 ===================  =====================  ======  ================================================
 Unit                 Instance               Clock   Function
@@ -254,7 +254,7 @@ except that SDH also requires ss = 10 for a normal or NDF pointer.
 Event (consecutive frames)                           Result
 ===================================================  ==============================
 normal pointer equal to the current offset (NORM)    stays NORM
-NDF enabled with a valid offset                      NORM at once, new offset
+NDF enabled with a valid offset (NORM or AIS)        NORM at once, new offset
 3 equal normal pointers with a valid offset          NORM with that offset
 increment (NORM, NDF normal)                         offset + 1 (782 wraps to 0)
 decrement (NORM, NDF normal)                         offset - 1 (0 wraps to 782)
@@ -268,12 +268,21 @@ A pointer is an increment when at least three of the five I bits are
 inverted against the current offset and at most two of the D bits, and a
 decrement the other way round. A justification is taken only in NORM, with
 the NDF field normal, and only if no justification or NDF was taken in the
-previous three frames. A pointer that breaks one of these rules counts as
-invalid. From LOP or AIS, three equal normal pointers return the path to NORM.
-A normal pointer that differs from the current offset counts as invalid and
-also starts a new candidate, so three equal ones in a row take the new offset.
-Reset and restart leave every timeslot in LOP. Members are reported in the
-status register with state 3 (CONC) and their primary's offset.
+previous three frames, so adjustments come at most every fourth frame. A
+pointer that breaks one of these rules counts as invalid. A normal pointer
+that differs from the current offset counts as invalid and also starts a new
+candidate, so three equal ones in a row take the new offset.
+
+Only three equal normal pointers leave LOP. An NDF in LOP counts as an
+invalid pointer, while from AIS an NDF with a valid offset gives NORM at once,
+as it does in NORM. Reset and restart leave every timeslot in LOP. After LOS or
+LOF a path recovers on three equal pointers or an NDF.
+
+Members do not check their own concatenation indication, so there is no
+member LOP or AIS. A member is reported in the status register with state 3
+(CONC) and its primary's offset and NDF flag, and its path alarms follow the
+primary. The justification count is kept only at the primary. It wraps, and
+it is not cleared by a restart.
 
 6.2 Justification bytes
 -----------------------
@@ -292,8 +301,21 @@ byte into the elastic store of its lane. The byte goes to the 64-byte region of
 its timeslot at address {k, write pointer}, and the write pointer of that
 timeslot steps by one. Each write is also reported to the interchanger with
 the slot, the address, a J1 mark and a new-alignment mark. The new-alignment
-mark is set on the first write after an NDF or a new pointer was taken. In
-STS-48c, interpreter 0 owns the shared position state, which advances by up
+mark is set on the first write after an NDF or a new pointer was taken. The
+tags reach the overhead unit 3 cycles after the positioned word, and the store
+writes come from the same registers.
+
+A path in LOP or AIS that has a candidate pointer pending writes its store on
+the candidate's alignment from the candidate's first pointer, with the J1 mark
+and a new-alignment mark on the first write. The J1 is therefore already in
+the store when the third pointer is accepted. The tags to the overhead unit,
+the path alarms and the status register still follow the pointer states, and
+the interchanger keeps the path in AIS until it leaves LOP or AIS. Acceptance
+of the same candidate gives no second new-alignment mark, and a changed
+candidate gives a new one. In LOP, PTR_STATUS shows the pending candidate's
+offset.
+
+In STS-48c, interpreter 0 owns the shared position state, which advances by up
 to four bytes and is written back in the same cycle, and broadcasts it to the
 others.
 
@@ -317,13 +339,14 @@ falls below 2 or rises above 61 bytes is realigned (section 7.2).
 The drop side runs its own frame counter, free running at 9,720 or 2,430
 words a frame from the end of a reset or restart, and regenerates the pointer
 of every source path against that frame. The fill of a path is the number of
-bytes written and not yet read in its region. The thresholds are given below.
+bytes written and not yet read in its 64-byte region. The thresholds are given
+below.
 
 ===========================  ========  ===============================================
 Threshold                    Bytes     Use
 ===========================  ========  ===============================================
-start                        32        a waiting path starts reading at its J1 once
-                                       the fill counted from J1 reaches 32
+start                        32 to 47  a waiting path starts reading at its J1 while
+                                       the fill counted from J1 is in this range
 stale                        48        a J1 that reached 48 unread is dropped, and the
                                        path waits for the next one
 low                          26        below it, a positive justification
@@ -332,26 +355,40 @@ slip                         2 and 61  below 2 or above 61, the path is realigne
 ===========================  ========  ===============================================
 
 A path starts only in an SPE column of the drop frame, and only if it is not
-in LOP or AIS and no new alignment is pending. The regenerated offset is the
-drop frame's position at the start, and the next H1 carries NDF (1001).
+in LOP or AIS and no new alignment is pending. The J1 is read at the start
+point and the regenerated offset is set to the drop frame's position there.
+SPE bytes and the J1 go out from the start point while that frame's H1 and H2
+still carry AIS, and the next H1 carries NDF (1001), which comes up to 1.03
+frames after the J1 was written. The first J1 write to the first valid drop
+byte takes at most 0.045 frame in STM-16 (442 cycles) and 0.048 frame in
+STM-4. The pipeline from a store write to the drop bus takes at least 21
+cycles in STM-16 and 12 in STM-4, and in steady state about 32 bytes of each
+timeslot are held, about 400 cycles in STM-16 and 105 in STM-4.
 
-The justification is decided at the path's H1 on the drop side. It is taken
-only when the path has not justified and has not sent NDF in the previous
-three frames. A fill under 26 gives a positive justification (the I bits of
+The justification is decided at the path's H1 on the drop side, from the fill
+seen there. It is taken only when the path has not justified and has not sent
+NDF in the previous three frames, and every path holds its justifications for
+four frames after any map switch. A fill under 26 gives a positive justification (the I bits of
 the pointer inverted, the byte after H3 left empty, offset + 1 from H3 on),
 and a fill over 38 a negative one (the D bits inverted, H3 carrying data,
 offset - 1). The regenerated H1 carries NDF 0110 or 1001 and ss = 10 in both
 SONET and SDH. Members carry H1 = 0x9B and H2 = 0xFF.
 
-A path is dropped and waits for its next J1 when any of these occurs:
+A path is re-centred, which means dropped until it starts again at a later
+J1, when any of these occurs:
 
 * its source is in LOP or AIS,
-* the interpreter marked a new alignment (NDF or new pointer taken),
+* the interpreter marked a new alignment on the primary's store writes,
 * the fill fell below 2 or rose above 61 bytes,
-* a J1 came at a place that differs from the regenerated pointer,
-* the provisioning of STS-3c or STS-48c paths changed.
+* a J1 was read at an offset that differs from the regenerated pointer,
+* the provisioning of STS-3c or STS-48c paths changed (every path).
 
-While a path is dropped, its drop timeslots carry path AIS.
+While a path is dropped or not yet started, its drop timeslots carry path
+AIS. A concatenated path follows the state of its primary. A J1 held in the
+store when the source enters LOP or AIS is discarded, because the writes can
+resume on another alignment without a new-alignment mark. A change of the
+rate restarts the interchanger as core_restart does, and the drop registers
+are cleared from the restart request itself.
 
 7.3 Map and map switch
 ----------------------
@@ -392,7 +429,7 @@ u_mcu executes RV32I in machine mode. Every RV32I instruction is implemented
 (LUI, AUIPC, JAL, JALR, branches, LB, LH, LW, LBU, LHU, SB, SH, SW, the
 register and immediate ALU operations, FENCE, ECALL and EBREAK), together with
 FENCE.I, MRET, WFI and the six CSR instructions. FENCE and WFI execute as no
-operation, and FENCE.I refetches the next instruction. Any other encoding is
+operation, and FENCE.I fetches again from the next instruction (pc + 4). Any other encoding is
 an illegal instruction. MCU_CTRL[0] = 0 holds the MCU at PC 0 with its CSRs
 and counters cleared. Setting it starts execution at address 0.
 
@@ -441,16 +478,32 @@ The machine external interrupt sets mcause to 0x8000000B and mtval to 0.
 8.3 Pipeline
 ------------
 
-The pipeline has four stages. Fetch drives the instruction SRAM from the PC
-flop, and the word arrives in the SRAM's output flop in the next cycle. Execute
-decodes, reads the register file, forwards, runs the ALU and resolves
-branches. Memory takes traps, CSR accesses, stores and register-bus accesses,
-and starts data-memory loads from execute's address. Write-back aligns load
-data and writes the register file. Results are forwarded from the memory and
-write-back stages into execute. A load or CSR result is ready only in
-write-back, so an instruction that uses it right away waits one cycle. No load
-data is bypassed into execute. A taken branch or jump costs two cycles, and a
-register-bus access stalls the memory stage until the register block answers.
+The pipeline has four stages. Fetch drives the instruction SRAM from the
+fetch PC flop, and the word arrives in the SRAM's output flop in the next
+cycle. Execute decodes, reads the register file, forwards, runs the ALU and
+resolves branches. Memory takes traps, CSR accesses, stores and register-bus
+accesses, and starts data-memory loads from execute's address. Write-back
+aligns load data and writes the register file. Results are forwarded from the
+memory and write-back stages into execute. No load data is bypassed into
+execute. The cycles lost to each hazard are given below.
+
+==============================================  ========================
+Case                                            Cycles lost
+==============================================  ========================
+taken branch, JAL, JALR, FENCE.I                2
+branch not taken                                0
+trap or MRET (taken in the memory stage)        3
+load or CSR read used by the next instruction   1
+data-memory load right after a store            1
+register-bus access                             until the answer, plus 2
+==============================================  ========================
+
+The data memory has one port for the MCU and the host. The MCU has priority,
+but after the host has been refused for one cycle the MCU holds its next load
+or store, so every host access is answered within 6 core cycles. A host write
+to the instruction word that is fetched at the same edge makes the fetch
+repeat, and the MCU runs the new word. A word fetched a cycle or more before
+the write runs as the old word.
 
 8.4 Memory map
 --------------
@@ -603,7 +656,7 @@ cleared only while all three reset pins are low together.
        drop_valid, drop_j1 and drop_fsync low.
      - The FIFO is emptied from both sides. The framer keeps its frame. The
        host sees HOSTSTAT[1] and every core access ends with the error after
-       one reg_clk cycle. Reg-domain registers, the rate bit and the muxes are
+       one reg_clk cycle, without taking effect. Reg-domain registers, the rate bit and the muxes are
        unchanged.
    * - line_rst_n
      - The framer returns to hunt with LOF clear, and the FIFO write side is
@@ -637,27 +690,34 @@ The host changes the rate by writing RATE[0]. The sequence is this:
    again and the next fmark moves the position. A pointer candidate built on
    the false alignment is not cleared, and the state rules of section 6
    replace it.
-5. Three equal pointers give NORM, the interchanger starts the path at its
-   next J1, and payload appears on the drop bus with NDF in the next H1.
+5. From the first pointer of a candidate the store is written on its
+   alignment (section 6.3), so the J1 is in the store when the third equal
+   pointer gives NORM. The interchanger starts the path at that J1 once 32
+   bytes follow it, and the drop side sends NDF in its next H1.
 
-The rate change must be complete within five STM-4 frames. The worst case is
-derived below for a switch that ends just after an A1/A2 word has passed and
-for pointer 782, whose J1 is in the last column of row 2 of the next frame.
+The rate change must be complete within five STM-4 frames, counted from the
+RATE acknowledge to the first J1 after the NDF on every drop path. The worst
+case has pointer 782, whose J1 is in the last column of row 2, just ahead of
+the H1 that completes acquisition. The match found while the FIFO's write side
+is still clearing can be lost, so the interpreters may start only at the
+second match, one frame later. The stages of the worst switch in the
+testbench's rate run are given below.
 
-======================================================  =============  ===========
-Step                                                    Frames         Total
-======================================================  =============  ===========
-mux switch, synchronizers, restart, FIFO refill         under 0.01     0.01
-first A1/A2 match                                       1.00           1.01
-third equal pointer (row 3 of the third frame)          2.33           3.34
-J1 of pointer 782 (row 2, column 89 of the next frame)  1.00           4.34
-fill of 32 bytes from J1 before the drop side starts    0.04           4.38
-======================================================  =============  ===========
+=====================================================  ===============
+Stage (switch at phase 0 of the frame, pointer 782)    Frames
+=====================================================  ===============
+muxes switched                                         0.002
+in frame, interpreters started                         1.01
+NORM on every path (third equal pointer, row 3)        3.35 to 3.41
+first drop_valid and drop_j1, start at the stored J1   3.39
+first matching J1 after the NDF, every drop path       4.39
+=====================================================  ===============
 
-This leaves about 0.6 frame. With the interpreters waiting for the second
-match instead, the third pointer would come at 4.34 frames and J1 at 5.34,
-over the limit. The rate run sweeps the switch over the frame phase and uses
-pointers 0 and 782.
+The run sweeps the switch over phases 0, 0.45 and 0.8 of the frame with
+pointers 0 and 782, and its worst case is 4.39 frames, which leaves 0.61
+frame. The lost first match is already contained in that figure. Without the
+candidate writes the interchanger had to wait for the next J1 after NORM, and
+the same switch took 5.39 frames.
 
 12. Floorplan
 =============
@@ -666,31 +726,28 @@ pointers 0 and 782.
 ----------------------------
 
 The outline is an L, a rectangle whose southwest corner is notched for the
-SerDes. The die's bounding box is 3,040 x 2,460 um with a 1,208 x 1,098 um
-notch, and the core lies 10 um inside it, a bounding box of 3,020 x 2,440 um
-with the same notch. The core area is 3,020 x 2,440 - 1,208 x 1,098 um2 =
-6.04 mm2. Coordinates below are from the core's southwest corner.
+SerDes. The die's bounding box is 3,250 x 2,630 um with a 1,292 x 1,175 um
+notch, and the core lies 10 um inside it, a bounding box of 3,230 x 2,610 um
+with the same notch. The core area is 3,230 x 2,610 - 1,292 x 1,175 um2 =
+6.91 mm2. Coordinates below are from the core's southwest corner.
 
-Utilization counts the standard cells, the taps and the macros over the L. The
-sum behind the core size is given below.
+Utilization counts the standard cells, the taps and the macros over the L.
+The core was sized from a placed trial of the full RTL on a first, smaller
+outline. The sum is given below.
 
-=============================================  =========
-Item                                           mm2
-=============================================  =========
-4 elastic stores, 455.30 x 446.46 um           0.813
-4 capture and instruction SRAMs, 683.10 x      1.138
-416.54 um
-1 data SRAM, 479.78 x 397.50 um                0.191
-standard cells with scan flops (estimate)      0.46
-taps, one 1.25 um2 cell every 28 um of row     0.06
-clock tree and repair buffers (estimate)       0.04
-total                                          2.70
-=============================================  =========
+==================================================  ============
+Item                                                um2
+==================================================  ============
+9 SRAM macros                                       2,141,959
+placed standard cells without taps                  843,020
+clock trees and timing repair (8.0% of the cells)   67,388
+taps, 12,088 um2 for each mm2 of core outside the   0.012088 x
+macros                                              (L - macros)
+==================================================  ============
 
-At 45% the total needs 2.70 / 0.45 = 6.00 mm2, and the 6.04 mm2 core gives
-44.7%. The row length left by the macros is about (6.04 - 2.14) mm2 / 2.72 um
-= 1,430 mm, which gives about 51,000 taps. The outline is set again at RTL
-freeze from the placed design's cells, taps and buffers by the same sum.
+At 45% this gives L = 6.911 mm2. The notch keeps 40% of the width and 45% of
+the height, and the box keeps an aspect ratio of 1.238. The placed design of
+the last routed run reads 43.8%.
 
 12.2 Regions
 ------------
@@ -707,29 +764,29 @@ the capture SRAMs fill the east part. The regions are given below.
      - Extent (um)
      - Contents
    * - west arm
-     - x 0 to 1,208, y 1,098 to 2,440
+     - x 0 to 1,292, y 1,175 to 2,610
      - elastic stores in a 2 x 2 array, their write registers in a strip of
        about 150 um on the west side and in the channels, their read
        registers on the east side
    * - reentrant corner
-     - around (1,208, 1,098)
+     - around (1,292, 1,175)
      - line clock mux, framer, FIFO
    * - corner block
-     - x 1,208 to 3,020, y 1,098 to 2,440
+     - x 1,292 to 3,230, y 1,175 to 2,610
      - capture SRAMs side by side along the south side, overhead unit and
        interpreters in the west part, interchanger and drop registers in the
        east part, host port, register block and the core and reg clock roots
        along the north edge
    * - south arm
-     - x 1,208 to 3,020, y 0 to 1,098
+     - x 1,292 to 3,230, y 0 to 1,175
      - instruction SRAMs stacked beside the notch, data SRAM and MCU east of
        them, no clocked cell in the east part (section 13)
 
-The west arm is 1,208 um wide and 1,342 um tall. The store array with its
+The west arm is 1,292 um wide and 1,435 um tall. The store array with its
 150 um write strip and a 100 um channel needs 150 + 2 x 455.3 + 100 = 1,161
-um by 2 x 446.5 + 100 = 993 um, placed 150 um above the notch for the line
-bus. The two capture SRAMs need 2 x 683.1 + 60 = 1,426 um of the corner
-block's 1,812 um width.
+um by 2 x 446.5 + 100 = 993 um, placed above the notch for the line bus. The
+two capture SRAMs need at least 2 x 683.1 + 60 = 1,426 um of the corner
+block's 1,938 um width.
 
 Macros are at least 60 um apart and at least 30 um from the core edge, since
 their pins lie on all four sides. An elastic store has its write port on the
@@ -758,7 +815,7 @@ The scan control and data pins are at the west end of the north edge.
 
 The core tree must reach every flop and SRAM clock pin within 3.5 ns of its
 pin, at the slow corner (ss, 1.60 V, 100 C) with 5% derate, in every mode. The
-budget below is taken from the kit's ss_100C_1v60 Liberty.
+planning budget below is taken from the kit's ss_100C_1v60 Liberty.
 
 ================================================================  ===========
 Stage                                                             Slow corner
@@ -774,24 +831,42 @@ with 5% derate                                                    3.44 ns
 
 The 60 ps left over allow no longer trunk, so every clocked sink must lie
 within 2.6 mm Manhattan distance of the core clock pins. In core coordinates
-that is abs(x - 1,500) + (2,440 - y) <= 2,600 um. Two corners fall outside.
-In the south arm it is every point with x - y > 1,660 um, which is the east
-part of the arm, and a small triangle at the arm's southwest corner (x + y <
-1,340 um). In the west arm it is the triangle x + y < 1,340 um at its
-southwest corner. The layout keeps every cell out of these corners with a
-50 um margin, and the macros are placed and turned so that their clock pins
-stay inside. The functional clock gates act as the leaf level and drive their
-flops directly. The trunk is built by the project's clock script with taps in
-the west arm, the corner block and the south arm, and the tree builder adds
-at most two levels below each tap. SRAM clock pins are balanced to the flops.
+that is abs(x - 1,500) + (2,610 - y) <= 2,600 um. Two corners fall outside.
+In the south arm it is every point with x - y > 1,490 um, which is the east
+part of the arm, and the triangle x + y < 1,510 um at the arm's southwest
+corner. In the west arm it is the same triangle at its southwest corner. The
+layout keeps every cell out of these corners with a 50 um margin, which also
+takes a band along the south edge of the south arm, and the macros are placed
+and turned so that their clock pins stay inside. The functional clock gates
+act as the leaf level and drive their flops directly. The trunk is built by
+the project's clock script with taps in the west arm, the corner block and
+the south arm, one clkbuf_16 stage for each 2.4 mm of the longest branch, and
+the tree builder works below the taps. SRAM clock pins are balanced to the
+flops.
 
 Skew must stay under 0.6 ns on the core tree and 0.5 ns on the line tree in
-each mode. The line tree stays inside the reentrant corner, with one tap level
-and the leaves, about 0.9 ns below its mux. In shift mode scan_clk reaches the
-line mux over about 1.6 mm, about 2.8 ns with derate, and the three trees are
-balanced to within 1.0 ns of each other by delay cells in the scan arms of the
-shorter ones (SCAN_DELAY_CELLS, set from the clock-tree trial). This holds the
-port registers of scan_clk near their mean arrival.
+each mode. The line tree stays inside the reentrant corner, with one tap and
+the leaves below its mux. The routed and extracted trees measure as given
+below, at the slow corner with 5% derate.
+
+=====  ==============  =========  ==============  =========  =============
+Mode   Core insertion  Core skew  Line insertion  Line skew  Reg insertion
+=====  ==============  =========  ==============  =========  =============
+stm16  3.09 ns         0.54 ns    2.17 ns         0.33 ns    1.32 ns
+stm4   3.08 ns         0.54 ns    2.17 ns         0.33 ns    1.32 ns
+shift  3.12 ns         0.54 ns    2.60 ns         0.33 ns    1.38 ns
+=====  ==============  =========  ==============  =========  =============
+
+In shift mode scan_clk reaches all three trees, and they must be balanced to
+within 1.0 ns of each other so that the port registers of scan_clk stay near
+their mean arrival. The routed tree gave mean arrivals of 2.89 ns (core),
+2.50 ns (line) and 1.35 ns (reg), a spread of 1.54 ns. The reg root's scan arm
+therefore carries two clkdlybuf4s50_1 cells (SCAN_DELAY_CELLS = 2 on
+u_reg_ck), about 0.85 ns each at the slow corner, and the line mux carries
+none, which brings the spread to about 0.5 ns by calculation. The same early
+reg tree caused the shift-mode hold misses at the reg_rdata outputs (-0.95 ns
+at the slow corner). The balance and those outputs have not yet been measured
+on a routed run with the delay cells.
 
 The binding paths at 77.76 MHz are expected to be the MCU's execute stage, the
 STS-48c position loop, the interchanger's 48-to-1 byte select and the SRAM
@@ -831,65 +906,103 @@ total                                   9                  69 mW
 ================
 
 The self-checking testbench is written from this specification and the
-reference model and uses the model as its scoreboard. Its runs are given
-below. None of them has been run on the whole slice yet.
+reference model and uses the model as its scoreboard. Every function that
+does not depend on the rate runs in STM-4. Its runs and their results on the
+RTL are given below. Every run passes.
 
 .. list-table:: Testbench runs
    :header-rows: 1
-   :widths: 15 60 25
+   :widths: 13 52 17 18
 
    * - Run
      - Checks
      - Pass figure
+     - Result
    * - workload
-     - STM-16, mixed STS-1 and STS-3c paths, line at +20 and -20 ppm, every
-       drop byte against the model
+     - STM-16, STS-1 and STS-3c paths through a shuffled map, line at +20
+       and -20 ppm, every drop byte against the model, capture and B3
+       counters
      - words_per_cycle >= 0.9999
+     - 1.000000
    * - stm4
-     - STM-4 sustained traffic
+     - STM-4 sustained traffic, then a slow line until the drop side
+       justifies
      - stm4_words_per_cycle >= 0.9999
+     - 1.000000
    * - sts48c
-     - one STS-48c path with pointer adjustments
+     - one STS-48c path with an increment and a decrement
      -
+     - pass
    * - rate
-     - rate changes under traffic, swept over the frame phase, pointers 0 and
-       782
+     - rate changes under traffic, switch at 0, 0.45 and 0.8 of the frame,
+       pointers 0 and 782
      - rate_change_frames <= 5.0
+     - 4.39
    * - resets
-     - each reset alone in mid-traffic, each reset at every cycle of one host
-       access, an access in the first cycle after each reset ends, a core
-       reset released near the host timeout
+     - each reset alone in traffic, each reset at every cycle of a write and
+       a read, an access in the first cycle after each reset, a write to a
+       core in reset, the core clock restarted around the host timeout
      -
+     - pass
    * - clocks
-     - each source clock stopped high and low while selected, then a switch
-       away and a core access
+     - each source clock stopped high and then low while selected, absent
+       flag, error completion, switch away, core access
      -
+     - pass
    * - pointers
-     - NDF, justifications, LOP and AIS
+     - NDF, justifications at +39 and -39 ppm, LOP, AIS and recovery, OOF and
+       LOF thresholds
      -
-   * - bip
-     - B1, B2 and B3 errors at +20 and -20 ppm with A1 drop and insert, LOS
+     - pass
+   * - overhead
+     - B1, B2 and B3 errors at +200 and -200 ppm with A1 drop and insert, POH
+       in H3 at pointers 522 and 0, capture layout and flags, LOS
      -
-   * - poh
-     - POH bytes carried in H3 (pointers 0 and 522) and the capture layout
-     -
+     - pass
    * - tsi
-     - map switch with NDF on changed drop timeslots, unequipped source
+     - map switch with NDF on the changed drop timeslots, unequipped entry
      -
+     - pass
    * - mcu
-     - MCU program with load-use pairs, data-memory sharing with the host
+     - test programs with load-use pairs, ALU and CSR operations, bus and
+       data-memory access by the MCU and the host, an instruction-memory
+       write taken by the running program
      -
-   * - lof
-     - LOF set after 24 frames and cleared after 24 frames
-     -
+     - pass
 
 words_per_cycle counts, over a sustained window after lock, the core cycles
 whose drop-bus word matched the model, divided by the cycles of the window.
-The select-change test (tests/select_change) drives 1,000 switches per mux at
-random phases and fails on any output phase shorter than the shorter input
-phase. It has passed on the RTL of both muxes and on a synthesized mux netlist
-with 1,006 switches per mux, about 120 of them under a quarter period, and
-with each clock stopped high and low before a switch away. It has not yet run
-on the final netlist. A scan flush through all eight chains and a four-state
-simulation of the control outputs after reset are to run on the final
-netlist.
+The RTL also carries an assertion that each Gray pointer of the FIFO changes
+by at most one bit a cycle, which held in every run.
+
+The other checks and their results are given below.
+
+.. list-table:: Other checks
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Check
+     - Method
+     - Result
+   * - select-change test
+     - 1,000 or more switches per mux at random phases, each clock also
+       stopped high and low before a switch away, fails on an output phase
+       shorter than the shorter input phase
+     - RTL and a synthesized mux netlist pass (1,006 switches a mux), a mux
+       with rising-edge enables is caught. Final netlist not yet run.
+   * - four-state test
+     - stm4 run in a four-state simulator, control outputs never unknown
+       after their reset, a forced unknown output must fail
+     - pass
+   * - mutants
+     - design faults inserted in all logic and in control logic
+     - 27 of 30 and 18 of 20 caught, pass
+   * - coverage
+     - line and branch coverage of the RTL over all runs
+     - 95.3% of lines, 91.4% of branches
+   * - equivalence
+     - RTL against the synthesized netlist
+     - equivalent. Placed netlist inconclusive.
+   * - scan flush
+     - all eight chains on the final netlist
+     - not yet run
