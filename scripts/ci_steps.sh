@@ -32,8 +32,8 @@ step() {
 # Function: lock, design, bench and mutants
 # ----------------------------------------------------------------------------
 
-step function signoff run signoff/adm_slice.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" \
-    --out "$log_dir/function" -j 8
+step function signoff run signoff/adm_slice.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" \
+    --out "$log_dir/function" -j 10
 step select_change make --no-print-directory test-select-change
 step four_state make --no-print-directory test-four-state
 step four_state_negative make --no-print-directory test-four-state-broken
