@@ -51,7 +51,14 @@ read_rtl -top $top -parameter INTERPRETERS=$interpreters $rtl_files
 # The constraints source the sign-off helper and their own mode files
 read_sdc -read_dir $env(SDC_HELPER_DIR) $sdc_file
 
-synthesize -effort medium
+# Clocks scaled for synthesis alone (SYNTH_PERIOD_SCALE in tools.mk)
+set period_scale $env(SYNTH_PERIOD_SCALE)
+foreach clock [get_clocks *] {
+    set period [expr {[get_property $clock period] * $period_scale}]
+    create_clock -name [get_name $clock] -period $period [get_property $clock sources]
+}
+
+synthesize -effort medium -stages $report_dir/stages
 
 # ----------------------------------------------------------------------------
 # Results
