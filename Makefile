@@ -1,6 +1,6 @@
 # ============================================================================
 # Makefile
-# Synthesis, floorplan and placement of adm_slice
+# Layout of adm_slice from RTL to GDS, with its checks
 # ============================================================================
 
 include tools/tools.mk
@@ -64,10 +64,10 @@ touch $(STAMPS)/$(1).$(2)
 endef
 
 .PHONY: all views synth floorplan place congestion cts grt route final check-floorplan \
-        check-floorplan-negative ci-flow eqcheck early clock-report clock-report-negative \
+        check-floorplan-negative ci-flow equivalence early clock-report clock-report-negative \
         timing-report picture layout-picture clean
 
-all: place
+all: final
 
 # ----------------------------------------------------------------------------
 # SRAM run-time views
@@ -252,12 +252,16 @@ ci-flow: $(STAMPS)/place.$(PLACE_HASH)
 EQUIV_LIBS := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
               $(foreach macro,$(SRAM_MACROS),$(BUILD)/views/$(macro).lib)
 
-eqcheck: $(STAMPS)/place.$(PLACE_HASH)
-	$(EQUIV_CMD) $(BUILD)/adm_slice_placed.v $(BUILD)/synth/stages $(BUILD)/eqcheck $(THREADS) \
+# The placed netlist by default; EQUIV_NETLIST=$(BUILD)/synth/adm_slice.v
+# checks the synthesized one, which the build stages guide more closely.
+EQUIV_NETLIST ?= $(BUILD)/adm_slice_placed.v
+
+equivalence: $(STAMPS)/place.$(PLACE_HASH)
+	$(EQUIV_CMD) $(EQUIV_NETLIST) $(BUILD)/synth/stages $(BUILD)/equivalence $(THREADS) \
 	    $(EQUIV_LIBS) -- $(RTL_FILES)
 
 early: $(STAMPS)/place.$(PLACE_HASH)
-	$(SIGNOFF_CMD) run signoff/adm_slice.toml --early $(BUILD)/adm_slice_placed.def \
+	$(PIN) $(SIGNOFF_CMD) run signoff/adm_slice.toml --early $(BUILD)/adm_slice_placed.def \
 	    --out build/signoff/early
 
 # ----------------------------------------------------------------------------

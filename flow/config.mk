@@ -41,10 +41,11 @@ export FAST_LIB_FILES           = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.l
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# L-shaped outline: core box 3,020 x 2,440 um with a 1,208 x 1,098 um notch at
-# the southwest corner for the SerDes, and a 10 um margin to the die.
-export DIE_AREA                 = 0 1098 1208 1098 1208 0 3040 0 3040 2460 0 2460
-export CORE_AREA                = 10 1108 1218 1108 1218 10 3030 10 3030 2450 10 2450
+# L-shaped outline: core box 3,230 x 2,610 um with a 1,292 x 1,175 um notch at
+# the southwest corner for the SerDes, and a 10 um margin to the die. The
+# sizes follow runs/outline_size.rst.
+export DIE_AREA                 = 0 1175 1292 1175 1292 0 3250 0 3250 2630 0 2630
+export CORE_AREA                = 10 1185 1302 1185 1302 10 3240 10 3240 2620 10 2620
 
 export FOOTPRINT_TCL            = $(PROJECT_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL       = $(PROJECT_ROOT)/flow/scan_swap.tcl
@@ -75,7 +76,10 @@ export POWER_SOURCES            = $(BUILD_DIR)/power.sources.toml
 export PLACE_DENSITY            = 0.50
 export GPL_TIMING_DRIVEN        = 1
 export GPL_ROUTABILITY_DRIVEN   = 0
-export POST_GLOBAL_PLACE_TCL    = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/clock_roots.tcl
+export POST_GLOBAL_PLACE_TCL    = $(PROJECT_ROOT)/flow/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL     = $(PROJECT_ROOT)/flow/padding.tcl
 export SCAN_CHAINS              = 8
 export SKIP_REPORT_METRICS      = 1
+
+include $(PROJECT_ROOT)/flow/config_late.mk

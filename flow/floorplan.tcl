@@ -43,6 +43,22 @@ puts [format "L-shaped core: box %.1f x %.1f um, notch %.1f x %.1f um, rows %.0f
     $row_area]
 
 # ----------------------------------------------------------------------------
+# Scan arm delay cells
+# ----------------------------------------------------------------------------
+
+# The delay cells in the muxes' scan arms balance the trees in shift mode.
+# Every repair step sees them as buffers and would take them out, so they
+# are kept as placed from here on.
+set kept 0
+foreach inst [$block getInsts] {
+    if {[string match *g_scan_delay* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "Scan arm delay cells kept: $kept"
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
@@ -62,8 +78,14 @@ set clock_y     [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]
 set reach       [expr {(2600 - 50) * $dbu}]
 set step        [expr {50 * $dbu}]
 
-for {set y $core_y0} {$y < $core_y1} {incr y $step} {
+# A band ends at the notch's north face, because the band that straddled it
+# took the south arm's left edge for its row start and left the west arm's
+# lowest 25 um open beyond the reach.
+for {set y $core_y0} {$y < $core_y1} {set y $band_top} {
     set band_top [expr {min($y + $step, $core_y1)}]
+    if {$y < $notch_y && $band_top > $notch_y} {
+        set band_top $notch_y
+    }
     set slack    [expr {$reach - ($clock_y - $y)}]
     set east_x   [expr {$clock_x + $slack}]
     set west_x   [expr {$clock_x - $slack}]

@@ -97,14 +97,17 @@ put_macro [find_macro u_es3.u_macro]  $es_x1 $es_top R0
 
 # Stacked with both fetch ports (port 1) on the channel between them, which
 # leads east to the microcontroller: the lower one R0, the upper one MX. The
-# host ports (port 0) face the south edge and the capture banks. The lower one
-# sits 150 um up so that its west clock pin stays within the clock reach, and
-# both keep 60 um from the notch face for the pins on their west sides.
+# host ports (port 0) face the south edge and the capture banks. Both keep
+# 60 um from the notch face for the pins on their west sides. The lower one
+# is placed from the level of the notch's north face, one memory and 120 um
+# below it, rather than from the south edge, because the clock reach counts
+# from the north edge and the band along the south edge lies beyond it. The
+# channel between them is 180 um: at 122 um the fetch buses overflowed it.
 set imem0 [find_macro u_imem0.u_macro]
 lassign [macro_size $imem0] imem_width imem_height
-set imem_gap  [stack_gap $imem_height 120.0]
 set imem_x    [expr {$notch_x + 60.0}]
-set imem0_top [snap_top [expr {$core_y0 + 150.0 + $imem_height}]]
+set imem0_top [expr {[snap_top $notch_y] - $imem_height - [stack_gap $imem_height 120.0]}]
+set imem_gap  [stack_gap $imem_height 180.0]
 set imem1_top [expr {$imem0_top + $imem_height + $imem_gap}]
 
 put_macro $imem0                         $imem_x $imem0_top R0
@@ -116,12 +119,12 @@ put_macro [find_macro u_imem1.u_macro]   $imem_x $imem1_top MX
 
 # Side by side, R0: port 0 (overhead writes) faces west and south toward the
 # overhead unit, port 1 (register reads) north toward the register bus. The
-# 200 um below them carries their write buses and the microcontroller's
+# 260 um below them carries their write buses and the microcontroller's
 # traffic to the corner block. The 100 um between them takes the control
 # pins of both ports.
 set cap0 [find_macro u_cap0.u_macro]
 lassign [macro_size $cap0] cap_width cap_height
-set cap_top [snap_top [expr {$imem1_top + 200.0 + $cap_height}]]
+set cap_top [snap_top [expr {$imem1_top + 260.0 + $cap_height}]]
 set cap0_x  [expr {$notch_x + 150.0}]
 set cap1_x  [expr {$cap0_x + $cap_width + 100.0}]
 
@@ -132,11 +135,12 @@ put_macro [find_macro u_cap1.u_macro]    $cap1_x $cap_top R0
 # Data memory, east of the instruction memories
 # ----------------------------------------------------------------------------
 
-# R0: port 0 faces west and south, toward the microcontroller in the 200 um
-# channel and below. Its top edge keeps 100 um under the capture banks.
+# R0: port 0 faces west and south, toward the microcontroller in the 260 um
+# channel and below. Its top edge keeps 100 um under the capture banks. At
+# 200 um the channel overflowed on met2 along the instruction memories.
 set dmem [find_macro u_dmem.u_macro]
 lassign [macro_size $dmem] dmem_width dmem_height
-set dmem_x   [expr {$imem_x + $imem_width + 200.0}]
+set dmem_x   [expr {$imem_x + $imem_width + 260.0}]
 set dmem_top [expr {[snap_top [expr {$cap_top - $cap_height - 100.0}]] - $edge_pitch}]
 
 put_macro $dmem $dmem_x $dmem_top R0

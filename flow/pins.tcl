@@ -49,14 +49,18 @@ proc bus {name msb lsb} {
 # ----------------------------------------------------------------------------
 
 # The pin placer keeps to the bounding box, so the notch faces take explicit
-# locations. Both line clocks sit 40 um from the reentrant corner.
+# locations. Both line clocks sit 40 um from the reentrant corner. The
+# router keeps the notch under an obstruction, and a pin that touches it is a
+# short and at 0.2 um a spacing fault, so these pins stand 0.5 um back from
+# the face.
 set inside 1.0
-place_port_row rx78_clk                 met2 [expr {$corner_x - 40.25}] [expr {$corner_y + $inside}] 0 0
-place_port_row [bus line_data 31 16]    met2 [expr {$corner_x - 80.27}] [expr {$corner_y + $inside}] -9.2 0
+set notch_inside 1.5
+place_port_row rx78_clk                 met2 [expr {$corner_x - 40.25}] [expr {$corner_y + $notch_inside}] 0 0
+place_port_row [bus line_data 31 16]    met2 [expr {$corner_x - 80.27}] [expr {$corner_y + $notch_inside}] -9.2 0
 
-place_port_row rx19_clk                 met3 [expr {$corner_x + $inside}] [expr {$corner_y - 40.46}] 0 0
-place_port_row [bus line_data 15 0]     met3 [expr {$corner_x + $inside}] [expr {$corner_y - 80.58}] 0 -9.52
-place_port_row line_los                 met3 [expr {$corner_x + $inside}] [expr {$corner_y - 250.58}] 0 0
+place_port_row rx19_clk                 met3 [expr {$corner_x + $notch_inside}] [expr {$corner_y - 40.46}] 0 0
+place_port_row [bus line_data 15 0]     met3 [expr {$corner_x + $notch_inside}] [expr {$corner_y - 80.58}] 0 -9.52
+place_port_row line_los                 met3 [expr {$corner_x + $notch_inside}] [expr {$corner_y - 250.58}] 0 0
 
 # ----------------------------------------------------------------------------
 # Drop bus on the east edge

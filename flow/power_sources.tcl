@@ -17,8 +17,20 @@ set sources_file $::env(POWER_SOURCES)
 set sources [open $sources_file w]
 puts $sources "\[power\]"
 
+# Each feed point is also a block pin, a square of the strap's width at its
+# end, so that the grid check and the top level find terminals there.
+proc supply_pin {bterm layer x0 y0 x1 y1} {
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus FIRM
+}
+
 foreach net_name {VDD VSS} {
     set points {}
+    set net   [$block findNet $net_name]
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} {
@@ -32,17 +44,22 @@ foreach net_name {VDD VSS} {
             set mid_x [expr {($x0 + $x1) / 2.0 / $dbu}]
             set mid_y [expr {($y0 + $y1) / 2.0 / $dbu}]
             set half  [expr {($layer eq "met5" ? $y1 - $y0 : $x1 - $x0) / 2.0 / $dbu}]
+            set width [expr {$layer eq "met5" ? $y1 - $y0 : $x1 - $x0}]
             if {$layer eq "met5" && $x0 - [$core xMin] <= $reach} {
                 lappend points [format {["met5", %.3f, %.3f]} [expr {double($x0) / $dbu + $half}] $mid_y]
+                supply_pin $bterm met5 $x0 $y0 [expr {$x0 + $width}] $y1
             }
             if {$layer eq "met5" && [$core xMax] - $x1 <= $reach} {
                 lappend points [format {["met5", %.3f, %.3f]} [expr {double($x1) / $dbu - $half}] $mid_y]
+                supply_pin $bterm met5 [expr {$x1 - $width}] $y0 $x1 $y1
             }
             if {$layer eq "met4" && [$core yMax] - $y1 <= $reach} {
                 lappend points [format {["met4", %.3f, %.3f]} $mid_x [expr {double($y1) / $dbu - $half}]]
+                supply_pin $bterm met4 $x0 [expr {$y1 - $width}] $x1 $y1
             }
             if {$layer eq "met4" && $y0 - [$core yMin] <= $reach} {
                 lappend points [format {["met4", %.3f, %.3f]} $mid_x [expr {double($y0) / $dbu + $half}]]
+                supply_pin $bterm met4 $x0 $y0 $x1 [expr {$y0 + $width}]
             }
         }
     }

@@ -207,3 +207,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts "Scan chain $chain: [expr {$last - $first + 1}] flops"
 }
 puts "Scan stitch: $total flops in $chains chains, $lockups lockup latches"
+
+# The new buffers, latches and gates join the supply nets
+global_connect

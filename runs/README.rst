@@ -5,12 +5,16 @@ Runs
 1. Design under test
 ====================
 
-adm_slice is placed flat on an L-shaped core of 6.04 mm2 (a 3,020 x 2,440 um
-box with a 1,208 x 1,098 um notch) with nine SRAM macros of 2.14 mm2 in
-total. Every run below is the full RTL at INTERPRETERS = 4 unless its row
-says otherwise, synthesized at the slow corner (ss_100C_1v60) and placed at
-77.76 MHz. ``make place congestion check-floorplan`` repeats the last run. Scan
-chains in P8 hold 2,044 or 2,045 flops each, with two lockup latches.
+adm_slice is placed flat on an L-shaped core with nine SRAM macros of 2.14
+mm2 in total. Runs up to P8 and T1 use the first core of 6.04 mm2 (a 3,020 x
+2,440 um box with a 1,208 x 1,098 um notch). From R1 on the core is 6.91 mm2
+(a 3,230 x 2,610 um box with a 1,292 x 1,175 um notch), sized in
+``outline_size.rst``. Every run below is the full RTL at INTERPRETERS = 4
+unless its row says otherwise, synthesized at the slow corner
+(ss_100C_1v60) and placed at 77.76 MHz. ``make final`` repeats the last run,
+``make timing-report clock-report`` measures it, and ``make ci-flow`` checks
+its placement. Scan chains in P8 hold 2,044 or 2,045 flops each, with two
+lockup latches, and 2,050 or 2,051 from R1 on.
 
 2. Synthesis
 ============
@@ -50,14 +54,32 @@ The table gives the synthesized netlists.
      - 16,463
      - 2,796,365
      - +0.06
+   * - S5
+     - current RTL, clocks scaled by 0.85 for synthesis
+     - 55,123
+     - 16,463
+     - 2,802,183
+     - -1.85
+   * - S6
+     - clocks scaled by 0.93
+     - 54,306
+     - 16,511
+     - 2,798,707
+     - +0.03
+   * - S7
+     - clocks as constrained (used from T1 on)
+     - 53,984
+     - 16,511
+     - 2,798,178
+     - +0.16
 
 3. Layout
 =========
 
-The table gives each layout run. Timing is at the slow corner with ideal
-clocks and global-route wires, before timing repair. Overflow is the sum of
-gcell edges short of tracks on met1 to met4. No run reached detailed
-routing, so no DRC count exists yet.
+The table gives each layout run up to P8. Timing is at the slow corner with
+ideal clocks and global-route wires, before timing repair. Overflow is the
+sum of gcell edges short of tracks on met1 to met4. None of these runs
+reached detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +183,123 @@ on the placed DEF of P7 passes lock, placement (taps), exceptions and sdc,
 and fails constrained, because the stm16 and stm4 constraints give scan_in
 no input delay.
 
+3.2 Runs with clock trees and routing
+-------------------------------------
+
+From T1 on, the table gives each run that built the clock trees. WNS, TNS
+and hold are the worst over the slow and fast corners after the timing
+repair of the last stage reached, with propagated clocks and the implementation
+constraints: placement estimates after the tree, or the router's extraction
+after detailed routing. Overflow is in tracks over the adjusted capacity
+after the global route's repair. DRC is the router's count at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Utilization
+   * - T1
+     - S7, mux fences, trunks and trees, first outline
+     - global route
+     - +0.40
+     - 0
+     - +0.15
+     - 10,325
+     -
+     - 51.3%
+   * - R1
+     - outline 3,230 x 2,610 um
+     - global route
+     - +0.06
+     - 0
+     - +0.15
+     - 10,894
+     -
+     - 44.8%
+   * - R2
+     - memory stack raised, taps balanced
+     - global route
+     - +0.04
+     - 0
+     - +0.15
+     - 8,995
+     -
+     -
+   * - R3
+     - route adjustments 0.30 on met1 and met2
+     - GDS
+     - +0.18
+     - 0
+     - -0.08
+     - 4,073
+     - 35
+     -
+   * - R5
+     - wider channels at the instruction memories
+     - global route
+     - +0.20
+     - 0
+     - +0.15
+     - 2,951
+     -
+     -
+   * - R7
+     - wider data-memory channel, routed repair
+     - GDS
+     - +0.50
+     - 0
+     - +0.11
+     - 1,919
+     - 35
+     -
+   * - R8
+     - notch pins 0.5 um back
+     - GDS
+     - +0.55
+     - 0
+     - +0.13
+     - 1,919
+     - 0
+     -
+   * - R9
+     - trunk buffers every 1.2 mm, tree skew bound 0.2 ns
+     - GDS
+     - +0.22
+     - 0
+     - +0.14
+     - 832
+     - 0
+     - 43.8%
+   * - R10
+     - keep-out band at the notch face closed
+     - detailed route
+     - +0.72
+     - 0
+     - +0.15
+     - 924
+     - 0
+     - 43.8%
+   * - R11
+     - one trunk buffer per 2.4 mm
+     - GDS
+     - +0.87
+     - 0
+     - +0.14
+     - 881
+     - 0
+     - 43.8%
+
+Utilization is at placement over the drawn L. R3's hold figure is the
+extracted fast corner in stm16, before the routed repair was added; its 35
+markers and R7's are pins touching the notch (``routing.rst``).
+
 4. Records
 ==========
 
@@ -171,3 +310,8 @@ Each run that decided something has its own record:
   keep-outs.
 * ``size_interpreters.rst``: S1 and S2, size against the plan.
 * ``placement_congestion.rst``: P4 to P7, SRAM placement for routability.
+* ``synthesis_margin.rst``: S5 to S7, clocks scaled for synthesis.
+* ``outline_size.rst``: T1 and R1, the outline from the plan's sum.
+* ``routing.rst``: R1 to R8, congestion at the microcontroller and the notch
+  pins.
+* ``clock_tree.rst``: R1 to R9, insertion, skew and shift balance.

@@ -117,8 +117,17 @@ if {$notch_x eq ""} {
 set core_boxes [list \
     [list [$core xMin] $notch_y $notch_x [$core yMax]] \
     [list $notch_x [$core yMin] [$core xMax] [$core yMax]]]
-set core_area [expr {(double([$core xMax] - [$core xMin]) * ([$core yMax] - [$core yMin]) \
-    - double($notch_x - [$core xMin]) * ($notch_y - [$core yMin])) / $dbu / $dbu}]
+# Utilization counts over the L as drawn in CORE_AREA. The rows' bounding
+# box is smaller, because whole rows beyond the clock reach are cut.
+set core_area 0.0
+set polygon [dict get $settings CORE_AREA]
+set corners [llength $polygon]
+for {set index 0} {$index < $corners} {incr index 2} {
+    set next [expr {($index + 2) % $corners}]
+    set core_area [expr {$core_area + [lindex $polygon $index] * [lindex $polygon [expr {$next + 1}]] \
+        - [lindex $polygon $next] * [lindex $polygon [expr {$index + 1}]]}]
+}
+set core_area [expr {abs($core_area) / 2.0}]
 
 # ----------------------------------------------------------------------------
 # Utilization
@@ -264,8 +273,10 @@ proc pin_side {bterm} {
     if {[$box xMax] == [$die xMax]} { return east }
     if {[$box xMin] == [$die xMin]} { return west }
     if {[$box yMin] == [$die yMin]} { return south }
-    if {[$box yMin] == $die_notch_y && [$box xMax] <= $die_notch_x} { return notch_north }
-    if {[$box xMin] == $die_notch_x && [$box yMax] <= $die_notch_y} { return notch_east }
+    # Pins on the notch faces stand up to 0.5 um back from the face
+    set back [expr {round(0.5 * $::dbu)}]
+    if {[$box yMin] >= $die_notch_y && [$box yMin] <= $die_notch_y + $back && [$box xMax] <= $die_notch_x} { return notch_north }
+    if {[$box xMin] >= $die_notch_x && [$box xMin] <= $die_notch_x + $back && [$box yMax] <= $die_notch_y} { return notch_east }
     return inside
 }
 

@@ -43,7 +43,7 @@ step four_state_negative make --no-print-directory test-four-state-broken
 # ----------------------------------------------------------------------------
 
 step flow make --no-print-directory ci-flow
-step equivalence make --no-print-directory eqcheck
+step equivalence make --no-print-directory equivalence
 step early make --no-print-directory early
 step floorplan scripts/own_check.sh floorplan make --no-print-directory check-floorplan
 step floorplan_negative make --no-print-directory check-floorplan-negative

@@ -1,0 +1,38 @@
+# ============================================================================
+# config_late.mk
+# Clock tree, routing and finishing settings for adm_slice
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The trunk script builds the trunks and sets the tree builder's arguments.
+# Timing is repaired after the constraints are read again over the built
+# trees, because the port budgets follow the clock arrival.
+export PRE_CTS_TCL              = $(PROJECT_ROOT)/flow/cts_trunk.tcl
+export POST_CTS_TCL             = $(PROJECT_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING   = 1
+export CTS_EXTRA_ARGS           = -max_skew 0.2
+export FLOW_SDC_PATH            = $(PROJECT_ROOT)/constraints/adm_slice_flow.sdc
+
+# Hold is repaired with margin at the fast corner, setup at the slow one
+export HOLD_SLACK_MARGIN        = 0.15
+export SETUP_SLACK_MARGIN       = 0.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL     = $(PROJECT_ROOT)/flow/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/antennas.tcl
+export SKIP_ANTENNA_REPAIR      = 1
+export POST_DETAIL_ROUTE_TCL    = $(PNR_POST_ROUTE_HOOK)
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Filler cells only, without metal fill, whose shapes the stock stream puts
+# on the wrong layers
+export USE_FILL                 = 0

@@ -1,0 +1,298 @@
+# ============================================================================
+# cts_trunk.tcl
+# Clock trunks from the root muxes to their taps
+# ============================================================================
+
+# The tree builder then works below the taps alone: CTS_ARGS is set here and
+# lists the tap nets and the short trees, so the trunks stay as built.
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+# One trunk buffer for up to 2.4 mm of branch. On double-width met3 and met4
+# a clkbuf_16 drives the 2.2 mm branch to the south arm, and each further
+# stage added about 0.2 ns of insertion against a cap that the trees alone
+# nearly fill.
+set ::trunk_cell  sky130_fd_sc_hd__clkbuf_16
+set ::trunk_step  [expr {2400 * $dbu}]
+
+foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+        set ::notch_x [expr {$x + [$core xMin] - [$die xMin]}]
+        set ::notch_y [expr {$y + [$core yMin] - [$die yMin]}]
+    }
+}
+
+# Macro boxes with a 15 um margin, which no trunk cell may enter
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+        set box [$inst getBBox]
+        set margin [expr {15 * $dbu}]
+        lappend ::macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst pin} {
+    return [[$inst findITerm $pin] getNet]
+}
+
+# Moves a point out of any macro to the nearest side of that macro
+proc clear_of_macros {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+            lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+        }
+    }
+    return [list $x $y]
+}
+
+proc new_buffer {name x y input_net} {
+    set block [ord::get_db_block]
+    lassign [clear_of_macros $x $y] x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_cell] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    # A net never shares its driver's name, which the netlist readers refuse
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return $inst
+}
+
+# Clock pins on a net, that is every input but those of the driver's own cell
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+    }
+    return $loads
+}
+
+# A trunk of equal stages from a root net to a tap, which then takes the
+# given loads. Stages are spread evenly along the straight line, so that
+# trunks of different length keep the same number of cells and stay close
+# in delay. Returns the tap net.
+proc build_trunk {name root_net loads tap_x tap_y stages} {
+    set block [ord::get_db_block]
+    lassign [root_location $root_net] root_x root_y
+
+    set net $root_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set fraction [expr {double($stage) / $stages}]
+        set x [expr {round($root_x + ($tap_x - $root_x) * $fraction)}]
+        set y [expr {round($root_y + ($tap_y - $root_y) * $fraction)}]
+        set buffer [new_buffer "${name}_trunk_$stage" $x $y $net]
+        set net [output_net $buffer X]
+    }
+    set tap [new_buffer $name $tap_x $tap_y $net]
+    set tap_net [output_net $tap X]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    puts [format "Trunk %-18s %2d stages, tap at (%.0f, %.0f) um, %5d loads" $name $stages \
+        [expr {double($tap_x) / [$block getDbUnitsPerMicron]}] [expr {double($tap_y) / [$block getDbUnitsPerMicron]}] \
+        [llength $loads]]
+    return $tap_net
+}
+
+proc mean_location {loads} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+        lassign [centre [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $loads]
+    return [clear_of_macros [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+# Centre of a net's driving cell, or of its port
+proc root_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [centre [$iterm getInst]]
+        }
+    }
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc root_net {inst_name pin} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 30 "clock root $inst_name not found"
+    }
+    return [output_net $inst $pin]
+}
+
+# ----------------------------------------------------------------------------
+# Core tree: west arm, corner block and south arm
+# ----------------------------------------------------------------------------
+
+set core_root [root_net u_core_ck/u_merge X]
+set regions {west {} corner {} south {}}
+foreach iterm [net_loads $core_root] {
+    lassign [centre [$iterm getInst]] x y
+    if {$x < $::notch_x} {
+        dict lappend regions west $iterm
+    } elseif {$y < $::notch_y} {
+        dict lappend regions south $iterm
+    } else {
+        dict lappend regions corner $iterm
+    }
+}
+
+# Every branch gets as many stages as the longest one needs, so the three
+# taps see nearly the same trunk delay.
+lassign [root_location $core_root] root_x root_y
+set taps {}
+set longest 0
+dict for {region loads} $regions {
+    lassign [mean_location $loads] x y
+    dict set taps $region [list $x $y]
+    set longest [expr {max($longest, abs($x - $root_x) + abs($y - $root_y))}]
+}
+set stages [expr {max(1, int(ceil(double($longest) / $::trunk_step)))}]
+
+set tree_nets {}
+dict for {region loads} $regions {
+    lassign [dict get $taps $region] x y
+    lappend tree_nets [[build_trunk core_tap_$region $core_root $loads $x $y $stages] getName]
+}
+
+# ----------------------------------------------------------------------------
+# Line tree: one tap at the reentrant corner
+# ----------------------------------------------------------------------------
+
+# A repeater at the mux where the tap lies more than 400 um away
+set line_root [root_net u_line_ck/u_merge X]
+set loads [net_loads $line_root]
+lassign [mean_location $loads] x y
+lassign [root_location $line_root] root_x root_y
+set stages [expr {abs($x - $root_x) + abs($y - $root_y) > 400 * $dbu ? 1 : 0}]
+lappend tree_nets [[build_trunk line_tap $line_root $loads $x $y $stages] getName]
+
+# ----------------------------------------------------------------------------
+# Reg tree and the mux arm flops
+# ----------------------------------------------------------------------------
+
+lappend tree_nets [[root_net u_reg_ck/u_select X] getName]
+
+# Each source clock reaches its mux gate straight from the port buffer. The
+# arm's own flops hang on one buffer beside them, so that they have a tree
+# of their own and add no stage to the path through the mux.
+foreach port {sys78_clk bp19_clk rx78_clk rx19_clk reg_clk} {
+    set net [[$block findBTerm $port] getNet]
+    set loads [net_loads $net]
+    if {[llength $loads] == 1 && [regexp {__(clk)?buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [output_net [[lindex $loads 0] getInst] X]
+        set loads [net_loads $net]
+    }
+    set flops {}
+    foreach iterm $loads {
+        if {[regexp {^(CLK|CLK_N)$} [[$iterm getMTerm] getName]]} {
+            lappend flops $iterm
+        }
+    }
+    if {[llength $flops] == 0} {
+        continue
+    }
+    lassign [mean_location $flops] x y
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_4] ${port}_arm_flops]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set flop_net [odb::dbNet_create $block ${port}_arm_flops_out]
+    $flop_net setSigType CLOCK
+    [$buffer findITerm X] connect $flop_net
+    foreach iterm $flops {
+        $iterm disconnect
+        $iterm connect $flop_net
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Large clock gates
+# ----------------------------------------------------------------------------
+
+# A functional clock gate is a leaf of the tree. The few that drive more
+# flops than one leaf may carry get a tree of their own behind them, or their
+# clock pins see several nanoseconds of slew.
+# Those trees are built first, so that the trees above see their delay as
+# the sinks' own insertion delay and balance the gated flops with the rest.
+set gate_nets {}
+foreach inst [$block getInsts] {
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+        set net [output_net $inst GCLK]
+        if {$net ne "NULL" && [llength [net_loads $net]] > 24} {
+            lappend gate_nets [$net getName]
+        }
+    }
+}
+puts "Clock gates with a tree behind them: [llength $gate_nets]"
+
+# ----------------------------------------------------------------------------
+# Shift clock to the three scan arms
+# ----------------------------------------------------------------------------
+
+# scan_clk runs from the north edge to the line mux at the corner, about
+# 1.6 mm, so the arms far from the pin get a trunk of their own.
+set scan_net [[$block findBTerm scan_clk] getNet]
+lassign [root_location $scan_net] pin_x pin_y
+set index 0
+foreach iterm [net_loads $scan_net] {
+    lassign [centre [$iterm getInst]] x y
+    set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$length > 500 * $dbu} {
+        set stages [expr {int(ceil(double($length) / $::trunk_step))}]
+        set scan_tap [build_trunk scan_arm_$index $scan_net [list $iterm] $x $y $stages]
+        incr index
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Trunk rules and tree settings
+# ----------------------------------------------------------------------------
+
+global_connect
+create_ndr -name clock_trunk -spacing *2 -width *2
+foreach inst [$block getInsts] {
+    if {[string match *_trunk_* [$inst getName]]} {
+        assign_ndr -ndr clock_trunk -net [[output_net $inst X] getName]
+        set_dont_touch [$inst getName]
+    }
+}
+
+set tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+clock_tree_synthesis -clk_nets $gate_nets -buf_list $tree_cells -sink_clustering_size 24 \
+    -apply_ndr none {*}$::env(CTS_EXTRA_ARGS)
+
+# The builder works below the taps, with at most 24 sinks a leaf and its
+# skew bounded, because unbounded it spends skew on setup.
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets \
+    -buf_list $tree_cells -sink_clustering_size 24 -apply_ndr none {*}$::env(CTS_EXTRA_ARGS)]
+puts "Tree nets: $tree_nets"

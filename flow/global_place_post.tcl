@@ -1,0 +1,18 @@
+# ============================================================================
+# global_place_post.tcl
+# Scan stitching and fence removal after global placement
+# ============================================================================
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Mux fences off
+# The muxes now stand beside their pins, and legalization only nudges them.
+# The fences go, because repair cells join them by name and the legalizer
+# then left some members a row outside, which the placement check fails.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}

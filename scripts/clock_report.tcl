@@ -1,0 +1,235 @@
+# ============================================================================
+# clock_report.tcl
+# Insertion delay and skew of the three clock trees by mode
+# ============================================================================
+
+# Runs in OpenROAD on a placed or routed DEF, one mode a session, at the slow
+# corner with the mode's own constraints (their 5% derates included). Prints
+# one line for each item and exits with 1 on any failure or missing input.
+
+set failures 0
+
+proc report {passed item detail} {
+    global failures
+    if {$passed eq "info"} {
+        puts [format "INFO  %-28s %s" $item $detail]
+        return
+    }
+    if {$passed} {
+        puts [format "PASS  %-28s %s" $item $detail]
+    } else {
+        puts [format "FAIL  %-28s %s" $item $detail]
+        incr failures
+    }
+}
+
+proc finish {} {
+    global failures
+    if {$failures > 0} {
+        puts "clock_report: $failures item(s) failed"
+        exit 1
+    }
+    puts "clock_report: all items passed"
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+
+# Insertion is held at every sink of every tree, skew on the core and line
+# trees, and in shift mode the mean arrivals of the three trees must lie
+# within the balance limit of each other.
+set limits [dict create insertion 3.5 core_skew 0.6 line_skew 0.5 shift_balance 1.0]
+if {[info exists ::env(CLOCK_LIMITS)]} {
+    if {![file readable $::env(CLOCK_LIMITS)]} {
+        report 0 inputs "missing: $::env(CLOCK_LIMITS)"
+        finish
+    }
+    set channel [open $::env(CLOCK_LIMITS) r]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*(\w+)\s+([0-9.]+)\s*$} $line -> name value]} {
+            dict set limits $name $value
+        }
+    }
+    close $channel
+}
+
+# Clocks of each tree by mode, as the mode constraints name them
+set modes {
+    stm16 {core sys78_clk line rx78_clk reg reg_clk}
+    stm4  {core bp19_clk  line rx19_clk reg reg_clk}
+    shift {core scan_clk  line scan_clk reg scan_clk}
+}
+set roots {core {u_core_ck/u_merge X} line {u_line_ck/u_merge X} reg {u_reg_ck/u_select X}}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : ""}]
+set platform_dir $::env(PLATFORM_DIR)
+set view_dir     $::env(VIEW_DIR)
+set lib_dir      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set inputs [list $::env(CLOCK_DEF) $platform_dir/lef/sky130_fd_sc_hd.tlef \
+    $platform_dir/lef/sky130_fd_sc_hd_merged.lef $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $platform_dir/setRC.tcl $platform_dir/rcx_patterns.rules]
+lappend inputs constraints/adm_slice_$mode.sdc
+set view_lefs [glob -nocomplain $view_dir/*.lef]
+set view_libs [glob -nocomplain $view_dir/*.lib]
+set missing {}
+foreach path $inputs {
+    if {![file readable $path]} {
+        lappend missing $path
+    }
+}
+if {[llength $view_lefs] != 3 || [llength $view_libs] != 3} {
+    lappend missing "$view_dir/*.lef, *.lib"
+}
+if {![dict exists $modes $mode]} {
+    lappend missing "CLOCK_MODE, one of [dict keys $modes]"
+}
+report [expr {[llength $missing] == 0}] inputs [expr {[llength $missing] ? "missing: $missing" : "all present"}]
+if {[llength $missing] > 0} {
+    finish
+}
+
+read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+foreach lef $view_lefs {
+    read_lef $lef
+}
+read_liberty $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+foreach lib $view_libs {
+    read_liberty $lib
+}
+read_def $::env(CLOCK_DEF)
+
+set block [ord::get_db_block]
+read_sdc constraints/adm_slice_$mode.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# Routed wires are extracted, a placed design is estimated
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    define_process_corner -ext_model_index 0 slow
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
+# A first timing builds the graph, which extraction alone leaves unbuilt and
+# the arrival queries below then crash on
+report_worst_slack -max
+
+# ----------------------------------------------------------------------------
+# Sinks of each tree
+# ----------------------------------------------------------------------------
+
+# Walks from a root through buffers, inverters, delay cells and clock gates
+# to the clock pins of flops, latches and SRAMs.
+proc tree_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin    [[$iterm getMTerm] getName]
+            if {[regexp {__(clkbuf|clkinv|buf|inv)_|__(clkdlybuf|dlygate)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } elseif {[regexp {dlclkp} $master] && $pin eq "CLK"} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {^(CLK|CLK_N|GATE|GATE_N|clk0|clk1)$} $pin]} {
+                lappend sinks "[$inst getName]/$pin"
+            }
+        }
+    }
+    return $sinks
+}
+
+# ----------------------------------------------------------------------------
+# Insertion and skew
+# ----------------------------------------------------------------------------
+
+set means [dict create]
+foreach {tree clock} [dict get $modes $mode] {
+    lassign [dict get $roots $tree] inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        report 0 "$mode $tree root" "$inst_name not found"
+        continue
+    }
+    set sinks [tree_sinks [[$inst findITerm $pin_name] getNet]]
+    set latest  -1.0
+    set earliest 1e9
+    set sum 0.0
+    set count 0
+    foreach name $sinks {
+        set pin [get_pins $name]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival > 1e6} {
+            continue
+        }
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin $name
+        }
+        if {$arrival < $earliest} {
+            set earliest $arrival
+            set earliest_pin $name
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        report 0 "$mode $tree $clock" "no timed sink of [llength $sinks]"
+        continue
+    }
+    dict set means $tree [expr {$sum / $count}]
+
+    set limit [dict get $limits insertion]
+    report [expr {$latest <= $limit}] "insertion $mode $tree" [format \
+        "%s %.3f ns (limit %.2f) over %d sinks, latest %s" $clock $latest $limit $count $latest_pin]
+
+    set skew [expr {$latest - $earliest}]
+    if {[dict exists $limits ${tree}_skew]} {
+        set limit [dict get $limits ${tree}_skew]
+        report [expr {$skew <= $limit}] "skew $mode $tree" [format \
+            "%s %.3f ns (limit %.2f), earliest %s" $clock $skew $limit $earliest_pin]
+    } else {
+        report info "skew $mode $tree" [format "%s %.3f ns, no limit" $clock $skew]
+    }
+}
+
+if {$mode eq "shift" && [dict size $means] == 3} {
+    set values [dict values $means]
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    set limit [dict get $limits shift_balance]
+    report [expr {$spread <= $limit}] "balance shift" [format \
+        "mean arrivals core %.3f, line %.3f, reg %.3f ns, spread %.3f (limit %.2f)" \
+        [dict get $means core] [dict get $means line] [dict get $means reg] $spread $limit]
+}
+
+finish
