@@ -76,7 +76,10 @@ module adm_slice #(
         .clk_out   (core_clk)
     );
 
-    adm_clk_mux u_line_ck (
+    // Shift mode: the line tree is about 0.6 ns and the reg tree about 1.5 ns
+    // shorter than the core tree, so their scan arms carry delay cells that
+    // bring all three to one arrival (one and two cells)
+    adm_clk_mux #(.SCAN_DELAY_CELLS(1)) u_line_ck (
         .clk_a     (rx78_clk),
         .clk_b     (rx19_clk),
         .scan_clk  (scan_clk),
@@ -91,8 +94,6 @@ module adm_slice #(
         .clk_out   (line_clk)
     );
 
-    // Shift mode: the reg tree is about 1.5 ns shorter than the core tree, so
-    // its scan arm carries two delay cells that bring it to the same arrival
     adm_clk_scan_mux #(.SCAN_DELAY_CELLS(2)) u_reg_ck (
         .clk       (reg_clk),
         .scan_clk  (scan_clk),

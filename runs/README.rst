@@ -295,10 +295,97 @@ after the global route's repair. DRC is the router's count at the end.
      - 881
      - 0
      - 43.8%
+   * - R12
+     - RTL with B3 counters in registers
+     - GDS
+     - +0.94
+     - 0
+     - +0.14
+     - 891
+     - 0
+     - 43.8%
+   * - R13
+     - RTL with two delay cells in the reg root's scan arm, kept from
+       repair
+     - GDS
+     - +1.08
+     - 0
+     - +0.08
+     - 345
+     - 0
+     - 44.5%
 
-Utilization is at placement over the drawn L. R3's hold figure is the
-extracted fast corner in stm16, before the routed repair was added; its 35
-markers and R7's are pins touching the notch (``routing.rst``).
+Utilization is at placement over the drawn L, and for R13 over its final
+cells, taps and macros without fillers. R3's hold figure is the extracted
+fast corner in stm16, before the routed repair was added; its 35 markers and
+R7's are pins touching the notch (``routing.rst``). R13 is the hand-off.
+
+3.3 Checks on R13
+-----------------
+
+The final layout of R13 went through the project's checks. Timing is
+OpenROAD's extraction with each mode's own constraints, one corner a
+session, as ``make timing-report`` runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+   * - stm16
+     - slow
+     - +2.52
+     - 0
+     - +0.18
+   * - stm16
+     - fast
+     - +4.45
+     - 0
+     - +0.09
+   * - stm4
+     - slow
+     - +2.69
+     - 0
+     - +0.28
+   * - stm4
+     - fast
+     - +5.56
+     - 0
+     - +0.09
+   * - shift
+     - slow
+     - +4.32
+     - 0
+     - +0.28
+   * - shift
+     - fast
+     - +5.56
+     - 0
+     - +0.07
+
+The other checks gave these results:
+
+* ``make ci-flow``: every item passes in all four constraint files. The
+  line_los synchronizer's first flop is reached only through the
+  set_max_delay on its port, which check_setup lists and the check counts as
+  bounded.
+* ``make eqcheck``: the placed netlist is equivalent to the RTL (exit 0, in
+  about a minute).
+* ``make clock-report``: every insertion and skew item passes in stm16,
+  stm4 and shift; the shift balance between the trees fails
+  (``clock_tree.rst``).
+* The floorplan check on the final DEF passes every item, the eight chains
+  traced through the repair's buffers and inverter pairs.
+* The router ends with no violation and no antenna fault. 20 SRAM data
+  outputs (u_imem0, u_imem1, u_dmem ``dout0``) stay past their Liberty's
+  slew or load limit, the worst by 53%.
+* ``make early`` on R10's placement: SIGNOFF PARTIAL with lock, placement,
+  exceptions, constrained and sdc passing.
+
+Sign-off's own timing, layout and deck checks were not run on R13.
 
 4. Records
 ==========
@@ -314,4 +401,4 @@ Each run that decided something has its own record:
 * ``outline_size.rst``: T1 and R1, the outline from the plan's sum.
 * ``routing.rst``: R1 to R8, congestion at the microcontroller and the notch
   pins.
-* ``clock_tree.rst``: R1 to R9, insertion, skew and shift balance.
+* ``clock_tree.rst``: R1 to R13, insertion, skew and shift balance.

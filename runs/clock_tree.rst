@@ -78,6 +78,13 @@ extracted by OpenROAD. The table gives the stm16 figures. stm4 agrees within
      - 2.17
      - 0.33
      - 1.32
+   * - R13, routed
+     - as R11, two delay cells in the reg root's scan arm
+     - 3.06
+     - 0.54
+     - 1.87
+     - 0.28
+     - 1.76
 
 The limits are 3.5 ns of insertion, 0.6 ns of core skew and 0.5 ns of line
 skew. Placement estimates put the core tree 1.5 ns later than the extracted
@@ -108,15 +115,47 @@ stage, which took the core tree under the limit with 0.41 ns to spare.
 3. Shift mode
 =============
 
-In shift mode scan_clk reaches all three trees. The mean arrivals of R11
-are 2.89 ns on the core tree, 2.50 ns on the line tree and 1.35 ns on the
-reg tree, a spread of 1.54 ns against 1.0 ns. One clkdlybuf4s50_1 adds about
-0.8 ns at the slow corner (six of them ahead of the line tap added 5.1 ns).
-Two of them in the reg tree's scan arm (``SCAN_DELAY_CELLS = 2`` on
-u_reg_ck) bring its mean to about 3.0 ns, and the line tree needs none
-(``SCAN_DELAY_CELLS = 0`` on u_line_ck), so the spread falls to about
-0.5 ns. The shift-mode hold misses at the reg_rdata outputs (-0.95 ns at the
-slow corner in R11) come from the same early reg tree.
+In shift mode scan_clk reaches all three trees, through delay cells in the
+scan arms of the line and reg roots (``SCAN_DELAY_CELLS``). The table gives
+the mean arrivals at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Delay cells (line, reg)
+     - Core (ns)
+     - Line (ns)
+     - Reg (ns)
+     - Spread (ns)
+     - reg_rdata hold (ns)
+   * - R11
+     - none in the layout
+     - 2.89
+     - 2.50
+     - 1.35
+     - 1.54
+     - -0.95
+   * - R13
+     - 0, 2
+     - 2.86
+     - 2.24
+     - 3.40
+     - 1.17
+     - +0.28
+
+The limit on the spread is 1.0 ns. Up to R12 the RTL asked for one cell in
+the line arm and three in the reg arm, but the placer's buffer removal took
+every one of them out, so the trees ran without them and the reg tree was
+1.5 ns early. Its registers drive reg_rdata, whose shift-mode hold then
+failed by 0.95 ns. The floorplan script now marks the cells as not to be
+touched. In R13 each cell adds about 1.0 ns with extracted wires. The hold
+at reg_rdata passes, and the reg tree now comes 0.54 ns after the core tree
+and 1.17 ns after the line tree. One cell in the line arm
+(``SCAN_DELAY_CELLS = 1`` on u_line_ck, keeping 2 on u_reg_ck) would bring
+the line tree to about 3.2 ns, the spread to about 0.55 ns and the line
+tree's shift insertion to about 3.3 ns. One cell fewer in the reg arm would
+meet the spread too, but fail the reg_rdata hold again.
 
 4. Failure check
 ================

@@ -420,7 +420,8 @@ proc is_synchronizer {name} {
     return 0
 }
 
-# Next chain element from a net: through buffers to a scan input, a lockup
+# Next chain element from a net: through buffers, the inverter pairs and
+# delay cells of timing repair, to a scan input, a lockup
 # latch or the scan-out gate
 proc chain_loads {net} {
     set found {}
@@ -437,7 +438,7 @@ proc chain_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SCD" || [string match scan_lockup_* [$inst getName]] || [string match scan_out_gate_* [$inst getName]]} {
                 lappend found $iterm
-            } elseif {[regexp {__(buf|clkbuf|dlygate)_} $master]} {
+            } elseif {[regexp {__(buf|bufbuf|clkbuf|inv|clkinv)_|__(dlygate|clkdlybuf|dlymetal)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet]

@@ -10,7 +10,7 @@ FOUR_STATE_RUNNER := tests/four_state/run_four_state.sh
 .PHONY: test-four-state test-four-state-broken
 
 test-four-state:
-	SIM_HOOK=$(SIM_HOOK) $(FOUR_STATE_RUNNER)
+	SIM_HOOK=$(abspath $(SIM_HOOK)) $(FOUR_STATE_RUNNER)
 
 test-four-state-broken:
-	SIM_HOOK=$(SIM_HOOK) $(FOUR_STATE_RUNNER) --broken
+	SIM_HOOK=$(abspath $(SIM_HOOK)) $(FOUR_STATE_RUNNER) --broken

@@ -11,7 +11,7 @@ SELECT_CHANGE_RUNNER := tests/select_change/run_select_change.sh
 .PHONY: test-select-change test-select-change-netlist
 
 test-select-change:
-	SIM_HOOK=$(SIM_HOOK) $(SELECT_CHANGE_RUNNER)
+	SIM_HOOK=$(abspath $(SIM_HOOK)) $(SELECT_CHANGE_RUNNER)
 
 test-select-change-netlist:
-	SIM_HOOK=$(SIM_HOOK) $(SELECT_CHANGE_RUNNER) $(SELECT_CHANGE_LIST)
+	SIM_HOOK=$(abspath $(SIM_HOOK)) $(SELECT_CHANGE_RUNNER) $(SELECT_CHANGE_LIST)
