@@ -7,3 +7,29 @@
 
 ci:
 	scripts/ci_steps.sh
+
+# ----------------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------------
+
+# Rebuilds the layout from the committed files, runs the sign-off command,
+# then the project's own checks of what the command does not measure. Every
+# step runs, and any failure fails the target.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff own-checks
+
+signoff: final
+	status=0; \
+	signoff run signoff/adm_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: final
+	status=0; \
+	scripts/own_check.sh clocks $(MAKE) --no-print-directory clock-report || status=1; \
+	scripts/own_check.sh floorplan $(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory test-select-change || status=1; \
+	$(MAKE) --no-print-directory test-four-state || status=1; \
+	$(MAKE) --no-print-directory timing-report || status=1; \
+	exit $$status

@@ -268,8 +268,14 @@ foreach iterm [net_loads $scan_net] {
     lassign [centre [$iterm getInst]] x y
     set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$length > 500 * $dbu} {
+        # A scan-arm delay cell is held against removal, so the hold is
+        # lifted while its input moves to the trunk and set again after
+        set load_inst [$iterm getInst]
+        set held [$load_inst isDoNotTouch]
+        $load_inst setDoNotTouch 0
         set stages [expr {int(ceil(double($length) / $::trunk_step))}]
         set scan_tap [build_trunk scan_arm_$index $scan_net [list $iterm] $x $y $stages]
+        $load_inst setDoNotTouch $held
         incr index
     }
 }
