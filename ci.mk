@@ -30,6 +30,9 @@ own-checks: final
 	scripts/own_check.sh clocks $(MAKE) --no-print-directory clock-report || status=1; \
 	scripts/own_check.sh floorplan $(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory test-select-change || status=1; \
+	$(MAKE) --no-print-directory test-select-change-final || status=1; \
+	$(MAKE) --no-print-directory test-scan-flush || status=1; \
+	$(MAKE) --no-print-directory test-scan-flush-broken || status=1; \
 	$(MAKE) --no-print-directory test-four-state || status=1; \
 	$(MAKE) --no-print-directory timing-report || status=1; \
 	exit $$status
