@@ -32,7 +32,7 @@ step() {
 # Function: lock, design, bench and mutants
 # ----------------------------------------------------------------------------
 
-step function signoff run signoff/adm_slice.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" \
+step function signoff run signoff/adm_slice.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}" \
     --out "$log_dir/function" -j 10
 step select_change make --no-print-directory test-select-change
 step four_state make --no-print-directory test-four-state
