@@ -314,11 +314,21 @@ after the global route's repair. DRC is the router's count at the end.
      - 345
      - 0
      - 44.5%
+   * - R14
+     - RTL with one delay cell in the line mux's scan arm as well
+     - GDS, whole sign-off
+     - +0.62 (sign-off)
+     - 0
+     - +0.13 (sign-off)
+     - not read
+     - 0
+     - 44.5%
 
 Utilization is at placement over the drawn L, and for R13 over its final
 cells, taps and macros without fillers. R3's hold figure is the extracted
 fast corner in stm16, before the routed repair was added; its 35 markers and
-R7's are pins touching the notch (``routing.rst``). R13 is the hand-off.
+R7's are pins touching the notch (``routing.rst``). R14 is the hand-off, and
+``signoff_r14.rst`` records its whole sign-off.
 
 3.3 Checks on R13
 -----------------
@@ -372,7 +382,7 @@ The other checks gave these results:
   line_los synchronizer's first flop is reached only through the
   set_max_delay on its port, which check_setup lists and the check counts as
   bounded.
-* ``make eqcheck``: the placed netlist is equivalent to the RTL (exit 0, in
+* ``make equivalence``: the placed netlist is equivalent to the RTL (exit 0, in
   about a minute).
 * ``make clock-report``: every insertion and skew item passes in stm16,
   stm4 and shift; the shift balance between the trees fails
@@ -402,3 +412,4 @@ Each run that decided something has its own record:
 * ``routing.rst``: R1 to R8, congestion at the microcontroller and the notch
   pins.
 * ``clock_tree.rst``: R1 to R13, insertion, skew and shift balance.
+* ``signoff_r8.rst`` and ``signoff_r14.rst``: the whole sign-off runs.
