@@ -118,3 +118,13 @@ min    = 0.9999
 [[goal]]
 figure = "bench_rate_change_frames"
 max    = 5.0
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 45% utilization over the L-shaped core gives a
+# 3,250 x 2,630 um die with a 1,292 x 1,175 um notch. The figure is the
+# bounding box.
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 8547500
