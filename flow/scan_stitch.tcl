@@ -182,12 +182,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous_tree $tree
     }
 
-    # scan_out is held low outside scan_mode, by a gate beside its pin
+    # scan_out is held low outside scan_mode, by a gate beside its pin, and
+    # leaves through a buffer at the pin like every other port
     set port [$block findBTerm "scan_out\[$chain\]"]
     lassign [pin_location $port] pin_x pin_y
     set gate [new_cell sky130_fd_sc_hd__and2_2 "scan_out_gate_$chain" $pin_x $pin_y]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $scan_mode
+    set buffer [new_cell sky130_fd_sc_hd__buf_4 "scan_out_buffer_$chain" $pin_x $pin_y]
+    [$buffer findITerm A] connect [output_net $gate X]
     set tie_net [$port getNet]
     set out_net [odb::dbNet_create $block "scan_chain_out_$chain"]
     if {$tie_net ne "NULL"} {
@@ -203,7 +206,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
     $port connect $out_net
-    [$gate findITerm X] connect $out_net
+    [$buffer findITerm X] connect $out_net
     puts "Scan chain $chain: [expr {$last - $first + 1}] flops"
 }
 puts "Scan stitch: $total flops in $chains chains, $lockups lockup latches"
