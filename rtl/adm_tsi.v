@@ -162,6 +162,7 @@ module adm_tsi (
     // pointer, and its receiver ignores a justification in that frame and the
     // next three. So every justification waits four frames after a switch.
     // The switch falls in row 0 of the read side, ahead of its H1 bytes.
+    wire       map_switch;
     reg  [2:0] hold_frames;
     wire       hold_justification = (hold_frames != 3'd0);
     wire       read_row4 = (a_row == 4'd4) && (a_column == 7'd0) && (a_slot == 4'd0);
@@ -326,7 +327,6 @@ module adm_tsi (
 
     wire [287:0] map_active;
     wire [47:0]  ndf_flags;
-    wire         map_switch;
 
     adm_tsi_map u_map (
         .clk        (clk),

@@ -33,6 +33,10 @@ module adm_tsi_drop (
 
     wire [5:0] slot_limit = stm4 ? 6'd12 : 6'd48;
 
+    // Padded to 64 timeslots so the 6-bit indices never read past the end
+    wire [383:0] map_table = {96'd0, map_active};
+    wire [63:0]  ndf_table = {16'd0, ndf_flags};
+
     reg [23:0] select;
     reg [3:0]  unequipped;
     reg [3:0]  ndf;
@@ -46,7 +50,7 @@ module adm_tsi_drop (
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_select
             wire [5:0] drop_slot = {slot, 2'b00} + lane;
-            wire [5:0] entry     = map_active[6*drop_slot +: 6];
+            wire [5:0] entry     = map_table[6*drop_slot +: 6];
             wire       missing   = !cat48 && (entry >= slot_limit);
 
             always @(posedge clk or negedge rst_n) begin
@@ -57,7 +61,7 @@ module adm_tsi_drop (
                 end else begin
                     select[6*lane +: 6] <= cat48 ? drop_slot : missing ? 6'd0 : entry;
                     unequipped[lane]    <= missing;
-                    ndf[lane]           <= ndf_flags[drop_slot];
+                    ndf[lane]           <= ndf_table[drop_slot];
                 end
             end
         end
@@ -83,7 +87,8 @@ module adm_tsi_drop (
     // Byte select and drop bus
     // ------------------------------------------------------------------------
 
-    wire [479:0] entries = select_bank ? bank1 : bank0;
+    wire [479:0] entries     = select_bank ? bank1 : bank0;
+    wire [639:0] entry_table = {160'd0, entries};
 
     reg [31:0] next_data;
     reg [3:0]  next_valid;
@@ -96,7 +101,7 @@ module adm_tsi_drop (
     // All-ones H1 (AIS) is left alone.
     always @(*) begin
         for (index = 0; index < 4; index = index + 1) begin
-            word = entries[10*select[6*index +: 6] +: 10];
+            word = entry_table[10*select[6*index +: 6] +: 10];
             if (!select_live || select_zero) begin
                 next_data[31-8*index -: 8] = 8'h00;
                 next_valid[index]          = 1'b0;

@@ -125,16 +125,30 @@ module adm_tsi_lane #(
     // Slot state, flattened for the stage muxes
     // ------------------------------------------------------------------------
 
-    wire [12*6-1:0]  write_ptr_all;
-    wire [12*6-1:0]  read_ptr_all;
-    wire [12*6-1:0]  j1_addr_all;
-    wire [11:0]      j1_pending_all;
-    wire [11:0]      new_request_all;
-    wire [11:0]      aligned_all;
-    wire [11:0]      ndf_all;
-    wire [12*10-1:0] pointer_all;
-    wire [12*2-1:0]  timer_all;
-    wire [12*2-1:0]  just_all;
+    wire [16*6-1:0]  write_ptr_all;
+    wire [16*6-1:0]  read_ptr_all;
+    wire [16*6-1:0]  j1_addr_all;
+    wire [15:0]      j1_pending_all;
+    wire [15:0]      new_request_all;
+    wire [15:0]      aligned_all;
+    wire [15:0]      ndf_all;
+    wire [16*10-1:0] pointer_all;
+    wire [16*2-1:0]  timer_all;
+    wire [16*2-1:0]  just_all;
+    wire [15:0]      path_bad_all = {4'd0, path_bad};
+
+    // Slots 12 to 15 read as zero, so the 4-bit slot numbers never read
+    // past the end of the tables
+    assign write_ptr_all[16*6-1:12*6]    = 24'd0;
+    assign read_ptr_all[16*6-1:12*6]     = 24'd0;
+    assign j1_addr_all[16*6-1:12*6]      = 24'd0;
+    assign j1_pending_all[15:12]         = 4'd0;
+    assign new_request_all[15:12]        = 4'd0;
+    assign aligned_all[15:12]            = 4'd0;
+    assign ndf_all[15:12]                = 4'd0;
+    assign pointer_all[16*10-1:12*10]    = 40'd0;
+    assign timer_all[16*2-1:12*2]        = 8'd0;
+    assign just_all[16*2-1:12*2]         = 8'd0;
 
     wire cat_remote = cat48 && (LANE != 0);
 
@@ -148,7 +162,7 @@ module adm_tsi_lane #(
     wire       a_j1_pending = j1_pending_all[a_slot];
     wire       a_aligned    = aligned_all[a_slot];
     wire       a_request    = new_request_all[a_slot];
-    wire       a_bad        = path_bad[a_slot];
+    wire       a_bad        = path_bad_all[a_slot];
     wire       a_primary    = is_primary(a_slot, stm4, cat48, sts3c);
 
     wire [5:0] a_fill    = a_write_ptr + 6'd1 - a_read_ptr;
@@ -186,7 +200,7 @@ module adm_tsi_lane #(
     wire [5:0] b_j1_addr     = j1_addr_all[6*b_slot +: 6];
     wire       b_j1_pending  = j1_pending_all[b_slot];
     wire       b_request     = new_request_all[b_slot];
-    wire       b_bad         = path_bad[b_slot];
+    wire       b_bad         = path_bad_all[b_slot];
     wire       b_own_aligned = aligned_all[b_slot];
     wire       b_ndf         = ndf_all[b_slot];
     wire [9:0] b_pointer     = pointer_all[10*b_slot +: 10];

@@ -160,13 +160,17 @@ module adm_tsi_map (
     // Acknowledge and read data
     // ------------------------------------------------------------------------
 
+    // Padded to 64 entries so the 6-bit index never reads past the end
+    wire [383:0] shadow_table = {96'd0, map_shadow};
+    wire [383:0] active_table = {96'd0, map_active};
+
     reg [5:0] read_entry;
 
     always @(*) begin
         if (shadow_area) begin
-            read_entry = map_shadow[6*request_entry +: 6];
+            read_entry = shadow_table[6*request_entry +: 6];
         end else if (active_area) begin
-            read_entry = map_active[6*request_entry +: 6];
+            read_entry = active_table[6*request_entry +: 6];
         end else begin
             read_entry = 6'd0;
         end
