@@ -76,9 +76,11 @@ module adm_slice #(
         .clk_out   (core_clk)
     );
 
-    // Shift mode: the line tree is about 0.6 ns and the reg tree about 1.5 ns
-    // shorter than the core tree, so their scan arms carry delay cells that
-    // bring all three to one arrival (one and two cells)
+    // Shift mode: the line and reg trees are about 1.0 and 1.2 ns shorter
+    // than the core tree, so their scan arms carry one delay cell each that
+    // brings the three close to one arrival. With two cells the reg tree
+    // arrived 0.64 ns after the core tree in shift, and a register input
+    // kept only 11 ps of hold at the fast corner.
     adm_clk_mux #(.SCAN_DELAY_CELLS(1)) u_line_ck (
         .clk_a     (rx78_clk),
         .clk_b     (rx19_clk),
@@ -94,7 +96,7 @@ module adm_slice #(
         .clk_out   (line_clk)
     );
 
-    adm_clk_scan_mux #(.SCAN_DELAY_CELLS(2)) u_reg_ck (
+    adm_clk_scan_mux #(.SCAN_DELAY_CELLS(1)) u_reg_ck (
         .clk       (reg_clk),
         .scan_clk  (scan_clk),
         .scan_mode (scan_mode),
