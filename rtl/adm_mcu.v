@@ -531,7 +531,6 @@ module adm_mcu (
 
     reg [1:0]  bus_state;
     reg        bus_orphan;
-    reg [31:0] bus_data;
 
     assign m_stall = m_bus & (bus_state != BUS_DONE);
 
@@ -574,16 +573,12 @@ module adm_mcu (
         end
     end
 
-    always @(posedge clk) begin
-        if (bus_state == BUS_WAIT && bus_ack) begin
-            bus_data <= bus_rdata;
-        end
-    end
-
+    // The register block holds bus_rdata from the acknowledge until it ends
+    // the next MCU access, so it is still the answer in BUS_DONE
     wire [31:0] bus_load_data;
 
     adm_mcu_load_align u_bus_align (
-        .word   (bus_data),
+        .word   (bus_rdata),
         .offset (m_result[1:0]),
         .funct3 (m_funct3),
         .data   (bus_load_data)

@@ -51,9 +51,9 @@ module adm_ovh (
     output wire        b1_strobe,
     output wire [3:0]  b1_errors,
     output wire        b2_strobe,
-    output wire [9:0]  b2_errors,
+    output wire [8:0]  b2_errors,
     output wire [3:0]  b3_strobe,
-    output wire [23:0] b3_slot,
+    output wire [15:0] b3_slot,
     output wire [15:0] b3_errors,
     output wire        cap_done,
     output wire        cap_bank

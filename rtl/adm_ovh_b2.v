@@ -19,7 +19,7 @@ module adm_ovh_b2 (
     input  wire        frame_bad,
 
     output reg         b2_strobe,
-    output reg  [9:0]  b2_errors
+    output reg  [8:0]  b2_errors
 );
 
     // ------------------------------------------------------------------------
@@ -214,21 +214,22 @@ module adm_ovh_b2 (
     wire [5:0] word_errors = {2'b00, count_lane0} + {2'b00, count_lane1}
                            + {2'b00, count_lane2} + {2'b00, count_lane3};
 
-    reg  [9:0] total;
-    wire [9:0] total_next = total + {4'd0, word_errors};
+    // At most 48 bytes of 8 errors (384) are summed between two clears
+    reg  [8:0] total;
+    wire [8:0] total_next = total + {3'd0, word_errors};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            total     <= 10'd0;
+            total     <= 9'd0;
             b2_strobe <= 1'b0;
-            b2_errors <= 10'd0;
+            b2_errors <= 9'd0;
         end else begin
             b2_strobe <= count_valid & count_last & primed;
             if (core_restart | (|word_slot & word_boundary)) begin
-                total <= 10'd0;
+                total <= 9'd0;
             end else if (count_valid & count_last) begin
-                total     <= 10'd0;
-                b2_errors <= primed ? total_next : 10'd0;
+                total     <= 9'd0;
+                b2_errors <= primed ? total_next : 9'd0;
             end else if (count_valid) begin
                 total <= total_next;
             end

@@ -20,7 +20,7 @@ module adm_ovh_b3 (
     input  wire [47:0] path_own,
 
     output reg  [3:0]  b3_strobe,
-    output reg  [23:0] b3_slot,
+    output reg  [15:0] b3_slot,
     output reg  [15:0] b3_errors
 );
 
@@ -166,7 +166,7 @@ module adm_ovh_b3 (
 
     reg [31:0] diff;
     reg [3:0]  diff_valid;
-    reg [23:0] diff_slot;
+    reg [15:0] diff_slot;
 
     integer pick;
 
@@ -174,12 +174,12 @@ module adm_ovh_b3 (
         if (!rst_n) begin
             diff       <= 32'd0;
             diff_valid <= 4'd0;
-            diff_slot  <= 24'd0;
+            diff_slot  <= 16'd0;
         end else begin
             for (pick = 0; pick < 4; pick = pick + 1) begin
                 diff[8*pick +: 8]  <= saved_table[32*word_dest[4*pick +: 4] + 8*pick +: 8] ^ lane_byte[8*pick +: 8];
                 diff_valid[pick]   <= word_b3[pick] & check_table[4*word_dest[4*pick +: 4] + pick] & ~core_restart;
-                diff_slot[6*pick +: 6] <= {word_dest[4*pick +: 4], pick[1:0]};
+                diff_slot[4*pick +: 4] <= word_dest[4*pick +: 4];
             end
         end
     end
@@ -202,7 +202,7 @@ module adm_ovh_b3 (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             b3_strobe <= 4'd0;
-            b3_slot   <= 24'd0;
+            b3_slot   <= 16'd0;
             b3_errors <= 16'd0;
         end else begin
             b3_strobe <= diff_valid;

@@ -35,7 +35,7 @@ module adm_ovh_route (
     output reg  [3:0]  word_h3poh,
     output reg  [3:0]  word_poh,
     output reg  [15:0] word_dest,
-    output reg  [3:0]  word_cross,
+    output wire [3:0]  word_cross,
     output reg  [15:0] word_change
 );
 
@@ -158,6 +158,8 @@ module adm_ovh_route (
 
     wire [3:0] byte_used = in_spe | in_j1 | in_poh | in_h3poh;
 
+    reg  [3:1] word_fold;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_valid   <= 1'b0;
@@ -173,7 +175,7 @@ module adm_ovh_route (
             word_h3poh   <= 4'd0;
             word_poh     <= 4'd0;
             word_dest    <= 16'd0;
-            word_cross   <= 4'd0;
+            word_fold    <= 3'd0;
             word_change  <= 16'd0;
         end else begin
             word_valid   <= in_valid & ~core_restart;
@@ -189,9 +191,11 @@ module adm_ovh_route (
             word_h3poh   <= {4{in_valid}} & in_h3poh;
             word_poh     <= {4{in_valid}} & in_poh & ~in_h3poh;
             word_dest    <= dest;
-            word_cross   <= {4{in_valid}} & cross_lane;
+            word_fold    <= {3{in_valid}} & cross_lane[3:1];
             word_change  <= in_change & {16{~core_restart}};
         end
     end
+
+    assign word_cross = {word_fold, 1'b0};
 
 endmodule

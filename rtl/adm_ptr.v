@@ -63,7 +63,7 @@ module adm_ptr #(
     input  wire [15:0]           rb_addr,
     input  wire [31:0]           rb_wdata,
     output reg                   rb_ack,
-    output reg  [31:0]           rb_rdata
+    output wire [31:0]           rb_rdata
 );
 
     localparam VIEW_WIDTH = 24;
@@ -334,6 +334,7 @@ module adm_ptr #(
     reg                  request_we;
     reg                  request_count;
     reg                  request_lane;
+    reg  [16:0]          read_data;
     wire                 readable    = request & ~request_we & (request_slot < 4'd12);
     wire [31:0]          lane_status;
     wire [15:0]          lane_count;
@@ -356,7 +357,7 @@ module adm_ptr #(
             request_lane  <= 1'b0;
             request_slot  <= 4'd0;
             rb_ack        <= 1'b0;
-            rb_rdata      <= 32'd0;
+            read_data     <= 17'd0;
         end else begin
             request       <= hit;
             request_we    <= rb_we;
@@ -365,11 +366,13 @@ module adm_ptr #(
             request_slot  <= rb_addr[5:2];
             rb_ack        <= request;
             if (readable) begin
-                rb_rdata <= request_count ? {16'd0, lane_count} : lane_status;
+                read_data <= request_count ? {1'b0, lane_count} : lane_status[16:0];
             end else begin
-                rb_rdata <= 32'd0;
+                read_data <= 17'd0;
             end
         end
     end
+
+    assign rb_rdata = {15'd0, read_data};
 
 endmodule

@@ -49,9 +49,9 @@ module adm_regs (
     input  wire         b1_strobe,
     input  wire [3:0]   b1_errors,
     input  wire         b2_strobe,
-    input  wire [9:0]   b2_errors,
+    input  wire [8:0]   b2_errors,
     input  wire [3:0]   b3_strobe,
-    input  wire [23:0]  b3_slot,
+    input  wire [15:0]  b3_slot,
     input  wire [15:0]  b3_errors,
     input  wire         cap_done,
     input  wire         cap_bank,
@@ -466,19 +466,19 @@ module adm_regs (
     reg         b1_strobe_q;
     reg  [3:0]  b1_errors_q;
     reg         b2_strobe_q;
-    reg  [9:0]  b2_errors_q;
+    reg  [8:0]  b2_errors_q;
     reg  [31:0] b1_count;
     reg  [31:0] b2_count;
 
     wire [32:0] b1_sum = {1'b0, b1_count} + {29'd0, b1_errors_q};
-    wire [32:0] b2_sum = {1'b0, b2_count} + {23'd0, b2_errors_q};
+    wire [32:0] b2_sum = {1'b0, b2_count} + {24'd0, b2_errors_q};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             b1_strobe_q <= 1'b0;
             b1_errors_q <= 4'd0;
             b2_strobe_q <= 1'b0;
-            b2_errors_q <= 10'd0;
+            b2_errors_q <= 9'd0;
             b1_count    <= 32'd0;
             b2_count    <= 32'd0;
         end else begin

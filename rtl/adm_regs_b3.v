@@ -8,21 +8,20 @@ module adm_regs_b3 (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire [3:0]  b3_strobe,
-    input  wire [23:0] b3_slot,
+    input  wire [15:0] b3_slot,
     input  wire [15:0] b3_errors,
     input  wire [5:0]  read_slot,
     output wire [15:0] read_count
 );
 
     reg  [3:0]   event_valid;
-    reg  [23:0]  event_slot;
+    reg  [15:0]  event_slot;
     reg  [15:0]  event_errors;
     reg  [3:0]   lane_valid;
     reg  [15:0]  lane_index;
     reg  [15:0]  lane_errors;
     wire [767:0] counts;
     integer      lane;
-    integer      source;
 
     // ------------------------------------------------------------------------
     // Event capture
@@ -31,7 +30,7 @@ module adm_regs_b3 (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             event_valid  <= 4'd0;
-            event_slot   <= 24'd0;
+            event_slot   <= 16'd0;
             event_errors <= 16'd0;
         end else begin
             event_valid  <= b3_strobe;
@@ -44,8 +43,8 @@ module adm_regs_b3 (
     // Route each event to the lane of its timeslot
     // ------------------------------------------------------------------------
 
-    // Timeslot t lies in lane t % 4, and one cycle carries one byte a lane,
-    // so two events never share a lane. If they did, the lower event wins.
+    // Timeslot t lies in lane t % 4, so each event already comes on the lane
+    // of its counters
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_valid  <= 4'd0;
@@ -53,13 +52,10 @@ module adm_regs_b3 (
             lane_errors <= 16'd0;
         end else begin
             for (lane = 0; lane < 4; lane = lane + 1) begin
-                lane_valid[lane] <= 1'b0;
-                for (source = 3; source >= 0; source = source - 1) begin
-                    if (event_valid[source] && event_slot[6*source +: 2] == lane[1:0]) begin
-                        lane_valid[lane]         <= event_slot[6*source+2 +: 4] < 4'd12;
-                        lane_index[4*lane +: 4]  <= event_slot[6*source+2 +: 4];
-                        lane_errors[4*lane +: 4] <= event_errors[4*source +: 4];
-                    end
+                lane_valid[lane] <= event_valid[lane] & (event_slot[4*lane +: 4] < 4'd12);
+                if (event_valid[lane]) begin
+                    lane_index[4*lane +: 4]  <= event_slot[4*lane +: 4];
+                    lane_errors[4*lane +: 4] <= event_errors[4*lane +: 4];
                 end
             end
         end

@@ -214,9 +214,9 @@ module adm_slice #(
     wire        b1_strobe;
     wire [3:0]  b1_errors;
     wire        b2_strobe;
-    wire [9:0]  b2_errors;
+    wire [8:0]  b2_errors;
     wire [3:0]  b3_strobe;
-    wire [23:0] b3_slot;
+    wire [15:0] b3_slot;
     wire [15:0] b3_errors;
     wire        cap_done;
     wire        cap_bank;

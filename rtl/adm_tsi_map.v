@@ -19,7 +19,7 @@ module adm_tsi_map (
     input  wire [15:0]  rb_addr,
     input  wire [31:0]  rb_wdata,
     output reg          rb_ack,
-    output reg  [31:0]  rb_rdata,
+    output wire [31:0]  rb_rdata,
 
     output wire [287:0] map_active,
     output wire [47:0]  ndf_flags,
@@ -176,20 +176,25 @@ module adm_tsi_map (
         end
     end
 
+    // Entries are six bits wide, so the upper read bits are wired to zero
+    reg [5:0] read_bits;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            rb_ack   <= 1'b0;
-            rb_rdata <= 32'd0;
+            rb_ack    <= 1'b0;
+            read_bits <= 6'd0;
         end else begin
             rb_ack <= request;
             if (!request || request_write) begin
-                rb_rdata <= 32'd0;
+                read_bits <= 6'd0;
             end else if (control_area) begin
-                rb_rdata <= {31'd0, switch_pending};
+                read_bits <= {5'd0, switch_pending};
             end else begin
-                rb_rdata <= {26'd0, read_entry};
+                read_bits <= read_entry;
             end
         end
     end
+
+    assign rb_rdata = {26'd0, read_bits};
 
 endmodule
