@@ -27,9 +27,9 @@ mkdir -p "$work/inputs"
 cp -r "$stages" "$work/inputs/stages"
 
 # Reference and netlist both lose the scan outputs, whose chains the RTL
-# does not hold. The reference's findings name x from reads past the end of
-# some arrays (u_tsi.u_drop), where synthesis may give any value, so an x of
-# the reference is a don't-care in the job below.
+# does not hold. Every array read of the RTL stays in range, so an x of the
+# reference is not a don't-care (golden_x: free) and the netlist must match
+# it whatever value the x holds.
 library_args=()
 for library in "${libraries[@]}"; do
     library_args+=(--lib "$library")
@@ -47,7 +47,7 @@ verilog_design1_top: 'adm_slice'
 verilog_design2_top: 'adm_slice'
 liberty_files: [${liberty_list%, }]
 mode: replace
-golden_x: dont_care
+golden_x: free
 unset_registers: chosen_after_reset
 coarse_cells: true
 clock: [sys78_clk, bp19_clk, rx78_clk, rx19_clk, reg_clk, scan_clk]
