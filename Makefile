@@ -46,10 +46,11 @@ SYNTH_HASH      := $(call text_hash,$(VIEWS_HASH) $(INTERPRETERS) $(SYNTH_PERIOD
                    $(SYNTHESIS_SCRIPT)) $(SYNTHESIS_TOOL))
 FLOORPLAN_HASH  := $(call text_hash,$(SYNTH_HASH) \
                    $(call hash_of,$(FLOW_CONFIG) $(FLOW_SDC) flow/floorplan.tcl flow/pins.tcl \
-                   flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/power_sources.tcl flow/scan_swap.tcl))
+                   flow/macros.tcl flow/sram_pins.tcl flow/sram_strips.tcl flow/taps.tcl flow/pdn.tcl \
+                   flow/power_sources.tcl flow/scan_swap.tcl))
 PLACE_HASH      := $(call text_hash,$(FLOORPLAN_HASH) \
                    $(call hash_of,flow/clock_roots.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
-                   flow/padding.tcl))
+                   flow/sram_outputs.tcl flow/padding.tcl))
 CONGESTION_HASH := $(call text_hash,$(PLACE_HASH) $(call hash_of,flow/congestion.tcl))
 CTS_HASH        := $(call text_hash,$(PLACE_HASH) \
                    $(call hash_of,$(LATE_CONFIG) flow/cts_trunk.tcl flow/cts_post.tcl))

@@ -1,9 +1,10 @@
 # ============================================================================
 # global_place_post.tcl
-# Scan stitching and fence removal after global placement
+# Scan stitching, SRAM output buffers and fence removal
 # ============================================================================
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] sram_outputs.tcl]
 
 # Mux fences off
 # The muxes now stand beside their pins, and legalization only nudges them.

@@ -179,3 +179,9 @@ foreach first $macros {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Room for the SRAM output buffers
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] sram_strips.tcl]
