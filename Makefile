@@ -53,7 +53,7 @@ PLACE_HASH      := $(call text_hash,$(FLOORPLAN_HASH) \
                    flow/sram_outputs.tcl flow/padding.tcl))
 CONGESTION_HASH := $(call text_hash,$(PLACE_HASH) $(call hash_of,flow/congestion.tcl))
 CTS_HASH        := $(call text_hash,$(PLACE_HASH) \
-                   $(call hash_of,$(LATE_CONFIG) flow/cts_trunk.tcl flow/cts_post.tcl))
+                   $(call hash_of,$(LATE_CONFIG) flow/cts_trunk.tcl flow/clock_gate_split.tcl flow/cts_post.tcl))
 GRT_HASH        := $(call text_hash,$(CTS_HASH) $(call hash_of,flow/route_setup.tcl flow/antennas.tcl))
 ROUTE_HASH      := $(call text_hash,$(GRT_HASH) $(call hash_of,tools/post_route.tcl))
 FINAL_HASH      := $(call text_hash,$(ROUTE_HASH) $(call hash_of,flow/gds_pins.py))

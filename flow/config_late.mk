@@ -13,7 +13,13 @@
 export PRE_CTS_TCL              = $(PROJECT_ROOT)/flow/cts_trunk.tcl
 export POST_CTS_TCL             = $(PROJECT_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING   = 1
-export CTS_EXTRA_ARGS           = -max_skew 0.2
+# The tree builder delayed the core tree by up to 1.07 ns so that paths
+# into a later tree kept their hold, and laid single-fanout repeater stages
+# along its branches. Hold is left to repair, the internal slew aim is
+# raised to 0.6 ns and repeaters stand up to 1.2 mm apart, while register
+# clock pins keep 0.2 ns at the slow corner (about 0.12 ns typical).
+export CTS_EXTRA_ARGS           = -max_skew 0.2 -no_tree_balance -max_slew 0.6 -max_sink_slew 0.2 \
+                                  -distance_between_buffers 1200
 export FLOW_SDC_PATH            = $(PROJECT_ROOT)/constraints/adm_slice_flow.sdc
 
 # Hold is repaired with margin at the fast corner, setup at the slow one

@@ -11,12 +11,12 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
 
-# One trunk buffer for up to 2.4 mm of branch. On double-width met3 and met4
-# a clkbuf_16 drives the 2.2 mm branch to the south arm, and each further
-# stage added about 0.2 ns of insertion against a cap that the trees alone
-# nearly fill.
+# One trunk buffer for up to 1.6 mm of branch. On double-width met3 and met4
+# one clkbuf_16 drove the 2.2 mm branch to the south arm with 1.08 ns of
+# slew at its far end, against the constraints' 1.0 ns, once the wires were
+# extracted with the kit's rules.
 set ::trunk_cell  sky130_fd_sc_hd__clkbuf_16
-set ::trunk_step  [expr {2400 * $dbu}]
+set ::trunk_step  [expr {1600 * $dbu}]
 
 foreach point [[$block getDieAreaPolygon] getPoints] {
     lassign $point x y
@@ -150,6 +150,12 @@ proc root_net {inst_name pin} {
 }
 
 # ----------------------------------------------------------------------------
+# Large clock gates
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_gate_split.tcl]
+
+# ----------------------------------------------------------------------------
 # Core tree: west arm, corner block and south arm
 # ----------------------------------------------------------------------------
 
@@ -166,21 +172,15 @@ foreach iterm [net_loads $core_root] {
     }
 }
 
-# Every branch gets as many stages as the longest one needs, so the three
-# taps see nearly the same trunk delay.
+# Each branch gets the stages its own length needs. The south arm's tree is
+# the shallowest, so its extra stage takes the place of delay cells that the
+# tap balance after the tree would otherwise add ahead of it.
 lassign [root_location $core_root] root_x root_y
-set taps {}
-set longest 0
-dict for {region loads} $regions {
-    lassign [mean_location $loads] x y
-    dict set taps $region [list $x $y]
-    set longest [expr {max($longest, abs($x - $root_x) + abs($y - $root_y))}]
-}
-set stages [expr {max(1, int(ceil(double($longest) / $::trunk_step)))}]
-
 set tree_nets {}
 dict for {region loads} $regions {
-    lassign [dict get $taps $region] x y
+    lassign [mean_location $loads] x y
+    set length [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    set stages [expr {max(1, int(ceil(double($length) / $::trunk_step)))}]
     lappend tree_nets [[build_trunk core_tap_$region $core_root $loads $x $y $stages] getName]
 }
 
@@ -236,26 +236,6 @@ foreach port {sys78_clk bp19_clk rx78_clk rx19_clk reg_clk} {
 }
 
 # ----------------------------------------------------------------------------
-# Large clock gates
-# ----------------------------------------------------------------------------
-
-# A functional clock gate is a leaf of the tree. The few that drive more
-# flops than one leaf may carry get a tree of their own behind them, or their
-# clock pins see several nanoseconds of slew.
-# Those trees are built first, so that the trees above see their delay as
-# the sinks' own insertion delay and balance the gated flops with the rest.
-set gate_nets {}
-foreach inst [$block getInsts] {
-    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-        set net [output_net $inst GCLK]
-        if {$net ne "NULL" && [llength [net_loads $net]] > 24} {
-            lappend gate_nets [$net getName]
-        }
-    }
-}
-puts "Clock gates with a tree behind them: [llength $gate_nets]"
-
-# ----------------------------------------------------------------------------
 # Shift clock to the three scan arms
 # ----------------------------------------------------------------------------
 
@@ -294,9 +274,6 @@ foreach inst [$block getInsts] {
 }
 
 set tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-clock_tree_synthesis -clk_nets $gate_nets -buf_list $tree_cells -sink_clustering_size 24 \
-    -apply_ndr none {*}$::env(CTS_EXTRA_ARGS)
-
 # The builder works below the taps, with at most 24 sinks a leaf and its
 # skew bounded, because unbounded it spends skew on setup.
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets \
