@@ -270,7 +270,8 @@ early: $(STAMPS)/place.$(PLACE_HASH)
 # ----------------------------------------------------------------------------
 
 CLOCK_DEF ?= $(BUILD)/adm_slice_cts.def
-CLOCK_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(BUILD)/views CLOCK_DEF=$(CLOCK_DEF)
+CLOCK_SPEF ?=
+CLOCK_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(BUILD)/views CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF)
 
 clock-report:
 	status=0; \
@@ -284,14 +285,23 @@ clock-report:
 # Timing of the final layout by mode and corner
 # ----------------------------------------------------------------------------
 
-TIMING_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(BUILD)/views TIMING_DEF=$(FINAL_DIR)/adm_slice.def \
-             TIMING_SPEF=$(FINAL_DIR)/adm_slice.spef
+TIMING_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(BUILD)/views TIMING_DEF=$(FINAL_DIR)/adm_slice.def
+
+# Each corner reads the parasitics of the last whole sign-off run where they
+# exist, so the figures and the sign-off's agree.
+SIGNOFF_DIR     ?= build/signoff/adm_slice
+CORNER_SPEF      = $(firstword $(wildcard $(SIGNOFF_DIR)/parasitics/$(1).spef) $(FINAL_DIR)/adm_slice_$(1).spef)
 
 timing-report: $(STAMPS)/final.$(FINAL_HASH)
-	rm -f $(FINAL_DIR)/adm_slice.spef
 	for mode in stm16 stm4 shift; do \
-	    for corner in slow fast; do \
-	        $(TIMING_ENV) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	    for corner in slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95; do \
+	        name=$${corner%%:*}; \
+	        case $$name in \
+	            slow) spef="$(call CORNER_SPEF,ss_100C_1v60)";; \
+	            typical) spef="$(call CORNER_SPEF,tt_025C_1v80)";; \
+	            fast) spef="$(call CORNER_SPEF,ff_n40C_1v95)";; \
+	        esac; \
+	        $(TIMING_ENV) TIMING_SPEF=$$spef TIMING_MODE=$$mode TIMING_CORNER=$$name \
 	            $(VIEWER_CMD) scripts/timing_report.tcl | sed -n '/^TIMING/,$$p'; \
 	    done; \
 	done | tee $(FINAL_DIR)/timing.rpt

@@ -4,8 +4,11 @@
 # ============================================================================
 
 # Runs in OpenROAD on a placed or routed DEF, one mode a session, at the slow
-# corner with the mode's own constraints (their 5% derates included). Prints
-# one line for each item and exits with 1 on any failure or missing input.
+# corner with the mode's own constraints (their 5% derates included). A
+# routed layout is judged on CLOCK_SPEF, the sign-off's slow-corner
+# parasitics: an extraction with the platform's rules gave the R14 core
+# tree 2.91 ns where the sign-off's parasitics give 4.67 ns. Prints one
+# line for each item and exits with 1 on any failure or missing input.
 
 set failures 0
 
@@ -75,6 +78,9 @@ set inputs [list $::env(CLOCK_DEF) $platform_dir/lef/sky130_fd_sc_hd.tlef \
     $platform_dir/lef/sky130_fd_sc_hd_merged.lef $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
     $platform_dir/setRC.tcl $platform_dir/rcx_patterns.rules]
 lappend inputs constraints/adm_slice_$mode.sdc
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    lappend inputs $::env(CLOCK_SPEF)
+}
 set view_lefs [glob -nocomplain $view_dir/*.lef]
 set view_libs [glob -nocomplain $view_dir/*.lib]
 set missing {}
@@ -118,7 +124,9 @@ foreach net [$block getNets] {
         break
     }
 }
-if {$routed} {
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    read_spef $::env(CLOCK_SPEF)
+} elseif {$routed} {
     define_process_corner -ext_model_index 0 slow
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } else {

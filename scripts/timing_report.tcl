@@ -4,15 +4,17 @@
 # ============================================================================
 
 # Runs in OpenROAD on the final DEF with one corner's Liberty and one mode's
-# constraints, as sign-off does. The first session extracts the wires and
-# writes TIMING_SPEF, and later sessions read it.
+# constraints. TIMING_SPEF names the corner's parasitics, which the whole
+# sign-off run writes; where it is missing the session extracts the wires
+# with the platform's rules and writes it.
 
 set platform_dir $::env(PLATFORM_DIR)
 set view_dir     $::env(VIEW_DIR)
 set lib_dir      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set mode         $::env(TIMING_MODE)
 set corner       $::env(TIMING_CORNER)
-set libraries    {slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib}
+set libraries    {slow sky130_fd_sc_hd__ss_100C_1v60.lib typical sky130_fd_sc_hd__tt_025C_1v80.lib
+                  fast sky130_fd_sc_hd__ff_n40C_1v95.lib}
 
 read_liberty $lib_dir/[dict get $libraries $corner]
 foreach lib [glob $view_dir/*.lib] {
@@ -44,3 +46,30 @@ report_tns
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
+
+# ----------------------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------------------
+
+# Every register and macro clock pin, against the specification's 150 ps
+set clock_pin_limit 0.150
+set worst 0.0
+set worst_pin ""
+set over 0
+set total 0
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew > 1e6} {
+        continue
+    }
+    incr total
+    if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $clock_pin_limit} {
+        incr over
+    }
+}
+puts [format "CLOCK_PIN_SLEW %s %s worst %.3f ns at %s, %d of %d pins over %.3f ns" \
+    $mode $corner $worst $worst_pin $over $total $clock_pin_limit]
