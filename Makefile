@@ -330,3 +330,4 @@ include tests/select_change/select_change.mk
 include ci.mk
 include tests/four_state/four_state.mk
 include tests/scan_flush/scan_flush.mk
+include handoff.mk

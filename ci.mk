@@ -19,10 +19,19 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff own-checks
 
+# The SRAM power view takes the workload's activity from a power run of the
+# same layout, ahead of the whole run, whose rebuilt check then compares
+# every committed view with the one just built.
+SIGNOFF_FLAGS ?= --record
+ACTIVITY_DIR  ?= build/signoff/activity
+
 signoff: final
 	status=0; \
-	signoff run signoff/adm_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF_CMD) run signoff/adm_slice.toml --only power -j $(SIGNOFF_JOBS) --out $(ACTIVITY_DIR) || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=$(ACTIVITY_DIR) || status=1; \
+	$(SIGNOFF_CMD) run signoff/adm_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-check HANDOFF_SIGNOFF=$(ACTIVITY_DIR) || status=1; \
 	exit $$status
 
 own-checks: final

@@ -120,3 +120,69 @@ reason = "held by the core from before the acknowledge rises until the request f
 scheme = "qualified"
 from   = ["u_framer.u_fifo.g_word[*].contents"]
 reason = "FIFO words, read only where the synchronized Gray write pointer shows them written"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# make handoff builds them beside the layout and copies them into views/
+
+[[rebuilt]]
+committed = "views/adm_slice.lef"
+built     = "$layout/../handoff/adm_slice.lef"
+
+[[rebuilt]]
+committed = "views/adm_slice_stm16_ss_100C_1v60.lib"
+built     = "$layout/../handoff/adm_slice_stm16_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/adm_slice_stm16_tt_025C_1v80.lib"
+built     = "$layout/../handoff/adm_slice_stm16_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "views/adm_slice_stm16_ff_n40C_1v95.lib"
+built     = "$layout/../handoff/adm_slice_stm16_ff_n40C_1v95.lib"
+
+[[rebuilt]]
+committed = "views/adm_slice_stm4_ss_100C_1v60.lib"
+built     = "$layout/../handoff/adm_slice_stm4_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/adm_slice_stm4_tt_025C_1v80.lib"
+built     = "$layout/../handoff/adm_slice_stm4_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "views/adm_slice_stm4_ff_n40C_1v95.lib"
+built     = "$layout/../handoff/adm_slice_stm4_ff_n40C_1v95.lib"
+
+[[rebuilt]]
+committed = "views/adm_slice_shift_ss_100C_1v60.lib"
+built     = "$layout/../handoff/adm_slice_shift_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/adm_slice_shift_tt_025C_1v80.lib"
+built     = "$layout/../handoff/adm_slice_shift_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "views/adm_slice_shift_ff_n40C_1v95.lib"
+built     = "$layout/../handoff/adm_slice_shift_ff_n40C_1v95.lib"
+
+[[rebuilt]]
+committed = "views/adm_slice_stm16.sdc"
+built     = "$layout/../handoff/adm_slice_stm16.sdc"
+
+[[rebuilt]]
+committed = "views/adm_slice_stm4.sdc"
+built     = "$layout/../handoff/adm_slice_stm4.sdc"
+
+[[rebuilt]]
+committed = "views/adm_slice_shift.sdc"
+built     = "$layout/../handoff/adm_slice_shift.sdc"
+
+[[rebuilt]]
+committed = "views/adm_slice_pins.tsv"
+built     = "$layout/../handoff/adm_slice_pins.tsv"
+
+[[rebuilt]]
+committed = "views/adm_slice_sram_power.tsv"
+built     = "$layout/../handoff/adm_slice_sram_power.tsv"
