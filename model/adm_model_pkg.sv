@@ -41,7 +41,7 @@ package adm_model_pkg;
     localparam int ST_CONC = 3;
 
     // ------------------------------------------------------------------------
-    // Helpers
+    // Utility functions
     // ------------------------------------------------------------------------
 
     function automatic logic [15:0] pointer_word(logic [3:0] flag, bit sdh, logic [9:0] offset);
@@ -70,6 +70,15 @@ package adm_model_pkg;
         x = x * 32'h297A2D39;
         x = x ^ (x >> 15);
         return x[7:0];
+    endfunction
+
+    // Fixed stuff of an SPE: columns 29 and 58 of an STS-1 and the 15 bytes
+    // after the POH in every row of an STS-48c. An STS-3c has none.
+    function automatic bit fixed_stuff(int width, int index);
+        int column = index % (SPE_COLUMNS * width);
+        if (width == 1) return column == 29 || column == 58;
+        if (width == 48) return column >= 1 && column <= 15;
+        return 0;
     endfunction
 
     // Frame-synchronous scrambler, x^7 + x^6 + 1, seeded with ones
@@ -274,6 +283,23 @@ package adm_model_pkg;
             end
             return ACT_INVALID;
         endfunction
+
+        function void copy(pointer_reader other);
+            sdh = other.sdh;
+            strict = other.strict;
+            state = other.state;
+            offset = other.offset;
+            candidate = other.candidate;
+            candidate_count = other.candidate_count;
+            invalid_count = other.invalid_count;
+            ndf_count = other.ndf_count;
+            ais_count = other.ais_count;
+            since_adjust = other.since_adjust;
+            action = other.action;
+            ndf_seen = other.ndf_seen;
+            adjust_count = other.adjust_count;
+            fault = other.fault;
+        endfunction
     endclass
 
     // ========================================================================
@@ -330,6 +356,7 @@ package adm_model_pkg;
         int         seed;
 
         path_source paths[int];
+        path_source path_table[48];
         int         path_of_slot[48];
         int         member_of_slot[48];
 
@@ -400,6 +427,7 @@ package adm_model_pkg;
             path_source path = new(t, 1, offset, sdh);
             path.members.push_back(t);
             paths[t] = path;
+            path_table[t] = path;
             path_of_slot[t] = t;
             member_of_slot[t] = 0;
         endfunction
@@ -413,6 +441,7 @@ package adm_model_pkg;
                 member_of_slot[group + step * m] = m;
             end
             paths[group] = path;
+            path_table[group] = path;
         endfunction
 
         function void add_sts48c(int offset);
@@ -423,6 +452,7 @@ package adm_model_pkg;
                 member_of_slot[t] = t;
             end
             paths[0] = path;
+            path_table[0] = path;
         endfunction
 
         // Mask of STS-3c groups for the STS3C register
@@ -483,7 +513,10 @@ package adm_model_pkg;
         // --------------------------------------------------------------------
 
         function logic [7:0] expected_byte(int id, int frame, int index);
-            path_source path = paths[id];
+            return path_byte(path_table[id], frame, index);
+        endfunction
+
+        function logic [7:0] path_byte(path_source path, int frame, int index);
             int row_length = SPE_COLUMNS * path.width;
             if (index == 0) begin
                 return {2'b01, frame[5:0]};
@@ -494,7 +527,7 @@ package adm_model_pkg;
             if (index == 2 * row_length) begin
                 return C2_BYTE;
             end
-            return pattern_byte(id, frame, index);
+            return pattern_byte(path.id, frame, index);
         endfunction
 
         // Next stream byte of a path. force_j1 starts a new SPE here.
@@ -516,7 +549,7 @@ package adm_model_pkg;
             if (path.spe_frame < 0 || path.spe_index >= path.spe_length) begin
                 return 8'h00;
             end
-            value = expected_byte(path.id, path.spe_frame, path.spe_index);
+            value = path_byte(path, path.spe_frame, path.spe_index);
             path.spe_index++;
             path.bip ^= value;
             return value;
@@ -814,11 +847,46 @@ package adm_model_pkg;
         int            increments;
         logic [15:0]   switch_word;
         bit            switch_seen;
+        logic [15:0]   second_word;
+        bit            second_seen;
         int            pending_source;
+        bit            remap_queued;
         bit            remap_pending;
+        bit            blind;
+        bit            moved;
+        bit            same_pointer;
         bit            ignore;
         bit            returning;
         realtime       lock_time;
+
+        // Stream state of the source path carried here, which moves with the
+        // source when the map switches
+        function void take_stream(drop_path donor);
+            reader.copy(donor.reader);
+            word = donor.word;
+            action_now = donor.action_now;
+            offset_now = donor.offset_now;
+            ais_now = donor.ais_now;
+            action_before = donor.action_before;
+            offset_before = donor.offset_before;
+            ais_before = donor.ais_before;
+            valid_before = donor.valid_before;
+            valid_now = donor.valid_now;
+            locked = donor.locked;
+            resync = donor.resync;
+            frame = donor.frame;
+            index = donor.index;
+            returning = donor.returning;
+        endfunction
+
+        function drop_path snapshot();
+            drop_path copy = new();
+            copy.width = width;
+            copy.source = source;
+            copy.reader = new(reader.sdh, reader.strict);
+            copy.take_stream(this);
+            return copy;
+        endfunction
     endclass
 
     class drop_checker;
@@ -840,11 +908,13 @@ package adm_model_pkg;
         longint     window_cycles;
         longint     matched_cycles;
         longint     bytes_checked;
+        longint     stuff_checked;
+        int         switch_frame;
+        longint     switch_bytes;
         bit         cycle_ok;
         realtime    first_match_time;
         bit         first_match_seen;
         logic [7:0] member_h1[48];
-        bit         remap_armed;
         bit         switch_request;
         bit         switch_watch;
         int         at_row;
@@ -868,6 +938,9 @@ package adm_model_pkg;
             window_cycles = 0;
             matched_cycles = 0;
             bytes_checked = 0;
+            stuff_checked = 0;
+            switch_frame = -1;
+            switch_bytes = 0;
             first_match_seen = 0;
             first_valid_time = 0;
             first_j1_time = 0;
@@ -897,8 +970,14 @@ package adm_model_pkg;
             path.increments = 0;
             path.switch_word = 16'h0;
             path.switch_seen = 0;
+            path.second_word = 16'h0;
+            path.second_seen = 0;
             path.pending_source = -1;
+            path.remap_queued = 0;
             path.remap_pending = 0;
+            path.blind = 0;
+            path.moved = 0;
+            path.same_pointer = 0;
             path.ignore = 0;
             path.returning = 0;
             path.lock_time = 0;
@@ -918,13 +997,56 @@ package adm_model_pkg;
             paths.push_back(path);
         endfunction
 
-        // A new source takes effect at the drop path's next new data flag,
-        // or at its first AIS word for an unequipped entry
+        // New source of a drop path (id < 0 for unequipped), taken at the
+        // frame start that follows switch_request
         function void remap(int drop_first, int id);
             drop_path path = paths[path_of_slot[drop_first]];
             path.pending_source = id;
-            path.remap_pending = 1;
-            remap_armed = 0;
+            path.remap_queued = 1;
+        endfunction
+
+        // The new map holds from the first word of the frame. A source that
+        // was carried before brings its stream state, so rows 0 to 2 continue
+        // its SPE. Without one the drop path waits for the new data flag.
+        function void apply_switch();
+            drop_path donor[int];
+            foreach (paths[p]) begin
+                if (paths[p].source >= 0 && !donor.exists(paths[p].source)) begin
+                    donor[paths[p].source] = paths[p].snapshot();
+                end
+            end
+            foreach (paths[p]) begin
+                drop_path path = paths[p];
+                path.switch_seen = 0;
+                path.second_seen = 0;
+                path.moved = 0;
+                path.same_pointer = 0;
+                if (!path.remap_queued) continue;
+                path.remap_queued = 0;
+                path.remap_pending = 1;
+                path.blind = 0;
+                if (path.pending_source < 0) begin
+                    path.source = -1;
+                    path.expect_traffic = 0;
+                    path.locked = 0;
+                    path.returning = 0;
+                    path.ais_before = 1;
+                    path.valid_before = 0;
+                end else if (donor.exists(path.pending_source) && donor[path.pending_source].width == path.width) begin
+                    int old_offset = path.reader.offset;
+                    bit old_norm = (path.reader.state == ST_NORM);
+                    path.take_stream(donor[path.pending_source]);
+                    path.same_pointer = old_norm && path.reader.state == ST_NORM && path.reader.offset == old_offset;
+                    path.source = path.pending_source;
+                    path.expect_traffic = 1;
+                    path.moved = 1;
+                end else begin
+                    path.blind = 1;
+                    path.locked = 0;
+                end
+            end
+            switch_watch = 1;
+            switch_frame = frames;
         endfunction
 
         function drop_path path_at(int drop_first);
@@ -968,8 +1090,7 @@ package adm_model_pkg;
                 start_frame();
                 if (switch_request) begin
                     switch_request = 0;
-                    switch_watch = 1;
-                    foreach (paths[p]) paths[p].switch_seen = 0;
+                    apply_switch();
                 end
             end else if (word_index == frame_words) begin
                 if (enabled) fault("frame sync missing");
@@ -1073,11 +1194,10 @@ package adm_model_pkg;
             // Payload area: rows 0-2 belong to the previous frame's pointer
             earlier = (row < 3);
 
-            // A map switch takes effect at the frame start, so the old SPE's
-            // tail in rows 0-2 of that frame is cut and left unchecked. The
-            // path is unlocked, because a J1 skipped here would leave the byte
-            // count behind when the switch comes a frame later.
-            if (earlier && path.remap_pending) begin
+            // A source first carried at a map switch has no known stream
+            // until its new data flag, so rows 0-2 of the switch frame are
+            // skipped and the path unlocked.
+            if (earlier && path.blind) begin
                 path.locked = 0;
                 cycle_ok = 0;
                 return;
@@ -1129,22 +1249,39 @@ package adm_model_pkg;
 
         function void read_pointer(drop_path path, int t);
             action_t action;
+            bit      first;
+            bit      prior_norm;
+            int      prior_offset;
             if (path.word == 16'hFFFF) begin
                 path.ais_frames++;
             end
 
-            // First pointer of every path after a requested map switch
-            if (switch_watch && !path.switch_seen) begin
+            // First and second pointer of every path after a map switch. A
+            // remapped path must show its new data flag (or AIS when
+            // unequipped) in the first.
+            first = switch_watch && !path.switch_seen;
+            if (first) begin
                 path.switch_word = path.word;
                 path.switch_seen = 1;
+            end else if (switch_watch && !path.second_seen) begin
+                path.second_word = path.word;
+                path.second_seen = 1;
             end
-            if (path.remap_pending && remap_armed && (path.word == 16'hFFFF) == (path.pending_source < 0) &&
+            if (path.remap_pending && (first || path.blind) && (path.word == 16'hFFFF) == (path.pending_source < 0) &&
                 (path.word == 16'hFFFF || path.word[15:12] == NDF_SET)) begin
-                path.source = path.pending_source;
-                path.expect_traffic = (path.source >= 0);
+                if (path.blind) begin
+                    path.source = path.pending_source;
+                    path.expect_traffic = 1;
+                    path.locked = 0;
+                    path.blind = 0;
+                end
                 path.remap_pending = 0;
-                path.locked = 0;
             end
+
+            // An NDF that repeats the offset of a locked path, as at a map
+            // switch, keeps the byte count
+            prior_norm = (path.reader.state == ST_NORM);
+            prior_offset = path.reader.offset;
             action = path.reader.step(path.word, 0);
             if (action == ACT_INC) path.increments++;
             path.action_now = action;
@@ -1154,8 +1291,10 @@ package adm_model_pkg;
             if (action == ACT_NDF) begin
                 path.ndf_frames++;
                 path.last_ndf_frame = frames;
-                path.resync = 1;
-                path.locked = 0;
+                if (!(path.locked && prior_norm && prior_offset == path.reader.offset)) begin
+                    path.resync = 1;
+                    path.locked = 0;
+                end
             end
             if (!path.ais_now) begin
                 path.returning = 0;
@@ -1181,6 +1320,7 @@ package adm_model_pkg;
             bit         by_count;
             bit         start;
             logic [7:0] expected;
+            bit         stuff;
             int         newest;
 
             if (enabled && !valid) begin
@@ -1244,11 +1384,15 @@ package adm_model_pkg;
                 return;
             end
             expected = source.expected_byte(path.source, path.frame, path.index);
+            stuff = fixed_stuff(path.width, path.index);
             bytes_checked++;
+            if (stuff) stuff_checked++;
+            if (at_row < 3 && path.moved && frames == switch_frame) switch_bytes++;
             if (value != expected) begin
-                if (enabled) fault($sformatf("drop path %0d (source %0d) row %0d column %0d: SPE %0d byte %0d is %02h, expected %02h",
-                                             path.primary, path.source, at_row, at_column, path.frame, path.index,
-                                             value, expected));
+                string kind = stuff ? "fixed stuff byte" : "byte";
+                if (enabled) fault($sformatf("drop path %0d (source %0d) row %0d column %0d: SPE %0d %s %0d is %02h, expected %02h",
+                                             path.primary, path.source, at_row, at_column, path.frame,
+                                             kind, path.index, value, expected));
             end else begin
                 path.bytes_matched++;
                 if (!first_match_seen && path.index > 0) begin

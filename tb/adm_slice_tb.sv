@@ -74,31 +74,34 @@ module adm_slice_tb;
     logic rx78_level;
     logic rx19_level;
 
+    // With line_follow set, each line clock copies its rate's core clock
+    // from the core clock's own process, so both share every edge and stop
+    // together. Every time step costs the simulator about as much as an
+    // edge, so runs that need no frequency offset keep the line on the core's
+    // edges.
+    bit   line_follow = 1'b0;
+
     // A stopped clock waits for its run flag instead of waking every half
     // period, because idle wake-ups cost as much simulator time as edges.
     initial forever begin
         #(sys78_period / 2.0);
-        if (sys78_run) begin
-            sys78_clk = ~sys78_clk;
-        end else begin
-            sys78_clk = sys78_level;
-            @(posedge sys78_run);
-        end
+        sys78_clk = sys78_run ? ~sys78_clk : sys78_level;
+        if (line_follow) rx78_clk = rx78_run ? sys78_clk : rx78_level;
+        if (!sys78_run) @(posedge sys78_run);
     end
 
     initial forever begin
         #(bp19_period / 2.0);
-        if (bp19_run) begin
-            bp19_clk = ~bp19_clk;
-        end else begin
-            bp19_clk = bp19_level;
-            @(posedge bp19_run);
-        end
+        bp19_clk = bp19_run ? ~bp19_clk : bp19_level;
+        if (line_follow) rx19_clk = rx19_run ? bp19_clk : rx19_level;
+        if (!bp19_run) @(posedge bp19_run);
     end
 
     initial forever begin
         #(rx78_period / 2.0);
-        if (rx78_run) begin
+        if (line_follow) begin
+            wait (!line_follow);
+        end else if (rx78_run) begin
             rx78_clk = ~rx78_clk;
         end else begin
             rx78_clk = rx78_level;
@@ -108,7 +111,9 @@ module adm_slice_tb;
 
     initial forever begin
         #(rx19_period / 2.0);
-        if (rx19_run) begin
+        if (line_follow) begin
+            wait (!line_follow);
+        end else if (rx19_run) begin
             rx19_clk = ~rx19_clk;
         end else begin
             rx19_clk = rx19_level;
@@ -221,16 +226,31 @@ module adm_slice_tb;
     // Line stimulus and drop sampling
     // ------------------------------------------------------------------------
 
+    // Row changes of the line being sent, so that waits on the line
+    // position need no polling
+    int line_rows = 0;
+    int line_row_seen = -1;
+
+    function automatic void note_line_row();
+        int row = generator.line_row();
+        if (row != line_row_seen) begin
+            line_row_seen = row;
+            line_rows++;
+        end
+    endfunction
+
     // The line word changes on the falling edge of the selected rx clock
     always @(negedge rx78_clk) begin
         if (line_drive && !line_stm4) begin
             line_data <= generator.next_word() & {32{!line_los}};
+            note_line_row();
         end
     end
 
     always @(negedge rx19_clk) begin
         if (line_drive && line_stm4) begin
             line_data <= generator.next_word() & {32{!line_los}};
+            note_line_row();
         end
     end
 
@@ -376,9 +396,9 @@ module adm_slice_tb;
         if ($realtime < start + frames * FRAME_NS) #(start + frames * FRAME_NS - $realtime);
     endtask
 
-    // Polls until the line generator starts the given frame
+    // Waits until the line generator starts the given frame
     task automatic wait_line_frame(input int number);
-        while (generator.frame_number < number) #(200);
+        while (generator.frame_number < number) @(line_rows);
     endtask
 
     task automatic quiet_line_frame(input int number);
@@ -498,6 +518,13 @@ module adm_slice_tb;
         check_map(map, slots);
     endtask
 
+    function automatic bit map_active(input int map[48], input int slots);
+        for (int d = 0; d < slots; d++) begin
+            if (map[d] != active_map[d]) return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
     task automatic provision(input frame_generator line, input bit sts48c);
         reg_write(PROV, {30'h0, sts48c, line.sdh});
         reg_write(STS3C, {16'h0, line.sts3c_mask()});
@@ -540,7 +567,7 @@ module adm_slice_tb;
         realtime limit = $realtime + max_frames * FRAME_NS;
         locked = 1'b0;
         while ($realtime < limit) begin
-            #(1000);
+            #(2000);
             if (scoreboard.all_locked()) begin
                 locked = 1'b1;
                 break;
@@ -561,6 +588,11 @@ module adm_slice_tb;
     // A negative group shift keeps every path in its own timeslots
     task automatic start_traffic(input frame_generator line, input int group_shift, input bit sts48c,
                                  input real max_frames, output bit locked);
+        start_line(line, group_shift, sts48c);
+        wait_traffic(max_frames, locked);
+    endtask
+
+    task automatic start_line(input frame_generator line, input int group_shift, input bit sts48c);
         int map[48];
         line_drive = 1'b0;
         drop_sample = 1'b0;
@@ -574,7 +606,6 @@ module adm_slice_tb;
         end else begin
             plan_map(line, scoreboard, group_shift, group_shift >= 0, map);
         end
-        active_map = map;
         foreach (line.paths[id]) line.paths[id].reader.state = ST_AIS;
 
         // The line comes up after a loss of signal, which leaves every
@@ -582,14 +613,18 @@ module adm_slice_tb;
         line_los = 1'b1;
         provision(line, sts48c);
 
-        // The map is ignored in STS-48c and its reset value is the identity,
-        // so no switch is requested
-        if (!sts48c) request_map(map, line.slots);
+        // The map is ignored in STS-48c, and a map already active needs no
+        // switch
+        if (!sts48c && !map_active(map, line.slots)) request_map(map, line.slots);
+        active_map = map;
         line_los = 1'b0;
         line_drive = 1'b1;
         drop_sample = 1'b1;
         traffic_started = $realtime;
         check_map(map, line.slots);
+    endtask
+
+    task automatic wait_traffic(input real max_frames, output bit locked);
         reg_run = 1'b0;
         wait_lock(max_frames, locked);
         reg_run = 1'b1;
@@ -603,9 +638,17 @@ module adm_slice_tb;
     endtask
 
     task automatic report_checker(input string what);
-        $display("%s: %0d drop cycles in window, %0d matched, %0d payload bytes checked, %0d faults",
-                 what, scoreboard.window_cycles, scoreboard.matched_cycles, scoreboard.bytes_checked, scoreboard.errors);
+        bit stuffed = 1'b0;
+        foreach (scoreboard.paths[p]) begin
+            if (scoreboard.paths[p].width != 3 && scoreboard.paths[p].source >= 0) stuffed = 1'b1;
+        end
+        $display("%s: %0d drop cycles in window, %0d matched, %0d payload bytes checked (%0d fixed stuff), %0d faults",
+                 what, scoreboard.window_cycles, scoreboard.matched_cycles, scoreboard.bytes_checked,
+                 scoreboard.stuff_checked, scoreboard.errors);
         if (scoreboard.errors != 0) fail($sformatf("%s: %0d drop bus faults", what, scoreboard.errors));
+        if (stuffed && scoreboard.bytes_checked > 0 && scoreboard.stuff_checked == 0) begin
+            fail($sformatf("%s: no fixed stuff byte compared", what));
+        end
     endtask
 
     // Interpreter status of every source path against the model's reader
@@ -630,11 +673,7 @@ module adm_slice_tb;
 
     // Waits for the line to reach a row, so register reads avoid row 3
     task automatic wait_line_row(input int row);
-        int guard = 0;
-        while (generator.line_row() != row && guard < 100000) begin
-            #(200);
-            guard++;
-        end
+        while (generator.line_row() != row) @(line_rows);
     endtask
 
     // The resets start released and fall once the reset synchronizers have
@@ -653,6 +692,7 @@ module adm_slice_tb;
         core_rst_n = 1'b1;
         reg_cycles(8);
         expect_read(ID, 32'hFFFFFFFF, ID_VALUE, "identification");
+        for (int d = 0; d < 48; d++) active_map[d] = d;
     endtask
 
     // ========================================================================
@@ -668,39 +708,82 @@ module adm_slice_tb;
         bit             locked;
         bit             found;
         real            figure;
-        int             target;
         int             errored;
+        int             map[48];
+        int             singles[$];
+        int             groups[$];
+        int             kept[$];
+        int             turned[$];
+        bit             unequipped = 1'b0;
         logic [15:0]    bank_base;
         logic [31:0]    b3_before[48];
         logic [7:0]     b3_mask[int];
 
         // Timeslots 26 and 30 share byte lane 2 in neighbouring slots, so
-        // timeslot 26 carries a J1 of its own and timeslot 30 none.
+        // timeslot 26 carries a J1 of its own and timeslot 30 none. Two pairs
+        // of sources share an offset for the map switch.
         line = mixed_line(1'b0, 1'b0, '{0, 5, 14}, '{0, 782, 300});
-        line.paths[26].offset = 100;
-        line.paths[26].ndf_offset = 100;
+        set_offset(line, 26, 100);
+        set_offset(line, 6, 200);
+        set_offset(line, 7, 200);
+        set_offset(line, 40, 600);
+        set_offset(line, 41, 600);
         rx78_period = 12.859743;
-        start_traffic(line, 3, 1'b0, 6.0, locked);
-        if (!locked) return;
-        scoreboard.window_open = 1'b1;
+        start_line(line, 4, 1'b0);
 
-        // Path flags and POH area of every timeslot
-        target = line.frame_number + 1;
-        read_capture(target, found, bank_base);
-        if (!found) fail($sformatf("frame %0d never seen in the capture banks", target));
-        else check_path_capture(target, bank_base);
-
-        // B3 errors in one frame on every path, in every lane and slot,
-        // with counts that differ between neighbours
+        // While the drop bus locks: B3 errors in one frame on every path, in
+        // every lane and slot, with counts that differ between neighbours,
+        // and that frame's POH area and path flags in the capture bank
         for (int t = 0; t < 48; t++) reg_read(B3_COUNT + t, b3_before[t]);
         foreach (line.paths[id]) begin
             b3_mask[id] = 8'hFF >> (7 - id % 8);
             line.inject_b3(id, b3_mask[id]);
         end
         errored = line.frame_number + 1;
+        quiet_line_frame(errored + 1);
+        read_capture(errored, found, bank_base);
+        if (!found) fail($sformatf("frame %0d never seen in the capture banks", errored));
+        else check_path_capture(errored, bank_base);
+        wait_traffic(6.0, locked);
+        if (!locked) return;
+        scoreboard.window_open = 1'b1;
 
+        // Map switch at -20 ppm, inside the window. The STS-1 drop timeslots
+        // in order of their regenerated offsets pass their sources one step
+        // on, except those kept (d % 10 == 0) and the first with d % 10 == 5,
+        // which entry 56 leaves unequipped. The first two STS-3c drop paths
+        // swap their sources.
         rx78_period = 12.860257;
-        quiet_frames(1.1);
+        map = active_map;
+        foreach (scoreboard.paths[p]) begin
+            if (scoreboard.paths[p].width == 3) groups.push_back(scoreboard.paths[p].primary);
+            if (scoreboard.paths[p].width == 1) singles.push_back(scoreboard.paths[p].primary);
+        end
+        for (int i = 1; i < singles.size(); i++) begin
+            for (int j = i; j > 0 && scoreboard.path_at(singles[j - 1]).reader.offset >
+                                     scoreboard.path_at(singles[j]).reader.offset; j--) begin
+                int keep = singles[j];
+                singles[j] = singles[j - 1];
+                singles[j - 1] = keep;
+            end
+        end
+        foreach (singles[i]) begin
+            if (singles[i] % 10 == 0) begin
+                kept.push_back(singles[i]);
+            end else if (singles[i] % 10 == 5 && !unequipped) begin
+                map[singles[i]] = 56;
+                unequipped = 1'b1;
+            end else begin
+                turned.push_back(singles[i]);
+            end
+        end
+        foreach (turned[i]) map[turned[i]] = active_map[turned[(i + 1) % turned.size()]];
+        for (int m = 0; m < 3; m++) begin
+            map[groups[0] + 16 * m] = active_map[groups[1] + 16 * m];
+            map[groups[1] + 16 * m] = active_map[groups[0] + 16 * m];
+        end
+        switch_map(map, kept, "workload");
+
         figure = real'(scoreboard.matched_cycles) / real'(scoreboard.window_cycles);
         $display("FIGURE words_per_cycle %0.6f", figure);
         report_checker("workload");
@@ -708,11 +791,13 @@ module adm_slice_tb;
         check_pointer_status("workload");
 
         // The errored B3 bytes may lie in rows 0 to 2 of the frame after
-        quiet_line_frame(errored + 1);
-        reg_run = 1'b0;
-        wait_line_row(6);
-        reg_run = 1'b1;
-        reg_cycles(4);
+        if (line.frame_number <= errored + 1) begin
+            quiet_line_frame(errored + 1);
+            reg_run = 1'b0;
+            wait_line_row(6);
+            reg_run = 1'b1;
+            reg_cycles(4);
+        end
         for (int t = 0; t < 48; t++) begin
             int count = 0;
             if (b3_mask.exists(t)) count = $countones(b3_mask[t]);
@@ -822,6 +907,8 @@ module adm_slice_tb;
             if (out_of_frame && !status[1]) begin
                 in_frame = 1'b1;
                 $display("  in frame %0.3f frames", ($realtime - acked_at) / FRAME_NS);
+            end else begin
+                poll_gap();
             end
         end
         while ($realtime < limit && normal.size() < line.paths.size()) begin
@@ -835,8 +922,16 @@ module adm_slice_tb;
                     end
                 end
             end
+            if (normal.size() < line.paths.size()) poll_gap();
         end
         reg_run = 1'b0;
+    endtask
+
+    // Status polls 0.02 frame apart, with reg_clk held in between
+    task automatic poll_gap();
+        reg_run = 1'b0;
+        #(0.02 * FRAME_NS);
+        reg_run = 1'b1;
     endtask
 
     task automatic rate_switch(input bit stm4, input real phase, input int offset, output real frames);
@@ -911,7 +1006,7 @@ module adm_slice_tb;
                      (scoreboard.paths[p].lock_time - acked_at) / FRAME_NS);
         end
         scoreboard.enabled = 1'b1;
-        quiet_frames(0.4);
+        quiet_frames(0.2);
         report_checker($sformatf("rate %0d phase %0.2f pointer %0d", stm4, phase, offset));
         if (!stm4) begin
             for (int word = 0; word < 3; word++) begin
@@ -933,7 +1028,7 @@ module adm_slice_tb;
         start_traffic(line, -1, 1'b0, 6.0, locked);
         if (!locked) return;
         scoreboard.window_open = 1'b1;
-        quiet_frames(0.3);
+        quiet_frames(0.2);
         report_checker("rate, before the switch");
 
         // A new line that starts on A1 as the switch is acknowledged is the
@@ -944,7 +1039,7 @@ module adm_slice_tb;
         rate_switch(1'b1, 0.45, 0, frames);
         if (frames > worst) worst = frames;
 
-        // Brief STM-16 without traffic, then a third phase
+        // Short STM-16 stint without traffic, then a third phase
         drop_sample = 1'b0;
         line_drive = 1'b0;
         start_all_clocks();
@@ -1148,6 +1243,8 @@ module adm_slice_tb;
         // The core clock stops unseen by the host port, and comes back around
         // the 256-cycle timeout. A racing write may or may not land, but the
         // next access must get its own answer and no other word may change.
+        // The line is not needed here and its clock stays stopped.
+        stop_clock(3, 1'b0, 1'b0);
         for (int release_at = 236; release_at <= 258; release_at += 2) begin
             logic [31:0] value = 32'hBAD0_0000 | release_at;
             logic [31:0] stale;
@@ -1180,6 +1277,7 @@ module adm_slice_tb;
             if (stored != value && stored != 32'h0) fail($sformatf("timeout race at %0d: 3022 holds %08h", release_at, stored));
             if (data != 32'hCAFE_0001) fail($sformatf("timeout race at %0d changed a word it was not given", release_at));
         end
+        stop_clock(3, 1'b1, 1'b0);
         expect_read(RATE, 32'h1, 32'h1, "rate after the reset sweeps");
     endtask
 
@@ -1262,6 +1360,7 @@ module adm_slice_tb;
             bit             locked;
             set_rate(1'b1);
             keep_rate_clocks(1'b1);
+            line_follow = 1'b1;
             line = mixed_line(1'b1, 1'b0, '{2}, '{100});
             start_traffic(line, 0, 1'b0, 6.0, locked);
             quiet_frames(0.4);
@@ -1339,6 +1438,9 @@ module adm_slice_tb;
                 hold_host_clock(lost_at, 8.2);
             end
         end
+
+        // No offset is needed from here on
+        line_follow = 1'b1;
 
         // Eight invalid pointers have arrived by row 6
         wait_line_row(6);
@@ -1453,6 +1555,11 @@ module adm_slice_tb;
         quiet_frames(0.3);
         report_checker("traffic after LOF");
     endtask
+
+    function automatic void set_offset(input frame_generator line, input int id, input int offset);
+        line.paths[id].offset = offset;
+        line.paths[id].ndf_offset = offset;
+    endfunction
 
     // Drop timeslot that carries a source timeslot under the current map
     function automatic int map_of(int source);
@@ -1590,32 +1697,33 @@ module adm_slice_tb;
         set_rate(1'b1);
         rx19_period = 51.4297;
         line = mixed_line(1'b1, 1'b0, '{0}, '{300});
-        line.paths[5].offset = 522;
-        line.paths[5].ndf_offset = 522;
-        line.paths[6].offset = 0;
-        line.paths[6].ndf_offset = 0;
-        line.paths[7].offset = 86;
-        line.paths[7].ndf_offset = 86;
-        start_traffic(line, 0, 1'b0, 6.0, locked);
-        if (!locked) return;
+        set_offset(line, 5, 522);
+        set_offset(line, 6, 0);
+        set_offset(line, 7, 86);
+        start_line(line, 0, 1'b0);
 
+        // A plain frame, while the drop bus locks
         reg_read(B1_COUNT, b1_before);
         reg_read(B2_COUNT, b2_before);
         foreach (line.paths[id]) reg_read(B3_COUNT + id, b3_before[id]);
+        target = line.frame_number + 1;
+        quiet_line_frame(target + 1);
+        read_capture(target, found, bank_base);
+        if (!found) fail($sformatf("frame %0d never seen in the capture banks", target));
+        else check_capture(target, bank_base, watched);
+        wait_traffic(6.0, locked);
+        if (!locked) return;
         reg_write(IRQ_STAT, 32'h7);
         reg_write(LINE_STICKY, 32'h7);
         reg_write(IRQ_EN, 32'h1);
         reg_write(REGIRQ_EN, 32'h2);
 
-        // A plain frame
-        target = line.frame_number + 1;
-        read_capture(target, found, bank_base);
-        if (!found) fail($sformatf("frame %0d never seen in the capture banks", target));
-        else check_capture(target, bank_base, watched);
-
         // Parity errors, and negative justifications that put G1 (pointer
         // 522) and J1 (pointer 0) into H3, all in one frame
+        reg_run = 1'b0;
         wait_line_row(5);
+        reg_run = 1'b1;
+        reg_cycles(4);
         line.inject_b1(8'b0010_0101);
         line.inject_b2(5, 8'b1000_0001);
         line.inject_b2(9, 8'b0000_0100);
@@ -1623,6 +1731,7 @@ module adm_slice_tb;
         line.justify(5, -1);
         line.justify(6, -1);
         target = line.frame_number + 1;
+        quiet_line_frame(target + 1);
         read_capture(target, found, bank_base);
         if (!found) fail($sformatf("frame %0d never seen in the capture banks", target));
         else check_capture(target, bank_base, watched);
@@ -1665,98 +1774,130 @@ module adm_slice_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // tsi: map switch with new data flags and an unequipped entry
+    // tsi: map switch with new data flags and unequipped entries
     // ------------------------------------------------------------------------
+
+    // Waits with reg_clk held while the drop frame is in its last 1/16, so
+    // that a switch requested now comes at the end of this frame
+    task automatic wait_switch_window();
+        int limit = scoreboard.frame_words - scoreboard.frame_words / 16;
+        if (scoreboard.word_index >= 0 && scoreboard.word_index < limit) return;
+        reg_run = 1'b0;
+        while (scoreboard.word_index < 0 || scoreboard.word_index >= limit) #(500);
+        reg_run = 1'b1;
+        reg_cycles(4);
+    endtask
+
+    // Switches to a new map under traffic. The first pointer after the switch
+    // must carry NDF on every drop path whose source changed, AIS on every
+    // unequipped one and normal NDF on the others, and the second pointer
+    // normal NDF on all. A source that moves brings its SPE, so rows 0 to 2
+    // of the switch frame are compared with it.
+    task automatic switch_map(input int map[48], input int rewritten[$], input string what);
+        int          slots = generator.slots;
+        int          frame;
+        int          same = 0;
+        int          moved = 0;
+        longint      bytes_before = scoreboard.switch_bytes;
+
+        for (int d = 0; d < slots; d++) begin
+            if (map[d] != active_map[d]) begin
+                drop_path path = scoreboard.path_at(d);
+                reg_write(MAP_SHADOW + d, map[d]);
+                if (path.primary == d) scoreboard.remap(d, (map[d] >= slots) ? -1 : map[d]);
+            end
+        end
+        foreach (rewritten[i]) reg_write(MAP_SHADOW + rewritten[i], map[rewritten[i]]);
+
+        wait_switch_window();
+        reg_write(MAP_CTRL, 32'h1);
+        scoreboard.switch_request = 1'b1;
+        frame = scoreboard.frames;
+        expect_read(MAP_CTRL, 32'h1, 32'h1, $sformatf("%s: map switch pending", what));
+
+        // Up to the second pointer after the switch
+        reg_run = 1'b0;
+        while (scoreboard.frames < frame + 2 || scoreboard.word_index < 4 * scoreboard.row_words) #(1000);
+        reg_run = 1'b1;
+        reg_cycles(4);
+        expect_read(MAP_CTRL, 32'h1, 32'h0, $sformatf("%s: map switch done", what));
+        for (int d = 0; d < slots; d++) begin
+            expect_read(MAP_ACTIVE + d, 32'h3F, map[d], $sformatf("%s: active map after the switch", what));
+        end
+
+        foreach (scoreboard.paths[p]) begin
+            drop_path    path = scoreboard.paths[p];
+            int          d = path.primary;
+            bit          changed = (map[d] != active_map[d]);
+            logic [15:0] first = path.switch_word;
+            logic [15:0] second = path.second_word;
+            if (!path.switch_seen || !path.second_seen) begin
+                fail($sformatf("%s: drop timeslot %0d sent no pointer after the map switch", what, d));
+            end else if (changed && map[d] >= slots) begin
+                if (first != 16'hFFFF || second != 16'hFFFF) begin
+                    fail($sformatf("%s: drop timeslot %0d unequipped by entry %0d sent %04h %04h, expected AIS",
+                                   what, d, map[d], first, second));
+                end
+            end else if (changed) begin
+                if (path.same_pointer) begin
+                    $display("%s: drop timeslot %0d source %0d to %0d on one offset, pointers %04h %04h", what, d,
+                             active_map[d], map[d], first, second);
+                end
+                if (first[15:12] != NDF_SET) begin
+                    fail($sformatf("%s: drop timeslot %0d pointer %04h after its source changed, expected NDF", what, d, first));
+                end else if (path.remap_pending || path.blind || !path.locked) begin
+                    fail($sformatf("%s: drop timeslot %0d not locked to its new source %0d", what, d, map[d]));
+                end
+                if (second[15:12] != NDF_NORMAL) begin
+                    fail($sformatf("%s: drop timeslot %0d second pointer %04h after the switch, expected normal NDF",
+                                   what, d, second));
+                end
+                moved += path.moved;
+                same += path.same_pointer;
+            end else if (first[15:12] != NDF_NORMAL || second[15:12] != NDF_NORMAL) begin
+                fail($sformatf("%s: drop timeslot %0d kept its source but sent %04h %04h, expected normal NDF",
+                               what, d, first, second));
+            end
+        end
+        $display("%s: %0d moved sources, %0d on their old offset, %0d bytes of rows 0 to 2 checked in the switch frame",
+                 what, moved, same, scoreboard.switch_bytes - bytes_before);
+
+        // A source on the old offset gets its NDF only from the switch, and
+        // rows 0 to 2 show whether the switch took effect at the frame start
+        if (same == 0) fail($sformatf("%s: no changed drop timeslot kept its regenerated offset", what));
+        if (same == moved) fail($sformatf("%s: no changed drop timeslot moved to another offset", what));
+        if (scoreboard.switch_bytes == bytes_before) fail($sformatf("%s: rows 0 to 2 of the switch frame not checked", what));
+        for (int d = 0; d < slots; d++) active_map[d] = map[d];
+    endtask
 
     task automatic run_tsi();
         frame_generator line;
         bit             locked;
         int             map[48];
-        int             changed[$];
-        int             ndf_before[48];
-        logic [31:0]    pending;
+        int             rewritten[$];
 
         set_rate(1'b1);
         line = mixed_line(1'b1, 1'b0, '{2}, '{150});
-        line.paths[1].offset = 0;
-        line.paths[1].ndf_offset = 0;
-        line.paths[3].offset = 682;
-        line.paths[3].ndf_offset = 682;
+        set_offset(line, 1, 0);
+        set_offset(line, 3, 682);
+        set_offset(line, 4, 300);
+        set_offset(line, 5, 300);
         start_traffic(line, 0, 1'b0, 6.0, locked);
         if (!locked) return;
         scoreboard.window_open = 1'b1;
-        quiet_frames(0.3);
 
-        // Current map, read back
-        for (int d = 0; d < line.slots; d++) begin
-            logic [31:0] entry;
-            reg_read(MAP_ACTIVE + d, entry);
-            map[d] = entry[5:0];
-        end
-
-        // Swap two STS-1 sources (pointers 0 and 682), rotate three more, unequip one
-        begin
-            int a = map_of(1);
-            int b = map_of(3);
-            int c = map_of(4);
-            int e = map_of(5);
-            int f = map_of(7);
-            int u = map_of(8);
-            map[a] = 3;
-            map[b] = 1;
-            map[c] = 5;
-            map[e] = 7;
-            map[f] = 4;
-            map[u] = UNEQUIPPED;
-            changed = '{a, b, c, e, f, u};
-        end
-        foreach (changed[i]) ndf_before[changed[i]] = scoreboard.path_at(changed[i]).ndf_frames;
-        for (int d = 0; d < line.slots; d++) reg_write(MAP_SHADOW + d, map[d]);
-
-        // The checker takes the new sources from their new data flags
-        foreach (changed[i]) scoreboard.remap(changed[i], map[changed[i]] == UNEQUIPPED ? -1 : map[changed[i]]);
-        reg_write(MAP_CTRL, 32'h1);
-        scoreboard.switch_request = 1'b1;
-        for (int poll = 0; poll < 100; poll++) begin
-            reg_read(MAP_CTRL, pending);
-            if (!pending[0]) break;
-            #(2000);
-        end
-        if (pending[0]) fail("map switch still pending");
-        scoreboard.remap_armed = 1'b1;
-        quiet_frames(2.2);
-
-        foreach (changed[i]) begin
-            drop_path path = scoreboard.path_at(changed[i]);
-            if (path.remap_pending) begin
-                fail($sformatf("drop timeslot %0d: no new data flag or AIS after its source changed", changed[i]));
-            end else if (path.source >= 0 && path.ndf_frames == ndf_before[changed[i]]) begin
-                fail($sformatf("drop timeslot %0d: no new data flag after the map switch", changed[i]));
-            end else if (path.source >= 0 && !path.locked) begin
-                fail($sformatf("drop timeslot %0d not locked to its new source", changed[i]));
-            end
-        end
-        for (int d = 0; d < line.slots; d++) begin
-            expect_read(MAP_ACTIVE + d, 32'h3F, map[d], "active map after the switch");
-        end
-
-        // First H1 of the switch frame, whatever the checker took from it
-        foreach (scoreboard.paths[p]) begin
-            drop_path    path = scoreboard.path_at(scoreboard.paths[p].primary);
-            bit          moved = 1'b0;
-            logic [15:0] word = path.switch_word;
-            foreach (changed[i]) if (changed[i] == path.primary) moved = 1'b1;
-            $display("drop timeslot %0d first pointer after the switch %04h", path.primary, word);
-            if (!path.switch_seen) begin
-                fail($sformatf("drop timeslot %0d: no pointer seen after the map switch", path.primary));
-            end else if (moved && path.source < 0 && word != 16'hFFFF) begin
-                fail($sformatf("drop timeslot %0d: pointer %04h after it was unequipped, expected AIS", path.primary, word));
-            end else if (moved && path.source >= 0 && word[15:12] != NDF_SET) begin
-                fail($sformatf("drop timeslot %0d: pointer %04h after its source changed, expected NDF", path.primary, word));
-            end else if (!moved && word[15:12] != NDF_NORMAL) begin
-                fail($sformatf("drop timeslot %0d: pointer %04h with its source kept, expected normal NDF", path.primary, word));
-            end
-        end
+        // Swap sources 1 and 3, rotate 4, 5 and 7 (4 and 5 share an offset),
+        // unequip the drop of source 8 with an entry that is a timeslot only
+        // in STM-16, and write the entry of source 0 again unchanged
+        map = active_map;
+        map[map_of(1)] = 3;
+        map[map_of(3)] = 1;
+        map[map_of(4)] = 5;
+        map[map_of(5)] = 7;
+        map[map_of(7)] = 4;
+        map[map_of(8)] = 20;
+        rewritten.push_back(map_of(0));
+        switch_map(map, rewritten, "tsi");
         report_checker("tsi");
     endtask
 
@@ -2150,8 +2291,14 @@ module adm_slice_tb;
         // Runs at one rate stop the other rate's clocks once the muxes are on
         // their own
         one_rate = (test_name != "rate" && test_name != "clocks");
+        line_follow = (test_name == "sts48c" || test_name == "rate" || test_name == "resets" || test_name == "tsi");
         power_up();
         if (test_name == "workload" || test_name == "sts48c") keep_rate_clocks(1'b0);
+
+        // The programs need only the core and the host port
+        if (test_name == "mcu") begin
+            for (int source = 1; source < 4; source++) stop_clock(source, 1'b0, 1'b0);
+        end
         case (test_name)
             "workload": run_workload();
             "stm4":     run_stm4(51.438, "stm4_words_per_cycle");
