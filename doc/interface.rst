@@ -8,8 +8,9 @@ adm_slice interface
 The slice has a line input on the notch faces, the drop bus on the east edge,
 and the host port, clocks, resets and scan pins on the north edge. Budgets
 count from the mean clock arrival at the port registers. Every input is
-driven by sky130_fd_sc_hd__buf_4, every output loads 20 fF, and every port has
-a buffer beside its pin. In shift mode every port gets 40% of its clock's
+driven by sky130_fd_sc_hd__buf_4 and every output loads 20 fF. Every data port
+meets a buffer or an inverter as its first cell, and each clock port meets
+the arm gate of its mux. In shift mode every port gets 40% of its clock's
 period. The ports are given below.
 
 .. list-table:: Ports
