@@ -19,15 +19,16 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff own-checks
 
-# The SRAM power view takes the workload's activity from a power run of the
-# same layout, ahead of the whole run, whose rebuilt check then compares
-# every committed view with the one just built.
+# The SRAM power view takes the workload's activity and the figures of the
+# power and IR analysis from a run of those two checks on the same layout,
+# ahead of the whole run, whose rebuilt check then compares every committed
+# view with the one just built.
 SIGNOFF_FLAGS ?= --record
 ACTIVITY_DIR  ?= build/signoff/activity
 
 signoff: final
 	status=0; \
-	$(SIGNOFF_CMD) run signoff/adm_slice.toml --only power -j $(SIGNOFF_JOBS) --out $(ACTIVITY_DIR) || status=1; \
+	$(SIGNOFF_CMD) run signoff/adm_slice.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(ACTIVITY_DIR) || status=1; \
 	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=$(ACTIVITY_DIR) || status=1; \
 	$(SIGNOFF_CMD) run signoff/adm_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -72,5 +72,8 @@ hold them off. From the strips on, every output pin of all nine macros
 passes in every mode and corner.
 
 A strip lies beyond the clock reach that the keep-outs protect. Only the
-unclocked buffers need it, but the placer may put other cells there too.
-No clocked cell in a strip was looked for.
+unclocked buffers need it, but the placer may put other cells there too. On
+R16 it put read flops of u_dmem there, the farthest 2,668 um from the core
+clock pins against the floorplan's 2,600 um, so the floorplan check's clock
+reach item fails and stands in signoff/pending. A fence that holds only the
+buffers in the strips would mend it; it was not built.
