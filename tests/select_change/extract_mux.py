@@ -137,9 +137,26 @@ rtl_roots = {}
 for port in rtl_inputs:
     rtl_roots[root(pins[port][0])] = port
 
+# Repair can send a mux's own output out through a buffer in another module
+# and back in on a port of its own, so those outputs are sources too
+own_outputs = {}
+for port in rtl_outputs:
+    nets = pins.get(port, [])
+    for index, net in enumerate(nets):
+        name = port if len(nets) == 1 else f"{port}[{len(nets) - 1 - index}]"
+        source, inversions = root(net)
+        own_outputs[source] = (name, inversions)
+
+# Repair can also hand a port across the mux's boundary inverted, so each
+# input gets the polarity that the layout gives it, and every other port is
+# taken relative to the RTL signal at its source
+rtl_polarity = {port: inversions for (source, inversions), port in rtl_roots.items()}
 connections = []
 for port in ports:
-    if port in rtl_inputs or port in rtl_outputs:
+    if port in rtl_inputs:
+        connections.append(f"        .{port} ({'~' if rtl_polarity.get(port) else ''}{port})")
+        continue
+    if port in rtl_outputs:
         connections.append(f"        .{port} ({port})")
         continue
     if directions[port] != "input":
@@ -148,8 +165,11 @@ for port in ports:
     if source.startswith("1'b"):
         connections.append(f"        .{port} ({source})")
         continue
-    matches = [(rtl_port, inversions ^ rtl_inversions)
+    matches = [(rtl_port, inversions)
                for (rtl_source, rtl_inversions), rtl_port in rtl_roots.items() if rtl_source == source]
+    if not matches and source in own_outputs:
+        output_name, output_inversions = own_outputs[source]
+        matches = [(output_name, inversions ^ output_inversions)]
     if not matches:
         sys.exit(f"extract_mux: {instance_name}.{port} comes from {source}, outside the mux's own ports")
     rtl_port, inverted = matches[0]
