@@ -23,6 +23,8 @@ SIGNOFF_JOBS ?= 8
 # power and IR analysis from a run of those two checks on the same layout,
 # ahead of the whole run, whose rebuilt check then compares every committed
 # view with the one just built.
+# A release run takes SIGNOFF_FLAGS=--release, and compares its figures with
+# the record that an earlier run wrote.
 SIGNOFF_FLAGS ?= --record
 ACTIVITY_DIR  ?= build/signoff/activity
 
