@@ -240,14 +240,15 @@ CI_CONSTRAINTS := $(FLOW_SDC) constraints/adm_slice_stm16.sdc constraints/adm_sl
                   constraints/adm_slice_shift.sdc
 
 # Every constraint file is read on the placed design in a session of its
-# own, and any failure fails the target after all have run.
+# own, and any failure fails the target after all have run. The floorplan
+# check honours the open list, as the landing steps do.
 ci-flow: $(STAMPS)/place.$(PLACE_HASH)
 	status=0; \
 	for sdc in $(CI_CONSTRAINTS); do \
 	    $(CHECK_ENV) PLACED_DEF=$(BUILD)/adm_slice_placed.def CI_SDC=$$sdc \
 	        $(VIEWER_CMD) scripts/ci_flow_check.tcl || status=1; \
 	done; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	scripts/own_check.sh floorplan $(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
 EQUIV_LIBS := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
