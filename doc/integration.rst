@@ -14,10 +14,11 @@ slice's L-shaped outline, and drives its drop bus toward the switch fabric.
 
 Figures marked R16 were measured on layout R16, the final layout. The
 clock-pin slew, the load on the SRAM data outputs and the scan output
-buffers, which held back R14, pass on R16. One item is open: on the
-sign-off's parasitics the core clock tree misses its insertion and skew
-limits (section 4.3). The function checks of the sign-off (testbench,
-coverage, mutants and gate-level simulation) have not been run on R16.
+buffers, which held back R14, pass on R16. R16 is release 1.0, and its
+sign-off from a clean checkout ended with SIGNOFF PASS (30 checks passed; frozen, levels, faults and record not applicable). The design is not
+signed off: on the sign-off's parasitics the core clock tree misses its
+insertion and skew limits (section 4.3), and the project's other open items
+are listed in the README.
 
 1.1 Outline and layers
 ----------------------
@@ -62,7 +63,7 @@ adm_slice.CORNER.spef      124.5 to 127.5 MB  each corner, max RC at slow, nomin
 adm_slice_MODE.sdc         6.4 to 7.4 kB      each mode, stand-alone, with clocks, case analysis, port
                                               budgets and the mean clock arrivals at all three corners
 adm_slice_pins.tsv         53.5 kB            every pin shape with its side, order, direction, layer and box
-adm_slice_sram_power.tsv   not built for R16  stated power of each SRAM at 77.76 MHz (69 mW in all), with
+adm_slice_sram_power.tsv   2.3 kB             stated power of each SRAM at 77.76 MHz (69 mW in all), with
                                               its activity and the analysis figure
 =========================  =================  ================================================================
 

@@ -821,8 +821,9 @@ cell at 14 line inputs.
 ---------
 
 The slice was planned at about 37,000 placed cells and 10,700 flops. The
-final layout R16 has 53,217 synthesized cells, 16,365 of them flops, and
-70,695 placed logic cells, with taps and fill counted apart. The planned size
+final layout R16 has 53,208 synthesized standard cells, 16,365 of them flops,
+and 70,695 placed logic cells, with taps, fill and the nine macros counted
+apart. The planned size
 is corrected to these measured figures, and they are given below with the
 first estimate. INTERPRETERS moves them by less than 1% (section 1), because
 the state is held for every timeslot whatever the number of instances.
@@ -830,7 +831,7 @@ the state is held for every timeslot whatever the number of instances.
 =========================  ==========  ================================
 Item                       Estimate    Planned size, measured on R16
 =========================  ==========  ================================
-synthesized cells          38,000      53,217
+synthesized cells          38,000      53,208
 flops                      10,700      16,365
 placed logic cells         37,000      70,695
 =========================  ==========  ================================
@@ -978,13 +979,21 @@ sky130_sram_1kbyte_1rw1r_32x256_8       1      9 mW        9 mW
 total                                   9                  69 mW
 ======================================  =====  ==========  =======
 
+The sign-off's power check adds these figures to the power that each
+macro's own Liberty view gives at the workload's activity, so its analysis
+of R16 counts 100.9 mW for the nine SRAMs (31.9 mW from the views and 69 mW
+stated). The stated 69 mW is the figure to use, and the power and IR figures
+of the analysis are conservative by about 32 mW. The SRAM power view
+(adm_slice_sram_power.tsv) gives each instance's figures.
+
 15. Verification
 ================
 
 The self-checking testbench is written from this specification and the
 reference model and uses the model as its scoreboard. Every function that
 does not depend on the rate runs in STM-4. Its runs and their results on the
-RTL are given below. Every run passes.
+RTL in the release run are given below. Every run passes, and together they
+take 31.3 s of simulation.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -996,8 +1005,9 @@ RTL are given below. Every run passes.
      - Result
    * - workload
      - STM-16, STS-1 and STS-3c paths through a shuffled map, line at +20
-       and -20 ppm, every drop byte against the model, capture and B3
-       counters
+       and -20 ppm, every drop byte against the model, fixed stuff bytes,
+       capture and B3 counters, and a map switch at -20 ppm with NDF checked
+       on every drop timeslot
      - words_per_cycle >= 0.9999
      - 1.000000
    * - stm4
@@ -1036,7 +1046,11 @@ RTL are given below. Every run passes.
      -
      - pass
    * - tsi
-     - map switch with NDF on the changed drop timeslots, unequipped entry
+     - map switch in which some drop timeslots keep their source, some
+       change to a source with the same pointer offset and some go
+       unequipped: NDF on each changed one, none on the kept ones, AIS on
+       the unequipped ones, a normal second pointer everywhere; rows 0 to 2
+       of the switch frame compared byte for byte
      -
      - pass
    * - mcu
@@ -1064,21 +1078,22 @@ The other checks and their results are given below.
      - 1,000 or more switches per mux at random phases, each clock also
        stopped high and low before a switch away, fails on an output phase
        shorter than the shorter input phase
-     - RTL and a synthesized mux netlist pass (1,006 switches a mux), a mux
-       with rising-edge enables is caught. Final netlist not yet run.
+     - RTL and both muxes cut from the final netlist pass (1,006 switches a
+       mux); a mux with rising-edge enables is caught
    * - four-state test
      - stm4 run in a four-state simulator, control outputs never unknown
        after their reset, a forced unknown output must fail
      - pass
    * - mutants
      - design faults inserted in all logic and in control logic
-     - 27 of 30 and 18 of 20 caught, pass
+     - 96.7% (29 of 30) / 90% (18 of 20)
    * - coverage
      - line and branch coverage of the RTL over all runs
-     - 95.3% of lines, 91.4% of branches
+     - 97.4% / 95.8%
    * - equivalence
-     - RTL against the synthesized netlist
-     - equivalent. Placed netlist inconclusive.
+     - RTL against the synthesized and the final netlist, an x of the
+       reference taken strictly
+     - the synthesized netlist equals the RTL with an x of the reference taken strictly, and the sign-off proves the final netlist equal to the synthesized one
    * - scan flush
-     - all eight chains on the final netlist
-     - not yet run
+     - all eight chains on the final netlist, and a cut chain that must fail
+     - pass, chains of 2,032 and 2,033 flops; the cut chain fails as it must

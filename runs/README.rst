@@ -323,12 +323,64 @@ after the global route's repair. DRC is the router's count at the end.
      - not read
      - 0
      - 44.5%
+   * - R15
+     - SRAM output buffers in strips, scan_out buffers, clock gates split
+       into leaves, builder settings, two-stage south trunk (several trials,
+       ``clock_closure.rst``)
+     - GDS, sign-off electrical, clocks and slack
+     - +0.84 (sign-off)
+     - 0
+     - +0.09 (sign-off)
+     - 284
+     - 0
+     - not read
+   * - R16
+     - RTL with the reads in range, one reg scan delay cell and 146 flops
+       removed; the R15 flow
+     - GDS, sign-off of all but the function checks, release
+     - +0.875 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 309
+     - 0
+     - 43.8%
+   * - R17
+     - R16 with every clock gate held at its size after the tree
+     - GDS, clock report
+     - not read
+     - not read
+     - not read
+     - 574
+     - 0
+     - not read
+   * - R18
+     - R16 with the tree builder's skew bound at 0.1 ns
+     - GDS, clock report
+     - not read
+     - not read
+     - not read
+     - 323
+     - 0
+     - not read
+   * - R19
+     - R16 with a held buf_4 beside every data port's pin
+     - GDS, sign-off electrical, slack, crossings, structure and equivalence
+     - not read
+     - not read
+     - -0.016 (sign-off, shift)
+     - not read
+     - 0
+     - not read
 
 Utilization is at placement over the drawn L, and for R13 over its final
 cells, taps and macros without fillers. R3's hold figure is the extracted
 fast corner in stm16, before the routed repair was added; its 35 markers and
-R7's are pins touching the notch (``routing.rst``). R14 is the hand-off, and
-``signoff_r14.rst`` records its whole sign-off.
+R7's are pins touching the notch (``routing.rst``). R14 was the first
+hand-off, and ``signoff_r14.rst`` records its whole sign-off. R16 is release
+1.0: ``release.rst`` records its sign-off from a clean checkout, and R17 to
+R19 were attempts on it that were not taken (``clock_closure.rst``,
+``port_buffers.rst``). From R15 on, the WNS and hold columns are the
+sign-off's figures on its own parasitics.
 
 3.3 Checks on R13
 -----------------
@@ -411,5 +463,15 @@ Each run that decided something has its own record:
 * ``outline_size.rst``: T1 and R1, the outline from the plan's sum.
 * ``routing.rst``: R1 to R8, congestion at the microcontroller and the notch
   pins.
-* ``clock_tree.rst``: R1 to R13, insertion, skew and shift balance.
+* ``clock_tree.rst``: R1 to R13, insertion, skew and shift balance, on the
+  platform's extraction.
 * ``signoff_r8.rst`` and ``signoff_r14.rst``: the whole sign-off runs.
+* ``sram_outputs.rst``: R14 to R15, the SRAM output capacitance.
+* ``port_buffers.rst``: R14, R16 and R19, the scan_out buffers and the other
+  ports' first cells.
+* ``clock_closure.rst``: R14 to R18, clock-pin slew, and insertion and skew on
+  the sign-off's parasitics.
+* ``hold_shift.rst``: R14 and R16, hold in shift.
+* ``array_reads.rst``: the interchanger's reads past array ends and the
+  strict equivalence.
+* ``release.rst``: release 1.0, the sign-off of R16 from a clean checkout.
