@@ -878,6 +878,43 @@ module adm_slice_tb;
         end
         report_checker("sts48c");
         check_pointer_status("sts48c");
+        core_reset_at_frame(line);
+    endtask
+
+    // Core reset released as line frame N starts. In STM-16 no restart
+    // follows it, so only the 32-cycle FIFO busy level keeps the write side
+    // clear, and the first A2 word of frame N (12 words on) is lost with it.
+    // The core then aligns on frame N+1, and N+2 is the first frame captured.
+    task automatic core_reset_at_frame(input frame_generator line);
+        logic [31:0] status;
+        logic [31:0] stamp_low;
+        logic [31:0] stamp_high;
+        logic [15:0] bank_base;
+        int          stamp = 2 * 3 * line.slots / 4;
+        int          target;
+        scoreboard.enabled = 1'b0;
+        drop_sample = 1'b0;
+        reg_run = 1'b0;
+        core_rst_n = 1'b0;
+        target = line.frame_number + 1;
+        wait_line_frame(target);
+        core_rst_n = 1'b1;
+        quiet_line_frame(target + 3);
+        reg_run = 1'b0;
+        wait_line_row(1);
+        reg_run = 1'b1;
+        reg_cycles(4);
+
+        reg_read(CAP_STATUS, status);
+        bank_base = status[0] ? CAP_BANK_B : CAP_BANK_A;
+        reg_read(bank_base + stamp, stamp_low);
+        reg_read(bank_base + stamp + line.slots / 4, stamp_high);
+        $display("core reset at frame %0d: %0d frames captured, last %0d", target, status[31:16],
+                 {stamp_high[31:24], stamp_low[31:24]});
+        if (status[31:16] != 16'd1 || {stamp_high[31:24], stamp_low[31:24]} != 16'(target + 2)) begin
+            fail($sformatf("core reset at frame %0d: %0d frames captured, last %0d, expected 1 and %0d",
+                           target, status[31:16], {stamp_high[31:24], stamp_low[31:24]}, target + 2));
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -1243,14 +1280,19 @@ module adm_slice_tb;
         // The core clock stops unseen by the host port, and comes back around
         // the 256-cycle timeout. A racing write may or may not land, but the
         // next access must get its own answer and no other word may change.
-        // The line is not needed here and its clock stays stopped.
+        // The last point lets the previous acknowledge fall before the clock
+        // stops, so the write reaches the core's synchronizers, and brings the
+        // clock back 16 cycles after the timeout. The core then sees the
+        // request with its cancel and must drop the write. The line clock
+        // stays stopped.
         stop_clock(3, 1'b0, 1'b0);
-        for (int release_at = 236; release_at <= 258; release_at += 2) begin
+        for (int release_at = 236; release_at <= 272; release_at += (release_at < 258) ? 2 : 14) begin
             logic [31:0] value = 32'hBAD0_0000 | release_at;
             logic [31:0] stale;
             logic [31:0] stored;
             bit          read_error;
             reg_write(DMEM + 16'h22, 32'h0);
+            if (release_at > 258) reg_cycles(16);
             stop_clock(1, 1'b0, release_at[1]);
             fork
                 begin
@@ -1274,6 +1316,10 @@ module adm_slice_tb;
                 fail($sformatf("read after the timeout race at %0d returned %08h", release_at, stale));
             end
             if (!error && stored != value) fail($sformatf("timeout race at %0d: write without error did not land", release_at));
+            if (release_at > 258 && (!error || stored != 32'h0)) begin
+                fail($sformatf("write cancelled before the core clock returned at %0d: error %0b, 3022 holds %08h",
+                               release_at, error, stored));
+            end
             if (stored != value && stored != 32'h0) fail($sformatf("timeout race at %0d: 3022 holds %08h", release_at, stored));
             if (data != 32'hCAFE_0001) fail($sformatf("timeout race at %0d changed a word it was not given", release_at));
         end

@@ -1,0 +1,82 @@
+=========================
+Run record: mutant tests
+=========================
+
+1. Report
+=========
+
+The sign-off of R14 left four mutants uncaught, and release 1.0 (commit
+f93f9e1) three::
+
+    survivor 8 (all): rtl/adm_ovh_pos.v:82: bit 0 of a constant inverted in
+        'end else if (core_restart) begin', in the logic of u_ovh.u_pos.pos_fstart
+    survivor 92 (control): rtl/adm_fifo.v:95: u_framer.u_fifo.core_hold is never reset
+    survivor 109 (control): rtl/adm_regs.v:184: u_host.host_we inverted in
+        'grant_host & host_we', in the logic of u_regs.grant_drop
+
+Mutant 17 of R14 (the interchanger's changed qualifier on NDF) is caught from
+the release on.
+
+2. Diagnosis and tests
+======================
+
+Mutant 17 touched drop timeslot 19, which exists only in STM-16, while the
+only map switch under traffic was in the STM-4 tsi run. The workload run now
+makes a switch in STM-16 as well, with kept, changed and unequipped drop
+timeslots, and checks the NDF of each.
+
+Mutant 92 drops the FIFO's busy level right after a core reset. The resets
+run reset the core in STM-4 only, where a restart always follows and reloads
+core_hold. The sts48c run now releases a core reset in STM-16 as a line frame
+starts and checks the capture count and stamp: the mutant keeps a frame mark
+that the design clears, and captures one frame too many.
+
+Mutant 109 lets a cancelled host write land. The timeout sweep of the resets
+run stopped the core clock before the previous acknowledge had fallen, so
+the core never saw a cancelled write. A new point of the sweep stops the core
+clock 16 reg cycles in and restarts it 16 cycles after the timeout, so the
+core sees the request and its cancel together; interface section 4.3 says
+the write must not land.
+
+Mutant 8 cannot change what the ports or registers show. At an edge with
+core_restart set it loads pos_fstart with 1 instead of 0, while the same
+branch loads pos_valid with 0. Both travel through the same pipeline
+registers to the interpreters' tag stage and the overhead router, and every
+use of the frame start there is ANDed with the valid bit of the same stage
+(tag_valid & tag_fstart, in_valid & in_fstart). The mutated netlist has the
+same structure. No test can catch it, and it stays listed as a survivor.
+
+3. Result
+=========
+
+The mutant check of the sign-off, on the same draw, is given below. The
+last row is a run of its own with the testbench after the release, on the
+release's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - All mutants caught
+     - Control mutants caught
+     - Survivors
+   * - R14
+     - 28 of 30
+     - 18 of 20
+     - 8, 17, 92, 108
+   * - release 1.0
+     - 29 of 30
+     - 18 of 20
+     - 8, 92, 109
+   * - after the release
+     - 29 of 30
+     - 20 of 20
+     - 8
+
+Both new checks were also run on the sign-off's own mutated netlist: with
+mutant 92 the sts48c run fails (two frames captured, one expected), with
+mutant 109 the resets run fails (the cancelled write landed), and with no
+mutant both pass. The ten runs took 37.0 s of simulation at a machine load
+of about 11, against 31.3 s for the release testbench at a lower load; the
+budget is 40 s. Gate-level runs, coverage and the four-state test were not
+repeated with the new checks.
