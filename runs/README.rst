@@ -475,3 +475,5 @@ Each run that decided something has its own record:
 * ``array_reads.rst``: the interchanger's reads past array ends and the
   strict equivalence.
 * ``release.rst``: release 1.0, the sign-off of R16 from a clean checkout.
+* ``mutants.rst``: the surviving mutants of R14 and the release, and their
+  tests.
