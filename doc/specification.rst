@@ -1016,7 +1016,9 @@ take 31.3 s of simulation.
      - stm4_words_per_cycle >= 0.9999
      - 1.000000
    * - sts48c
-     - one STS-48c path with an increment and a decrement
+     - one STS-48c path with an increment and a decrement; after the
+       release, a core reset in STM-16 released as a line frame starts,
+       with the capture count and stamp checked
      -
      - pass
    * - rate
@@ -1027,7 +1029,9 @@ take 31.3 s of simulation.
    * - resets
      - each reset alone in traffic, each reset at every cycle of a write and
        a read, an access in the first cycle after each reset, a write to a
-       core in reset, the core clock restarted around the host timeout
+       core in reset, the core clock restarted around the host timeout;
+       after the release, a cancelled write shown to the core, which must
+       not land
      -
      - pass
    * - clocks
