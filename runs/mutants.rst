@@ -76,7 +76,9 @@ release's layout.
 Both new checks were also run on the sign-off's own mutated netlist: with
 mutant 92 the sts48c run fails (two frames captured, one expected), with
 mutant 109 the resets run fails (the cancelled write landed), and with no
-mutant both pass. The ten runs took 37.0 s of simulation at a machine load
-of about 11, against 31.3 s for the release testbench at a lower load; the
-budget is 40 s. Gate-level runs, coverage and the four-state test were not
-repeated with the new checks.
+mutant both pass. A run of the landing checks' function group with the new
+testbench (lock, design, bench, coverage and mutants) passed: the ten runs
+took 33.5 s of simulation against the 40 s budget (37.0 s in an earlier run
+at a machine load of about 11), coverage is 97.5% of lines and 95.9% of
+branches, and the mutants are as in the last row. The gate-level runs and
+the four-state test were not repeated with the new checks.
