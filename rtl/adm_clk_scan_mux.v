@@ -27,12 +27,30 @@ module adm_clk_scan_mux #(
         end
     endgenerate
 
-    // scan_mode is static, so a plain cell mux cannot glitch
-    sky130_fd_sc_hd__mux2_4 u_select (
-        .A0 (clk),
-        .A1 (scan_delayed[SCAN_DELAY_CELLS]),
-        .S  (scan_mode),
-        .X  (clk_out)
+    // scan_mode is static, so the two arms cannot overlap. The arms and the
+    // merge are inverting cells, an AND-OR in two stages.
+    wire func_on;
+    wire arm_func_n;
+    wire arm_scan_n;
+
+    assign func_on = ~scan_mode;
+
+    sky130_fd_sc_hd__nand2_4 u_gate_func (
+        .A (clk),
+        .B (func_on),
+        .Y (arm_func_n)
+    );
+
+    sky130_fd_sc_hd__nand2_4 u_gate_scan (
+        .A (scan_delayed[SCAN_DELAY_CELLS]),
+        .B (scan_mode),
+        .Y (arm_scan_n)
+    );
+
+    sky130_fd_sc_hd__nand2_4 u_select (
+        .A (arm_func_n),
+        .B (arm_scan_n),
+        .Y (clk_out)
     );
 
 endmodule

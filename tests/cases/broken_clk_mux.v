@@ -147,9 +147,6 @@ module adm_clk_mux #(
     // ------------------------------------------------------------------------
 
     wire [SCAN_DELAY_CELLS:0] scan_delayed;
-    wire                      arm_a;
-    wire                      arm_b;
-    wire                      arm_scan;
 
     assign scan_delayed[0] = scan_clk;
 
@@ -164,29 +161,34 @@ module adm_clk_mux #(
         end
     endgenerate
 
-    sky130_fd_sc_hd__and2_4 u_gate_a (
+    // Arm gates and merge in inverting cells, an AND-OR in two stages
+    wire arm_a_n;
+    wire arm_b_n;
+    wire arm_scan_n;
+
+    sky130_fd_sc_hd__nand2_4 u_gate_a (
         .A (clk_a),
         .B (enable_a),
-        .X (arm_a)
+        .Y (arm_a_n)
     );
 
-    sky130_fd_sc_hd__and2_4 u_gate_b (
+    sky130_fd_sc_hd__nand2_4 u_gate_b (
         .A (clk_b),
         .B (enable_b),
-        .X (arm_b)
+        .Y (arm_b_n)
     );
 
-    sky130_fd_sc_hd__and2_4 u_gate_scan (
+    sky130_fd_sc_hd__nand2_4 u_gate_scan (
         .A (scan_delayed[SCAN_DELAY_CELLS]),
         .B (scan_mode),
-        .X (arm_scan)
+        .Y (arm_scan_n)
     );
 
-    sky130_fd_sc_hd__or3_4 u_merge (
-        .A (arm_a),
-        .B (arm_b),
-        .C (arm_scan),
-        .X (clk_out)
+    sky130_fd_sc_hd__nand3_4 u_merge (
+        .A (arm_a_n),
+        .B (arm_b_n),
+        .C (arm_scan_n),
+        .Y (clk_out)
     );
 
 endmodule
