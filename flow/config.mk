@@ -32,6 +32,12 @@ export ADDITIONAL_LEFS          = $(foreach macro,$(SRAM_MACROS),$(VIEW_DIR)/$(m
 export ADDITIONAL_LIBS          = $(foreach macro,$(SRAM_MACROS),$(VIEW_DIR)/$(macro).lib)
 export ADDITIONAL_GDS           = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
 
+# Wires are estimated with values fitted to the sign-off's extraction and
+# extracted with the same rules, so the flow and the sign-off agree
+# (runs/correlation.rst).
+export LAYER_PARASITICS_FILE    = $(PROJECT_ROOT)/flow/set_rc.tcl
+export RCX_RULES                = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
 # The SRAMs have a typical view only, so it stands in at both corners.
 export CORNERS                  = slow fast
 export SLOW_LIB_FILES           = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)

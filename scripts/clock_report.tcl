@@ -6,9 +6,11 @@
 # Runs in OpenROAD on a placed or routed DEF, one mode a session, at the slow
 # corner with the mode's own constraints (their 5% derates included). A
 # routed layout is judged on CLOCK_SPEF, the sign-off's slow-corner
-# parasitics: an extraction with the platform's rules gave the R14 core
-# tree 2.91 ns where the sign-off's parasitics give 4.67 ns. Prints one
-# line for each item and exits with 1 on any failure or missing input.
+# parasitics, where given. Without it a routed layout is extracted with the
+# kit's slow-corner rules and via resistances as the sign-off does, and a
+# placed one is estimated with the fitted wire values of flow/set_rc.tcl,
+# on a global route of its own where CLOCK_GLOBAL_ROUTE is set. Prints one line for
+# each item and exits with 1 on any failure or missing input.
 
 set failures 0
 
@@ -64,7 +66,9 @@ set modes {
     stm4  {core bp19_clk  line rx19_clk reg reg_clk}
     shift {core scan_clk  line scan_clk reg scan_clk}
 }
-set roots {core {u_core_ck/u_merge X} line {u_line_ck/u_merge X} reg {u_reg_ck/u_select X}}
+# The first output pin found is the root: Y of the NAND muxes, X of the
+# OR and mux cells of layouts up to R16
+set roots {core {u_core_ck/u_merge {Y X}} line {u_line_ck/u_merge {Y X}} reg {u_reg_ck/u_select {Y X}}}
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -74,12 +78,14 @@ set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : ""}]
 set platform_dir $::env(PLATFORM_DIR)
 set view_dir     $::env(VIEW_DIR)
 set lib_dir      $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set rules        $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set spef   [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set global [expr {[info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE) ne ""}]
 set inputs [list $::env(CLOCK_DEF) $platform_dir/lef/sky130_fd_sc_hd.tlef \
     $platform_dir/lef/sky130_fd_sc_hd_merged.lef $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib \
-    $platform_dir/setRC.tcl $platform_dir/rcx_patterns.rules]
-lappend inputs constraints/adm_slice_$mode.sdc
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-    lappend inputs $::env(CLOCK_SPEF)
+    flow/set_rc.tcl $rules constraints/adm_slice_$mode.sdc]
+if {$spef ne ""} {
+    lappend inputs $spef
 }
 set view_lefs [glob -nocomplain $view_dir/*.lef]
 set view_libs [glob -nocomplain $view_dir/*.lib]
@@ -114,9 +120,13 @@ read_def $::env(CLOCK_DEF)
 set block [ord::get_db_block]
 read_sdc constraints/adm_slice_$mode.sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+set rc_corner slow
+source flow/set_rc.tcl
 
-# Routed wires are extracted, a placed design is estimated
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
 set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
@@ -124,14 +134,36 @@ foreach net [$block getNets] {
         break
     }
 }
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-    read_spef $::env(CLOCK_SPEF)
+
+# The extraction reaches the timer only through a SPEF file, which is
+# written to a scratch file and read back.
+if {$spef ne ""} {
+    set parasitics "SPEF $spef"
+    read_spef $spef
 } elseif {$routed} {
+    set parasitics "extracted, [file tail $rules]"
+    foreach {cut ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+        [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 slow
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $rules
+    set scratch [file tempfile extracted clock_report.spef]
+    close $scratch
+    write_spef $extracted
+    read_spef $extracted
+    file delete $extracted
+} elseif {$global} {
+    # Guides read from a file give no estimate, so the session routes anew
+    # with the flow's layers and adjustments
+    set parasitics "estimated from global routes"
+    source flow/route_setup.tcl
+    global_route
+    estimate_parasitics -global_routing
 } else {
+    set parasitics "estimated from placement"
     estimate_parasitics -placement
 }
+report info parasitics $parasitics
 
 # A first timing builds the graph, which extraction alone leaves unbuilt and
 # the arrival queries below then crash on
@@ -183,13 +215,22 @@ proc tree_sinks {net} {
 
 set means [dict create]
 foreach {tree clock} [dict get $modes $mode] {
-    lassign [dict get $roots $tree] inst_name pin_name
+    lassign [dict get $roots $tree] inst_name pin_names
     set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        report 0 "$mode $tree root" "$inst_name not found"
+    set root NULL
+    if {$inst ne "NULL"} {
+        foreach pin_name $pin_names {
+            set root [$inst findITerm $pin_name]
+            if {$root ne "NULL" && [$root getNet] ne "NULL"} {
+                break
+            }
+        }
+    }
+    if {$root eq "NULL" || [$root getNet] eq "NULL"} {
+        report 0 "$mode $tree root" "$inst_name/{$pin_names} not found"
         continue
     }
-    set sinks [tree_sinks [[$inst findITerm $pin_name] getNet]]
+    set sinks [tree_sinks [$root getNet]]
     set latest  -1.0
     set earliest 1e9
     set sum 0.0
