@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.tcl
-# L-shaped core checks, pins and clock-reach keep-outs
+# L-shaped core checks, scan delay cells and pins
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -63,38 +63,3 @@ puts "Scan arm delay cells kept: $kept"
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] pins.tcl]
-
-# ----------------------------------------------------------------------------
-# Clock reach keep-outs
-# ----------------------------------------------------------------------------
-
-# Every clocked sink must lie within 2.6 mm Manhattan of the core clock pins.
-# The placer cannot keep out flops alone, so every cell is kept out of the
-# two corners beyond that reach: the east part of the south arm and the
-# southwest corner of the west arm. A 50 um margin covers leaf buffers.
-set clock_pin   [[$block findBTerm sys78_clk] getBBox]
-set clock_x     [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
-set clock_y     [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]
-set reach       [expr {(2600 - 50) * $dbu}]
-set step        [expr {50 * $dbu}]
-
-# A band ends at the notch's north face, because the band that straddled it
-# took the south arm's left edge for its row start and left the west arm's
-# lowest 25 um open beyond the reach.
-for {set y $core_y0} {$y < $core_y1} {set y $band_top} {
-    set band_top [expr {min($y + $step, $core_y1)}]
-    if {$y < $notch_y && $band_top > $notch_y} {
-        set band_top $notch_y
-    }
-    set slack    [expr {$reach - ($clock_y - $y)}]
-    set east_x   [expr {$clock_x + $slack}]
-    set west_x   [expr {$clock_x - $slack}]
-    set row_x0   [expr {$y < $notch_y ? $notch_x : $core_x0}]
-
-    if {$east_x < $core_x1} {
-        odb::dbBlockage_create $block [expr {max($east_x, $row_x0)}] $y $core_x1 $band_top
-    }
-    if {$west_x > $row_x0} {
-        odb::dbBlockage_create $block $row_x0 $y [expr {min($west_x, $core_x1)}] $band_top
-    }
-}

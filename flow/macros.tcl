@@ -179,9 +179,3 @@ foreach first $macros {
         }
     }
 }
-
-# ----------------------------------------------------------------------------
-# Room for the SRAM output buffers
-# ----------------------------------------------------------------------------
-
-source [file join [file dirname [info script]] sram_strips.tcl]

@@ -66,23 +66,24 @@ place_port_row line_los                 met3 [expr {$corner_x + $notch_inside}] 
 # Drop bus on the east edge
 # ----------------------------------------------------------------------------
 
-# Kept to the upper part of the edge, because the drop registers must stay
-# within the clock reach of the core clock pins.
+# North of the capture SRAMs, whose top edge lies about 700 um below the
+# die's, so that no macro stands between a drop pin and its register
 set drop_ports [concat drop_fsync [bus drop_valid 3 0] [bus drop_j1 3 0] [bus drop_data 31 0]]
-place_port_row $drop_ports met3 [expr {$die_x1 - $inside}] [expr {$die_y1 - 600.10}] 0 -12.92
+place_port_row $drop_ports met3 [expr {$die_x1 - $inside}] [expr {$die_y1 - 140.10}] 0 -11.5
 
 # ----------------------------------------------------------------------------
 # North edge
 # ----------------------------------------------------------------------------
 
-# Core clocks together at about x = 1,500 um with the core mux below them
-place_port_row {bp19_clk sys78_clk scan_clk} met2 1490.07 [expr {$die_y1 - $inside}] 10.12 0
-
-place_port_row {core_rst_n line_rst_n reg_rst_n reg_clk} met2 1540.23 [expr {$die_y1 - $inside}] 10.12 0
+# Core clocks at about x = 2,200 um, where the farthest corners of both arms
+# lie at the same distance (3.64 mm), with the resets west of them and the
+# reg clock and host port east
+place_port_row {core_rst_n line_rst_n reg_rst_n} met2 2120.13 [expr {$die_y1 - $inside}] 10.12 0
+place_port_row {bp19_clk sys78_clk scan_clk reg_clk} met2 2170.73 [expr {$die_y1 - $inside}] 10.12 0
 
 set host_ports [concat reg_req reg_we reg_ack reg_irq [bus reg_addr 15 0] \
     [bus reg_wdata 31 0] [bus reg_rdata 31 0]]
-place_port_row $host_ports met2 1600.03 [expr {$die_y1 - $inside}] 10.12 0
+place_port_row $host_ports met2 2231.45 [expr {$die_y1 - $inside}] 10.12 0
 
 # Scan at the west end of the north edge
 set scan_ports [concat scan_mode scan_en [bus scan_in 7 0] [bus scan_out 7 0]]

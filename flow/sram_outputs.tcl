@@ -7,9 +7,8 @@
 # logic that reads them is placed, up to 250 um away, and the placement
 # estimate of those wires came out at about half the extracted figure, so
 # repair left them to the macro. Each used output now drives one buffer
-# beside its pin, in the strip that sram_strips.tcl keeps free, which
-# repair may neither move nor remove, and the buffer drives the rest of the
-# net.
+# beside its pin, which repair may neither move nor remove, and the buffer
+# drives the rest of the net.
 set block  [ord::get_db_block]
 set db     [ord::get_db]
 set dbu    [$block getDbUnitsPerMicron]
