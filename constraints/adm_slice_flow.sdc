@@ -6,6 +6,8 @@
 # The layout is built against STM-16, the tightest functional mode. scan_mode
 # and scan_en are left free so that placement, the tree and hold repair also
 # see the shift paths, which the shift mode's sign-off holds at scan_clk.
+# Every port that the shift mode times against scan_clk carries the same
+# budget here as well, beside its functional one.
 
 set flow_constraints_dir [file dirname [file normalize [info script]]]
 
@@ -39,3 +41,20 @@ set_input_delay  {*}$scan_outside -min 0.0  [get_ports {scan_in* scan_en}]
 set_false_path -from [get_ports scan_mode]
 set_output_delay {*}$scan_outside -max 16.0 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0.0  [get_ports scan_out*]
+
+# ----------------------------------------------------------------------------
+# Ports in shift
+# ----------------------------------------------------------------------------
+
+# In shift the line inputs, the host port and the drop bus are timed against
+# scan_clk, which their functional delays do not cover, so hold repair never
+# saw those paths. They get the shift budgets here as well, by -add_delay so
+# that the functional delays still stand, and the exclusive clock groups
+# keep each relation to its own clock.
+set shift_budget  16.0
+set shift_inputs  [get_ports {line_data* reg_req reg_we reg_addr* reg_wdata*}]
+set shift_outputs [get_ports {drop_* reg_ack reg_rdata* reg_irq}]
+set_input_delay  {*}$scan_outside -max $shift_budget -add_delay $shift_inputs
+set_input_delay  {*}$scan_outside -min 0.0           -add_delay $shift_inputs
+set_output_delay {*}$scan_outside -max $shift_budget -add_delay $shift_outputs
+set_output_delay {*}$scan_outside -min 0.0           -add_delay $shift_outputs

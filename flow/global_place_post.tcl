@@ -1,10 +1,13 @@
 # ============================================================================
 # global_place_post.tcl
-# Scan stitching, SRAM output buffers and fence removal
+# Scan stitching, SRAM and port buffers, fence removal
 # ============================================================================
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] sram_outputs.tcl]
+
+# The port buffers come after the stitching, which adds the scan ports' own
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # Mux fences off
 # The muxes now stand beside their pins, and legalization only nudges them.
