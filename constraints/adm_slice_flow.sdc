@@ -48,13 +48,18 @@ set_output_delay {*}$scan_outside -min 0.0  [get_ports scan_out*]
 
 # In shift the line inputs, the host port and the drop bus are timed against
 # scan_clk, which their functional delays do not cover, so hold repair never
-# saw those paths. They get the shift budgets here as well, by -add_delay so
-# that the functional delays still stand, and the exclusive clock groups
-# keep each relation to its own clock.
-set shift_budget  16.0
-set shift_inputs  [get_ports {line_data* reg_req reg_we reg_addr* reg_wdata*}]
-set shift_outputs [get_ports {drop_* reg_ack reg_rdata* reg_irq}]
-set_input_delay  {*}$scan_outside -max $shift_budget -add_delay $shift_inputs
-set_input_delay  {*}$scan_outside -min 0.0           -add_delay $shift_inputs
-set_output_delay {*}$scan_outside -max $shift_budget -add_delay $shift_outputs
-set_output_delay {*}$scan_outside -min 0.0           -add_delay $shift_outputs
+# saw those paths. Once the trees are built they get the shift budgets here
+# as well, by -add_delay so that the functional delays still stand, and the
+# exclusive clock groups keep each relation to its own clock. Synthesis and
+# placement go without them, because synthesis took the ideal scan_clk
+# relation of reg_addr to u_host.reg_rdata as missed by 2 ns and then
+# relaxed every clock.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set shift_budget  16.0
+    set shift_inputs  [get_ports {line_data* reg_req reg_we reg_addr* reg_wdata*}]
+    set shift_outputs [get_ports {drop_* reg_ack reg_rdata* reg_irq}]
+    set_input_delay  {*}$scan_outside -max $shift_budget -add_delay $shift_inputs
+    set_input_delay  {*}$scan_outside -min 0.0           -add_delay $shift_inputs
+    set_output_delay {*}$scan_outside -max $shift_budget -add_delay $shift_outputs
+    set_output_delay {*}$scan_outside -min 0.0           -add_delay $shift_outputs
+}
