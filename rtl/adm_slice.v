@@ -76,12 +76,11 @@ module adm_slice #(
         .clk_out   (core_clk)
     );
 
-    // Shift mode: the line and reg trees are about 1.0 and 1.2 ns shorter
-    // than the core tree, so their scan arms carry one delay cell each that
-    // brings the three close to one arrival. With two cells the reg tree
-    // arrived 0.64 ns after the core tree in shift, and a register input
-    // kept only 11 ps of hold at the fast corner.
-    adm_clk_mux #(.SCAN_DELAY_CELLS(1)) u_line_ck (
+    // Shift mode: the reg tree is shorter than the core tree, so its scan
+    // arm carries one delay cell that brings the two close to one arrival.
+    // The line mux lies about 2.3 mm from scan_clk, and its scan arm carries
+    // none, because with one cell the line tree reached 4.56 ns in shift.
+    adm_clk_mux u_line_ck (
         .clk_a     (rx78_clk),
         .clk_b     (rx19_clk),
         .scan_clk  (scan_clk),
