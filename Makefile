@@ -45,15 +45,16 @@ SYNTH_HASH      := $(call text_hash,$(VIEWS_HASH) $(INTERPRETERS) $(SYNTH_PERIOD
                    $(call hash_of,$(RTL_FILES) $(wildcard constraints/*.sdc) $(FLOW_SDC) \
                    $(SYNTHESIS_SCRIPT)) $(SYNTHESIS_TOOL))
 FLOORPLAN_HASH  := $(call text_hash,$(SYNTH_HASH) \
-                   $(call hash_of,$(FLOW_CONFIG) $(FLOW_SDC) flow/floorplan.tcl flow/pins.tcl \
-                   flow/macros.tcl flow/sram_pins.tcl flow/sram_strips.tcl flow/taps.tcl flow/pdn.tcl \
+                   $(call hash_of,$(FLOW_CONFIG) $(FLOW_SDC) flow/set_rc.tcl flow/floorplan.tcl flow/pins.tcl \
+                   flow/macros.tcl flow/sram_pins.tcl flow/taps.tcl flow/pdn.tcl \
                    flow/power_sources.tcl flow/scan_swap.tcl))
 PLACE_HASH      := $(call text_hash,$(FLOORPLAN_HASH) \
                    $(call hash_of,flow/clock_roots.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
-                   flow/sram_outputs.tcl flow/padding.tcl))
+                   flow/sram_outputs.tcl flow/port_buffers.tcl flow/padding.tcl))
 CONGESTION_HASH := $(call text_hash,$(PLACE_HASH) $(call hash_of,flow/congestion.tcl))
 CTS_HASH        := $(call text_hash,$(PLACE_HASH) \
-                   $(call hash_of,$(LATE_CONFIG) flow/cts_trunk.tcl flow/clock_gate_split.tcl flow/cts_post.tcl))
+                   $(call hash_of,$(LATE_CONFIG) flow/cts_trunk.tcl flow/clock_gate_split.tcl flow/clock_tree.tcl \
+                   flow/cts_post.tcl))
 GRT_HASH        := $(call text_hash,$(CTS_HASH) $(call hash_of,flow/route_setup.tcl flow/antennas.tcl))
 ROUTE_HASH      := $(call text_hash,$(GRT_HASH) $(call hash_of,tools/post_route.tcl))
 FINAL_HASH      := $(call text_hash,$(ROUTE_HASH) $(call hash_of,flow/gds_pins.py))
@@ -65,7 +66,8 @@ touch $(STAMPS)/$(1).$(2)
 endef
 
 .PHONY: all views synth floorplan place congestion cts grt route final check-floorplan \
-        check-floorplan-negative ci-flow equivalence early clock-report clock-report-negative \
+        check-floorplan-negative check-floorplan-clock-negative ci-flow equivalence early clock-report \
+        clock-report-negative clock-stages \
         timing-report picture layout-picture clean
 
 all: final
@@ -210,16 +212,30 @@ $(STAMPS)/final.$(FINAL_HASH): $(STAMPS)/route.$(ROUTE_HASH)
 # ----------------------------------------------------------------------------
 
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(BUILD)/views FLOW_CONFIG=$(FLOW_CONFIG) \
-            SYNTH_NETLIST=$(BUILD)/synth/adm_slice.v
+            SYNTH_NETLIST=$(BUILD)/synth/adm_slice.v CLOCK_REPORT_CMD="$(VIEWER_CMD)"
 
-# Both stages are checked, and either failure fails the target.
-check-floorplan: $(STAMPS)/place.$(PLACE_HASH)
+# Each stage is checked, and any failure fails the target. The built trees
+# are held to the route gate on the clock tree stage's DEF.
+check-floorplan: $(STAMPS)/cts.$(CTS_HASH)
 	status=0; \
 	$(CHECK_ENV) CHECK_STAGE=floorplan PLACED_DEF=$(BUILD)/adm_slice_floorplan.def \
 	    $(VIEWER_CMD) scripts/check_floorplan.tcl || status=1; \
 	$(CHECK_ENV) CHECK_STAGE=placed PLACED_DEF=$(BUILD)/adm_slice_placed.def \
 	    $(VIEWER_CMD) scripts/check_floorplan.tcl || status=1; \
+	$(CHECK_ENV) CHECK_STAGE=cts PLACED_DEF=$(BUILD)/adm_slice_cts.def \
+	    $(VIEWER_CMD) scripts/check_floorplan.tcl || status=1; \
 	exit $$status
+
+# Delay cells ahead of the core taps must fail the clock tree item.
+check-floorplan-clock-negative: $(STAMPS)/cts.$(CTS_HASH)
+	$(CLOCK_ENV) BAD_DEF=$(BUILD)/bad_clock_tree.def $(VIEWER_CMD) tests/cases/clock_tap_delay.tcl
+	$(CHECK_ENV) CHECK_STAGE=cts PLACED_DEF=$(BUILD)/bad_clock_tree.def \
+	    $(VIEWER_CMD) scripts/check_floorplan.tcl > $(BUILD)/bad_clock_tree.log 2>&1 || true
+	if grep -E '^FAIL  clock_tree .*failed: .*insertion core' $(BUILD)/bad_clock_tree.log; then \
+	    echo "check-floorplan failed the clock tree item on the delayed taps, as it should"; \
+	else \
+	    echo "check-floorplan passed delayed core taps"; exit 1; \
+	fi
 
 # A macro moved off its place and turned must fail the check.
 check-floorplan-negative: $(STAMPS)/place.$(PLACE_HASH)
@@ -281,6 +297,18 @@ clock-report:
 	        | grep -E '^(PASS|FAIL|INFO)|clock_report' || status=1; \
 	done; \
 	exit $$status
+
+# Stage delays of the clock trees against the budget, one report per mode
+STAGES_TREES ?= core
+
+clock-stages:
+	for mode in stm16 stm4 shift; do \
+	    $(CLOCK_ENV) CLOCK_MODE=$$mode CLOCK_TREES="$(STAGES_TREES)" \
+	        STAGES_REPORT=$(BUILD)/clock_stages_$$mode.rpt \
+	        $(VIEWER_CMD) scripts/clock_stages.tcl > $(BUILD)/clock_stages_$$mode.log 2>&1 \
+	        || { grep -E '^FAIL|clock_stages' $(BUILD)/clock_stages_$$mode.log; exit 1; }; \
+	    cat $(BUILD)/clock_stages_$$mode.rpt; \
+	done
 
 # ----------------------------------------------------------------------------
 # Timing of the final layout by mode and corner

@@ -1,10 +1,12 @@
 # ============================================================================
 # cts_trunk.tcl
-# Clock trunks from the root muxes to their taps
+# Scan clock trunks and the mux arm flop nets
 # ============================================================================
 
-# The tree builder then works below the taps alone: CTS_ARGS is set here and
-# lists the tap nets and the short trees, so the trunks stay as built.
+# The core, line and reg trees are built after the tree builder's step by
+# flow/clock_tree.tcl, because that step first copies every clock inverter
+# out to its loads. The builder only sees the short nets of the mux arm
+# flops, which CTS_ARGS lists.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -150,57 +152,10 @@ proc root_net {inst_name pin} {
 }
 
 # ----------------------------------------------------------------------------
-# Large clock gates
+# Mux arm flops
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] clock_gate_split.tcl]
-
-# ----------------------------------------------------------------------------
-# Core tree: west arm, corner block and south arm
-# ----------------------------------------------------------------------------
-
-set core_root [root_net u_core_ck/u_merge X]
-set regions {west {} corner {} south {}}
-foreach iterm [net_loads $core_root] {
-    lassign [centre [$iterm getInst]] x y
-    if {$x < $::notch_x} {
-        dict lappend regions west $iterm
-    } elseif {$y < $::notch_y} {
-        dict lappend regions south $iterm
-    } else {
-        dict lappend regions corner $iterm
-    }
-}
-
-# Each branch gets the stages its own length needs. The south arm's tree is
-# the shallowest, so its extra stage takes the place of delay cells that the
-# tap balance after the tree would otherwise add ahead of it.
-lassign [root_location $core_root] root_x root_y
 set tree_nets {}
-dict for {region loads} $regions {
-    lassign [mean_location $loads] x y
-    set length [expr {abs($x - $root_x) + abs($y - $root_y)}]
-    set stages [expr {max(1, int(ceil(double($length) / $::trunk_step)))}]
-    lappend tree_nets [[build_trunk core_tap_$region $core_root $loads $x $y $stages] getName]
-}
-
-# ----------------------------------------------------------------------------
-# Line tree: one tap at the reentrant corner
-# ----------------------------------------------------------------------------
-
-# A repeater at the mux where the tap lies more than 400 um away
-set line_root [root_net u_line_ck/u_merge X]
-set loads [net_loads $line_root]
-lassign [mean_location $loads] x y
-lassign [root_location $line_root] root_x root_y
-set stages [expr {abs($x - $root_x) + abs($y - $root_y) > 400 * $dbu ? 1 : 0}]
-lappend tree_nets [[build_trunk line_tap $line_root $loads $x $y $stages] getName]
-
-# ----------------------------------------------------------------------------
-# Reg tree and the mux arm flops
-# ----------------------------------------------------------------------------
-
-lappend tree_nets [[root_net u_reg_ck/u_select X] getName]
 
 # Each source clock reaches its mux gate straight from the port buffer. The
 # arm's own flops hang on one buffer beside them, so that they have a tree
@@ -233,6 +188,7 @@ foreach port {sys78_clk bp19_clk rx78_clk rx19_clk reg_clk} {
         $iterm disconnect
         $iterm connect $flop_net
     }
+    lappend tree_nets [$flop_net getName]
 }
 
 # ----------------------------------------------------------------------------
@@ -274,8 +230,6 @@ foreach inst [$block getInsts] {
 }
 
 set tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-# The builder works below the taps, with at most 24 sinks a leaf and its
-# skew bounded, because unbounded it spends skew on setup.
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets \
     -buf_list $tree_cells -sink_clustering_size 24 -apply_ndr none {*}$::env(CTS_EXTRA_ARGS)]
 puts "Tree nets: $tree_nets"
