@@ -4,8 +4,9 @@
 # ============================================================================
 
 # Runs in OpenROAD on the floorplan DEF (CHECK_STAGE floorplan), where
-# utilization is held to the plan's 45%, and on the placed DEF, where the
-# figure is reported and the scan chains are traced. Prints one line for each
+# utilization is held to the plan's 45%, on the placed DEF, where the scan
+# chains are traced, and on the clock tree stage's DEF (CHECK_STAGE cts),
+# where the built trees are held to the route gate. Prints one line for each
 # item and exits with 1 on any failure or on a missing input.
 
 set stage $::env(CHECK_STAGE)
@@ -20,6 +21,10 @@ proc report {item passed detail} {
         puts [format "FAIL  %-18s %s" $item $detail]
         incr failures
     }
+}
+
+proc note {item detail} {
+    puts [format "INFO  %-18s %s" $item $detail]
 }
 
 proc finish {} {
@@ -117,8 +122,7 @@ if {$notch_x eq ""} {
 set core_boxes [list \
     [list [$core xMin] $notch_y $notch_x [$core yMax]] \
     [list $notch_x [$core yMin] [$core xMax] [$core yMax]]]
-# Utilization counts over the L as drawn in CORE_AREA. The rows' bounding
-# box is smaller, because whole rows beyond the clock reach are cut.
+# Utilization counts over the L as drawn in CORE_AREA
 set core_area 0.0
 set polygon [dict get $settings CORE_AREA]
 set corners [llength $polygon]
@@ -156,6 +160,64 @@ set utilization_limit [expr {$stage eq "floorplan" ? 45.0 : 100.0}]
 report utilization [expr {$utilization <= $utilization_limit}] [format \
     "%.1f%% of the L-shaped core (%.0f um2) at %s: %d cells and %d taps %.0f um2, macros %.0f um2" \
     $utilization $core_area $stage $cell_count $tap_count $cell_area $macro_area]
+
+# Area open to placement: the rows less what hard blockages and the macros
+# with their halos cover. A box that reaches into a row closes that stretch
+# of the row, because a cell takes the full row height.
+set closed_boxes {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] || [$blockage getInstance] ne "NULL"} {
+        set box [$blockage getBBox]
+        lappend closed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+        lappend closed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        lappend closed_boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+            [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    }
+}
+set row_area  0.0
+set open_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set spans {}
+    foreach closed $closed_boxes {
+        lassign $closed bx0 by0 bx1 by1
+        if {$by0 < [$box yMax] && $by1 > [$box yMin] && $bx0 < $x1 && $bx1 > $x0} {
+            lappend spans [list [expr {max($bx0, $x0)}] [expr {min($bx1, $x1)}]]
+        }
+    }
+    set covered 0
+    set reach $x0
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span start end
+        if {$end > $reach} {
+            incr covered [expr {$end - max($start, $reach)}]
+            set reach $end
+        }
+    }
+    set height [expr {double([$box yMax] - [$box yMin]) / $dbu}]
+    set row_area  [expr {$row_area + ($x1 - $x0) / double($dbu) * $height}]
+    set open_area [expr {$open_area + ($x1 - $x0 - $covered) / double($dbu) * $height}]
+}
+note utilization [format "%.1f%% of the L-shaped core: cells and taps %.0f um2 and macros %.0f um2 over %.0f um2" \
+    $utilization $cell_area $macro_area $core_area]
+if {$open_area > 0} {
+    note utilization [format "%.1f%% of the area open to placement: cells and taps %.0f um2 over %.0f um2, the rows' %.0f um2 less hard blockages and macros with halos" \
+        [expr {100.0 * $cell_area / $open_area}] $cell_area $open_area $row_area]
+} else {
+    report utilization 0 "no area open to placement: [llength [$block getRows]] rows, $row_area um2"
+}
 
 # ----------------------------------------------------------------------------
 # Keep-outs
@@ -233,33 +295,77 @@ foreach inst $macros {
 report macro_edges [expr {[llength $edge_faults] == 0}] "30 um from the core edge or flush [join $edge_faults]"
 report macro_grid  [expr {[llength $grid_faults] == 0}] "origins on the 0.005 um grid [join $grid_faults]"
 
-# Every clocked sink within 2.6 mm Manhattan of the core clock pins
-set clock_box [[$block findBTerm sys78_clk] getBBox]
-set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
-set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
-set farthest 0
-set far_name ""
-foreach inst [$block getInsts] {
-    if {![$inst isPlaced]} {
-        continue
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The built trees must meet the route gate before routing starts: the clock
+# report runs on this DEF in a session of its own for each mode, on the
+# placement estimate, with the gate's limits in place of its targets.
+if {$stage eq "cts"} {
+    set limits_file flow/route_gate.limits
+    set clock_script scripts/clock_report.tcl
+    if {[info exists ::env(CLOCK_REPORT_CMD)] && $::env(CLOCK_REPORT_CMD) ne ""} {
+        set clock_command $::env(CLOCK_REPORT_CMD)
+    } else {
+        set clock_command [list [info nameofexecutable] -no_init -exit]
     }
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match clk* [[$iterm getMTerm] getName]]} {
-            continue
+    set gate [dict create]
+    if {[file readable $limits_file]} {
+        set channel [open $limits_file r]
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {^\s*(\w+)\s+([0-9.]+)\s*$} $line -> name value]} {
+                dict set gate $name $value
+            }
         }
-        if {[$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set box [$iterm getBBox]
-        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $clock_x) + abs(([$box yMin] + [$box yMax]) / 2 - $clock_y)}]
-        if {$distance > $farthest} {
-            set farthest $distance
-            set far_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        close $channel
+    }
+    if {![dict exists $gate insertion] || ![dict exists $gate core_skew] || ![file readable $clock_script]} {
+        report clock_tree 0 "no route gate limits in $limits_file or no $clock_script"
+    } else {
+        set ::env(CLOCK_DEF)    $::env(PLACED_DEF)
+        set ::env(CLOCK_SPEF)   ""
+        set ::env(CLOCK_LIMITS) $limits_file
+        foreach mode {stm16 stm4 shift} {
+            set ::env(CLOCK_MODE) $mode
+            set status [catch {exec {*}$clock_command $clock_script 2>@1} output]
+            set figures {}
+            set faults {}
+            set items 0
+            foreach line [split $output "\n"] {
+                if {[regexp {^(PASS|FAIL|INFO)\s+(insertion|skew) \S+ (\S+)\s+\S+ ([0-9.]+) ns} $line -> result kind tree value]} {
+                    lappend figures "$kind $tree $value"
+                } elseif {[regexp {^(PASS|FAIL)\s+(balance) shift.*spread ([0-9.]+)} $line -> result kind value]} {
+                    set tree ""
+                    lappend figures "balance $value"
+                } elseif {[regexp {^FAIL\s+(.*)$} $line -> text]} {
+                    lappend faults [regsub -all {\s+} $text " "]
+                    continue
+                } else {
+                    continue
+                }
+                if {$result ne "INFO"} {
+                    incr items
+                }
+                if {$result eq "FAIL"} {
+                    lappend faults [string trim "$kind $tree"]
+                }
+            }
+            set passed [expr {$status == 0 && [llength $faults] == 0 && $items >= 5}]
+            if {!$passed && [llength $faults] == 0} {
+                lappend faults "the clock report ended without its figures ([lindex [split [string trim $output] "\n"] end])"
+            }
+            set detail [format "%s on the estimate, limits %.2f ns insertion and %.2f ns core skew: %s" \
+                $mode [dict get $gate insertion] [dict get $gate core_skew] [join $figures ", "]]
+            if {[llength $faults] > 0} {
+                append detail "; failed: [join $faults ", "]"
+            }
+            report clock_tree $passed $detail
         }
     }
+} else {
+    note clock_tree "held at the clock tree stage (CHECK_STAGE cts)"
 }
-report clock_reach [expr {$farthest <= 2600 * $dbu}] \
-    [format "farthest clocked sink %.0f um from sys78_clk (%s), limit 2600 um" [expr {double($farthest) / $dbu}] $far_name]
 
 # ----------------------------------------------------------------------------
 # Pin sides
@@ -326,7 +432,7 @@ report pin_sides [expr {[llength $side_faults] == 0 && [llength $unplaced] == 0}
     "each interface on its edge or notch face [lrange $side_faults 0 7] [lrange $unplaced 0 7]"
 report pin_layers [expr {[llength $layer_faults] == 0}] "met2 and met3 [lrange $layer_faults 0 7]"
 
-# Line clocks near the reentrant corner, core clocks together at x = 1,500 um,
+# Line clocks near the reentrant corner, core clocks together at x = 2,190 um,
 # scan pins at the west end of the north edge
 set placement_faults {}
 foreach port {rx78_clk rx19_clk} {
@@ -338,7 +444,7 @@ foreach port {rx78_clk rx19_clk} {
 }
 foreach port {sys78_clk bp19_clk scan_clk} {
     set box [[$block findBTerm $port] getBBox]
-    if {abs(([$box xMin] + [$box xMax]) / 2 - 1500 * $dbu) > 50 * $dbu} {
+    if {abs(([$box xMin] + [$box xMax]) / 2 - 2190 * $dbu) > 50 * $dbu} {
         lappend placement_faults $port
     }
 }
@@ -348,7 +454,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 report pin_places [expr {[llength $placement_faults] == 0}] \
-    "line clocks within 100 um of the corner, core clocks at 1500 um, scan at the west end [lrange $placement_faults 0 7]"
+    "line clocks within 100 um of the corner, core clocks at 2190 um, scan at the west end [lrange $placement_faults 0 7]"
 
 # ----------------------------------------------------------------------------
 # Macro orientation

@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_delay_cell.tcl
-# Tree DEF with six delay cells ahead of the line tap
+# Tree DEF with six delay cells ahead of a line tap
 # ============================================================================
 
 read_lef $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
@@ -14,6 +14,13 @@ read_def $::env(CLOCK_DEF)
 # in shift mode, the balance between the trees
 set block [ord::get_db_block]
 set tap   [$block findInst line_tap]
+if {$tap eq "NULL"} {
+    set tap [$block findInst line_tap_1]
+}
+if {$tap eq "NULL"} {
+    puts "no line tap found"
+    exit 1
+}
 set input [$tap findITerm A]
 set net   [$input getNet]
 lassign [$tap getLocation] x y
