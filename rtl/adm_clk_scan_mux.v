@@ -20,7 +20,7 @@ module adm_clk_scan_mux #(
     genvar stage;
     generate
         for (stage = 0; stage < SCAN_DELAY_CELLS; stage = stage + 1) begin : g_scan_delay
-            sky130_fd_sc_hd__clkdlybuf4s50_1 u_delay (
+            sky130_fd_sc_hd__clkbuf_2 u_delay (
                 .A (scan_delayed[stage]),
                 .X (scan_delayed[stage+1])
             );
