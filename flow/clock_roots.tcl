@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_roots.tcl
-# Fences that hold each clock mux beside its pins
+# Fences for the clock muxes and the line domain
 # ============================================================================
 
 # The placer pulled the core and line muxes toward scan_mode, 500 um and
@@ -49,7 +49,7 @@ proc fence {name x0 y0 x1 y1 prefix} {
 
 set size [expr {100 * $dbu}]
 lassign [pin_centre sys78_clk] pin_x pin_y
-fence core_mux [expr {$pin_x - $size}] [expr {[$core yMax] - $size}] [expr {$pin_x + $size / 2}] [$core yMax] u_core_ck/*
+fence core_mux [expr {$pin_x - $size / 2}] [expr {[$core yMax] - 2 * $size / 5}] [expr {$pin_x + $size / 2}] [$core yMax] u_core_ck/*
 
 lassign [pin_centre reg_clk] pin_x pin_y
 fence reg_mux [expr {$pin_x - $size / 2}] [expr {[$core yMax] - $size}] [expr {$pin_x + $size}] [$core yMax] u_reg_ck/*
@@ -63,3 +63,17 @@ fence reg_mux [expr {$pin_x - $size / 2}] [expr {[$core yMax] - $size}] [expr {$
 set margin [expr {40 * $dbu}]
 fence line_mux $notch_x [expr {$notch_y + $margin}] [expr {$notch_x + 3 * $size / 2}] \
     [expr {$notch_y + $margin + 3 * $size / 2}] u_line_ck/*
+
+# ----------------------------------------------------------------------------
+# Framer and FIFO at the reentrant corner
+# ----------------------------------------------------------------------------
+
+# The placer drew the FIFO's words about 1.5 mm north toward their core-side
+# readers, and the line tree behind its corner mux then reached 3.9 ns in
+# shift. The framer and the FIFO keep to the strip that runs from the
+# channel east of the elastic stores along the notch's north face and under
+# the capture SRAMs, beside both faces of line pins.
+set width  [expr {700 * $dbu}]
+set height [expr {325 * $dbu}]
+fence line_domain [expr {$notch_x - 300 * $dbu}] $notch_y [expr {$notch_x + $width}] \
+    [expr {$notch_y + $height}] u_framer.*

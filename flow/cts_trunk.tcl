@@ -13,12 +13,14 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
 
-# One trunk buffer for up to 1.6 mm of branch. On double-width met3 and met4
-# one clkbuf_16 drove the 2.2 mm branch to the south arm with 1.08 ns of
-# slew at its far end, against the constraints' 1.0 ns, once the wires were
-# extracted with the kit's rules.
-set ::trunk_cell  sky130_fd_sc_hd__clkbuf_16
-set ::trunk_step  [expr {1600 * $dbu}]
+# The scan clock reaches the far muxes through clkinv_16 stages about
+# 0.6 mm apart, an even number of them behind one clkbuf_16 at the pin,
+# whose small input keeps the pin's load, and so the core tree in shift,
+# as it was. Three clkbuf_16 stages took 1.44 ns over the 2.3 mm to the
+# line mux on the sign-off's parasitics.
+set ::trunk_first_cell sky130_fd_sc_hd__clkbuf_16
+set ::trunk_cell  sky130_fd_sc_hd__clkinv_16
+set ::trunk_step  [expr {1200 * $dbu}]
 
 foreach point [[$block getDieAreaPolygon] getPoints] {
     lassign $point x y
@@ -65,17 +67,24 @@ proc clear_of_macros {x y} {
     return [list $x $y]
 }
 
-proc new_buffer {name x y input_net} {
+proc new_buffer {name x y input_net {master ""}} {
     set block [ord::get_db_block]
+    if {$master eq ""} {
+        set master $::trunk_cell
+    }
     lassign [clear_of_macros $x $y] x y
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_cell] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
     # A net never shares its driver's name, which the netlist readers refuse
     set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
-    [$inst findITerm X] connect $net
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
     return $inst
 }
 
@@ -105,11 +114,12 @@ proc build_trunk {name root_net loads tap_x tap_y stages} {
         set fraction [expr {double($stage) / $stages}]
         set x [expr {round($root_x + ($tap_x - $root_x) * $fraction)}]
         set y [expr {round($root_y + ($tap_y - $root_y) * $fraction)}]
-        set buffer [new_buffer "${name}_trunk_$stage" $x $y $net]
-        set net [output_net $buffer X]
+        set master [expr {$stage == 0 ? $::trunk_first_cell : $::trunk_cell}]
+        set buffer [new_buffer "${name}_trunk_$stage" $x $y $net $master]
+        set net [[$buffer findITerm [expr {$stage == 0 ? "X" : "Y"}]] getNet]
     }
     set tap [new_buffer $name $tap_x $tap_y $net]
-    set tap_net [output_net $tap X]
+    set tap_net [output_net $tap Y]
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect $tap_net
@@ -196,7 +206,7 @@ foreach port {sys78_clk bp19_clk rx78_clk rx19_clk reg_clk} {
 # ----------------------------------------------------------------------------
 
 # scan_clk runs from the north edge to the line mux at the corner, about
-# 1.6 mm, so the arms far from the pin get a trunk of their own.
+# 2.3 mm, so the arms far from the pin get a trunk of their own.
 set scan_net [[$block findBTerm scan_clk] getNet]
 lassign [root_location $scan_net] pin_x pin_y
 set index 0
@@ -209,7 +219,7 @@ foreach iterm [net_loads $scan_net] {
         set load_inst [$iterm getInst]
         set held [$load_inst isDoNotTouch]
         $load_inst setDoNotTouch 0
-        set stages [expr {int(ceil(double($length) / $::trunk_step))}]
+        set stages [expr {2 * int(ceil(double($length) / $::trunk_step))}]
         set scan_tap [build_trunk scan_arm_$index $scan_net [list $iterm] $x $y $stages]
         $load_inst setDoNotTouch $held
         incr index
@@ -224,7 +234,11 @@ global_connect
 create_ndr -name clock_trunk -spacing *2 -width *2
 foreach inst [$block getInsts] {
     if {[string match *_trunk_* [$inst getName]]} {
-        assign_ndr -ndr clock_trunk -net [[output_net $inst X] getName]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                assign_ndr -ndr clock_trunk -net [[$iterm getNet] getName]
+            }
+        }
         set_dont_touch [$inst getName]
     }
 }
