@@ -24,11 +24,11 @@ CELL_LEF         := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 MODE_SDC_FILES   := $(foreach mode,$(HANDOFF_MODES),constraints/adm_slice_$(mode).sdc) constraints/adm_slice_common.sdc
 HANDOFF_TEXT     := scripts/handoff/def_text.py
 
-# Extraction rules by corner: the kit's max and min rules for the slow and
-# fast corners, the platform's nominal rules for the typical one
+# Extraction rules by corner, as the sign-off takes them: the kit's max,
+# nominal and min rules for the slow, typical and fast corners
 RCX_DIR                       := $(PDK_ROOT)/sky130A/libs.tech/openlane
 RCX_RULES_ss_100C_1v60        := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
-RCX_RULES_tt_025C_1v80        := $(PLATFORM_DIR)/rcx_patterns.rules
+RCX_RULES_tt_025C_1v80        := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
 RCX_RULES_ff_n40C_1v95        := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 
 HANDOFF_COMMITTED := adm_slice.lef $(addsuffix .lib,$(HANDOFF_MODELS)) \
