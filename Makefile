@@ -67,7 +67,7 @@ endef
 
 .PHONY: all views synth floorplan place congestion cts grt route final check-floorplan \
         check-floorplan-negative check-floorplan-clock-negative ci-flow equivalence early clock-report \
-        clock-report-negative clock-stages \
+        clock-report-negative clock-stages port-table rc-fit correlation \
         timing-report picture layout-picture clean
 
 all: final
@@ -297,6 +297,31 @@ clock-report:
 	        | grep -E '^(PASS|FAIL|INFO)|clock_report' || status=1; \
 	done; \
 	exit $$status
+
+# Wire values of the estimates, fitted to a sign-off run's extraction
+rc-fit:
+	$(PIN) python3 scripts/rc_fit.py --def $(FINAL_DIR)/adm_slice.def \
+	    --spef slow=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
+	    --spef typical=$(SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef \
+	    --spef fast=$(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef \
+	    --platform $(PLATFORM_DIR)/setRC.tcl --output flow/set_rc.tcl
+
+# Clock and slack figures of the layout from the flow's estimates, its own
+# extraction and the sign-off's parasitics
+CORRELATION_DIR ?= $(BUILD)/correlation
+DESIGN_LABEL    ?= final layout
+
+correlation: $(STAMPS)/final.$(FINAL_HASH)
+	CTS_DEF=$(BUILD)/adm_slice_cts.def GRT_DEF=$(BUILD)/adm_slice_grt.def \
+	FINAL_DEF=$(FINAL_DIR)/adm_slice.def SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/parasitics \
+	VIEW_DIR=$(BUILD)/views PLATFORM_DIR=$(PLATFORM_DIR) JOBS=$(THREADS) \
+	REPORT_CMD="$(VIEWER_EXE) -no_init -exit" \
+	$(PIN) scripts/correlation.sh $(CORRELATION_DIR) "$(DESIGN_LABEL)"
+
+# First cell of every port and its distance from the pin
+port-table: $(STAMPS)/final.$(FINAL_HASH)
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEW_DIR=$(BUILD)/views PORT_DEF=$(FINAL_DIR)/adm_slice.def \
+	    $(VIEWER_CMD) scripts/port_table.tcl
 
 # Stage delays of the clock trees against the budget, one report per mode
 STAGES_TREES ?= core
