@@ -769,8 +769,9 @@ the capture SRAMs fill the east part. The regions are given below.
        about 150 um on the west side and in the channels, their read
        registers on the east side
    * - reentrant corner
-     - around (1,292, 1,175)
-     - line clock mux, framer, FIFO
+     - x 992 to 1,992, y 1,175 to 1,500
+     - line clock mux, framer and FIFO, held to this strip along the
+       notch's north face and under the capture SRAMs
    * - corner block
      - x 1,292 to 3,230, y 1,175 to 2,610
      - capture SRAMs side by side along the south side, overhead unit and
@@ -780,7 +781,17 @@ the capture SRAMs fill the east part. The regions are given below.
    * - south arm
      - x 1,292 to 3,230, y 0 to 1,175
      - instruction SRAMs stacked beside the notch, data SRAM and MCU east of
-       them, no clocked cell in the east part (section 13)
+       them, and the logic of the corner block that spills south
+
+No part of the L is kept free of cells. The placer spreads the logic over
+the whole L by its connections, at a target density of 50%, and only the
+clock roots and the line domain are held to inclusive fences, which other
+cells may share. The core mux stands within a 100 x 40 um box below its
+pins and the reg root below reg_clk. The line mux stands within 150 um of
+the reentrant corner, and the framer's and FIFO's flops keep to the strip
+given for the reentrant corner above. Without that fence the placer drew
+the FIFO's words about 1.5 mm north toward their core-side readers, far
+from the line mux, and the line tree took 3.9 ns in shift.
 
 The west arm is 1,292 um wide and 1,435 um tall. The store array with its
 150 um write strip and a 100 um channel needs 150 + 2 x 455.3 + 100 = 1,161
@@ -805,17 +816,26 @@ The line pins are on the notch faces and are placed by explicit location,
 because the pin placer keeps to the bounding box. line_data[31:16] and
 rx78_clk are on the north face and line_data[15:0], rx19_clk and line_los on
 the east face, with both clocks 40 um from the reentrant corner. The drop bus
-leaves the upper part of the east edge. The core clock pins (sys78_clk,
-bp19_clk, scan_clk) sit together on the north edge at about x = 1,500 um with
-the core mux below them, followed by the resets, reg_clk and the host port.
-The scan control and data pins are at the west end of the north edge.
-Every data port meets a buffer or an inverter as its first cell, and each
-scan output leaves through its scan_mode gate and a buffer placed beside its
-pin. Each clock port meets the arm gate of its mux directly, so that no
-buffer adds to the insertion delay. Repair places and rebuffers the other
-ports' first cells with the logic, so on layout R16 that cell stands more
-than 60 um from the pin at 123 data ports, up to 752 um, and is a hold delay
-cell at 14 line inputs.
+leaves the east edge north of the capture SRAMs, from 140 um below the
+northeast corner down at an 11.5 um pitch, so no macro stands between a drop
+pin and its register.
+
+The core clock pins (bp19_clk, sys78_clk, scan_clk) and reg_clk sit together
+on the north edge at about x = 2,190 um, where the farthest corners of both
+arms lie at the same distance, 3.64 mm. The resets are just west of them, and
+the host port follows east of reg_clk. The core mux and the reg root stand
+below their pins. The scan control and data pins are at the west end of the
+north edge.
+
+Every data port, that is every port but the six clock inputs, meets one
+buf_4 placed within 50 um of its pin. The buffer and the net between it and
+the pin are held against repair, so hold and setup are repaired behind the
+buffer, and the implementation constraints time the shift-mode relations
+of the line inputs, the host port and the drop bus against scan_clk for that
+repair. Each clock port meets the arm gate of its mux directly, so that no
+buffer adds to the insertion delay. scripts/port_table.tcl lists every
+port's first cell and its distance from the pin, and fails on a data port
+whose first cell is not a buffer or lies more than 50 um away.
 
 12.4 Size
 ---------
