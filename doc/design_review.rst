@@ -235,7 +235,83 @@ are fixed in the RTL, and each is shown by a passing run.
        mutant that removes the changed qualifier is caught by the workload
        run.
 
-4. Results
+4. Review of the routed layouts
+===============================
+
+R-14 and R-19 come from reading the routed layouts of release 1.0. The clock
+section of the specification was then rewritten, and R-15 to R-18 come from
+a further reading of that section against the budgets. Their figures are
+from layout R23 on the sign-off's parasitics.
+
+.. list-table:: Findings on the routed layouts
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by, result
+   * - R-14
+     - R16's core tree reaches 4.76 ns with 0.72 ns of skew. Its trunk
+       ended at three taps of up to 6,000 sinks with six to seven builder
+       levels below, the flow's wires carried less capacitance than the
+       sign-off extracts, and the reach keep-outs took 22% of the L.
+     - high
+     - Fixed. Estimates, repairs and reports use wire values fitted to the
+       sign-off's extraction, the clock script builds a branching clkinv
+       trunk to 64 taps with one level below each, the core clocks sit at
+       x = 2,190 um and the keep-outs are gone.
+     - correlation table (runs/correlation.rst), stage table
+       (runs/clock_stages.rst) and clock report in every mode. Pass: core
+       3.302, 3.350 and 3.405 ns with 0.555 ns of skew. The route gate at
+       the tree stage (3.3 ns) was missed at 3.36 to 3.48 ns and stands
+       open.
+   * - R-15
+     - A 1 mm clkinv_16 stage meets 0.35 to 0.42 pF on the sign-off's
+       parasitics, so the trunk priced at 0.3 ns/mm came to 3.6 to 3.95 ns.
+     - high
+     - Fixed. The trunk is priced at 0.45 ns/mm, and the mux merges its arms
+       in nand2 and nand3 cells.
+     - stage table. The mux takes 0.470 ns from the pin (R16: 0.642 ns)
+       against 0.42 ns, and the trunk with the tap 1.854 ns against
+       1.68 ns, both derated budgets; the total meets 3.5 ns.
+   * - R-16
+     - The first amended budget had no tap row and priced two levels below
+       a tap at 0.35 ns each, where R16 measured 0.4 to 0.55 ns a stage.
+     - high
+     - Fixed. The tap is the trunk's last stage, one clkbuf_16 level lies
+       below it, and the leaf is priced at 0.50 ns.
+     - stage table. Level 0.564 ns with one balance cell, leaf 0.414 ns.
+   * - R-17
+     - A clkbuf_8 leaf with 24 flops gives about 180 ps of clock-pin slew at
+       the typical corner against 150 ps.
+     - medium
+     - Fixed. A leaf buffer is sized by its load and is a clkbuf_16 above
+       40 fF, and a clock gate copy drives at most 8 flops.
+     - sign-off clocks, clock-pin slew at the typical corner.
+   * - R-18
+     - A faster core tree moves the shift balance, and line input hold at
+       the fast corner, +0.058 ns on R16, could go negative, since the
+       implementation constraints did not time the shift-mode ports.
+     - high
+     - Fixed. The implementation constraints time the shift relations of
+       the line inputs, the host port and the drop bus once the trees are
+       built, and the scan arms balance the trees.
+     - sign-off slack (hold in shift at the fast corner) and the clock
+       report's shift spread. Pass on R23: spread 0.918 ns, no hold slack
+       negative.
+   * - R-19
+     - On R16 the first cell of 123 data ports stands 60 to 752 um from its
+       pin, 14 line inputs meet a hold delay cell first, and 23 drop pins
+       face a capture SRAM.
+     - medium
+     - Fixed. A held buf_4 stands within 50 um of every data pin, and the
+       drop pins sit north of the capture SRAMs.
+     - port table (runs/port_table.rst) and the sign-off's port check.
+       Pass: every data port meets one buf_4 10.5 to 12.4 um from its pin.
+
+5. Results
 ==========
 
 The results of the release run behind the last column are summarized below.

@@ -894,76 +894,94 @@ the clock tree, repair and finishing add, by kind.
 13. Clock trees
 ===============
 
-The core tree must reach every flop and SRAM clock pin within 3.5 ns of its
-pin, at the slow corner (ss, 1.60 V, 100 C) with 5% derate, in every mode. The
-planning budget below is taken from the kit's ss_100C_1v60 Liberty.
+Every tree must reach every flop and SRAM clock pin within 3.5 ns of its
+clock pin, at the slow corner (ss, 1.60 V, 100 C) with 5% derate, in every
+mode, with skew under 0.6 ns on the core tree and 0.5 ns on the line tree.
+Every figure below is measured on the sign-off's slow-corner parasitics, and
+the flow's estimates use wire values fitted to the same extraction
+(runs/correlation.rst).
 
-================================================================  ===========
-Stage                                                             Slow corner
-================================================================  ===========
-pin buffer (clkbuf_16)                                            0.24 ns
-glitch-free mux (arm gate and or3_4)                              0.69 ns
-trunk, 2.6 mm at 0.52 ns/mm, clkbuf_16 about every 1 mm           1.35 ns
-tap driver (clkbuf_16, up to 0.35 pF)                             0.55 ns
-leaf, a functional clock gate or clkbuf_8 driving up to 24 flops  0.45 ns
-total                                                             3.28 ns
-with 5% derate                                                    3.44 ns
-================================================================  ===========
+13.1 Structure
+--------------
 
-The 60 ps left over allow no longer trunk, so every clocked sink must lie
-within 2.6 mm Manhattan distance of the core clock pins. In core coordinates
-that is abs(x - 1,500) + (2,610 - y) <= 2,600 um. Two corners fall outside.
-In the south arm it is every point with x - y > 1,490 um, which is the east
-part of the arm, and the triangle x + y < 1,510 um at the arm's southwest
-corner. In the west arm it is the same triangle at its southwest corner. The
-layout keeps every cell out of these corners with a 50 um margin, which also
-takes a band along the south edge of the south arm, and the macros are placed
-and turned so that their clock pins stay inside. Strips along the SRAM
-output edges are left open for the unclocked buffers of those pins.
+Each tree is built from its mux by the project's clock script in five kinds
+of stage.
 
-The budget above counts one tap and one leaf below the trunk. It leaves out
-the distribution between them: a tap in the corner block serves about 6,000
-sinks, and the tree below it needs four to five more stages of 0.4 to
-0.55 ns each at the slow corner. The core tree therefore misses the 3.5 ns
-limit, as given in the measurements below.
+=========  ====================================================================
+Stage      Cells
+=========  ====================================================================
+mux        nand2_4 arm gates and a nand3_4 merge (nand2_4 in the reg root)
+trunk      clkinv stages from the mux to the taps, split 2, 4 and 8 ways at
+           branch points, one inverter for each branch; each inverter takes
+           the smallest of clkinv_4, _8 and _16 that drives its load at an
+           effort of at most 8
+tap        the trunk's last stage, a clkinv driving up to about a dozen
+           level buffers
+level      one clkbuf_16 over up to 12 leaves within 400 um
+leaf       a clkbuf_4, _8 or _16 with at most 24 flops within 120 um, sized
+           by its load, or a functional clock gate copy with at most 8 flops
+           within 80 um
+=========  ====================================================================
 
-The trunk is built by the project's clock script from the core mux to taps
-in the west arm, the corner block and the south arm, with one clkbuf_16
-stage for each 1.6 mm of each branch, so the 2.2 mm south branch has two. A
-functional clock gate is a leaf. The largest gate cell, sdlclkp_4, reaches
-the 150 ps clock-pin slew limit at the typical corner with about 48 fF, so a
-gate drives at most 8 flops within an 80 um half-perimeter. A gate with more
-flops, or flops spread further, is copied before the tree is built, one copy
-for each local group of flops, on the same clock, enable and scan enable.
-The tree builder works below the taps with at most 24 sinks a leaf buffer,
-and a tap whose sinks arrive early gets delay cells ahead of it. SRAM clock
-pins are balanced to the flops.
+The core tree has 64 taps and four inversions from the merge to the leaves,
+the line and reg trees two taps each. The script builds the trees after
+the tree builder's own step, which sees only the short nets of the mux arm
+flops, because that step first copies every clock inverter out to its loads.
+A tap whose sinks come early gets clkbuf_2 cells ahead of it until its
+latest sink meets the tree's latest, and the level buffers are then balanced
+the same way. Trunk and tap nets run at double width and spacing on met3 and
+met4, and every tree cell is held against repair.
 
-Skew must stay under 0.6 ns on the core tree and 0.5 ns on the line tree in
-each mode. The line tree stays inside the reentrant corner, with one tap and
-the leaves below its mux. The routed trees of layout R16 measure as given
-below, on the sign-off's slow-corner parasitics with 5% derate.
+scan_clk reaches the line mux, about 2.3 mm away, through a clkbuf_16 at the
+pin and four clkinv_16 stages about 0.5 mm apart. The line arm has no delay
+cell, and the reg root's scan arm has one clkbuf_2, so that in shift the
+three trees' mean arrivals lie within 1.0 ns of each other.
+
+13.2 Stages
+-----------
+
+The table below sets the core tree's latest path in stm16 against the
+planned budget. The budget is derated by 5% where it is compared.
+
+==========================  =======  ==============  ========  ========
+Stage                       Cells    Budget (5%)     R16       R23
+==========================  =======  ==============  ========  ========
+pin and mux                 2        0.40 (0.42) ns  0.642 ns  0.470 ns
+trunk to the taps           4        1.60 (1.68) ns  0.881 ns  1.854 ns
+levels below a tap          1        0.45 (0.47) ns  2.838 ns  0.564 ns
+leaf and sink wire          1        0.50 (0.53) ns  0.400 ns  0.414 ns
+total                                2.95 (3.10) ns  4.760 ns  3.302 ns
+==========================  =======  ==============  ========  ========
+
+R16 had two trunk stages to three taps, so its trunk row is short and six
+builder levels sit below the tap. On R23 the trunk row includes the tap and
+the latest path's level row a balance cell (0.26 ns), so the stages miss
+their own budgets by 0.05 to 0.17 ns and the total by 0.20 ns, while the
+path stays inside 3.5 ns. runs/clock_stages.rst gives every stage of both
+layouts and all three modes.
+
+13.3 Measurements
+-----------------
+
+The routed trees of layout R23 measure as given below.
 
 =====  ==============  =========  ==============  =========  =============
 Mode   Core insertion  Core skew  Line insertion  Line skew  Reg insertion
 =====  ==============  =========  ==============  =========  =============
-stm16  4.76 ns         0.72 ns    2.59 ns         0.21 ns    2.92 ns
-stm4   4.79 ns         0.72 ns    2.55 ns         0.21 ns    2.92 ns
-shift  4.76 ns         0.72 ns    4.10 ns         0.21 ns    3.83 ns
+stm16  3.302 ns        0.555 ns   2.279 ns        0.342 ns   1.965 ns
+stm4   3.350 ns        0.555 ns   2.284 ns        0.342 ns   1.965 ns
+shift  3.405 ns        0.555 ns   3.300 ns        0.342 ns   2.273 ns
 =====  ==============  =========  ==============  =========  =============
 
-The core tree misses its insertion and skew limits, and so do the line and
-reg trees' insertion in shift mode. The worst clock-pin slew of R16 is 138 ps
-at the typical corner, 98 ps at the fast corner and 237 ps at the slow
-corner.
+In shift the mean arrivals are 3.103 ns (core), 3.104 ns (line) and 2.185 ns
+(reg), a spread of 0.918 ns. The implementation constraints time the shift
+relations of the line inputs, the host port and the drop bus, so that hold
+repair holds those inputs behind the later trees.
 
-In shift mode scan_clk reaches all three trees, and they must be balanced to
-within 1.0 ns of each other so that the port registers of scan_clk stay near
-their mean arrival. The line and reg roots' scan arms carry one
-clkdlybuf4s50_1 each (SCAN_DELAY_CELLS = 1). R16 gives mean arrivals of
-4.33 ns (core), 4.03 ns (line) and 3.75 ns (reg), a spread of 0.59 ns. With
-two cells on the reg arm, R14 had the reg tree 0.64 ns after the core tree in
-shift, and a register-port input kept only 11 ps of hold at the fast corner.
+At the tree stage, before routing, the flow's estimate of R23 read 3.36 to
+3.48 ns on the core tree with 0.39 ns of skew and 3.59 ns on the line tree in
+shift. The flow's route gate asks for 3.3 ns and 0.5 ns there, so that item
+stands open although the routed trees meet every limit.
 
 The binding paths at 77.76 MHz are expected to be the MCU's execute stage, the
 STS-48c position loop, the interchanger's 48-to-1 byte select and the SRAM

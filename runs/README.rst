@@ -371,6 +371,55 @@ after the global route's repair. DRC is the router's count at the end.
      - not read
      - 0
      - not read
+   * - R20
+     - new pins, no keep-outs, held port buffers, nand muxes, project clock
+       script (``clock_distribution.rst``)
+     - global route
+     - +1.51
+     - 0
+     - +0.15
+     - not read
+     - 
+     - not read
+   * - R21
+     - R20 without the line mux's scan delay cell, taps and levels balanced
+     - GDS, sign-off parasitics, slack, clocks and electrical
+     - +1.334 (sign-off)
+     - 0
+     - +0.110 (sign-off)
+     - not read
+     - 0
+     - not read
+   * - R22
+     - R21 with the framer and FIFO fenced at the corner and a clkinv scan
+       arm to the line mux
+     - GDS, tree-stage clock report
+     - +0.85
+     - 0
+     - +0.10
+     - not read
+     - 0
+     - not read
+   * - R23
+     - R22 with a clkbuf_2 reg scan delay, a clkbuf_16 at the scan pin and
+       a smaller core mux fence
+     - GDS, sign-off parasitics, slack, clocks and electrical, release
+     - +1.305 (sign-off)
+     - 0
+     - +0.102 (sign-off)
+     - 264
+     - 0
+     - 44.3%
+   * - R24
+     - R23 with a clkdlybuf4s15_1 reg scan delay and a clkinv_8 at the scan
+       pin
+     - GDS, tree-stage clock report
+     - +0.97
+     - 0
+     - +0.07
+     - 530
+     - 0
+     - not read
 
 Utilization is at placement over the drawn L, and for R13 over its final
 cells, taps and macros without fillers. R3's hold figure is the extracted
@@ -380,7 +429,10 @@ hand-off, and ``signoff_r14.rst`` records its whole sign-off. R16 is release
 1.0: ``release.rst`` records its sign-off from a clean checkout, and R17 to
 R19 were attempts on it that were not taken (``clock_closure.rst``,
 ``port_buffers.rst``). From R15 on, the WNS and hold columns are the
-sign-off's figures on its own parasitics.
+sign-off's figures on its own parasitics where a sign-off run is named, and
+the router's extraction otherwise. R20 to R24 build the new clock
+distribution (``clock_distribution.rst``); R23 is release 1.1, and R24, whose
+tree-stage estimate read 3.60 ns on the core tree in shift, was not taken.
 
 3.3 Checks on R13
 -----------------
@@ -474,6 +526,14 @@ Each run that decided something has its own record:
 * ``hold_shift.rst``: R14 and R16, hold in shift.
 * ``array_reads.rst``: the interchanger's reads past array ends and the
   strict equivalence.
-* ``release.rst``: release 1.0, the sign-off of R16 from a clean checkout.
+* ``release.rst``: release 1.0, the sign-off of R16 from a clean checkout,
+  and release 1.1, the sign-off of R23.
+* ``correlation.rst``: the flow's estimates and extraction against the
+  sign-off's parasitics, on R16 and R23.
+* ``clock_stages.rst``: the core tree's stages on R16 and R23 against the
+  budget.
+* ``clock_distribution.rst``: R20 to R24, the distributions tried and the
+  line and reg trees in shift.
+* ``port_table.rst``: every port's first cell on R16 and R23.
 * ``mutants.rst``: the surviving mutants of R14 and the release, and their
   tests.
