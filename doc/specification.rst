@@ -847,6 +847,10 @@ apart. The planned size
 is corrected to these measured figures, and they are given below with the
 first estimate. INTERPRETERS moves them by less than 1% (section 1), because
 the state is held for every timeslot whatever the number of instances.
+Release 1.1's layout R23 has 53,539 synthesized standard cells, the same
+16,365 flops and 72,641 placed logic cells. Its clock trees, their balance
+cells and the held port buffers account for most of the change, and the
+tables at the end of this section are taken from R23.
 
 =========================  ==========  ================================
 Item                       Estimate    Planned size, measured on R16
