@@ -746,8 +746,10 @@ macros                                              (L - macros)
 ==================================================  ============
 
 At 45% this gives L = 6.911 mm2. The notch keeps 40% of the width and 45% of
-the height, and the box keeps an aspect ratio of 1.238. The placed design of
-the last routed run reads 43.8%.
+the height, and the box keeps an aspect ratio of 1.238. Layout R23 reads
+44.3% after placement and 45.6% once the clock trees are built. With no
+keep-outs the area open to placement is the rows less the macros and their
+halos, 4.56 mm2, and the placed cells and taps fill 20.2% of it.
 
 12.2 Regions
 ------------
