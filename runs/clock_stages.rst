@@ -174,7 +174,75 @@ stages. The RTL therefore builds the same AND-OR from nand2_4 arm gates and
 a nand3_4 merge, which take two inverting stages. The reg tree's mux2_4
 (0.301 ns) is replaced the same way by nand2 arm gates and a nand2 merge.
 
-4. Not checked
+4. R23
+======
+
+``make clock-stages`` on R23's routed DEF with the sign-off's slow-corner
+parasitics of the partial sign-off run gives the core tree's latest path in
+stm16 as below (``u_mcu.u_regfile.g_reg[18].data[31]``, the same sink in
+every mode)::
+
+    core latest sink u_mcu.u_regfile.g_reg\[18\].data\[31\]$_DFF_P_/CLK
+      stage        cell                                         master           fanout  load fF  slew ns delay ns  arrival
+      pin          sys78_clk                                    port                  2     12.1    0.075    0.051    0.051
+      arm          u_core_ck/u_gate_a                           nand2_4               1      8.9    0.075    0.092    0.143
+                   note: no parasitics on u_core_ck/_10_
+      merge        u_core_ck/u_merge                            nand3_4               2     81.7    0.063    0.327    0.470
+      trunk 1      core_trunk_0_2                               clkinv_16             4    331.9    0.424    0.436    0.907
+      trunk 2      core_trunk_1_5                               clkinv_16             8    481.6    0.380    0.537    1.444
+      trunk 3      core_trunk_2_38                              clkinv_4              1     68.3    0.564    0.614    2.058
+      tap          core_tap_38                                  clkinv_8              6     83.7    0.281    0.267    2.325
+      level 1      core_level_261_delay_316                     clkbuf_2              1      8.7    0.168    0.264    2.589
+      level 2      core_level_261                               clkbuf_16            10     63.3    0.091    0.300    2.889
+      leaf         u_mcu.u_regfile.g_reg[18].u_gate.u_cell_copy_6 sdlclkp_4             8     24.9    0.125    0.413    3.301
+      sink wire    u_mcu.u_regfile.g_reg\[18\].data\[31\]$_DFF_P_/CLK sdfxtp_1              -        -    0.150    0.001    3.302
+
+The budget rows of the three modes are given below. Only the mux row differs
+between modes, since the trees below the merge are shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Budget (derated)
+     - stm16
+     - stm4
+     - shift
+   * - pin and mux
+     - 0.42
+     - 0.470
+     - 0.518
+     - 0.573
+   * - trunk with the tap
+     - 1.68
+     - 1.854
+     - 1.854
+     - 1.854
+   * - level with its balance cell
+     - 0.47
+     - 0.564
+     - 0.564
+     - 0.564
+   * - leaf and sink wire
+     - 0.525
+     - 0.414
+     - 0.414
+     - 0.414
+   * - total
+     - 3.098
+     - 3.302
+     - 3.350
+     - 3.405
+
+The trunk is 0.17 ns over its budget and the level 0.09 ns, so the total
+misses the planned 3.10 ns by 0.20 to 0.31 ns but meets the 3.5 ns limit.
+The second trunk stage drives eight inverters and 482 fF (0.537 ns), and the
+third, sized down to clkinv_4 for its light load, takes 0.614 ns behind that
+stage's 0.56 ns slew. The line tree's latest path in shift is 3.300 ns, of
+which the scan arm from the pin to the line mux takes 1.31 ns; the reg tree
+reaches 2.273 ns in shift.
+
+5. Not checked
 ==============
 
 The session does not match the sign-off's parasitics of the net from each
@@ -182,5 +250,4 @@ arm gate to its merge (``u_core_ck/_10_`` in stm16, ``_09_`` in stm4,
 ``_11_`` in shift), nor some other nets inside the muxes, and the script
 marks these nets in its table. The core net carries 0.9 fF of extracted
 wire against 2.5 fF of pin load, so the arm gate figures are a few
-picoseconds low. The new
-layout was not measured here.
+picoseconds low.
