@@ -42,10 +42,11 @@ The findings and their fixes are given below.
        budget is redone with every level (3.28 ns, 3.44 ns derated), every
        clocked sink lies within 2.6 mm of the pins, and the clock gates are
        the leaf level.
-     - Clock report in every mode. Not met: the core tree reaches 4.76 ns
-       and has 0.72 ns of skew; the line tree passes (2.59 ns, 0.21 ns). The
-       budget left out the stages below the taps (specification, section
-       13), and the item stands open.
+     - Clock report in every mode, on the sign-off's parasitics. Met on
+       R23 with the distribution of R-14 (core 3.302 to 3.405 ns, skew
+       0.555 ns, line 2.279 to 3.300 ns, reg 1.965 to 2.273 ns); R16 had
+       missed it with 4.76 ns and 0.72 ns, because the budget left out the
+       stages below the taps.
    * - R-2
      - bp19_clk stops while selected. The core stops, a host read of a core
        address never gets reg_ack, and the arm cannot be switched away
@@ -88,7 +89,7 @@ The findings and their fixes are given below.
      - The L-shaped core is sized with taps and buffers in the sum, and the
        sum was taken again from a placed trial of the full RTL, which gave
        6.91 mm2.
-     - Floorplan check. Pass, 43.8% after placement.
+     - Floorplan check. Pass, 44.3% after placement on R23.
    * - R-7
      - A slice at 2.9% drop from its own feeds passes its check, while any
        drop in the die's grid puts the cells over the 3% of the requirement.
