@@ -135,11 +135,26 @@ foreach net [$block getNets] {
     }
 }
 
+# Flat names hold slashes of their own, so a SPEF is read with the divider
+# that its header names, a bar in the sign-off's files
+proc read_flat_spef {path} {
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $path] 1]
+    sta::set_path_divider $divider
+    read_spef $path
+    sta::set_path_divider /
+}
+
+# The extractor writes a slash divider without escaping the slashes in flat
+# names, so its header is changed to a bar before the file is read
+proc mark_flat_spef {path} {
+    exec sed -i {1,20s/^\*DIVIDER \/$/*DIVIDER |/} $path
+}
+
 # The extraction reaches the timer only through a SPEF file, which is
 # written to a scratch file and read back.
 if {$spef ne ""} {
     set parasitics "SPEF $spef"
-    read_spef $spef
+    read_flat_spef $spef
 } elseif {$routed} {
     set parasitics "extracted, [file tail $rules]"
     foreach {cut ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
@@ -150,7 +165,8 @@ if {$spef ne ""} {
     set scratch [file tempfile extracted clock_report.spef]
     close $scratch
     write_spef $extracted
-    read_spef $extracted
+    mark_flat_spef $extracted
+    read_flat_spef $extracted
     file delete $extracted
 } elseif {$global} {
     # Guides read from a file give no estimate, so the session routes anew

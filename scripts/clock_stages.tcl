@@ -111,7 +111,11 @@ set_propagated_clock [all_clocks]
 set rc_corner slow
 source flow/set_rc.tcl
 if {$spef ne ""} {
+    # Flat names hold slashes of their own, so the SPEF is read with the
+    # divider that its header names, a bar in the sign-off's files
+    sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
     read_spef $spef
+    sta::set_path_divider /
     set parasitics "read from [file tail $spef]"
 } else {
     estimate_parasitics -placement

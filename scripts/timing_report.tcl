@@ -47,10 +47,25 @@ foreach net [[ord::get_db_block] getNets] {
 set rc_corner $corner
 source flow/set_rc.tcl
 
+# Flat names hold slashes of their own, so a SPEF is read with the divider
+# that its header names, a bar in the sign-off's files
+proc read_flat_spef {path} {
+    set divider [lindex [exec grep -m1 {^\*DIVIDER} $path] 1]
+    sta::set_path_divider $divider
+    read_spef $path
+    sta::set_path_divider /
+}
+
+# The extractor writes a slash divider without escaping the slashes in flat
+# names, so its header is changed to a bar before the file is read
+proc mark_flat_spef {path} {
+    exec sed -i {1,20s/^\*DIVIDER \/$/*DIVIDER |/} $path
+}
+
 # The extraction reaches the timer only through the SPEF file it writes
 if {$spef ne "" && [file readable $spef]} {
     set parasitics "SPEF $spef"
-    read_spef $spef
+    read_flat_spef $spef
 } elseif {$routed && $spef ne ""} {
     set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rule_sets $corner].calibre
     set parasitics "extracted, [file tail $rules]"
@@ -60,7 +75,8 @@ if {$spef ne "" && [file readable $spef]} {
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $rules
     write_spef $spef
-    read_spef $spef
+    mark_flat_spef $spef
+    read_flat_spef $spef
 } elseif {$routed} {
     puts "timing_report: a routed layout needs TIMING_SPEF, to read or to write"
     exit 1
