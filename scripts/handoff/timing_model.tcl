@@ -28,8 +28,37 @@ sta::set_path_divider |
 read_spef $::env(MODEL_SPEF)
 sta::set_path_divider /
 
+# The model is read at the top with the top's own drivers on its pins, so
+# the mode's constraints are read from a copy without the driving cell of
+# the ports: with it, the cell's delay would count into every arc and every
+# clock arrival, the clock ports' included, and the top would read hold from
+# the slice about one buffer better than flat timing does.
+set sdc_copy $work_dir/sdc_${mode}_$corner
+file mkdir $sdc_copy
+set dropped 0
+foreach name [list adm_slice_$mode.sdc adm_slice_common.sdc] {
+    set stream [open constraints/$name]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^\s*set_driving_cell\s} $line]} {
+            incr dropped
+        } else {
+            lappend kept $line
+        }
+    }
+    set stream [open $sdc_copy/$name w]
+    puts -nonewline $stream [join $kept "\n"]
+    close $stream
+}
+if {$dropped != 1} {
+    puts "timing_model: expected one set_driving_cell line in the constraints of $mode, found $dropped"
+    exit 1
+}
+
 set ::clock_tree_built 1
-read_sdc constraints/adm_slice_$mode.sdc
+read_sdc $sdc_copy/adm_slice_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
