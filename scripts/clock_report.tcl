@@ -185,6 +185,32 @@ report info parasitics $parasitics
 # the arrival queries below then crash on
 report_worst_slack -max
 
+# Every clock net must carry its wire. Drivers without parasitics are
+# otherwise only unread outputs.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    report 0 parasitics "no annotation report"
+    finish
+}
+set bare_clock {}
+set unread 0
+foreach line [lrange [split $annotation "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        incr unread
+    } elseif {[llength [get_property $pin clocks]] > 0} {
+        lappend bare_clock $name
+    }
+}
+report [expr {[llength $bare_clock] == 0 && $unread == 0}] parasitics \
+    "$unannotated drivers without parasitics, [llength $bare_clock] of them on clock nets [lrange $bare_clock 0 4], $unread not found"
+
 # ----------------------------------------------------------------------------
 # Sinks of each tree
 # ----------------------------------------------------------------------------
