@@ -17,7 +17,7 @@ set ::tree_delay_index 0
 if {![info exists ::tree_level_items]} { set ::tree_level_items 12 }
 if {![info exists ::tree_level_spread]} { set ::tree_level_spread 400 }
 if {![info exists ::tree_sizing]} { set ::tree_sizing 1 }
-if {![info exists ::tree_leaf_sizes]} { set ::tree_leaf_sizes {4 20 8 40 16 1e9} }
+if {![info exists ::tree_leaf_sizes]} { set ::tree_leaf_sizes {4 15 8 30 16 1e9} }
 if {![info exists ::tree_level_sizes]} { set ::tree_level_sizes {} }
 
 # ----------------------------------------------------------------------------
@@ -274,7 +274,11 @@ proc net_load {net} {
 
 # Each trunk inverter, from the taps up, takes the smallest size that
 # drives its load at an effort of at most 8, so that a stage with a light
-# load does not slow the stage above it with a large input.
+# load does not slow the stage above it with a large input. In the line
+# and reg trees the stages above the taps take at least a clkinv_8, which
+# took 0.2 ns off the line tree in shift. In the core tree eight of them
+# hang on each stage above, and the larger inputs slowed that stage more
+# than they gained.
 proc size_trunk {prefix} {
     set block [ord::get_db_block]
     set resized 0
@@ -285,7 +289,8 @@ proc size_trunk {prefix} {
                 continue
             }
             set load [net_load [[$inst findITerm Y] getNet]]
-            foreach size {4 8 16} {
+            set sizes [expr {$prefix ne "core" && [string match "${prefix}_trunk_*" [$inst getName]] ? {8 16} : {4 8 16}}]
+            foreach size $sizes {
                 set master sky130_fd_sc_hd__clkinv_$size
                 if {$load <= 8 * [dict get $::tree_pin_cap $master] || $size == 16} {
                     break

@@ -14,7 +14,7 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 
 set block [ord::get_db_block]
 set tree_cells {}
-foreach {prefix root fanouts} {core u_core_ck/u_merge {2 4 8} line u_line_ck/u_merge {2} reg u_reg_ck/u_select {2}} {
+foreach {prefix root fanouts} {core u_core_ck/u_merge {2 4 8} line u_line_ck/u_merge {4} reg u_reg_ck/u_select {2}} {
     set root_net [[[$block findInst $root] findITerm Y] getNet]
     lappend tree_cells {*}[build_clock_tree $prefix $root_net $fanouts]
 }
@@ -27,7 +27,11 @@ if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
 }
 foreach inst $tree_cells {
     if {[regexp {_(trunk|tap)_} [$inst getName]]} {
-        assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                assign_ndr -ndr clock_trunk -net [[$iterm getNet] getName]
+            }
+        }
     }
 }
 global_connect
@@ -39,7 +43,11 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_PATH)
 set_propagated_clock [all_clocks]
-foreach {prefix kind window} {core tap 0.05 core level 0.1 line tap 0.05 reg tap 0.05} {
+# A level gets delay cells only where it comes 0.2 ns or more before the
+# tree's latest sink. On the sign-off's parasitics a delay cell took about
+# 0.28 ns where the estimate gave 0.19, and a level raised close to the
+# target then became the tree's latest sink.
+foreach {prefix kind window} {core tap 0.05 core level 0.2 line tap 0.05 reg tap 0.05} {
     balance_taps $prefix $kind $window
 }
 foreach inst [$block getInsts] {

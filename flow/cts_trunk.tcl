@@ -13,14 +13,14 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
 
-# The scan clock reaches the far muxes through clkinv_16 stages about
-# 0.6 mm apart, an even number of them behind one clkbuf_16 at the pin,
-# whose small input keeps the pin's load, and so the core tree in shift,
-# as it was. Three clkbuf_16 stages took 1.44 ns over the 2.3 mm to the
-# line mux on the sign-off's parasitics.
+# The scan clock reaches the far muxes through one clkbuf_16 at the pin,
+# whose small input keeps the pin's load, and so the core tree in shift, as
+# it was, then clkinv_16 stages, an even number of them for each 2.4 mm of
+# distance. At 0.6 mm apart, four stages took 1.30 ns over the 2.0 mm to the
+# line mux; two stages 1.0 mm apart take about 1.17 ns.
 set ::trunk_first_cell sky130_fd_sc_hd__clkbuf_16
 set ::trunk_cell  sky130_fd_sc_hd__clkinv_16
-set ::trunk_step  [expr {1200 * $dbu}]
+set ::trunk_step  [expr {2400 * $dbu}]
 
 foreach point [[$block getDieAreaPolygon] getPoints] {
     lassign $point x y
@@ -223,6 +223,19 @@ foreach iterm [net_loads $scan_net] {
         set scan_tap [build_trunk scan_arm_$index $scan_net [list $iterm] $x $y $stages]
         $load_inst setDoNotTouch $held
         incr index
+    } elseif {[string match u_reg_ck/* [[$iterm getInst] getName]]} {
+        # The reg tree is the shortest in shift, so its scan arm takes one
+        # more delay cell than the RTL's, to bring its mean arrival within
+        # the balance of the other two trees
+        lassign [centre [$iterm getInst]] x y
+        set load_inst [$iterm getInst]
+        set held [$load_inst isDoNotTouch]
+        $load_inst setDoNotTouch 0
+        set delay [new_buffer scan_arm_reg_delay $x $y $scan_net sky130_fd_sc_hd__clkbuf_2]
+        $iterm disconnect
+        $iterm connect [output_net $delay X]
+        $load_inst setDoNotTouch $held
+        set_dont_touch [$delay getName]
     }
 }
 
