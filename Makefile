@@ -67,7 +67,7 @@ endef
 
 .PHONY: all views synth floorplan place congestion cts grt route final check-floorplan \
         check-floorplan-negative check-floorplan-clock-negative ci-flow equivalence early clock-report \
-        clock-report-negative clock-stages port-table rc-fit correlation \
+        clock-report-negative clock-report-parasitics-negative clock-stages port-table rc-fit correlation \
         timing-report picture layout-picture clean
 
 all: final
@@ -367,6 +367,19 @@ clock-report-negative:
 	    echo "clock-report passed a bad tree"; exit 1; \
 	else \
 	    echo "clock-report failed the bad tree, as it should"; \
+	fi
+
+# A SPEF whose header names a slash divider leaves the clock muxes' nets
+# without wire, which the parasitics item must fail.
+clock-report-parasitics-negative:
+	sed '1,20s/^\*DIVIDER |$$/*DIVIDER \//' $(CLOCK_SPEF) > $(BUILD)/bad_divider.spef
+	if $(CLOCK_ENV) CLOCK_SPEF=$(BUILD)/bad_divider.spef CLOCK_MODE=stm16 \
+	    $(VIEWER_CMD) scripts/clock_report.tcl > $(BUILD)/bad_divider.log 2>&1; then \
+	    echo "clock-report passed a SPEF read without the mux nets"; exit 1; \
+	elif grep '^FAIL  parasitics' $(BUILD)/bad_divider.log; then \
+	    echo "clock-report failed the parasitics item, as it should"; \
+	else \
+	    echo "clock-report failed without naming the parasitics"; exit 1; \
 	fi
 
 picture: $(STAMPS)/place.$(PLACE_HASH)

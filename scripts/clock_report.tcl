@@ -173,7 +173,9 @@ if {$spef ne ""} {
     # with the flow's layers and adjustments
     set parasitics "estimated from global routes"
     source flow/route_setup.tcl
-    global_route
+    # The flow's own global route ends with some overflow, which would
+    # otherwise stop the session here
+    global_route -congestion_iterations 30 -allow_congestion
     estimate_parasitics -global_routing
 } else {
     set parasitics "estimated from placement"

@@ -98,12 +98,12 @@ status=0
 # Figure of a clock item (insertion or skew) of one tree
 clock_figure() {
     local log=$out/logs/clock_$1_$2.log
-    grep -E "^(PASS|FAIL|INFO) +$3 $2 $4 " "$log" 2>/dev/null | awk '{print $6}' | head -1
+    { grep -E "^(PASS|FAIL|INFO) +$3 $2 $4 " "$log" 2>/dev/null || true; } | awk '{print $6}' | head -1
 }
 
 slack_figure() {
     local log=$out/logs/timing_$1_$2_$3.log
-    grep -E "^worst slack $4" "$log" 2>/dev/null | awk '{print $4}' | head -1
+    { grep -E "^worst slack $4" "$log" 2>/dev/null || true; } | awk '{print $4}' | head -1
 }
 
 {
