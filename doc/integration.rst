@@ -12,13 +12,19 @@ two slices, one for the working line and one for the protection line. Each
 takes its line from a SerDes of its own, which sits in the notch of the
 slice's L-shaped outline, and drives its drop bus toward the switch fabric.
 
-Figures marked R16 were measured on layout R16, the final layout. The
-clock-pin slew, the load on the SRAM data outputs and the scan output
-buffers, which held back R14, pass on R16. R16 is release 1.0, and its
-sign-off from a clean checkout ended with SIGNOFF PASS (30 checks passed; frozen, levels, faults and record not applicable). The design is not
-signed off: on the sign-off's parasitics the core clock tree misses its
-insertion and skew limits (section 4.3), and the project's other open items
-are listed in the README.
+Figures marked R29 were measured on layout R29, the layout of release 1.1.
+Release 1.0 was layout R16. Since then the core clock pins and reg_clk have
+moved east along the north edge, the drop bus has moved north on the east
+edge, every data port meets a held buffer beside its pin and the clock trees
+have been rebuilt, so the pins, views, clock arrivals and power in this
+document are those of R29. A figure that was measured on R16 and not
+repeated on R29 is marked as such.
+
+On the sign-off's parasitics the line and reg trees of R29 meet their
+limits, and the core tree misses its insertion limit in shift by 2 ps and
+its skew limit by 13 ps (section 4.3). The sign-off's slack, clock,
+electrical, power and IR checks pass. The design is not signed off, and
+its open items are listed in the README.
 
 1.1 Outline and layers
 ----------------------
@@ -48,18 +54,18 @@ SRAM macros            u_es0 to u_es3 (1024 x 8), u_cap0, u_cap1, u_imem0,
 ---------
 
 ``make handoff`` builds the views into $(BUILD)/handoff, and the released
-text views are kept in views/. The views of R16 are listed below.
+text views are kept in views/. The views of R29 are listed below.
 
 =========================  =================  ================================================================
-File                       Size (R16)         Contents
+File                       Size (R29)         Contents
 =========================  =================  ================================================================
-adm_slice.gds              177.4 MB           merged layout with the SRAMs, pins on datatypes 16 and 20
-adm_slice.lef              157.5 kB           abstract with bounding box, pins and obstructions (section 2.2)
+adm_slice.gds              197.0 MB           merged layout with the SRAMs, pins on datatypes 16 and 20
+adm_slice.lef              156.7 kB           abstract with bounding box, pins and obstructions (section 2.2)
 adm_slice_MODE_CORNER.lib  135.4 to 144.5 kB  each mode (stm16, stm4, shift) at slow (ss, 1.60 V, 100 C),
                                               typical (tt, 1.80 V, 25 C) and fast (ff, 1.95 V, -40 C)
-adm_slice.v                13.6 MB            netlist without supply pins
-adm_slice.pg.v             52.1 MB            netlist with supply pins, for LVS
-adm_slice.CORNER.spef      124.5 to 127.5 MB  each corner, max RC at slow, nominal at typical, min RC at fast
+adm_slice.v                13.4 MB            netlist without supply pins
+adm_slice.pg.v             73.3 MB            netlist with supply pins, for LVS
+adm_slice.CORNER.spef      126.7 to 129.5 MB  each corner, max RC at slow, nominal at typical, min RC at fast
 adm_slice_MODE.sdc         6.4 to 7.4 kB      each mode, stand-alone, with clocks, case analysis, port
                                               budgets and the mean clock arrivals at all three corners
 adm_slice_pins.tsv         53.5 kB            every pin shape with its side, order, direction, layer and box
@@ -70,31 +76,33 @@ adm_slice_sram_power.tsv   2.3 kB             stated power of each SRAM at 77.76
 1.3 Limits of the views
 -----------------------
 
-A Liberty view is the slice seen from its pins in one mode and corner,
-made with that mode's case analysis. It gives the setup and hold of the
+A Liberty view is the slice seen from its pins in one mode and corner, made
+with that mode's case analysis. It gives the setup and hold of the
 synchronous inputs and the clock-to-output delay of the outputs against the
 mode's clock pins, with the slice's clock insertion through its mux folded
 into each arc. It cannot model the muxes. Case analysis fixes the selected
 arm, so a mode's view has no arc from the other mode's clocks, whose pins
-appear as loads only. The handover at a rate change or after a clock loss
-is not an arc either. Each mode is therefore timed with its own views,
-never with a merged one. The resets and line_los end in synchronizers and
-have no budget against any clock. The top's derates and clock pessimism
-removal do not reach inside the slice, because the insertion is a fixed
-delay within each arc. The slow and fast views are extracted with the
-sign-off's rules, and the typical ones with the platform's rules (section
-3.3).
+appear as loads only. The handover at a rate change or after a clock loss is
+not an arc either. Each mode is therefore timed with its own views, never
+with a merged one. The resets and line_los end in synchronizers and have no
+budget against any clock. The top's derates and clock pessimism removal do
+not reach inside the slice, because the insertion is a fixed delay within
+each arc. The views of all three corners are extracted with the sign-off's
+rules, the kit's max, nominal and min rules at the slow, typical and fast
+corners. Each timing model is written in a session of its own corner, and
+from the mode's constraints without the ports' driving cell, so that the
+top's own driver is counted once in every arc and clock arrival.
 
 The SRAMs have timing views at the typical corner only. Inside the slice a
 path through an SRAM is timed with that view at all three corners, derated
 by 10%, and its slack is an estimate. The port arcs do not rest on these
-views, because no port path passes through an SRAM in any mode of R16. The
+views, because no port path passes through an SRAM in any mode. The
 clock trees take the SRAM clock-pin loads from them, so the arrivals and
 insertion delays of sections 3.3 and 4.3 rest on them to that extent. Power
 and IR drop rest on the SRAM power of the analysis, so every figure of
 section 5 is an estimate. The slice's LVS treats the SRAMs as black boxes.
 
-The power and IR analysis of R16 used 100.9 mW for the nine SRAMs. That
+The power and IR analysis of R29 used 100.9 mW for the nine SRAMs. That
 figure counts each macro twice, once with the power of its own typical
 Liberty view (31.9 mW in all) and once with its stated power (69 mW in all,
 adm_slice specification, section 14). The power and IR figures of section 5
@@ -146,10 +154,10 @@ obstruction and is free to the router. A check that tests overlaps by
 bounding box reports the SerDes inside the slice. Both are therefore placed
 by hand and fixed, and that overlap is waived.
 
-In R16, six met4 supply pins on the north edge have block metal in their
-track, VDD at x = 1,964.20 and 2,018.48 and VSS at x = 1,109.29, 1,760.65,
-1,814.93 and 1,923.49 (y 2,615 to 2,620). They are reached from met5, which
-the abstract leaves open above them, north of the slice's last met5 strap.
+In R29, one met4 VDD pin on the north edge has block metal in its track,
+at x = 525.78 (y 2,618 to 2,620). It is reached from met5, which the
+abstract leaves open above it, north of the slice's last met5 strap. The
+other 678 supply pins are reached along their straps.
 
 The halo is 30 um on every edge and on both notch faces, and holds no cell
 of the top. It is derived from the grid. The top's straps end at a crossing
@@ -171,7 +179,7 @@ The SerDes keeps the halo from both notch faces, which leaves it at most
 The pin-order file counts the pins along each side, west to east on
 horizontal sides and south to north on vertical ones, and lists each supply
 pin under the side that its strap runs to. Edge pins touch the outline, and
-the notch pins stand 0.5 um back from the face. The signal pins of R16 are
+the notch pins stand 0.5 um back from the face. The signal pins of R29 are
 summarized below in that order, in the drawn orientation. In the mirrored
 slice x becomes 3,250 - x.
 
@@ -180,13 +188,13 @@ Face              Layer  Pins, in order                              Centres (um
 ================  =====  ==========================================  ===========================  =====
 north edge        met2   scan_mode, scan_en, scan_in[7:0],           y 2,629, x 40.25 to 212.29   10.12
                          scan_out[7:0]
-north edge        met2   bp19_clk, sys78_clk, scan_clk               x 1,490.07 to 1,510.31       10.12
-north edge        met2   core_rst_n, line_rst_n, reg_rst_n, reg_clk  x 1,540.23 to 1,570.59       10.12
-north edge        met2   reg_req, reg_we, reg_ack, reg_irq,          x 1,600.03 to 2,439.99       10.12
+north edge        met2   core_rst_n, line_rst_n, reg_rst_n           x 2,120.13 to 2,140.37       10.12
+north edge        met2   bp19_clk, sys78_clk, scan_clk, reg_clk      x 2,170.73 to 2,201.09       10.12
+north edge        met2   reg_req, reg_we, reg_ack, reg_irq,          x 2,231.45 to 3,071.41       10.12
                          reg_addr[15:0], reg_wdata[31:0],
                          reg_rdata[31:0]
-east edge         met3   drop_data, drop_j1 and drop_valid, each     x 3,249, y 1,513.10 to       12.92
-                         from bit 0, then drop_fsync                 2,029.90
+east edge         met3   drop_data, drop_j1 and drop_valid, each     x 3,249, y 2,029.90 to       11.50
+                         from bit 0, then drop_fsync                 2,489.90
 notch north face  met2   line_data[16] to line_data[31], rx78_clk    y 1,176.5, x 1,073.73 to     9.20
                                                                      1,211.73, then 1,251.75
 notch east face   met3   line_los, line_data[0] to line_data[15],    x 1,293.5, y 924.42, then    9.52
@@ -196,7 +204,11 @@ west, south edge         supply pins only
 ================  =====  ==========================================  ===========================  =====
 
 The slice has 185 signal pins, and 339 VDD and 340 VSS pins (section 5.1),
-864 pin shapes in all.
+864 pin shapes in all. The drop bus leaves the east edge north of the
+capture SRAMs, and its last pin (drop_fsync) lies 140 um below the northeast
+corner. In R29 every data port, that is every port but the six clock
+inputs, meets one buf_4 placed 10.5 to 12.4 um from its pin. The buffer and
+its net to the pin are held against repair.
 
 3.2 Port budgets
 ----------------
@@ -228,27 +240,27 @@ each mode, and line_los and the three resets are asynchronous.
 3.3 Mean clock arrivals
 -----------------------
 
-The mean arrivals at the port registers are given below for R16, in ns
-after the edge at the clock pin, as the sign-off measured them. The
-registers of each group lie within 0.19 ns of their mean in the functional
-modes and within 0.52 ns in shift.
+The mean arrivals at the port registers are given below for R29, in ns
+after an ideal edge at the clock pin, as the views take them. The sign-off,
+which drives every input through a buf_4, reads them 0.04 to 0.16 ns
+later. At the slow corner the registers of each group lie within 0.17 ns
+of their mean in the functional modes and within 0.78 ns in shift (the
+sign-off's port skew items).
 
 =====  =========  ==============  ======  =======  =====
 Mode   Clock      Port registers  Slow    Typical  Fast
 =====  =========  ==============  ======  =======  =====
-stm16  sys78_clk  drop bus        4.165   2.269    1.491
-stm16  rx78_clk   line_data       2.764   1.480    0.955
-stm16  reg_clk    host port       2.850   1.557    1.024
-stm4   bp19_clk   drop bus        4.194   2.286    1.502
-stm4   rx19_clk   line_data       2.735   1.464    0.946
-stm4   reg_clk    host port       2.850   1.557    1.024
-shift  scan_clk   all ports       4.200   2.290    1.505
+stm16  sys78_clk  drop bus        2.799   1.575    1.070
+stm16  rx78_clk   line_data       1.846   1.017    0.682
+stm16  reg_clk    host port       1.817   1.031    0.689
+stm4   bp19_clk   drop bus        2.848   1.605    1.092
+stm4   rx19_clk   line_data       1.935   1.066    0.716
+stm4   reg_clk    host port       1.817   1.031    0.689
+shift  scan_clk   all ports       2.851   1.606    1.093
 =====  =========  ==============  ======  =======  =====
 
-The stand-alone SDC of each mode holds the same means at the slow and fast
-corners and takes the slow ones unless handoff_corner is set. Its typical
-means come from the typical SPEF (section 1.3) and lie 14 to 21 ps below
-those above.
+The stand-alone SDC of each mode holds the same means at all three corners
+and takes the slow ones unless handoff_corner is set.
 
 4. Clocks, muxes and resets
 ===========================
@@ -281,8 +293,9 @@ jitter that the top delivers must stay within these.
 The core tree hangs from u_core_ck (sys78_clk or bp19_clk) and the line tree
 from u_line_ck (rx78_clk or rx19_clk). Both are glitch-free muxes of kit
 cells, selected by RATE[0] (register 0x0001), with a scan arm that passes
-scan_clk while scan_mode is high. The reg tree hangs from u_reg_ck, a plain
-mux between reg_clk and scan_clk on scan_mode. A clock that is not selected
+scan_clk while scan_mode is high. Their arms are nand2_4 gates merged in a
+nand3_4. The reg tree hangs from u_reg_ck, a plain mux of nand2_4 cells
+between reg_clk and scan_clk on scan_mode. A clock that is not selected
 still drives its presence toggle and its arm's enable flops, and it may run
 or stop.
 
@@ -307,31 +320,36 @@ holds its own RATE bit, and the host switches both.
 4.3 Insertion delay
 -------------------
 
-The insertion delay to the latest clock pin of each tree and the skew are
-given below for R16, on the sign-off's parasitics at the slow corner with 5%
-derate (adm_slice specification, section 13). The limits are 3.5 ns of
-insertion, 0.6 ns of core skew and 0.5 ns of line skew.
+The core tree is a trunk of clock inverters from the mux to 64 taps, with
+one clkbuf_16 level and a leaf below each tap (adm_slice specification,
+section 13). The insertion delay to the latest clock pin of each tree and
+the skew are given below for R29, on the sign-off's parasitics at the slow
+corner with 5% derate. The limits are 3.5 ns of insertion, 0.6 ns of core
+skew and 0.5 ns of line skew.
 
 =====  ===============  ===============  ==============  =========  =========
 Mode   Core insertion   Line insertion   Reg insertion   Core skew  Line skew
 =====  ===============  ===============  ==============  =========  =========
-stm16  4.76 ns          2.59 ns          2.92 ns         0.72 ns    0.21 ns
-stm4   4.79 ns          2.55 ns          2.92 ns         0.72 ns    0.21 ns
-shift  4.76 ns          4.10 ns          3.83 ns         0.72 ns    0.21 ns
+stm16  3.434 ns         2.503 ns         2.083 ns        0.613 ns   0.392 ns
+stm4   3.486 ns         2.592 ns         2.083 ns        0.613 ns   0.392 ns
+shift  3.502 ns         3.434 ns         2.580 ns        0.613 ns   0.392 ns
 =====  ===============  ===============  ==============  =========  =========
 
-The core tree misses its insertion and skew limits in every mode, and in
-shift the line and reg trees miss the insertion limit too. This is the open
-item of R16 (Run record: clock-pin slew, insertion and skew, section 5). The
-sign-off times R16 with these trees and passes setup and hold in every mode
-and corner, with at least 0.87 ns of setup slack (stm16, slow corner) and
-0.058 ns of hold slack (shift, fast corner). For the top the insertion is a
-fixed delay within the Liberty arcs and the mean arrivals of section 3.3.
+The core tree misses 3.5 ns in shift by 2 ps and 0.6 ns of skew by 13 ps.
+The sign-off times R29 with these trees and passes setup and hold in every
+mode and corner, with at least 1.541 ns of setup slack (slow corner)
+and 0.113 ns of hold slack (fast corner). For the top the insertion
+is a fixed delay within the Liberty arcs and the mean arrivals of section
+3.3.
 
-In shift mode one delay cell in the scan arm of each of the line and reg
-roots balances the three trees, whose mean arrivals are 4.33, 4.03 and
-3.75 ns (R16), a spread of 0.59 ns against a limit of 1.0 ns. The worst
-clock-pin slew of R16 is 138 ps at the typical corner against 150 ps.
+In shift mode the scan arms balance the three trees. scan_clk reaches the
+line mux through a clkbuf_16 at the pin and two clkinv_16 stages about
+1 mm apart. The line root's scan arm has no delay cell, and the reg root's
+has the RTL's clkbuf_2 and one more clkbuf_2 that the flow places beside
+it. The mean arrivals of the core, line and reg trees are then 3.210, 3.262
+and 2.482 ns (R29), a spread of 0.780 ns against a limit of 1.0 ns. The
+worst clock-pin slew of R29 is 136 ps at the typical corner against
+150 ps.
 
 4.4 Resets
 ----------
@@ -372,9 +390,9 @@ met4 through the met5 straps over it. It is fed only where the die's grid
 meets the outer edges, at the strap ends, and never on the notch faces. Each
 feed point is a supply pin, a square of the strap's width at the end of its
 strap. Because the grid trims each strap back to its last crossing, the pins
-lie 9 to 37 um inside the outline, and the top reaches each one along its
-strap's track on the same layer, or from met5 for the six pins of section
-2.2. The supply pins of R16 are given below.
+lie 9 to 36 um inside the outline, and the top reaches each one along its
+strap's track on the same layer, or from met5 for the one pin of section
+2.2. The supply pins of R29 are given below.
 
 ===========  =====  ====  ====  ================================================
 Edge         Layer  VDD   VSS   Track centres (um)
@@ -393,18 +411,18 @@ notch faces         none  none
 
 The specification allows 3% (54 mV) of static drop on each rail. The drops
 of the die's grid and of the slice add, so the slice takes 2% from its feed
-points and leaves 1% to the die. The shares and the R16 drop are given
+points and leaves 1% to the die. The shares and the R29 drop are given
 below.
 
 ============================  ===============  ===============
 Share                         VDD              VSS
 ============================  ===============  ===============
 slice, from its feed points   2% (36 mV)       2% (36 mV)
-slice in R16 (estimate)       0.58% (10.5 mV)  0.57% (10.3 mV)
+slice in R29 (estimate)       0.52% (9.4 mV)   0.51% (9.2 mV)
 die, to each feed point       1% (18 mV)       1% (18 mV)
 ============================  ===============  ===============
 
-The R16 figure is static at the typical corner with the STM-16 power of
+The R29 figure is static at the typical corner with the STM-16 power of
 section 5.3, 100.9 mW of it in the SRAMs (section 1.3), and all feed points
 held at the ideal supply. Its worst point is at u_imem1, near (1,704,
 1,042). The die's grid must hold the feed points of both slices within
@@ -419,20 +437,20 @@ Every figure is an estimate, and only the STM-16 figure was measured.
 =====  ===================================  ========  ========  ==================
 Mode   Clocks                               Power     Current   Basis
 =====  ===================================  ========  ========  ==================
-stm16  core and line 77.76 MHz, reg 25 MHz  179.1 mW  99.5 mA   R16 workload
-stm4   core and line 19.44 MHz, reg 25 MHz  44.9 mW   24.9 mA   scaled from R16
-shift  all trees 25 MHz                     82.8 mW   46.0 mA   scaled from R16
+stm16  core and line 77.76 MHz, reg 25 MHz  186.5 mW  103.6 mA  R29 workload
+stm4   core and line 19.44 MHz, reg 25 MHz  46.7 mW   25.9 mA   scaled from R29
+shift  all trees 25 MHz                     87.5 mW   48.6 mA   scaled from R29
 =====  ===================================  ========  ========  ==================
 
-The STM-16 figure was taken on R16 at the typical corner with extracted
+The STM-16 figure was taken on R29 at the typical corner with extracted
 wires, over 738 us of the testbench's STM-16 workload, without glitch power.
 Of it, 100.9 mW is in the SRAMs (the stated 69 mW added to 31.9 mW from
-their typical views), 34.7 mW in the clock trees, 31.0 mW in the flops and
-12.5 mW in the other logic, with 0.12 mW of leakage. With the stated 69 mW
-alone for the SRAMs it would be 147.2 mW (81.8 mA). The STM-4 figure scales
+their typical views), 41.9 mW in the clock trees, 31.2 mW in the flops and
+12.4 mW in the other logic, with 0.12 mW of leakage. With the stated 69 mW
+alone for the SRAMs it would be 154.5 mW (85.8 mA). The STM-4 figure scales
 all but leakage by 19.44 / 77.76, since the reg domain takes under 0.1 mW.
 The shift figure scales all but leakage by 12.86 / 40 and doubles the share
-of the clock trees, flops and logic (78.2 mW in R16), because scan_en opens
+of the clock trees, flops and logic (85.5 mW in R29), because scan_en opens
 every clock gate and scan data toggles the flops more often than traffic.
 The die's two slices draw twice these figures.
 
@@ -444,11 +462,11 @@ synchronizers, the reset synchronizers and the clock muxes, and stitches
 eight chains by location after placement. Each chain starts at its end
 nearer the scan pins, behind a buffer beside its scan_in pin. A dlxtn lockup
 latch, open while the previous tree's clock is low, sits wherever a chain
-passes from one clock tree to another. R16 has 16,257 scan flops and two
+passes from one clock tree to another. R29 has 16,257 scan flops and two
 lockup latches, as given below.
 
 ================  ===========  =================================================
-Chains            Flops (R16)  Trees
+Chains            Flops (R29)  Trees
 ================  ===========  =================================================
 0 to 6            2,032 each   core
 7                 2,033        core (816), line (1,082) and reg (135), with a
@@ -463,8 +481,8 @@ Both are high in shift and low in the functional modes, where the
 constraints also take scan_in as low. Each scan_out is the last flop of its
 chain gated with scan_mode, and a buffer drives the pin from that gate. It
 is low outside scan mode. Shift runs at 25 MHz with the budgets of section
-3.2. A flush through all eight chains passed on the R14 netlist and has not
-been run on R16.
+3.2. A flush through all eight chains passed on the final netlist of R16,
+whose chains had the same lengths, and was not repeated on R23.
 
 Only shift is constrained. Capture, with scan_mode high and scan_en low, has
 no constraints and is not signed off. The top runs the two slices as sixteen

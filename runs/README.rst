@@ -403,7 +403,7 @@ after the global route's repair. DRC is the router's count at the end.
    * - R23
      - R22 with a clkbuf_2 reg scan delay, a clkbuf_16 at the scan pin and
        a smaller core mux fence
-     - GDS, sign-off parasitics, slack, clocks and electrical, release
+     - GDS, sign-off parasitics, slack, clocks and electrical
      - +1.305 (sign-off)
      - 0
      - +0.102 (sign-off)
@@ -420,6 +420,55 @@ after the global route's repair. DRC is the router's count at the end.
      - 530
      - 0
      - not read
+   * - R25
+     - R23's placement, line tree split four ways, every trunk stage at
+       least clkinv_8, two-stage scan arm to the line mux, a delay cell on
+       the reg scan arm, smaller leaf limits
+     - GDS, sign-off parasitics, slack, clocks and electrical
+     - +1.392 (sign-off)
+     - 0
+     - +0.111 (sign-off)
+     - not kept
+     - 0
+     - 44.3%
+   * - R26
+     - R25 with a clkbuf_16 halfway along the heaviest trunk stage (four
+       threads)
+     - GDS, sign-off parasitics
+     - not read
+     - not read
+     - not read
+     - 299
+     - 0
+     - 44.3%
+   * - R27
+     - R25 with R23's trunk sizes (four threads)
+     - GDS, sign-off parasitics
+     - not read
+     - not read
+     - not read
+     - 207
+     - 0
+     - 44.3%
+   * - R28
+     - R25 with R23's core trunk sizes, line and reg trunks at least
+       clkinv_8
+     - GDS, sign-off parasitics
+     - not read
+     - not read
+     - not read
+     - 234
+     - 0
+     - 44.3%
+   * - R29
+     - R28 with core levels balanced only from 0.2 ns early
+     - GDS, whole sign-off, release
+     - +1.541 (sign-off)
+     - 0
+     - +0.113 (sign-off)
+     - 232
+     - 0
+     - 44.3%
 
 Utilization is at placement over the drawn L, and for R13 over its final
 cells, taps and macros without fillers. R3's hold figure is the extracted
@@ -431,8 +480,11 @@ R19 were attempts on it that were not taken (``clock_closure.rst``,
 ``port_buffers.rst``). From R15 on, the WNS and hold columns are the
 sign-off's figures on its own parasitics where a sign-off run is named, and
 the router's extraction otherwise. R20 to R24 build the new clock
-distribution (``clock_distribution.rst``); R23 is release 1.1, and R24, whose
-tree-stage estimate read 3.60 ns on the core tree in shift, was not taken.
+distribution (``clock_distribution.rst``), and R24, whose tree-stage
+estimate read 3.60 ns on the core tree in shift, was not taken. R23 was
+first taken for release 1.1, until its clock figures, read again with the
+mux nets' wire, missed the limits in shift. R25 to R29 change only the
+clock tree stage on R23's placement, and R29 is release 1.1.
 
 3.3 Checks on R13
 -----------------
@@ -527,13 +579,14 @@ Each run that decided something has its own record:
 * ``array_reads.rst``: the interchanger's reads past array ends and the
   strict equivalence.
 * ``release.rst``: release 1.0, the sign-off of R16 from a clean checkout,
-  and release 1.1, the sign-off of R23.
+  and release 1.1, the sign-off of R29.
 * ``correlation.rst``: the flow's estimates and extraction against the
-  sign-off's parasitics, on R16 and R23.
-* ``clock_stages.rst``: the core tree's stages on R16 and R23 against the
+  sign-off's parasitics, on R16 and R29.
+* ``clock_stages.rst``: the core tree's stages on R16, R23 and R29 against the
   budget.
-* ``clock_distribution.rst``: R20 to R24, the distributions tried and the
-  line and reg trees in shift.
-* ``port_table.rst``: every port's first cell on R16 and R23.
+* ``clock_distribution.rst``: R20 to R29, the distributions tried, the line
+  and reg trees in shift, and the mux nets that the reports had read without
+  wire.
+* ``port_table.rst``: every port's first cell on R16 and R29.
 * ``mutants.rst``: the surviving mutants of R14 and the release, and their
   tests.
