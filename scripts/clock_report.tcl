@@ -188,7 +188,8 @@ report info parasitics $parasitics
 report_worst_slack -max
 
 # Every clock net must carry its wire. Drivers without parasitics are
-# otherwise only unread outputs.
+# otherwise only unread outputs, among them the antenna repair's load
+# buffers, whose inputs hang on clock nets and whose outputs drive nothing.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -206,7 +207,8 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
         incr unread
-    } elseif {[llength [get_property $pin clocks]] > 0} {
+    } elseif {[llength [get_property $pin clocks]] > 0
+              && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]] > 0} {
         lappend bare_clock $name
     }
 }
