@@ -369,7 +369,7 @@ KINDS = [
     ("port buffers", "input*, output*, port_buffer*", r"(input|output|port_buffer)\d+", BUFFERS),
     ("SRAM output buffers", "*_dout*_buffer", r"\w+_dout[01]_\d+__buffer", BUFFERS),
     ("clock trunks and taps", "*_trunk_*, *_tap_*, scan_arm_*",
-     r"((core|line|reg)_(trunk_\d+_\d+|tap_\d+)|scan_arm_\d+(_trunk_\d+|_\d+)?)", BUFFERS),
+     r"((core|line|reg)_(trunk_\d+_\d+|tap_\d+)|scan_arm_(\d+(_trunk_\d+|_\d+)?|reg_delay))", BUFFERS),
     ("clock levels and leaves", "*_level_*, *_leaf_*", r"(core|line|reg)_(level|leaf)_\d+", BUFFERS),
     ("clock balance delay cells", "*_tap_*_delay_*, *_level_*_delay_*",
      r"(core|line|reg)_(tap|level)_\d+_delay_\d+", BUFFERS),
