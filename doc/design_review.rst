@@ -42,11 +42,12 @@ The findings and their fixes are given below.
        budget is redone with every level (3.28 ns, 3.44 ns derated), every
        clocked sink lies within 2.6 mm of the pins, and the clock gates are
        the leaf level.
-     - Clock report in every mode, on the sign-off's parasitics. Met on
-       R23 with the distribution of R-14 (core 3.302 to 3.405 ns, skew
-       0.555 ns, line 2.279 to 3.300 ns, reg 1.965 to 2.273 ns); R16 had
-       missed it with 4.76 ns and 0.72 ns, because the budget left out the
-       stages below the taps.
+     - Clock report in every mode, on the sign-off's parasitics. Not met on
+       R29 with the distribution of R-14: core 3.410, 3.466 and 3.502 ns
+       (2 ps over in shift) with 0.654 ns of skew (54 ps over); line 2.503
+       to 3.426 ns and reg 2.090 to 2.588 ns pass. R16 had missed it with
+       4.80 ns and 0.72 ns, because the budget left out the stages below
+       the taps.
    * - R-2
      - bp19_clk stops while selected. The core stops, a host read of a core
        address never gets reg_ack, and the arm cannot be switched away
@@ -89,7 +90,8 @@ The findings and their fixes are given below.
      - The L-shaped core is sized with taps and buffers in the sum, and the
        sum was taken again from a placed trial of the full RTL, which gave
        6.91 mm2.
-     - Floorplan check. Pass, 44.3% after placement on R23.
+     - Floorplan check, utilization item. Pass, 44.3% after placement on
+       R29.
    * - R-7
      - A slice at 2.9% drop from its own feeds passes its check, while any
        drop in the die's grid puts the cells over the 3% of the requirement.
@@ -242,7 +244,8 @@ are fixed in the RTL, and each is shown by a passing run.
 R-14 and R-19 come from reading the routed layouts of release 1.0. The clock
 section of the specification was then rewritten, and R-15 to R-18 come from
 a further reading of that section against the budgets. Their figures are
-from layout R23 on the sign-off's parasitics.
+from layout R29 on the sign-off's parasitics, read with the SPEF's own
+hierarchy divider (runs/clock_distribution.rst, section 4).
 
 .. list-table:: Findings on the routed layouts
    :header-rows: 1
@@ -254,7 +257,7 @@ from layout R23 on the sign-off's parasitics.
      - Fix or reason
      - Covered by, result
    * - R-14
-     - R16's core tree reaches 4.76 ns with 0.72 ns of skew. Its trunk
+     - R16's core tree reaches 4.80 ns with 0.72 ns of skew. Its trunk
        ended at three taps of up to 6,000 sinks with six to seven builder
        levels below, the flow's wires carried less capacitance than the
        sign-off extracts, and the reach keep-outs took 22% of the L.
@@ -264,10 +267,10 @@ from layout R23 on the sign-off's parasitics.
        trunk to 64 taps with one level below each, the core clocks sit at
        x = 2,190 um and the keep-outs are gone.
      - correlation table (runs/correlation.rst), stage table
-       (runs/clock_stages.rst) and clock report in every mode. Pass: core
-       3.302, 3.350 and 3.405 ns with 0.555 ns of skew. The route gate at
-       the tree stage (3.3 ns) was missed at 3.36 to 3.48 ns and stands
-       open.
+       (runs/clock_stages.rst) and clock report in every mode. Not met:
+       core 3.410, 3.466 and 3.502 ns with 0.654 ns of skew, 2 ps and 54 ps
+       over in shift. The route gate at the tree stage (3.3 ns) was missed
+       at 3.31 to 3.40 ns and stands open.
    * - R-15
      - A 1 mm clkinv_16 stage meets 0.35 to 0.42 pF on the sign-off's
        parasitics, so the trunk priced at 0.3 ns/mm came to 3.6 to 3.95 ns.
@@ -290,7 +293,8 @@ from layout R23 on the sign-off's parasitics.
      - medium
      - Fixed. A leaf buffer is sized by its load and is a clkbuf_16 above
        40 fF, and a clock gate copy drives at most 8 flops.
-     - sign-off clocks, clock-pin slew at the typical corner.
+     - sign-off clocks, clock-pin slew at the typical corner. Pass on R29:
+       136 ps worst, no pin over 150 ps.
    * - R-18
      - A faster core tree moves the shift balance, and line input hold at
        the fast corner, +0.058 ns on R16, could go negative, since the
@@ -300,8 +304,8 @@ from layout R23 on the sign-off's parasitics.
        the line inputs, the host port and the drop bus once the trees are
        built, and the scan arms balance the trees.
      - sign-off slack (hold in shift at the fast corner) and the clock
-       report's shift spread. Pass on R23: spread 0.918 ns, no hold slack
-       negative.
+       report's shift spread. Pass on R29: spread 0.763 ns, worst hold
+       slack +0.113 ns.
    * - R-19
      - On R16 the first cell of 123 data ports stands 60 to 752 um from its
        pin, 14 line inputs meet a hold delay cell first, and 23 drop pins

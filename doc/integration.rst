@@ -22,7 +22,7 @@ repeated on R29 is marked as such.
 
 On the sign-off's parasitics the line and reg trees of R29 meet their
 limits, and the core tree misses its insertion limit in shift by 2 ps and
-its skew limit by 13 ps (section 4.3). The sign-off's slack, clock,
+its skew limit by 54 ps (section 4.3). The sign-off's slack, clock,
 electrical, power and IR checks pass. The design is not signed off, and
 its open items are listed in the README.
 
@@ -330,12 +330,12 @@ skew and 0.5 ns of line skew.
 =====  ===============  ===============  ==============  =========  =========
 Mode   Core insertion   Line insertion   Reg insertion   Core skew  Line skew
 =====  ===============  ===============  ==============  =========  =========
-stm16  3.434 ns         2.503 ns         2.083 ns        0.613 ns   0.392 ns
-stm4   3.486 ns         2.592 ns         2.083 ns        0.613 ns   0.392 ns
-shift  3.502 ns         3.434 ns         2.580 ns        0.613 ns   0.392 ns
+stm16  3.410 ns         2.503 ns         2.090 ns        0.654 ns   0.392 ns
+stm4   3.466 ns         2.591 ns         2.090 ns        0.654 ns   0.392 ns
+shift  3.502 ns         3.426 ns         2.588 ns        0.654 ns   0.392 ns
 =====  ===============  ===============  ==============  =========  =========
 
-The core tree misses 3.5 ns in shift by 2 ps and 0.6 ns of skew by 13 ps.
+The core tree misses 3.5 ns in shift by 2 ps and 0.6 ns of skew by 54 ps.
 The sign-off times R29 with these trees and passes setup and hold in every
 mode and corner, with at least 1.541 ns of setup slack (slow corner)
 and 0.113 ns of hold slack (fast corner). For the top the insertion
@@ -346,8 +346,8 @@ In shift mode the scan arms balance the three trees. scan_clk reaches the
 line mux through a clkbuf_16 at the pin and two clkinv_16 stages about
 1 mm apart. The line root's scan arm has no delay cell, and the reg root's
 has the RTL's clkbuf_2 and one more clkbuf_2 that the flow places beside
-it. The mean arrivals of the core, line and reg trees are then 3.210, 3.262
-and 2.482 ns (R29), a spread of 0.780 ns against a limit of 1.0 ns. The
+it. The mean arrivals of the core, line and reg trees are then 3.177, 3.257
+and 2.495 ns (R29), a spread of 0.763 ns against a limit of 1.0 ns. The
 worst clock-pin slew of R29 is 136 ps at the typical corner against
 150 ps.
 

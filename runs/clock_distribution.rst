@@ -182,16 +182,16 @@ eight, as ``make`` builds.
    * - R28
      - R25 with the core trunk sized as in R23 and the line and reg trunks
        at least clkinv_8
-     - 3.410 / 3.466 / 3.523
-     - 0.654
-     - 3.426
-     - 0.763
-   * - R29
-     - R28 with core levels balanced only from 0.2 ns early
-     - 3.434 / 3.486 / 3.502
+     - 3.434 / 3.486 / 3.523
      - 0.613
      - 3.434
      - 0.780
+   * - R29
+     - R28 with core levels balanced only from 0.2 ns early
+     - 3.410 / 3.466 / 3.502
+     - 0.654
+     - 3.426
+     - 0.763
 
 In every run the core tree's latest sink lies below core_trunk_1_5, a
 first-level trunk inverter whose wire runs 1.48 mm from the centre of the
@@ -207,11 +207,11 @@ delay cell brings from 1.056 ns to 0.78 ns.
 The level balance of R28 raised early levels with clkbuf_2 cells that the
 estimate priced at 0.19 ns and the routed layout at 0.28 ns, and one such
 level set the core tree's latest sink. R29 balances a level only from
-0.2 ns early, which took 21 ps off the core tree in shift and 41 ps off
+0.2 ns early, which took 20 to 24 ps off the core tree and added 41 ps to
 its skew against R28. The core figures of R27 to R29 lie within 0.03 ns of
 each other, so the core tree of this structure sits at 3.50 to 3.52 ns in
 shift, with 0.52 to 0.65 ns of skew.
 R29 is the release layout. It misses the core insertion in shift by 2 ps
-and the core skew by 13 ps, and its placement estimate at the tree stage
+and the core skew by 54 ps, and its placement estimate at the tree stage
 (core 3.31 to 3.40 ns, line 3.55 ns in shift) misses the route gate of
 3.3 ns.

@@ -27,8 +27,11 @@ sum lists as well.
 
 The figures below come from ``scripts/clock_stages.tcl`` on R16's routed
 DEF with the sign-off's slow-corner parasitics (``ss_100C_1v60.spef``), one
-session for each mode with all three trees. Their insertion and skew agree
-with the clock report: 4.760 ns and 0.722 ns for the core tree in stm16.
+session for each mode with all three trees. They replace the first figures
+of this record, which read the SPEF with a slash divider where its header
+names a bar, so that every net at the flat-named mux cells (``u_core_ck/``
+and the rest) was timed without wire. The core tree reads 4.803 ns of
+insertion and 0.722 ns of skew in stm16, where it had read 4.760 ns.
 
 2.1 Core tree, latest sink
 --------------------------
@@ -48,33 +51,33 @@ stages, with the budget rows in bold and the budget derated in parentheses.
      - Budget (ns)
    * - Pin to arm gate
      - wire, no port buffer
-     - 0.076
-     - 0.099
-     - 0.079
+     - 0.090
+     - 0.111
+     - 0.114
      -
    * - Arm gate
      - and2_4 (u_gate_a, u_gate_b, u_gate_scan)
-     - 0.281
-     - 0.292
-     - 0.282
+     - 0.293
+     - 0.303
+     - 0.306
      -
    * - Merge
-     - or3_4 (u_merge), fanout 3, 23.7 fF
-     - 0.285
-     - 0.283
-     - 0.280
+     - or3_4 (u_merge), fanout 3, 26.7 fF
+     - 0.297
+     - 0.296
+     - 0.293
      -
    * - **Mux**
      -
-     - **0.642**
-     - **0.674**
-     - **0.642**
+     - **0.680**
+     - **0.711**
+     - **0.712**
      - **0.40 (0.42)**
    * - Trunk stage
      - clkbuf_16, 186 fF
-     - 0.447
-     - 0.447
-     - 0.447
+     - 0.452
+     - 0.452
+     - 0.452
      -
    * - Tap
      - clkbuf_16 (core_tap_corner), fanout 3
@@ -84,9 +87,9 @@ stages, with the budget rows in bold and the budget derated in parentheses.
      -
    * - **Trunk to the tap**
      -
-     - **0.881**
-     - **0.881**
-     - **0.881**
+     - **0.885**
+     - **0.885**
+     - **0.885**
      - **1.60 (1.68)**
    * - Levels 1 to 6
      - builder clkbuf_16, 16, 8, 16, 16, 4: 0.421, 0.392, 0.458, 0.582,
@@ -115,25 +118,25 @@ stages, with the budget rows in bold and the budget derated in parentheses.
      - **0.50 (0.53)**
    * - **Total**
      -
-     - **4.760**
-     - **4.792**
-     - **4.760**
+     - **4.803**
+     - **4.834**
+     - **4.835**
      - **2.95 (3.10)**
 
 The six levels below the tap take 2.84 ns where the plan has one level of
-0.45 ns, 2.37 ns over their row, and the mux is 0.22 ns over its row. The
-trunk (0.80 ns) and the leaf (0.13 ns) stay under theirs, and the total
-ends 1.66 ns over the derated 3.10 ns.
+0.45 ns, 2.37 ns over their row, and the mux is 0.26 to 0.29 ns over its
+row. The trunk (0.80 ns) and the leaf (0.13 ns) stay under theirs, and the
+total ends 1.71 ns over the derated 3.10 ns in stm16.
 
 2.2 Core tree, earliest sink
 ----------------------------
 
 The earliest sink
 (``u_ptr[0].u_interp.g_lane[0].u_lane.g_slot[7].u_bank.candidate[8]``) is
-reached after 4.038 ns in stm16 and shift and 4.070 ns in stm4. Its path
-has the same mux and trunk, five builder levels (1.892 ns), the builder's
-leaf buffer (0.340 ns) and a clock gate copy (sdlclkp_1, one flop, 0.283
-ns). The 0.722 ns of skew lies entirely below the tap.
+reached after 4.081 ns in stm16, 4.112 ns in stm4 and 4.113 ns in shift. Its
+path has the same mux and trunk, five builder levels (1.892 ns), the
+builder's leaf buffer (0.340 ns) and a clock gate copy (sdlclkp_1, one flop,
+0.283 ns). The 0.722 ns of skew lies entirely below the tap.
 
 2.3 Line and reg trees
 ----------------------
@@ -149,53 +152,74 @@ The table gives the latest arrival of the other trees from the same runs.
      - shift (ns)
      - Mux in stm16 (ns)
    * - Line
-     - 2.592
-     - 2.545
-     - 4.104
-     - 0.829 (pin wire 0.234, and2_4 0.370, or3_4 0.225)
+     - 2.992
+     - 2.962
+     - 4.582
+     - 1.092 (pin wire 0.251, and2_4 0.381, or3_4 0.459)
    * - Reg
-     - 2.915
-     - 2.915
-     - 3.826
-     - 0.322 (pin wire 0.021, mux2_4 0.301)
+     - 3.068
+     - 3.068
+     - 3.998
+     - 0.445 (pin wire 0.053, mux2_4 0.392)
 
-In shift mode the line tree's path passes two clkbuf_16 cells on the
-scan_clk net (``scan_arm_0_trunk_0`` and ``scan_arm_0``, 0.957 ns), listed
-as port buffers, and the mux's scan delay cell (0.818 ns).
+The wire read at the muxes moved these trees most. The line merge drives
+75.5 fF to its tap and now takes 0.459 ns where it had taken 0.225 ns, and
+the reg mux2_4 0.392 ns where it had taken 0.301 ns. In shift mode the line
+tree's path passes two clkbuf_16 cells on the scan_clk net
+(``scan_arm_0_trunk_0`` and ``scan_arm_0``, 0.977 ns), listed as port
+buffers, and the mux's scan delay cell (0.840 ns).
 
 3. Mux stage
 ============
 
-In R16 the core mux takes 0.566 ns in its two cells (and2_4 0.281 ns and
-or3_4 0.285 ns in stm16), 0.642 ns from the clock pin, against 0.40 ns
+In R16 the core mux takes 0.590 ns in its two cells (and2_4 0.293 ns and
+or3_4 0.297 ns in stm16), 0.680 ns from the clock pin, against 0.40 ns
 planned for the whole mux. Both cells are non-inverting, so each is an
 inverting gate followed by an output inverter, and the edge passes four
 stages. The RTL therefore builds the same AND-OR from nand2_4 arm gates and
 a nand3_4 merge, which take two inverting stages. The reg tree's mux2_4
-(0.301 ns) is replaced the same way by nand2 arm gates and a nand2 merge.
+(0.392 ns) is replaced the same way by nand2 arm gates and a nand2 merge.
 
 4. R23
 ======
 
-``make clock-stages`` on R23's routed DEF with the sign-off's slow-corner
-parasitics of the partial sign-off run gives the core tree's latest path in
-stm16 as below (``u_mcu.u_regfile.g_reg[18].data[31]``, the same sink in
-every mode)::
+The stage rows first given here for R23 came from a session that read the
+SPEF with a slash divider, so every net at its mux cells was timed without
+wire, and they are withdrawn. Read whole, R23's sign-off slow SPEF gives the
+core tree 3.428 / 3.470 / 3.539 ns in stm16 / stm4 / shift with 0.553 ns of
+skew, the line tree 2.500 / 2.533 / 3.639 ns with 0.345 ns of skew and the
+reg tree 2.118 / 2.118 / 2.471 ns (clock report). In shift the mean arrivals
+are 3.239 ns (core), 3.443 ns (line) and 2.387 ns (reg), a spread of 1.056
+ns, so R23 misses the core and line insertion in shift and the spread. The
+stage report was not run again on R23.
 
-    core latest sink u_mcu.u_regfile.g_reg\[18\].data\[31\]$_DFF_P_/CLK
+5. R29
+======
+
+The figures below come from ``scripts/clock_stages.tcl`` on R29's routed
+DEF with the slow-corner SPEF of R29's sign-off run, read with its bar
+divider, one session for each mode with all three trees. No net on a
+reported path is left without parasitics. The clock report on the same
+files gives the same insertion, skew and sinks.
+
+5.1 Core tree, latest sink
+--------------------------
+
+The latest sink is the same flop in every mode (``u_mcu.fetch_pc[23]``,
+below ``core_trunk_1_5``). Its path in stm16 is given below::
+
+    core latest sink u_mcu.fetch_pc\[23\]$_DFFE_PN0P_/CLK
       stage        cell                                         master           fanout  load fF  slew ns delay ns  arrival
-      pin          sys78_clk                                    port                  2     12.1    0.075    0.051    0.051
-      arm          u_core_ck/u_gate_a                           nand2_4               1      8.9    0.075    0.092    0.143
-                   note: no parasitics on u_core_ck/_10_
-      merge        u_core_ck/u_merge                            nand3_4               2     81.7    0.063    0.327    0.470
-      trunk 1      core_trunk_0_2                               clkinv_16             4    331.9    0.424    0.436    0.907
-      trunk 2      core_trunk_1_5                               clkinv_16             8    481.6    0.380    0.537    1.444
-      trunk 3      core_trunk_2_38                              clkinv_4              1     68.3    0.564    0.614    2.058
-      tap          core_tap_38                                  clkinv_8              6     83.7    0.281    0.267    2.325
-      level 1      core_level_261_delay_316                     clkbuf_2              1      8.7    0.168    0.264    2.589
-      level 2      core_level_261                               clkbuf_16            10     63.3    0.091    0.300    2.889
-      leaf         u_mcu.u_regfile.g_reg[18].u_gate.u_cell_copy_6 sdlclkp_4             8     24.9    0.125    0.413    3.301
-      sink wire    u_mcu.u_regfile.g_reg\[18\].data\[31\]$_DFF_P_/CLK sdfxtp_1              -        -    0.150    0.001    3.302
+      pin          sys78_clk                                    port                  2     20.9    0.112    0.085    0.085
+      arm          u_core_ck/u_gate_a                           nand2_4               1      9.5    0.112    0.108    0.193
+      merge        u_core_ck/u_merge                            nand3_4               2     95.0    0.084    0.376    0.569
+      trunk 1      core_trunk_0_2                               clkinv_16             4    352.8    0.472    0.477    1.046
+      trunk 2      core_trunk_1_5                               clkinv_16             8    498.6    0.406    0.565    1.611
+      trunk 3      core_trunk_2_39                              clkinv_8              1    121.8    0.581    0.602    2.213
+      tap          core_tap_39                                  clkinv_16             7    185.7    0.280    0.307    2.520
+      level 1      core_level_265                               clkbuf_16            11    186.8    0.206    0.499    3.019
+      leaf         core_leaf_370                                clkbuf_16            13     54.5    0.296    0.389    3.408
+      sink wire    u_mcu.fetch_pc\[23\]$_DFFE_PN0P_/CLK         sdfrtp_4              -        -    0.114    0.002    3.410
 
 The budget rows of the three modes are given below. Only the mux row differs
 between modes, since the trees below the merge are shared.
@@ -210,44 +234,122 @@ between modes, since the trees below the merge are shared.
      - shift
    * - pin and mux
      - 0.42
-     - 0.470
-     - 0.518
-     - 0.573
+     - 0.569
+     - 0.624
+     - 0.660
    * - trunk with the tap
      - 1.68
-     - 1.854
-     - 1.854
-     - 1.854
-   * - level with its balance cell
+     - 1.951
+     - 1.951
+     - 1.951
+   * - level
      - 0.47
-     - 0.564
-     - 0.564
-     - 0.564
+     - 0.499
+     - 0.499
+     - 0.499
    * - leaf and sink wire
      - 0.525
-     - 0.414
-     - 0.414
-     - 0.414
+     - 0.391
+     - 0.391
+     - 0.391
    * - total
      - 3.098
-     - 3.302
-     - 3.350
-     - 3.405
+     - 3.410
+     - 3.466
+     - 3.502
 
-The trunk is 0.17 ns over its budget and the level 0.09 ns, so the total
-misses the planned 3.10 ns by 0.20 to 0.31 ns but meets the 3.5 ns limit.
-The second trunk stage drives eight inverters and 482 fF (0.537 ns), and the
-third, sized down to clkinv_4 for its light load, takes 0.614 ns behind that
-stage's 0.56 ns slew. The line tree's latest path in shift is 3.300 ns, of
-which the scan arm from the pin to the line mux takes 1.31 ns; the reg tree
-reaches 2.273 ns in shift.
+The trunk is 0.27 ns over its budget, the mux 0.15 to 0.24 ns and the level
+0.03 ns, so the total misses the planned 3.10 ns by 0.31 to 0.40 ns. In
+shift it ends 2 ps over the 3.5 ns limit. The latest path has no balance
+cell. Its second trunk stage drives eight inverters and 499 fF (0.565 ns),
+and the clkinv_8 below it takes 0.602 ns behind that stage's 0.58 ns slew.
 
-5. Not checked
+5.2 Core tree, earliest sink
+----------------------------
+
+The earliest sink (``u_ovh.u_route.in_data[0]``) is reached after 2.756 ns
+in stm16, 2.811 ns in stm4 and 2.848 ns in shift, so the skew is 0.654 ns
+in every mode, 0.054 ns over the 0.6 ns limit. The two paths share the mux
+and part in the first trunk stage. The table below compares them in stm16.
+
+=====================  ======  ========  ==========
+Row                    Latest  Earliest  Difference
+=====================  ======  ========  ==========
+pin and mux            0.569   0.569     0.000
+trunk with the tap     1.951   1.537     0.414
+level                  0.499   0.366     0.133
+leaf and sink wire     0.391   0.285     0.106
+total                  3.410   2.756     0.654
+=====================  ======  ========  ==========
+
+Most of the skew lies in the trunk. The earliest path's second stage
+(``core_trunk_1_2``) drives 206 fF in 0.456 ns, and its third stage is a
+clkinv_4 of 0.331 ns ahead of a clkinv_8 tap.
+
+5.3 Line and reg trees
+----------------------
+
+The table gives the latest arrival and the skew of the other trees from the
+same runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - stm16 (ns)
+     - stm4 (ns)
+     - shift (ns)
+     - Skew (ns)
+   * - Line
+     - 2.503
+     - 2.591
+     - 3.426
+     - 0.392
+   * - Reg
+     - 2.090
+     - 2.090
+     - 2.588
+     - 0.244
+
+The line tree's latest path in shift is given below::
+
+    line latest sink u_framer.u_fifo.g_word\[15\].contents\[19\]$_DFF_P_/CLK
+      stage        cell                                         master           fanout  load fF  slew ns delay ns  arrival
+      pin          scan_clk                                     port                  3     28.1    0.139    0.109    0.109
+      port buffer  scan_arm_0_trunk_0                           clkbuf_16             1    213.1    0.139    0.473    0.582
+      port buffer  scan_arm_0_trunk_1                           clkinv_16             1    267.0    0.343    0.404    0.987
+      port buffer  u_line_ck/scan_arm_0_17719                   clkinv_16             1      9.8    0.320    0.209    1.196
+      arm          u_line_ck/u_gate_scan                        nand2_4               1     12.5    0.071    0.101    1.297
+      merge        u_line_ck/u_merge                            nand3_4               4    128.3    0.091    0.542    1.839
+      trunk 1      line_trunk_0_4                               clkinv_8              1    111.1    0.622    0.441    2.281
+      tap          line_tap_4                                   clkinv_16            13    227.5    0.270    0.335    2.615
+      level 1      line_level_50                                clkbuf_16            12     76.7    0.240    0.392    3.007
+      leaf         u_framer.u_fifo.g_word[15].u_gate.u_cell_copy_20 sdlclkp_4             5     23.6    0.144    0.417    3.424
+      sink wire    u_framer.u_fifo.g_word\[15\].contents\[19\]$_DFF_P_/CLK sdfxtp_1              -        -    0.146    0.001    3.426
+
+Behind the pin wire the scan arm takes 1.087 ns to the line mux's arm gate,
+in a clkbuf_16 at the pin (0.473 ns), a clkinv_16 about 1 mm along
+(0.404 ns) and a clkinv_16 at the mux (0.209 ns). The script lists all
+three as port buffers. In shift the reg tree's path passes the flow's delay cell
+(``scan_arm_reg_delay``, clkbuf_2, 0.205 ns) and the RTL's
+(``g_scan_delay[0].u_delay``, clkbuf_2, 0.207 ns). The clock report gives
+mean arrivals in shift of 3.177 ns (core), 3.257 ns (line) and 2.495 ns
+(reg), a spread of 0.763 ns.
+
+6. Not checked
 ==============
 
-The session does not match the sign-off's parasitics of the net from each
-arm gate to its merge (``u_core_ck/_10_`` in stm16, ``_09_`` in stm4,
-``_11_`` in shift), nor some other nets inside the muxes, and the script
-marks these nets in its table. The core net carries 0.9 fF of extracted
-wire against 2.5 fF of pin load, so the arm gate figures are a few
-picoseconds low.
+R23's stages were not measured again with the corrected reader, and R16's
+totals were not checked against the clock report with it, so only R29's
+stage figures have been compared with the clock report. Every figure is the
+rising edge at the slow corner with the late derate. The fast corner and the
+hold side of the trees are not covered here.
+
+The clock report's parasitics item fails on R29's SPEF. Of its 204 drivers
+without parasitics one is on a clock net, ``antload82/X``, a buf_1 that
+antenna repair left with an open output on ``core_trunk_2_10_out``. It
+drives no sink, so no arrival above rests on it, but the item stands failed
+until that gate is removed or listed.
+
+The R29 SPEF comes from a sign-off run that had passed its parasitics,
+electrical, slack and clocks items and had not run the others.

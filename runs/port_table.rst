@@ -1,5 +1,5 @@
 =================================
-Run record: port tables, R16, R23
+Run record: port tables, R16, R29
 =================================
 
 1. Check
@@ -240,20 +240,21 @@ scan_out[7]    output  scan_out_buffer_7             buf_1            buffer    
 sys78_clk      input   u_core_ck/u_gate_a            and2_4           logic     123.6  clock
 =============  ======  ============================  ===============  ========  =====  ======
 
-3. Release layout R23
+4. Release layout R29
 =====================
 
-On R23 every data port meets one buf_4 that ``flow/port_buffers.tcl`` placed
-beside its pin and held there, so the check passes and exits with 0::
+``make port-table`` on R29's routed DEF (``build/flow/final/adm_slice.def``)
+passes and exits with 0::
 
     Data ports: 179, first cell over 50 um: 0 (farthest 12.4 um), not a buffer: 0, more than one cell: 0
     PASS port_table: every data port meets one buffer within 50.0 um
 
-The distances run from 10.5 to 12.4 um. The table below compares the two
+Every data port meets one buf_4 that ``flow/port_buffers.tcl`` placed beside
+its pin and held there, at 10.5 to 12.4 um. The table below compares the two
 layouts.
 
 =====================================  =============  ============
-Data ports (179)                       R16            R23
+Data ports (179)                       R16            R29
 =====================================  =============  ============
 first cell a buffer, alone on the net  112            179
 first cell an inverter                 55             0
@@ -262,8 +263,9 @@ first cell more than 50 um away        131            0
 farthest first cell                    751.7 um       12.4 um
 =====================================  =============  ============
 
-The clock ports are listed in the full table but not judged. sys78_clk,
-bp19_clk, rx78_clk, rx19_clk, reg_clk and scan_clk meet a mux arm gate
-(nand2_4), the arm flops' clkbuf_4 or, for scan_clk, the scan arm's
-clkbuf_16, as the clock script builds them. ``make port-table`` runs the
-check on the final layout, and the own checks of ``make signoff`` include it.
+The clock ports are listed in the full output but not judged. On R29
+bp19_clk, rx78_clk, rx19_clk and reg_clk meet a mux arm gate (nand2_4), and
+sys78_clk the arm flops' clkbuf_4. scan_clk has three loads, the scan arm's
+clkbuf_16 (``scan_arm_0_trunk_0``), the core mux's scan arm gate and the reg
+scan arm's delay cell (``scan_arm_reg_delay``, clkbuf_2). The check is one
+of the own checks of ``make signoff``.
