@@ -81,10 +81,10 @@ export out report_cmd
     sessions | while read -r name rest; do
         [[ -s $out/logs/$name.log ]] || echo "$name $rest"
     done
-} | xargs -P "$jobs" -L 1 bash -c 'run_session "$@"' _
+} | xargs -r -P "$jobs" -L 1 bash -c 'run_session "$@"' _
 extracted_sessions | while read -r name rest; do
     [[ -s $out/logs/$name.log ]] || echo "$name $rest"
-done | xargs -P "$jobs" -L 1 bash -c 'run_session "$@"' _
+done | xargs -r -P "$jobs" -L 1 bash -c 'run_session "$@"' _
 
 # ----------------------------------------------------------------------------
 # Table
