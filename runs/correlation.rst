@@ -2,16 +2,19 @@
 Correlation of estimates and extraction
 ==========================================
 
-Layout R16 (release 1.0) is timed at the slow corner for insertion, skew
-and setup, and at the fast corner for hold, on four sets of parasitics:
-the flow's estimate on the CTS DEF (``estimate_parasitics -placement``),
-its estimate on the global-route DEF (``-global_routing``, routed again in
-the session), its own extraction of the final DEF, and the sign-off's
-SPEF. The estimates use the wire values of ``flow/set_rc.tcl``, fitted by
-``scripts/rc_fit.py`` to the sign-off's extraction of R16.
-``scripts/correlation.sh`` runs the clock and timing reports for every
-case and writes the table, so the same table can be made for a later
-layout.
+Layouts R16 (release 1.0) and R29 (release 1.1) are timed at the slow
+corner for insertion, skew and setup, and at the fast corner for hold, on
+four sets of parasitics: the flow's estimate on the CTS DEF
+(``estimate_parasitics -placement``), an estimate on the global-route DEF
+(``-global_routing``, routed again in the session), the flow's own
+extraction of the final DEF, and the sign-off's SPEF. The estimates use the
+wire values of ``flow/set_rc.tcl``, fitted by ``scripts/rc_fit.py`` to the
+sign-off's extraction of R16. ``scripts/correlation.sh`` runs the clock and
+timing reports for every case and writes the tables, which are committed
+unchanged as ``correlation_r16.rst`` and ``correlation_r29.rst``. Every
+SPEF is read with the hierarchy divider that its header names, so the
+clock muxes' nets carry their wire (``clock_distribution.rst``, section
+4); the first version of this record read them without it.
 
 1. Wire values
 ==============
@@ -67,81 +70,156 @@ The flow's extraction of the final DEF with the kit's rules and the
 sign-off's via resistances (mcon 9.3, via 4.5, via2 3.41, via3 3.41, via4
 0.38 ohm) reproduces the sign-off's SPEF of both corners line for line,
 apart from the hierarchy divider in the header. Its figures therefore
-equal the sign-off's.
+equal the sign-off's, in every row of both layouts.
 
-3. Results, stm16
-=================
+3. Results
+==========
 
-The table gives the figures of stm16 in ns, with the deviation of each
-estimate from the sign-off figure.
+The tables below give the placement estimate and the sign-off figure of
+each layout, in ns, with the estimate's deviation from the sign-off
+figure. The flow's extraction equals the sign-off in every row, and the
+global-route column is discussed in section 4.
 
-.. list-table::
+.. list-table:: R16
    :header-rows: 1
 
    * - Figure
-     - Placement estimate, CTS DEF
-     - Flow extraction, final DEF
-     - Sign-off SPEF
-     - Placement deviation
-   * - Insertion, core
-     - 4.511
-     - 4.760
-     - 4.760
-     - -5.2%
-   * - Skew, core
-     - 0.361
-     - 0.722
-     - 0.722
+     - stm16, estimate / sign-off
+     - stm4, estimate / sign-off
+     - shift, estimate / sign-off
+     - Deviation
+   * - core insertion
+     - 4.511 / 4.803
+     - 4.526 / 4.834
+     - 4.529 / 4.835
+     - -6.1 to -6.4%
+   * - core skew
+     - 0.361 / 0.722
+     - 0.361 / 0.722
+     - 0.361 / 0.722
      - -50%
-   * - Insertion, line
-     - 3.098
-     - 2.592
-     - 2.592
-     - +19.5%
-   * - Skew, line
-     - 0.193
-     - 0.207
-     - 0.207
+   * - line insertion
+     - 3.098 / 2.992
+     - 3.102 / 2.962
+     - 4.616 / 4.582
+     - +0.7 to +4.7%
+   * - line skew
+     - 0.193 / 0.207
+     - 0.193 / 0.207
+     - 0.193 / 0.207
      - -6.8%
-   * - Insertion, reg
-     - 3.012
-     - 2.915
-     - 2.915
-     - +3.3%
-   * - Skew, reg
-     - 0.068
-     - 0.132
-     - 0.132
+   * - reg insertion
+     - 3.012 / 3.068
+     - 3.012 / 3.068
+     - 3.946 / 3.998
+     - -1.3 to -1.8%
+   * - reg skew
+     - 0.068 / 0.131
+     - 0.068 / 0.131
+     - 0.068 / 0.131
      - -48%
-   * - Worst setup slack, slow
-     - -0.109
-     - 0.88
-     - 0.875
-     - -0.98 ns
-   * - Worst hold slack, fast
-     - 0.131
-     - 0.131
-     - 0.131 (extraction)
-     - 0
+   * - worst setup slack, slow
+     - -0.109 / +0.875
+     - +3.533 / +1.307
+     - +4.204 / +4.238
+     - -0.98 to +2.23 ns
+   * - worst hold slack, fast
+     - +0.131 / +0.120
+     - +0.131 / +0.120
+     - +0.040 / +0.058
+     - -0.018 to +0.011 ns
 
-The estimate misses the 3% aim on every clock figure but reg insertion.
-Most of the gap lies not in the wire values but in the netlist and the
-wires: the CTS DEF precedes the repairs of the global-route and routing
-steps, which resize and add cells on the clock and data paths, and a
-placement estimate lays a Steiner tree where the router takes detours
-and the trunk rule. The line tree's insertion is estimated 0.51 ns high
-and the core tree's 0.25 ns low with the same wire values, so the
-difference comes from the trees' cells and routes, not from a scale
-factor on capacitance. Setup at -0.109 ns on the CTS DEF is what the later
-repairs recovered to +0.875 ns.
+.. list-table:: R29
+   :header-rows: 1
 
-4. Not measured
+   * - Figure
+     - stm16, estimate / sign-off
+     - stm4, estimate / sign-off
+     - shift, estimate / sign-off
+     - Deviation
+   * - core insertion
+     - 3.306 / 3.410
+     - 3.362 / 3.466
+     - 3.396 / 3.502
+     - -3.0%
+   * - core skew
+     - 0.426 / 0.654
+     - 0.426 / 0.654
+     - 0.426 / 0.654
+     - -35%
+   * - line insertion
+     - 2.693 / 2.503
+     - 2.766 / 2.591
+     - 3.549 / 3.426
+     - +3.6 to +7.6%
+   * - line skew
+     - 0.462 / 0.392
+     - 0.462 / 0.392
+     - 0.462 / 0.392
+     - +18%
+   * - reg insertion
+     - 2.123 / 2.090
+     - 2.123 / 2.090
+     - 2.630 / 2.588
+     - +1.6%
+   * - reg skew
+     - 0.252 / 0.244
+     - 0.252 / 0.244
+     - 0.252 / 0.244
+     - +3.3%
+   * - worst setup slack, slow
+     - +1.460 / +1.541
+     - +2.470 / +1.960
+     - +4.227 / +4.267
+     - -0.08 to +0.51 ns
+   * - worst hold slack, fast
+     - +0.134 / +0.113
+     - +0.134 / +0.113
+     - +0.134 / +0.113
+     - +0.021 ns
+
+4. Where the figures differ
+===========================
+
+On R29 the 3% aim is met by the reg insertion, and the core insertion
+lies at its edge (3.0% to 3.05% low). The core, line and reg skew, the
+line insertion and the slacks miss it. The steps that differ are the
+following.
+
+* Core insertion and skew. The estimate lays a Steiner tree on the CTS
+  DEF, where the router detours around the macros and keeps the trunk
+  rule's double spacing. The longest trunk stage of R29, 1.48 mm to the
+  foot of the east arm, meets about 0.5 pF routed, more than its estimate,
+  and its slew slows the stage after it (``clock_distribution.rst``,
+  section 5). The balance cells that raise early taps and levels take
+  about 0.28 ns routed where the estimate gives 0.19 ns, so the latest
+  sinks come later and the spread grows at both ends: the routed tree's
+  earliest sink is 0.12 ns earlier and its latest 0.10 ns later than the
+  estimate's. R16's trunk ended in builder trees of six to seven levels,
+  and its estimate lay 6% low.
+* Line insertion. The line tree reads 4% to 8% high on the estimate. Its
+  stages have not been set side by side on both sets of parasitics, so
+  the step that differs is not yet named.
+* Setup. The CTS DEF precedes the repairs of the global-route and routing
+  stages. On R16 they recovered 0.98 ns in stm16; on R29 the estimate lies
+  0.08 ns below the sign-off in stm16 and 0.51 ns above it in stm4, whose
+  worst path changes between the stages.
+* Hold. The routed repair and the extracted wires take 21 ps off the
+  estimate's fast-corner hold slack on R29, and 11 ps on R16 in stm16.
+* Global-route column. The report session routes the global-route DEF
+  again with the flow's layer adjustments, since guides read from a file
+  give no estimate, and lets the overflow stand. Its routes are not the
+  flow's: they read the core tree at 4.0 to 4.4 ns on R29 (7.3 ns on R16)
+  and setup in stm16 at -18.6 ns on R29, and the line tree in stm4 at
+  6.3 ns. The column is kept in the generated tables, and no decision
+  rests on it. The flow's own estimates
+  at its global-route stage are in its logs and are not in this record.
+
+5. Not measured
 ===============
 
-The global-route estimate and the modes stm4 and shift were still running
-when this record was written; ``scripts/correlation.sh`` completes the
-table (section 3 for all modes and the global-route column) from the same
-inputs. The sign-off's SPEF and the flow's extraction both leave 714 pins
-unannotated (instances whose names hold the hierarchy divider, such as
-``u_core_ck/u_gate_b``), so the clock muxes' internal nets are timed
-without wire on both sides alike.
+The stages of the line tree were not compared between the estimate and the
+sign-off, and the flow's own global-route figures were not collected into
+the tables. The figures of both layouts come from one run each of
+``scripts/correlation.sh``, R16's on its rebuilt layout (final DEF sha256
+996d5c621ee1b0bb) and R29's through ``make correlation``.
