@@ -107,7 +107,7 @@ expand("adm_slice", "", {})
 
 # Source of a net behind buffers, inverters and delay cells, with the number
 # of inversions on the way
-passing = re.compile(r"^(buf|bufbuf|clkbuf|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\d+s|inv|clkinv)_\d+$")
+passing = re.compile(r"^(buf|bufbuf|bufinv|clkbuf|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\d+s|inv|clkinv)_\d+$")
 
 
 def root(net):
@@ -121,7 +121,7 @@ def root(net):
             return "1'b1" if output_pin == "HI" else "1'b0", 0
         if not passing.match(cell):
             return net, inversions % 2
-        inversions += cell.startswith(("inv", "clkinv"))
+        inversions += cell.startswith(("inv", "clkinv", "bufinv"))
         net = pins["A"]
     return net, inversions % 2
 
