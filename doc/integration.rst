@@ -481,8 +481,8 @@ Both are high in shift and low in the functional modes, where the
 constraints also take scan_in as low. Each scan_out is the last flop of its
 chain gated with scan_mode, and a buffer drives the pin from that gate. It
 is low outside scan mode. Shift runs at 25 MHz with the budgets of section
-3.2. A flush through all eight chains passed on the final netlist of R16,
-whose chains had the same lengths, and was not repeated on R23.
+3.2. A flush through all eight chains passed on the final netlist of R29
+in the release run's own checks, and a cut chain fails it.
 
 Only shift is constrained. Capture, with scan_mode high and scan_en low, has
 no constraints and is not signed off. The top runs the two slices as sixteen

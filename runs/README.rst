@@ -581,7 +581,8 @@ Each run that decided something has its own record:
 * ``release.rst``: release 1.0, the sign-off of R16 from a clean checkout,
   and release 1.1, the sign-off of R29.
 * ``correlation.rst``: the flow's estimates and extraction against the
-  sign-off's parasitics, on R16 and R29.
+  sign-off's parasitics, on R16 and R29, with the generated tables
+  ``correlation_r16.rst`` and ``correlation_r29.rst``.
 * ``clock_stages.rst``: the core tree's stages on R16, R23 and R29 against the
   budget.
 * ``clock_distribution.rst``: R20 to R29, the distributions tried, the line
