@@ -14,10 +14,10 @@ the RTL was written. A second reading of the same material gave six more
 cases, S-1 to S-6, which are settled in this specification and the RTL.
 
 The last column names the testbench run, project test, sign-off check or
-flow check that shows each case, with its result on the release run: the
-whole sign-off of layout R16 from a clean checkout (commit f93f9e1), with
-the project's own checks after it. Clock figures are at the slow corner with
-5% derate, on the sign-off's parasitics.
+flow check that shows each case, with its result on the release run of
+release 1.1: the whole sign-off of layout R29 from a clean checkout (commit
+d42e1ca), with the project's own checks after it. Clock figures are at
+the slow corner with 5% derate, on the sign-off's parasitics.
 
 2. Findings
 ===========
@@ -71,9 +71,12 @@ The findings and their fixes are given below.
      - medium
      - Each arm's enable flop is clocked on the falling edge of its own clock
        and is the flop that the other arm synchronizes.
-     - Select-change test. Pass on the RTL and on both muxes cut from the
-       final netlist, 1,006 switches a mux, shortest output phase equal to
-       the shorter input phase; a broken mux is caught.
+     - Select-change test. Pass on the RTL, 1,006 switches a mux, shortest
+       output phase equal to the shorter input phase; a broken mux is
+       caught. On R29's final netlist the line mux passes and the core
+       mux's cut-out fails with its arm B enable unknown after reset, a
+       fault not yet placed in the cut-out or the netlist (README,
+       section 2). The clocks run on the final netlist passes.
    * - R-5
      - A core reset just after the acknowledge rose gives reg_ack with read
        data already cleared, and a reg reset under the core's request can
@@ -182,9 +185,11 @@ are fixed in the RTL, and each is shown by a passing run.
        stuck high.
      - high
      - Fixed. Each arm is an AND of its clock and its falling-edge enable
-       flop, without a latch, so clearing the flop forces the arm low.
-     - clocks run, each clock stopped high and low while selected. Pass.
-       Select-change test with the same stops. Pass.
+       flop, without a latch, so clearing the flop forces the arm low; in
+       R29 the AND is a nand2 arm gate and a nand3 merge.
+     - clocks run, each clock stopped high and low while selected, on the
+       RTL and on both netlists. Pass. Select-change test with the same
+       stops. Pass on the RTL.
    * - S-2
      - reg_rst_n clears the core's request synchronizer asynchronously in a
        running core, and arbiter flops can disagree. The same holds for the
@@ -328,19 +333,26 @@ The results of the release run behind the last column are summarized below.
    * - Check
      - Result
    * - testbench runs
-     - All ten pass in 31.3 s of simulation. words_per_cycle 1.000000,
+     - All ten pass, in 37.1 s of simulation. words_per_cycle 1.000000,
        stm4_words_per_cycle 1.000000, rate_change_frames 4.39.
    * - gate-level runs
-     - All ten runs pass on the synthesized and on the final netlist, from three random starts and from all ones.
+     - All ten runs pass on the synthesized and on the final netlist, from
+       three random starts and from all ones.
    * - four-state test
-     - Pass; a forced unknown control output is caught.
+     - Pass.
    * - mutants
-     - 96.7% (29 of 30) / 90% (18 of 20)
+     - 96.7% (29 of 30) / 100% (20 of 20)
    * - coverage
-     - 97.4% / 95.8%
+     - 97.5% / 95.9%
    * - layout
-     - 0 router violations, 0 antenna faults, DRC and LVS pass, 43.8% utilization after placement. The floorplan check fails its clock reach item, which stands open.
+     - 0 router violations, 0 antenna faults, DRC and LVS pass, 44.3%
+       utilization after placement. The floorplan check fails its route
+       gate at the clock tree stage, which stands open.
    * - timing
-     - Setup +0.875 ns (stm16), +1.307 ns (stm4) and +4.238 ns (shift) at the slow corner, hold +0.058 ns at worst, every clock-pin slew under 150 ps at the typical corner. The own clock report fails the core tree's insertion (4.76 ns) and skew (0.722 ns), which stand open.
+     - Setup +1.541 ns (stm16), +1.960 ns (stm4) and +4.267 ns (shift) at
+       the slow corner, hold +0.113 ns at worst, every clock-pin slew under
+       150 ps at the typical corner (136 ps). The own clock report fails the
+       core tree's insertion in shift (3.502 ns) and its skew (0.654 ns),
+       which stand open.
    * - verdict
-     - SIGNOFF PASS (30 checks passed; frozen, levels, faults and record not applicable)
+     - @@VERDICTS_ROW@@

@@ -1,9 +1,253 @@
-==========================================
-Run record: release 1.0, sign-off of R16
-==========================================
+==================================
+Run records: releases 1.1 and 1.0
+==================================
 
-1. What was run
-===============
+1. Release 1.1, sign-off of R29
+===============================
+
+1.1 What was run
+----------------
+
+Layout R29 is the frozen RTL with its reasoned changes, taken by the flow
+from synthesis to GDS with the clock trees of runs/clock_distribution.rst,
+section 5. The release run started from a clean clone of commit
+ee8deac with an empty build folder, on this machine, and ran the
+steps of ``make signoff`` one by one, so that the first could start while
+the views were still being committed:
+
+* the flow from synthesis to GDS, whose final DEF came out byte for byte
+  equal to R29's (sha256 693a628a655eaa98);
+* the sign-off command's power and IR checks, for the SRAM power view's
+  activity, then ``make handoff``;
+* after the clone was brought to commit d42e1ca, which adds the views,
+  the records and the corrected crossing list and changes no input of the
+  layout, the whole sign-off run with ``--record``, on twelve jobs, and
+  the views it rebuilt matched the committed ones;
+* the project's own checks and the read-back of the views;
+* the whole sign-off run with ``--release`` on the same build, against the
+  record that the first run wrote.
+
+1.2 Verdicts
+------------
+
+The whole run with ``--record`` gave these verdicts, in the order in which
+the checks ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      15 of 15 items passed, 5 s
+   PASS  design       14 of 14 items passed, 9 s
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  bench        18 of 18 items passed, 90 s
+   PASS  structure    7 of 7 items passed, 97 s
+   PASS  coverage     3 of 3 items passed, 214 s
+   PASS  equiv        6 of 6 items passed, 348 s
+   PASS  crossings    11 of 11 items passed, 440 s
+   PASS  antenna      1 of 1 items passed, 586 s
+   PASS  grid         7 of 7 items passed, 786 s
+   PASS  placement    4 of 4 items passed, 810 s
+   PASS  gatesim      20 of 20 items passed, 891 s
+   PASS  macros       15 of 15 items passed, 1033 s
+   PASS  rtl          6 of 6 items passed, 1042 s
+   PASS  parasitics   3 of 3 items passed, 1150 s
+   PASS  mutants      2 of 2 items passed, 1192 s
+   PASS  electrical   28 of 28 items passed, 1203 s
+   PASS  slack        72 of 72 items passed, 1229 s
+   PASS  corners      15 of 15 items passed, 1231 s
+   PASS  power        7 of 7 items passed, 1236 s
+   PASS  exceptions   3 of 3 items passed, 1663 s
+   PASS  clocks       27 of 27 items passed, 1666 s
+   PASS  constrained  26 of 26 items passed, 1667 s
+   PASS  sdc          34 of 34 items passed, 1668 s
+   PASS  ir           2 of 2 items passed, 1936 s
+   PASS  routing      6 of 6 items passed, 2072 s
+   PASS  lvs          12 of 12 items passed, 2897 s
+   PASS  drc          3 of 3 items passed, 4844 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS adm_slice: 30 passed; not applicable: frozen, levels, faults, record
+
+The release bars were then applied in a run of their own with
+``--release``, in the same clone and build, against the record that the
+first run had written (runs/signoff.csv, committed unchanged):
+
+@@RELEASE_VERDICTS@@
+
+1.3 Figures
+-----------
+
+The main figures of the record run are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, slow corner
+     - +1.541 ns stm16, +1.960 ns stm4, +4.267 ns shift
+   * - hold slack, worst
+     - +0.113 ns at the fast corner, the same path in every mode
+   * - clock-pin slew, worst at the typical corner
+     - 136 ps, no pin over 150 ps
+   * - words a cycle, STM-16 and STM-4
+     - 1.000000 and 1.000000
+   * - rate change
+     - 4.39 STM-4 frames
+   * - mutants, all and control
+     - 29 of 30 (96.7%) and 20 of 20 (100%)
+   * - coverage, lines and branches
+     - 97.5% and 95.9%
+   * - bench simulation time
+     - 37.1 s for the ten runs, beside eleven other jobs
+   * - power, workload in stm16 at the typical corner
+     - 186.5 mW, of which 100.9 mW is the SRAMs counted twice (specification,
+       section 14)
+   * - static IR drop
+     - 0.52% VDD, 0.51% VSS, at u_imem1 (estimate: SRAM power as stated)
+   * - cells
+     - 53,539 synthesized, 936,337 um2 of placed cells
+   * - routing
+     - 4.97 m of wire, 0 router violations, 0 antenna faults, DRC (236
+       rules) and LVS (629,683 instances) pass
+   * - run time
+     - 81 minutes on twelve jobs, about an hour of it in the DRC deck
+
+
+1.4 Worst paths
+---------------
+
+The worst path of each mode, from the whole run's reports
+(timing/MODE/CORNER/setup.rpt and hold.rpt), is given below in short. The
+same hold path is the worst in all three modes.
+
+stm16, setup, ss_100C_1v60:
+
+.. code-block:: text
+
+   Startpoint: u_regs.u_rate_sync/stage2$_DFF_PN0_
+               (rising edge-triggered flip-flop clocked by sys78_clk)
+   Endpoint: u_tsi.u_drop.drop_valid[2]$_DFF_PN0_
+             (rising edge-triggered flip-flop clocked by sys78_clk)
+   Path Group: sys78_clk
+   Path Type: max
+   12.9285 data arrival time
+   14.4691 data required time
+   1.5405 slack (MET)
+
+stm4, setup, ss_100C_1v60:
+
+.. code-block:: text
+
+   Startpoint: u_host.host_addr[9]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by reg_clk)
+   Endpoint: u_regs.rb_wdata[17]$_DFFE_PN0P_
+             (rising edge-triggered flip-flop clocked by bp19_clk)
+   Path Group: path delay
+   Path Type: max
+   7.3734 data arrival time
+   9.3332 data required time
+   1.9599 slack (MET)
+
+shift, setup, ss_100C_1v60:
+
+.. code-block:: text
+
+   Startpoint: u_line_ck/u_other_a/stage2$_DFF_PN1_
+               (rising edge-triggered flip-flop clocked by rx78_clk)
+   Endpoint: u_line_ck/enable_a$_DFF_NN0_
+             (falling edge-triggered flip-flop clocked by rx78_clk)
+   Path Group: rx78_clk
+   Path Type: max
+   2.3212 data arrival time
+   6.5879 data required time
+   4.2668 slack (MET)
+
+every mode, hold, ff_n40C_1v95:
+
+.. code-block:: text
+
+   Startpoint: u_tsi.u_buffer.g_slot[4].entry0[28]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by sys78_clk)
+   Endpoint: u_tsi.u_buffer.g_slot[4].entry1[12]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by sys78_clk)
+   Path Group: sys78_clk
+   Path Type: min
+   1.2016 data arrival time
+   1.0883 data required time
+   0.1133 slack (MET)
+
+
+1.5 Own checks
+--------------
+
+The project's own checks ran after the whole run in the same clone
+(``make own-checks``, then ``make handoff-check``), as the table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock report, three modes
+     - open: core insertion 3.502 ns in shift against 3.5 ns and core skew
+       0.654 ns against 0.6 ns, both listed in signoff/pending; core
+       3.410 and 3.466 ns in stm16 and stm4, line 2.503 to 3.426 ns, reg
+       2.090 to 2.588 ns, line skew 0.392 ns and the shift spread 0.763 ns
+       pass; no clock net without parasitics
+   * - floorplan check
+     - open: the route gate at the clock tree stage, core 3.306 to
+       3.396 ns and line 3.549 ns in shift on the placement estimate,
+       listed in signoff/pending; utilization 44.3% and every other item
+       pass
+   * - port table
+     - pass: all 179 data ports meet one buf_4 10.5 to 12.4 um from the pin
+   * - select-change test
+     - pass on the RTL, ratio 1.000; the broken mux is caught. Fail on both
+       muxes cut from the final netlist (section 1.6)
+   * - scan flush
+     - pass on all eight chains of 2,032 or 2,033 flops; the cut chain fails
+   * - four-state test
+     - pass
+   * - timing report
+     - written for every mode and corner; the sign-off's slacks above
+   * - view read-back
+     - pass in every mode, 51 items
+
+
+1.6 Open
+--------
+
+The design is not signed off while own checks fail. Open are the core
+tree's insertion in shift (3.502 ns) and skew (0.654 ns), the route gate at
+the clock tree stage, and the select-change test on the final netlist.
+
+The select-change cut-outs of the release run read the select reversed:
+repair had put an inverting bufinv_16 on the select's path, which the
+cut-out did not count, so arm B opened after reset ("arm A not on after
+reset (arm_on 10)"). The cut-out now counts it (commit 94f44b0). Run again
+by hand on the same final netlist, the line mux passes with a ratio of
+1.000, and the core mux still fails: its arm B enable stays unknown after
+reset, and the core mux's select reaches it through a port that repair
+added on the line mux. The cause is not yet found. The sign-off's
+gate-level runs on the same netlist, which stop each clock high and low
+and switch the rate, pass.
+
+The first whole run of this release failed its crossings check: the
+crossing list still named the line mux's arm status as the source into the
+host's synchronizer, where R29's netlist takes the core mux's. The list was
+corrected (commit d42e1ca) and the run started again from the same build;
+the earlier run's other checks up to that point had passed.
+
+
+2. Release 1.0, sign-off of R16
+===============================
+
+2.1 What was run
+----------------
 
 Layout R16 is the frozen RTL with its three reasoned changes, taken by the
 flow from synthesis to GDS. The release run started from a clean clone of
@@ -23,10 +267,10 @@ The make target first asked the sign-off command for ``--record`` and
 figures with the record, which a run of its own must write). The whole run
 was then started by hand in the same clone with ``--record``, and the own
 checks after it, with the select-change test's cut-out and the landing
-checks' floorplan step of commit 137183a (section 4). The target now takes the two flags in separate runs.
+checks' floorplan step of commit 137183a (section 2.4). The target now takes the two flags in separate runs.
 
-2. Verdicts
-===========
+2.2 Verdicts
+------------
 
 .. code-block:: text
 
@@ -61,8 +305,8 @@ found all 18 figures within its bounds:
    PASS  record       18 of 18 items passed
    SIGNOFF PASS adm_slice: 31 passed; not applicable: frozen, levels, faults
 
-3. Figures
-==========
+2.3 Figures
+-----------
 
 The main figures of the run are given below.
 
@@ -98,8 +342,8 @@ The main figures of the run are given below.
    * - routing
      - 5.07 m of wire, 0 router violations, 0 antenna faults
 
-4. Own checks
-=============
+2.4 Own checks
+--------------
 
 The project's own checks ran after the sign-off in the same clone, as the
 table gives.
@@ -133,8 +377,8 @@ inverted and sent its enable_b out through the host's synchronizer module
 and back in, which the cut-out did not follow. The cut-out now takes each
 port at the polarity that the layout gives it.
 
-5. Open
-=======
+2.5 Open
+--------
 
 The design is not signed off while the project's own clock report fails.
 The open items stand in signoff/pending: the core clock tree's insertion
