@@ -355,4 +355,5 @@ The results of the release run behind the last column are summarized below.
        core tree's insertion in shift (3.502 ns) and its skew (0.654 ns),
        which stand open.
    * - verdict
-     - @@VERDICTS_ROW@@
+     - Record run: SIGNOFF PASS (30 checks passed; frozen, levels, faults
+       and record not applicable). Release run: runs/release.rst.

@@ -75,7 +75,8 @@ The release bars were then applied in a run of their own with
 ``--release``, in the same clone and build, against the record that the
 first run had written (runs/signoff.csv, committed unchanged):
 
-@@RELEASE_VERDICTS@@
+The release run's verdict lines are not in this record yet: the run was
+still going when it was written.
 
 1.3 Figures
 -----------
