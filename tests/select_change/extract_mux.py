@@ -195,6 +195,12 @@ def collect(module):
 collect(cell)
 
 escaped = cell if re.match(r"^\w+$", cell) else f"\\{cell} "
+# The wrapper takes the RTL module's name, so a netlist module that kept
+# that name is renamed in the copy
+renamed = {}
+if cell == "adm_clk_mux":
+    renamed[cell] = "adm_clk_mux_cut"
+    escaped = "adm_clk_mux_cut"
 with open(output, "w") as handle:
     handle.write(f"// {instance_name} cut from {netlist}\n\n")
     handle.write("module adm_clk_mux #(\n    parameter SCAN_DELAY_CELLS = 0\n) (\n")
@@ -208,5 +214,8 @@ with open(output, "w") as handle:
     handle.write(",\n".join(connections))
     handle.write("\n    );\n\nendmodule\n\n")
     for module in needed:
-        handle.write(modules[module][4] + "\n\n")
+        text = modules[module][4]
+        if module in renamed:
+            text = re.sub(rf"^module {re.escape(module)}\b", f"module {renamed[module]}", text, count=1)
+        handle.write(text + "\n\n")
 print(f"extract_mux: {instance_name} ({cell}, {len(needed) - 1} submodules) written to {output}")
