@@ -73,10 +73,9 @@ The findings and their fixes are given below.
        and is the flop that the other arm synchronizes.
      - Select-change test. Pass on the RTL, 1,006 switches a mux, shortest
        output phase equal to the shorter input phase; a broken mux is
-       caught. On R29's final netlist the line mux passes and the core
-       mux's cut-out fails with its arm B enable unknown after reset, a
-       fault not yet placed in the cut-out or the netlist (README,
-       section 2). The clocks run on the final netlist passes.
+       caught. On R29's final netlist both muxes pass, ratio 1.000, after
+       two fixes to the cut-out that the record run's own checks showed
+       (README, section 2).
    * - R-5
      - A core reset just after the acknowledge rose gives reg_ack with read
        data already cleared, and a reg reset under the core's request can

@@ -208,7 +208,8 @@ The project's own checks ran after the whole run in the same clone
      - pass: all 179 data ports meet one buf_4 10.5 to 12.4 um from the pin
    * - select-change test
      - pass on the RTL, ratio 1.000; the broken mux is caught. Fail on both
-       muxes cut from the final netlist (section 1.6)
+       muxes cut from the final netlist, through faults of the cut-out that
+       are fixed since (section 1.6)
    * - scan flush
      - pass on all eight chains of 2,032 or 2,033 flops; the cut chain fails
    * - four-state test
@@ -223,19 +224,20 @@ The project's own checks ran after the whole run in the same clone
 --------
 
 The design is not signed off while own checks fail. Open are the core
-tree's insertion in shift (3.502 ns) and skew (0.654 ns), the route gate at
-the clock tree stage, and the select-change test on the final netlist.
+tree's insertion in shift (3.502 ns) and skew (0.654 ns) and the route
+gate at the clock tree stage.
 
-The select-change cut-outs of the release run read the select reversed:
+The select-change cut-outs of the record run read the select reversed:
 repair had put an inverting bufinv_16 on the select's path, which the
 cut-out did not count, so arm B opened after reset ("arm A not on after
-reset (arm_on 10)"). The cut-out now counts it (commit 94f44b0). Run again
-by hand on the same final netlist, the line mux passes with a ratio of
-1.000, and the core mux still fails: its arm B enable stays unknown after
-reset, and the core mux's select reaches it through a port that repair
-added on the line mux. The cause is not yet found. The sign-off's
-gate-level runs on the same netlist, which stop each clock high and low
-and switch the rate, pass.
+reset (arm_on 10)"). The cut-out now counts it (commit 94f44b0). The core
+mux then still failed with arm B's enable unknown: R29's netlist keeps
+the core mux module under the RTL name adm_clk_mux, which the cut-out's
+wrapper also takes, so the wrapper instantiated itself. The copy now
+renames that module (commit 650a251). ``make test-select-change-final``
+in the working checkout, on a layout byte-identical to the release
+clone's, then passed on both muxes with a ratio of 1.000; it was not run
+again in the release clone.
 
 The first whole run of this release failed its crossings check: the
 crossing list still named the line mux's arm status as the source into the
