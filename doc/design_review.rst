@@ -281,16 +281,18 @@ hierarchy divider (runs/clock_distribution.rst, section 4).
      - high
      - Fixed. The trunk is priced at 0.45 ns/mm, and the mux merges its arms
        in nand2 and nand3 cells.
-     - stage table. The mux takes 0.470 ns from the pin (R16: 0.642 ns)
-       against 0.42 ns, and the trunk with the tap 1.854 ns against
-       1.68 ns, both derated budgets; the total meets 3.5 ns.
+     - stage table, stm16. The mux takes 0.569 ns from the pin (R16:
+       0.680 ns) against 0.42 ns, and the trunk with the tap 1.951 ns
+       against 1.68 ns, both derated budgets; the total, 3.410 ns, meets
+       3.5 ns in stm16 and misses it by 2 ps in shift.
    * - R-16
      - The first amended budget had no tap row and priced two levels below
        a tap at 0.35 ns each, where R16 measured 0.4 to 0.55 ns a stage.
      - high
      - Fixed. The tap is the trunk's last stage, one clkbuf_16 level lies
        below it, and the leaf is priced at 0.50 ns.
-     - stage table. Level 0.564 ns with one balance cell, leaf 0.414 ns.
+     - stage table, stm16 on R29. Level 0.499 ns, leaf 0.391 ns, both
+       within their derated budgets.
    * - R-17
      - A clkbuf_8 leaf with 24 flops gives about 180 ps of clock-pin slew at
        the typical corner against 150 ps.
