@@ -357,4 +357,5 @@ The results of the release run behind the last column are summarized below.
        which stand open.
    * - verdict
      - Record run: SIGNOFF PASS (30 checks passed; frozen, levels, faults
-       and record not applicable). Release run: runs/release.rst.
+       and record not applicable). Release run: SIGNOFF PASS adm_slice
+       (31 passed; not applicable: frozen, levels, faults).

@@ -75,8 +75,44 @@ The release bars were then applied in a run of their own with
 ``--release``, in the same clone and build, against the record that the
 first run had written (runs/signoff.csv, committed unchanged):
 
-The release run's verdict lines are not in this record yet: the run was
-still going when it was written.
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      15 of 15 items passed, 4 s
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  structure    7 of 7 items passed, 84 s
+   PASS  bench        18 of 18 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 265 s
+   PASS  crossings    11 of 11 items passed, 432 s
+   PASS  grid         7 of 7 items passed, 469 s
+   PASS  coverage     3 of 3 items passed, 474 s
+   PASS  antenna      1 of 1 items passed, 680 s
+   PASS  placement    4 of 4 items passed, 810 s
+   PASS  gatesim      20 of 20 items passed, 836 s
+   PASS  macros       15 of 15 items passed, 1001 s
+   PASS  parasitics   3 of 3 items passed, 1028 s
+   PASS  electrical   28 of 28 items passed, 1029 s
+   PASS  slack        72 of 72 items passed, 1044 s
+   PASS  corners      15 of 15 items passed, 1044 s
+   PASS  mutants      2 of 2 items passed, 1052 s
+   PASS  rtl          6 of 6 items passed, 1071 s
+   PASS  power        7 of 7 items passed, 1087 s
+   PASS  exceptions   3 of 3 items passed, 1672 s
+   PASS  constrained  26 of 26 items passed, 1673 s
+   PASS  clocks       27 of 27 items passed, 1673 s
+   PASS  sdc          34 of 34 items passed, 1674 s
+   PASS  ir           2 of 2 items passed, 1863 s
+   PASS  routing      6 of 6 items passed, 1982 s
+   PASS  lvs          12 of 12 items passed, 2746 s
+   PASS  drc          3 of 3 items passed, 4769 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS adm_slice: 31 passed; not applicable: frozen, levels, faults
+
 
 1.3 Figures
 -----------
