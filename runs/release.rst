@@ -272,8 +272,9 @@ the core mux module under the RTL name adm_clk_mux, which the cut-out's
 wrapper also takes, so the wrapper instantiated itself. The copy now
 renames that module (commit 650a251). ``make test-select-change-final``
 in the working checkout, on a layout byte-identical to the release
-clone's, then passed on both muxes with a ratio of 1.000; it was not run
-again in the release clone.
+clone's, then passed on both muxes with a ratio of 1.000, and so did the
+same target in the release clone on its build after the release run, with
+the clone at commit 22bd1cf.
 
 The first whole run of this release failed its crossings check: the
 crossing list still named the line mux's arm status as the source into the
