@@ -299,12 +299,14 @@ clock-report:
 	exit $$status
 
 # Wire values of the estimates, fitted to a sign-off run's extraction
+LAYOUT_NAME ?=
+
 rc-fit:
 	$(PIN) python3 scripts/rc_fit.py --def $(FINAL_DIR)/adm_slice.def \
 	    --spef slow=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
 	    --spef typical=$(SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef \
 	    --spef fast=$(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef \
-	    --platform $(PLATFORM_DIR)/setRC.tcl --output flow/set_rc.tcl
+	    --platform $(PLATFORM_DIR)/setRC.tcl --layout "$(LAYOUT_NAME)" --output flow/set_rc.tcl
 
 # Clock and slack figures of the layout from the flow's estimates, its own
 # extraction and the sign-off's parasitics
