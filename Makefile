@@ -67,8 +67,8 @@ endef
 
 .PHONY: all views synth floorplan place congestion cts grt route final check-floorplan \
         check-floorplan-negative check-floorplan-clock-negative ci-flow equivalence early clock-report \
-        clock-report-negative clock-report-parasitics-negative clock-stages port-table rc-fit correlation \
-        timing-report picture layout-picture clean
+        clock-report-negative clock-report-parasitics-negative clock-report-polarity-negative clock-stages \
+        port-table rc-fit correlation timing-report picture layout-picture clean
 
 all: final
 
@@ -382,6 +382,20 @@ clock-report-parasitics-negative:
 	    echo "clock-report failed the parasitics item, as it should"; \
 	else \
 	    echo "clock-report failed without naming the parasitics"; exit 1; \
+	fi
+
+# A core trunk inverter taken out leaves the sinks below it with an odd count
+# of inversions, which the polarity item must fail. The edited netlist
+# matches no SPEF, so the bad tree is timed without CLOCK_SPEF.
+clock-report-polarity-negative:
+	$(CLOCK_ENV) BAD_DEF=$(BUILD)/bad_polarity.def $(VIEWER_CMD) tests/cases/clock_polarity_odd.tcl
+	if $(CLOCK_ENV) CLOCK_DEF=$(BUILD)/bad_polarity.def CLOCK_SPEF= CLOCK_MODE=stm16 \
+	    $(VIEWER_CMD) scripts/clock_report.tcl > $(BUILD)/bad_polarity.log 2>&1; then \
+	    echo "clock-report passed a tree with an odd count of inversions"; exit 1; \
+	elif grep '^FAIL  polarity' $(BUILD)/bad_polarity.log; then \
+	    echo "clock-report failed the polarity item, as it should"; \
+	else \
+	    echo "clock-report failed without naming the polarity"; exit 1; \
 	fi
 
 picture: $(STAMPS)/place.$(PLACE_HASH)

@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_report.tcl
-# Insertion delay and skew of the three clock trees by mode
+# Clock tree insertion, skew and polarity by mode
 # ============================================================================
 
 # Runs in OpenROAD on a placed or routed DEF, one mode a session, at the slow
@@ -325,6 +325,137 @@ if {$mode eq "shift" && [dict size $means] == 3} {
     report [expr {$spread <= $limit}] "balance shift" [format \
         "mean arrivals core %.3f, line %.3f, reg %.3f ns, spread %.3f (limit %.2f)" \
         [dict get $means core] [dict get $means line] [dict get $means reg] $spread $limit]
+}
+
+# ----------------------------------------------------------------------------
+# Polarity
+# ----------------------------------------------------------------------------
+
+# Walks the timing graph from a clock's sources over the net arcs and the
+# cell arcs that the mode's case analysis leaves open. Each vertex keeps the
+# parities it was reached with (bit 0 even, bit 1 odd), and the pins that
+# launch or check data are the sinks.
+proc clock_parity {clock} {
+    set parity   [dict create]
+    set sinks    [dict create]
+    set unparsed [dict create]
+    set closed   0
+    set queue    {}
+    foreach source [get_property $clock sources] {
+        foreach vertex [$source vertices] {
+            lappend queue $vertex 0
+        }
+    }
+    for {set index 0} {$index < [llength $queue]} {incr index 2} {
+        set vertex [lindex $queue $index]
+        set odd    [lindex $queue $index+1]
+        set bit    [expr {1 << $odd}]
+        set mask   [expr {[dict exists $parity $vertex] ? [dict get $parity $vertex] : 0}]
+        if {$mask & $bit} {
+            continue
+        }
+        dict set parity $vertex [expr {$mask | $bit}]
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            switch -- [$edge role] {
+                wire - combinational {
+                    if {[$edge is_disabled_constant] || [$edge sim_timing_sense] eq "none"
+                        || [$edge is_disabled_constraint] || [$edge is_disabled_cond_default]} {
+                        incr closed
+                        continue
+                    }
+                    # The library sense is taken, because the sense after
+                    # constants reads unknown on a scan clock gate whose SCE
+                    # the mode holds, though its CLK to GCLK arc is positive
+                    set sense [$edge sense]
+                    if {[$edge is_disabled_loop]} {
+                        set sense "loop"
+                    }
+                    if {$sense eq "positive_unate"} {
+                        lappend queue [$edge to] $odd
+                    } elseif {$sense eq "negative_unate"} {
+                        lappend queue [$edge to] [expr {1 - $odd}]
+                    } else {
+                        set from [$edge from_pin]
+                        dict set unparsed "[get_property [get_cells -of_objects $from] ref_name]\
+                            [get_full_name $from] $sense" 1
+                    }
+                }
+                "Reg Clk to Q" - "Latch En to Q" - setup - hold - recovery - removal {
+                    dict set sinks $vertex 1
+                }
+            }
+        }
+        $edges finish
+    }
+    return [dict create parity $parity sinks [dict keys $sinks] unparsed [dict keys $unparsed] closed $closed]
+}
+
+# Clock pins with the clocks that the timer has at them
+set clock_pins [all_registers -clock_pins]
+foreach gate [get_cells -quiet -filter "ref_name =~ *dlclkp*" *] {
+    lappend clock_pins [$gate find_pin CLK]
+}
+set timed [dict create]
+foreach pin $clock_pins {
+    foreach clock [get_property $pin clocks] {
+        dict lappend timed [get_name $clock] [get_full_name $pin]
+    }
+}
+
+set tree_clocks [lsort -unique [dict values [dict get $modes $mode]]]
+set clock_names {}
+foreach clock [all_clocks] {
+    lappend clock_names [get_name $clock]
+}
+foreach name $tree_clocks {
+    if {$name ni $clock_names} {
+        report 0 "polarity $mode $name" "no such clock in constraints/adm_slice_$mode.sdc"
+    }
+}
+
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set walk [clock_parity $clock]
+    set reached [dict create]
+    set odd {}
+    foreach vertex [dict get $walk sinks] {
+        set pin [get_full_name [$vertex pin]]
+        dict set reached $pin 1
+        if {[dict get $walk parity $vertex] != 1} {
+            lappend odd $pin
+        }
+    }
+    set missed {}
+    if {[dict exists $timed $name]} {
+        foreach pin [dict get $timed $name] {
+            if {![dict exists $reached $pin]} {
+                lappend missed $pin
+            }
+        }
+    }
+    set unparsed [dict get $walk unparsed]
+    set count [dict size $reached]
+
+    # A clock that no tree takes in this mode may stop at a closed arm gate
+    # ahead of every sink
+    if {$count == 0 && $name ni $tree_clocks && [dict get $walk closed] > 0
+        && [llength $missed] == 0 && [llength $unparsed] == 0} {
+        report info "polarity $mode $name" \
+            "no sink, stopped at [dict get $walk closed] arc(s) that the mode closes"
+        continue
+    }
+
+    set detail [format "%d sinks, %d odd, %d missed, %d arcs unparsed" \
+        $count [llength $odd] [llength $missed] [llength $unparsed]]
+    foreach {label names} [list odd $odd missed $missed unparsed $unparsed] {
+        if {[llength $names] > 0} {
+            append detail "; $label: [join [lrange $names 0 2] {, }]"
+        }
+    }
+    report [expr {$count > 0 && [llength $odd] == 0 && [llength $missed] == 0 && [llength $unparsed] == 0}] \
+        "polarity $mode $name" $detail
 }
 
 finish
