@@ -6,5 +6,117 @@
 # The SRAM inputs carry a gate area from their run-time LEFs, so long nets
 # into the macros are protected here too.
 repair_antennas -iterations 5 -ratio_margin 30
+
+# ----------------------------------------------------------------------------
+# Clock nets
+# ----------------------------------------------------------------------------
+
+# Where a net would take many diodes, the repair puts in a repeater (antbuf)
+# or a gate with an open output (antload) instead. On a clock net these add
+# delay and load that the trees were not balanced for, so they are taken out
+# again and the net gets diodes alone. The clock nets are taken from the
+# timer, because the nets between the gates of the clock muxes carry no
+# CLOCK type.
+proc antenna_cells_on_clocks {} {
+    set block [ord::get_db_block]
+    set clock_nets [dict create]
+    foreach net [sta::find_all_clk_nets] {
+        dict set clock_nets $net 1
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            dict set clock_nets $net 1
+        }
+    }
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {![regexp {(^|/)(antbuf|antload)\d+$} [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[dict exists $clock_nets [$iterm getNet]]} {
+                lappend cells $inst
+                break
+            }
+        }
+    }
+    return $cells
+}
+
+# Removal and reroute
+set block [ord::get_db_block]
+set freed {}
+set repeaters 0
+set loads 0
+global_route -start_incremental
+foreach inst [antenna_cells_on_clocks] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                lappend freed [$net getName]
+            }
+        }
+    }
+    if {[regexp {antbuf\d+$} [$inst getName]]} {
+        remove_buffers [sta::db_to_sta_inst $inst]
+        incr repeaters
+    } else {
+        odb::dbInst_destroy $inst
+        incr loads
+    }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antennas.rpt
+puts "Antenna cells taken off clock nets: $repeaters repeaters, $loads gates with an open output"
+
+# Diodes on the freed nets
+#
+# On global routes a diode-only repair also takes every violation that the
+# detailed router would mend with a bridge, some 1,300 diodes on the data
+# nets of this design. Every other net is therefore held under dont_touch,
+# which the repair leaves alone, for this one call.
+set freed_nets [dict create]
+foreach name $freed {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set freed_nets $net 1
+    }
+}
+if {[dict size $freed_nets] > 0} {
+    set held {}
+    foreach net [$block getNets] {
+        if {![dict exists $freed_nets $net] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    repair_antennas -diode_only -ratio_margin 30
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    set diodes 0
+    foreach net [dict keys $freed_nets] {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+                incr diodes
+            }
+        }
+    }
+    puts "Diodes on the freed clock nets: $diodes on [dict size $freed_nets] nets"
+}
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
 check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+set violations [check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log]
+if {$violations > 0} {
+    utl::error FLW 60 "$violations nets keep antenna violations after the repair"
+}
+
+set left [antenna_cells_on_clocks]
+if {[llength $left] > 0} {
+    set names [lmap inst $left {$inst getName}]
+    utl::error FLW 61 "antenna cells left on clock nets: [join [lrange $names 0 9]]"
+}

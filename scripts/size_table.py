@@ -236,6 +236,126 @@ def read_layout(path, lef_directions):
 
 
 # ----------------------------------------------------------------------------
+# DEF: nets and clock nets
+# ----------------------------------------------------------------------------
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+# Net name, its USE and its pins as (component, pin), with "PIN" as the
+# component of a port. The pins come before the first "+", and the wiring
+# after it is skipped.
+def read_def_nets(path, components):
+    nets = {}
+    declared = None
+    net = pins = group = use = None
+    attributes = want_name = want_use = False
+    previous = None
+    ended = False
+
+    def bad(number, text):
+        fail(f"{path}:{number}: {text}")
+
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if declared is None:
+            if words[:1] == ["NETS"]:
+                if len(words) != 3 or not words[1].isdigit() or words[2] != ";":
+                    bad(number, "cannot read the NETS header")
+                declared = int(words[1])
+            continue
+        if words == ["END", "NETS"]:
+            if net is not None:
+                bad(number, f"net {net} has no closing ';'")
+            ended = True
+            break
+        for word in words:
+            if net is None:
+                if want_name:
+                    net, pins, use, attributes, want_name = unescape(word), [], "SIGNAL", False, False
+                    if net in nets:
+                        bad(number, f"net {net} is given twice")
+                elif word == "-":
+                    want_name = True
+                else:
+                    bad(number, f"expected '- name', found {word!r}")
+            elif group is not None:
+                if word == ")":
+                    if len(group) == 4 and group[2:] == ["+", "SYNTHESIZED"]:
+                        group = group[:2]
+                    if len(group) != 2 or group[0] == "*":
+                        bad(number, f"cannot read pin ( {' '.join(group)} ) of net {net}")
+                    component, pin = unescape(group[0]), unescape(group[1])
+                    if component != "PIN" and component not in components:
+                        bad(number, f"net {net} names unknown component {component}")
+                    pins.append((component, pin))
+                    group = None
+                elif word == "(":
+                    bad(number, f"nested '(' in net {net}")
+                else:
+                    group.append(word)
+            elif word == ";":
+                if want_use:
+                    bad(number, f"net {net} has no value after USE")
+                nets[net] = {"use": use, "pins": pins}
+                net = None
+            elif want_use:
+                use, want_use = word, False
+            elif attributes:
+                want_use = previous == "+" and word == "USE"
+            elif word == "(":
+                group = []
+            elif word == "+":
+                attributes = True
+            else:
+                bad(number, f"unexpected {word!r} among the pins of net {net}")
+            previous = word
+    if declared is None:
+        fail(f"no NETS in {path}")
+    if not ended:
+        fail(f"{path} ends inside NETS")
+    if len(nets) != declared:
+        fail(f"{path} declares {declared} nets and holds {len(nets)}")
+    return nets
+
+
+# Clock nets: those the DEF marks USE CLOCK, and all that a clock reaches
+# from them through gates and clock gates, as the timer traces a clock.
+# Flops, latches and macros end the trace, and so does a clock gate's
+# enable.
+def clock_nets(nets, masters, lef_directions):
+    def direction(master, pin):
+        found = lef_directions.get(master, {}).get(re.sub(r"\[\d+\]$", "", pin))
+        return found or ("OUTPUT" if pin in OUTPUT_PINS else "INPUT")
+
+    outputs = defaultdict(list)
+    for name, net in nets.items():
+        for component, pin in net["pins"]:
+            if component != "PIN" and direction(masters[component], pin) == "OUTPUT":
+                outputs[component].append(name)
+
+    clock = {name for name, net in nets.items() if net["use"] == "CLOCK"}
+    if not clock:
+        fail("the DEF marks no net USE CLOCK, so its clock nets are unknown")
+    queue = list(clock)
+    while queue:
+        for component, pin in nets[queue.pop()]["pins"]:
+            if component == "PIN":
+                continue
+            master = masters[component]
+            if MACRO.match(master) or SEQUENTIAL.match(master) or direction(master, pin) != "INPUT":
+                continue
+            if CLOCK_GATE.match(master) and pin != "CLK":
+                continue
+            for name in outputs[component]:
+                if name not in clock:
+                    clock.add(name)
+                    queue.append(name)
+    return clock
+
+
+# ----------------------------------------------------------------------------
 # Units of the synthesized cells
 # ----------------------------------------------------------------------------
 
@@ -385,6 +505,13 @@ KINDS = [
     ("antenna repeaters and open-output gates", "antbuf*, antload*", r"(antbuf|antload)\d+", BUFFERS),
     ("antenna diodes", "ANTENNA_*", r"ANTENNA_\d+", r"diode_\d+"),
 ]
+# Antenna cells counted on clock nets: row, names as shown, kind and
+# instance name
+ANTENNA_ROWS = [
+    ("antenna repeaters", "antbuf*", "antenna repeaters and open-output gates", r"antbuf\d+"),
+    ("antenna gates with an open output", "antload*", "antenna repeaters and open-output gates", r"antload\d+"),
+    ("antenna diodes", "ANTENNA_*", "antenna diodes", r"ANTENNA_\d+"),
+]
 PHYSICAL = [
     ("taps", r"tapvpwrvgnd_\d+"),
     ("fill", r"fill_\d+"),
@@ -492,6 +619,7 @@ def main():
     physical = defaultdict(lambda: [0, 0.0])
     macros_final = 0
     unclassified = []
+    antenna = defaultdict(list)
     for cell in final_cells:
         final_names.add(cell["name"])
         master = cell["master"]
@@ -516,6 +644,9 @@ def main():
             unclassified.append((cell["name"], master, found))
             continue
         kind = found[0]
+        for row, _, antenna_kind, name in ANTENNA_ROWS:
+            if kind == antenna_kind and re.fullmatch(name, cell["name"].rsplit("/", 1)[-1]):
+                antenna[row].append(cell["name"])
         if kind in [name for name, _ in PHYSICAL]:
             physical[kind][0] += 1
             physical[kind][1] += areas[master]
@@ -584,6 +715,32 @@ def main():
                              "seen."))
         out.append(list_table("Added cells by the stage that first holds them",
                               [34] + [66 // len(names)] * len(names), ["Kind"] + names, stage_rows))
+
+    # Antenna cells on clock nets
+    antenna_rows = []
+    if with_physical:
+        masters = {cell["name"]: cell["master"] for cell in final_cells}
+        nets = read_def_nets(args.final, masters)
+        clock = clock_nets(nets, masters, lef_directions)
+        on_clock = set()
+        for name in clock:
+            on_clock.update(component for component, _ in nets[name]["pins"])
+        for row, names, _, _ in ANTENNA_ROWS:
+            cells = antenna[row]
+            antenna_rows.append([row, literal(names), number(len(cells)),
+                                 number(sum(1 for name in cells if name in on_clock))])
+        out.append(paragraph(f"The antenna cells on clock nets are given below. A clock net is one that "
+                             f"the DEF marks as a clock, or one that a clock reaches from it through "
+                             f"gates and clock gates, {len(clock):,} nets in all. Repeaters and gates "
+                             f"with an open output must stay off them, because the trees were balanced "
+                             f"without them."))
+    else:
+        for row, names, _, _ in ANTENNA_ROWS:
+            antenna_rows.append([row, literal(names), number(len(antenna[row])), "needs the DEF"])
+        out.append(paragraph("The antenna cells are given below. Their count on clock nets needs the "
+                             "nets of the DEF."))
+    out.append(list_table("Antenna cells on clock nets", [40, 24, 18, 18],
+                          ["Kind", "Names", "Cells", "On clock nets"], antenna_rows))
 
     balance = [
         ["synthesized standard cells", number(standard[0]), number(standard[3])],
