@@ -7,10 +7,10 @@
 # clkbuf_16 cells with at most 24 flops, or the functional clock gates that
 # clock_gate_split.tcl has cut into copies of at most 8 flops. One level of
 # clkbuf_16 cells gathers the leaves, and the taps gather the levels. The
-# trunk above the taps is a binary tree of clkinv_16 cells, split by sink
-# count across the longer side of each group's box, so every tap lies the
-# same number of inversions below the root. The first trunk stage stands at
-# the root, and the count of inverters to each tap is even.
+# trunk above the taps is a tree of clkinv cells, split by sink count
+# across the longer side of each group's box, so every tap lies the same
+# number of inversions below the root. The first trunk stage stands at the
+# root, and the count of inverters to each tap is even.
 set ::tree_inverter sky130_fd_sc_hd__clkinv_16
 set ::tree_buffer   sky130_fd_sc_hd__clkbuf_16
 set ::tree_delay_index 0
@@ -221,10 +221,26 @@ proc split_parts {items count} {
     return $parts
 }
 
+# A part's branch point lies on the way from its parent's branch point to
+# every sink of the part: at the part's centre, moved into the box between
+# the parent's point and the nearest point of the part's own box. Every path
+# from the root then runs without a detour to its level, where a branch
+# point at the centre had sent the far foot of the east arm 1.1 mm out of
+# its way.
+proc branch_point {items x y} {
+    lassign [items_box $items] x0 y0 x1 y1
+    lassign [items_centre $items] centre_x centre_y
+    set near_x [expr {min(max($x, $x0), $x1)}]
+    set near_y [expr {min(max($y, $y0), $y1)}]
+    set point_x [expr {min(max($centre_x, min($x, $near_x)), max($x, $near_x))}]
+    set point_y [expr {min(max($centre_y, min($y, $near_y)), max($y, $near_y))}]
+    return [list $point_x $point_y]
+}
+
 # A branch point at (X, Y) takes INPUT_NET. Each part of its group gets an
-# inverter here, which drives the wire to that part's own branch point at
-# the part's centre. Past the last split the branch point holds the tap,
-# which drives the group itself.
+# inverter here, which drives the wire to that part's own branch point.
+# Past the last split the branch point holds the tap, which drives the
+# group itself.
 proc trunk_branch {prefix items fanouts input_net x y} {
     if {[llength $fanouts] == 0} {
         set name "${prefix}_tap_[incr ::tree_tap_index($prefix)]"
@@ -235,7 +251,7 @@ proc trunk_branch {prefix items fanouts input_net x y} {
     foreach part [split_parts $items [lindex $fanouts 0]] {
         set name "${prefix}_trunk_${depth}_[incr ::tree_trunk_index($prefix,$depth)]"
         set inst [tree_cell $::tree_inverter $name $x $y $input_net {}]
-        lassign [items_centre $part] part_x part_y
+        lassign [branch_point $part $x $y] part_x part_y
         trunk_branch $prefix $part [lrange $fanouts 1 end] [[$inst findITerm Y] getNet] $part_x $part_y
     }
 }
@@ -272,13 +288,29 @@ proc net_load {net} {
     return [expr {$pins + $length * $::tree_wire_cap}]
 }
 
+# Half-perimeter of a net in um
+proc net_length {net} {
+    set x0 1e15
+    set y0 1e15
+    set x1 -1e15
+    set y1 -1e15
+    foreach iterm [$net getITerms] {
+        lassign [pin_location $iterm] x y
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+    }
+    return [expr {double(($x1 - $x0) + ($y1 - $y0)) / $::tree_dbu}]
+}
+
 # Each trunk inverter, from the taps up, takes the smallest size that
 # drives its load at an effort of at most 8, so that a stage with a light
 # load does not slow the stage above it with a large input. In the line
 # and reg trees the stages above the taps take at least a clkinv_8, which
-# took 0.2 ns off the line tree in shift. In the core tree eight of them
-# hang on each stage above, and the larger inputs slowed that stage more
-# than they gained.
+# took 0.2 ns off the line tree in shift. In the core tree four to eight
+# of them hang on each stage above, and the larger inputs slowed that stage
+# more than they gained.
 proc size_trunk {prefix} {
     set block [ord::get_db_block]
     set resized 0
@@ -290,9 +322,15 @@ proc size_trunk {prefix} {
             }
             set load [net_load [[$inst findITerm Y] getNet]]
             set sizes [expr {$prefix ne "core" && [string match "${prefix}_trunk_*" [$inst getName]] ? {8 16} : {4 8 16}}]
+            # Behind a trunk stage of 800 um or more the input edge is slow
+            # (about 0.5 ns), and a clkinv_4 at the end of R29's and the first
+            # monotone tree's long stage took 0.57 ns for 76 fF. There the
+            # effort is held to 4, which priced a clkinv_8 at 0.32 ns on the
+            # kit's slow Liberty for the same load and edge.
+            set effort [expr {[net_length [[$inst findITerm A] getNet]] >= 800.0 ? 4 : 8}]
             foreach size $sizes {
                 set master sky130_fd_sc_hd__clkinv_$size
-                if {$load <= 8 * [dict get $::tree_pin_cap $master] || $size == 16} {
+                if {$load <= $effort * [dict get $::tree_pin_cap $master] || $size == 16} {
                     break
                 }
             }

@@ -12,9 +12,12 @@ source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] clock_gate_split.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 
+# The core trunk splits two, eight and four ways. Its long stages down the
+# arms then end at four inverters, where a split of 2, 4 and 8 hung eight
+# on them and slowed the far foot of the east arm behind a 0.65 ns edge.
 set block [ord::get_db_block]
 set tree_cells {}
-foreach {prefix root fanouts} {core u_core_ck/u_merge {2 4 8} line u_line_ck/u_merge {4} reg u_reg_ck/u_select {2}} {
+foreach {prefix root fanouts} {core u_core_ck/u_merge {2 8 4} line u_line_ck/u_merge {4} reg u_reg_ck/u_select {2}} {
     set root_net [[[$block findInst $root] findITerm Y] getNet]
     lappend tree_cells {*}[build_clock_tree $prefix $root_net $fanouts]
 }
