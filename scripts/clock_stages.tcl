@@ -24,10 +24,11 @@ proc line {text} {
 # Budget
 # ----------------------------------------------------------------------------
 
-# Planned core tree at the slow corner, without the 5% late derate of the
-# mode constraints. Measured figures carry the derate, so they are compared
+# Core tree budget at the slow corner, without the 5% late derate of the
+# mode constraints: the stages priced by scripts/clock_budget.py, summed
+# into four rows. Measured figures carry the derate, so they are compared
 # with the budget scaled by it.
-set budget [dict create mux 0.40 trunk 1.60 level 0.45 leaf 0.50 other 0.0]
+set budget [dict create mux 0.514 trunk 1.503 level 0.471 leaf 0.366 other 0.0]
 set budget_rows {mux trunk level leaf other}
 set budget_names {
     mux   "mux, pin to merge"
@@ -447,14 +448,14 @@ proc print_budget {tree rows} {
         if {$tree eq "core"} {
             set limit [dict get $budget $key]
             set planned [expr {$planned + $limit}]
-            line [format "  %-22s %6d %9.3f %8.2f %9.3f %+8.3f" [dict get $budget_names $key] $count \
+            line [format "  %-22s %6d %9.3f %8.3f %9.3f %+8.3f" [dict get $budget_names $key] $count \
                 $measured $limit [expr {$limit * $derate}] [expr {$measured - $limit * $derate}]]
         } else {
             line [format "  %-22s %6d %9.3f %8s %9s %8s" [dict get $budget_names $key] $count $measured - - -]
         }
     }
     if {$tree eq "core"} {
-        line [format "  %-22s %6s %9.3f %8.2f %9.3f %+8.3f" total "" $total $planned \
+        line [format "  %-22s %6s %9.3f %8.3f %9.3f %+8.3f" total "" $total $planned \
             [expr {$planned * $derate}] [expr {$total - $planned * $derate}]]
     } else {
         line [format "  %-22s %6s %9.3f" total "" $total]
