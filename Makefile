@@ -67,7 +67,8 @@ endef
 
 .PHONY: all views synth floorplan place congestion cts grt route final check-floorplan \
         check-floorplan-negative check-floorplan-clock-negative ci-flow equivalence early clock-report \
-        clock-report-negative clock-report-parasitics-negative clock-report-polarity-negative clock-stages \
+        clock-report-negative clock-report-parasitics-negative clock-report-polarity-negative \
+        clock-report-antenna-negative clock-stages \
         port-table rc-fit correlation timing-report picture layout-picture clean
 
 all: final
@@ -396,6 +397,18 @@ clock-report-polarity-negative:
 	    echo "clock-report failed the polarity item, as it should"; \
 	else \
 	    echo "clock-report failed without naming the polarity"; exit 1; \
+	fi
+
+# An antenna load gate on a core tap's input net must fail the report.
+clock-report-antenna-negative:
+	$(CLOCK_ENV) BAD_DEF=$(BUILD)/bad_antenna.def $(VIEWER_CMD) tests/cases/clock_antenna_load.tcl
+	if $(CLOCK_ENV) CLOCK_DEF=$(BUILD)/bad_antenna.def CLOCK_SPEF= CLOCK_MODE=stm16 \
+	    $(VIEWER_CMD) scripts/clock_report.tcl > $(BUILD)/bad_antenna.log 2>&1; then \
+	    echo "clock-report passed an antenna load gate on a clock net"; exit 1; \
+	elif grep '^FAIL  antenna_cells' $(BUILD)/bad_antenna.log; then \
+	    echo "clock-report failed the antenna item, as it should"; \
+	else \
+	    echo "clock-report failed without naming the antenna cells"; exit 1; \
 	fi
 
 picture: $(STAMPS)/place.$(PLACE_HASH)

@@ -42,6 +42,7 @@ own-checks: final
 	scripts/own_check.sh clocks $(MAKE) --no-print-directory clock-report \
 	    CLOCK_DEF=$(FINAL_DIR)/adm_slice.def CLOCK_SPEF=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef || status=1; \
 	$(MAKE) --no-print-directory clock-report-polarity-negative CLOCK_DEF=$(BUILD)/adm_slice_cts.def || status=1; \
+	$(MAKE) --no-print-directory clock-report-antenna-negative CLOCK_DEF=$(BUILD)/adm_slice_cts.def || status=1; \
 	scripts/own_check.sh floorplan $(MAKE) --no-print-directory check-floorplan || status=1; \
 	scripts/own_check.sh ports $(MAKE) --no-print-directory port-table || status=1; \
 	$(MAKE) --no-print-directory test-select-change || status=1; \

@@ -215,6 +215,29 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
 report [expr {[llength $bare_clock] == 0 && $unread == 0}] parasitics \
     "$unannotated drivers without parasitics, [llength $bare_clock] of them on clock nets [lrange $bare_clock 0 4], $unread not found"
 
+# Antenna repair's repeaters and load gates add delay and load that the
+# trees were not balanced for, so none may stand on a clock net
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets $net 1
+}
+set antenna_cells 0
+set antenna_on_clock {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {(^|/)(antbuf|antload)\d+$} [$inst getName]]} {
+        continue
+    }
+    incr antenna_cells
+    foreach iterm [$inst getITerms] {
+        if {[dict exists $clock_nets [$iterm getNet]]} {
+            lappend antenna_on_clock [$inst getName]
+            break
+        }
+    }
+}
+report [expr {[dict size $clock_nets] > 0 && [llength $antenna_on_clock] == 0}] antenna_cells \
+    "[llength $antenna_on_clock] of $antenna_cells antenna repeaters and load gates on [dict size $clock_nets] clock nets [lrange $antenna_on_clock 0 4]"
+
 # ----------------------------------------------------------------------------
 # Sinks of each tree
 # ----------------------------------------------------------------------------
