@@ -322,6 +322,84 @@ hierarchy divider (runs/clock_distribution.rst, section 4).
      - port table (runs/port_table.rst) and the sign-off's port check.
        Pass: every data port meets one buf_4 10.5 to 12.4 um from its pin.
 
+R-20 to R-24 come from a reading of the routed layout R29 and its stage
+table against the clock section of the specification. Their figures are from
+layout R35, release 1.2, on the sign-off's slow-corner parasitics
+(runs/clock_distribution.rst, section 6, and runs/clock_stages.rst,
+section 6).
+
+.. list-table:: Findings on the clock tree of R29
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by, result
+   * - R-20
+     - On R29 the trunk stage to the foot of the east arm drives 499 fF, of
+       which at least 330 fF is its 1.48 mm wire, so no split at its source
+       brings a driver under 250 fF, and repeating it adds two stages. A
+       blanket slew cap would make the latest path longer.
+     - high
+     - Fixed without a slew cap. Each change to a stage was priced on the
+       kit's slow Liberty and the fitted wire values and kept only where it
+       lowered the latest arrival routed: branch points on the way to each
+       part's sinks, a 2, 8 and 4 split, and inverters behind a long stage
+       sized at an effort of 4. A clkinv_8 floor behind a long stage was
+       priced, measured later and not kept.
+     - stage table of R35 beside R29's, and the run table R30 to R36. Pass:
+       core 2.973, 3.034 and 3.040 ns (R29: 3.410, 3.466 and 3.502 ns).
+   * - R-21
+     - With one inverter added at the merge the path from pin to tap holds
+       seven inversions, every flop would clock on the falling edge, and a
+       count of trunk fanout would not see it.
+     - high
+     - Fixed. Polarity is restored by inverters in pairs on each path, and
+       the clock report counts the inversions from each clock pin to every
+       register, SRAM and clock gate clock input in every mode, on the
+       library's arc senses.
+     - clock report, polarity item: pass in every mode, 19,287 sinks, none
+       odd; seen to fail on a tree with one trunk inverter removed (943 odd
+       sinks, make clock-report-polarity-negative); gate-level runs on the
+       final netlist.
+   * - R-22
+     - The reg scan arm's two clkbuf_2 cells set the shift balance, so
+       matching every mux's arms within 30 ps would put the reg mean 1.23 ns
+       before the line's.
+     - high
+     - Fixed. Only the core mux's arms are matched, from pin to merge. The
+       line and reg scan arms stay the balance elements.
+     - clock report's shift spread and the sign-off's hold in shift at the
+       fast corner. Spread 0.786 ns, worst hold +0.109 ns. The core arms
+       lie 67 ps apart, 37 ps over the 30 ps aimed at: pin and gate match
+       within 17 ps, and the merge's inputs differ by 52 ps.
+   * - R-23
+     - A clkbuf_2 ahead of a clkinv_16 tap hands on about 0.33 ns of slew,
+       and on R28 one such level became the latest sink. Without balance the
+       early branches only get faster.
+     - medium
+     - Fixed. Delay cells stand ahead of taps and of clkbuf_16 levels. A
+       run with none ahead of clkinv_16 taps (R31) had 52 ps more skew, and
+       on R29 the cells took 0.336 ns routed against 0.340 ns estimated
+       ahead of a tap, and 0.265 against 0.264 ns ahead of a level, so they
+       are priced correctly and every tap keeps them.
+     - clock report and the correlation record's skew row. Pass: core skew
+       0.484 ns routed, 0.434 ns estimated at the tree stage (R29: 0.654
+       and 0.426 ns).
+   * - R-24
+     - The trunk row of the budget priced 0.3 pF and 0.45 ns per mm, where
+       the fitted clock wire is 0.22 fF and 0.24 ohm per um, and its four
+       rows match no built structure.
+     - medium
+     - Fixed. The budget is priced by scripts/clock_budget.py, one row for
+       each stage of the built core tree on the kit's slow Liberty and the
+       fitted wire, 2.855 ns (2.997 ns derated).
+     - stage table (specification, section 13.2). Trunk with tap and delay
+       cell 1.497 ns against 1.578 ns derated, level and total within
+       budget; mux and leaf over their rows, as listed there.
+
 5. Results
 ==========
 

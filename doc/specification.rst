@@ -747,11 +747,11 @@ macros                                              (L - macros)
 
 At 45% this gives L = 6.911 mm2. The notch keeps 40% of the width and 45% of
 the height, and the box keeps an aspect ratio of 1.238. The floorplan check
-(``make check-floorplan``) reads layout R29 at 44.3% after placement and
-45.6% once the clock trees are built. With no keep-outs the area open to
-placement is the rows less the macros and their halos, 4.56 mm2, and the
-placed cells and taps fill 20.2% of it after placement and 22.2% with the
-trees.
+(``make check-floorplan``) reads layout R35, whose placement is R29's, at
+44.3% after placement and 45.7% once the clock trees are built. With no
+keep-outs the area open to placement is the rows less the macros and their
+halos, 4.56 mm2, and the placed cells and taps fill 20.2% of it after
+placement.
 
 12.2 Regions
 ------------
@@ -851,10 +851,10 @@ apart. The planned size
 is corrected to these measured figures, and they are given below with the
 first estimate. INTERPRETERS moves them by less than 1% (section 1), because
 the state is held for every timeslot whatever the number of instances.
-Release 1.1's layout R29 has 53,539 synthesized standard cells, the same
-16,365 flops and 72,307 placed logic cells. Its clock trees, their balance
+Release 1.2's layout R35 has 53,539 synthesized standard cells, the same
+16,365 flops and 72,629 placed logic cells. Its clock trees, their balance
 cells and the held port buffers account for most of the change, and the
-tables at the end of this section are taken from R29.
+tables at the end of this section are taken from R35.
 
 =========================  ==========  ================================
 Item                       Estimate    Planned size, measured on R16
@@ -921,13 +921,16 @@ Stage      Cells
 =========  ====================================================================
 mux        nand2_4 arm gates and a nand3_4 merge (nand2_4 in the reg root)
 trunk      clkinv stages from the mux to the taps, one inverter for each
-           branch, split 2, 4 and 8 ways at branch points in the core tree,
-           4 ways at the root of the line tree and 2 ways at the root of the
-           reg tree. Each inverter takes the smallest of clkinv_4, _8 and
-           _16 that drives its load at an effort of at most 8, and at least
+           branch, split 2, 8 and 4 ways in the core tree, 4 ways at the
+           root of the line tree and 2 ways at the root of the reg tree. A
+           part's branch point is its centre, moved into the box between
+           the parent's branch point and the nearest point of the part's
+           own box, so no path turns back. Each inverter takes the smallest
+           of clkinv_4, _8 and _16 that drives its load at an effort of at
+           most 8 (at most 4 behind a stage of 800 um or more), and at least
            a clkinv_8 in the line and reg trees
-tap        the trunk's last stage, a clkinv driving up to about a dozen
-           level buffers
+tap        the trunk's last stage, a clkinv at its branch point driving up
+           to about a dozen level buffers
 level      one clkbuf_16 over up to 12 leaves within 400 um
 leaf       a clkbuf_4 up to 15 fF of load, _8 up to 30 fF or _16 above,
            with at most 24 flops within 120 um, or a functional clock gate
@@ -935,15 +938,17 @@ leaf       a clkbuf_4 up to 15 fF of load, _8 up to 30 fF or _16 above,
 =========  ====================================================================
 
 The core tree has 64 taps and four inversions from the merge to the leaves,
-the line tree four taps and the reg tree two. The script builds the trees
+the line tree four taps and the reg tree two. The clock report checks that
+every path from a clock pin to a flop, SRAM or clock gate clock input holds
+an even count of inversions, in every mode. The script builds the trees
 after the tree builder's own step, which sees only the short nets of the mux
 arm flops, because that step first copies every clock inverter out to its
 loads. A tap whose sinks come early gets clkbuf_2 cells ahead of it until
 its latest sink meets the tree's latest. A level buffer of the core tree is
 raised the same way, but only when its latest sink comes more than 0.2 ns
-before the tree's, because a delay cell takes about 0.28 ns routed where the
-estimate gives 0.19 ns. Trunk and tap nets run at double width and spacing
-on met3 and met4, and every tree cell is held against repair.
+before the tree's. Trunk and tap nets run at double width and spacing on
+met3 and met4, and every tree cell is held against repair. Antenna repair
+leaves no repeater or load gate on a clock net, which takes diodes instead.
 
 scan_clk reaches the line mux, about 2.0 mm away, through a clkbuf_16 at the
 pin and two clkinv_16 stages about 1 mm apart. The line arm has no delay
@@ -954,58 +959,58 @@ the three trees' mean arrivals lie within 1.0 ns of each other.
 13.2 Stages
 -----------
 
-The table below sets the core tree's latest path in stm16 against the
-planned budget (stage report on the sign-off parasitics of R16 and of R29).
-The budget is derated by 5% where it is compared. R16's figures are read
-with the SPEF's own divider, which puts the wire back on the mux nets and
-raises its total from the 4.760 ns first published to 4.803 ns.
+.. include:: clock_budget.rst
 
-==========================  =======  ==============  ========  ========
-Stage                       Cells    Budget (5%)     R16       R29
-==========================  =======  ==============  ========  ========
-pin and mux                 2        0.40 (0.42) ns  0.680 ns  0.569 ns
-trunk to the taps           4        1.60 (1.68) ns  0.885 ns  1.951 ns
-levels below a tap          1        0.45 (0.47) ns  2.838 ns  0.499 ns
-leaf and sink wire          1        0.50 (0.53) ns  0.400 ns  0.391 ns
-total                                2.95 (3.10) ns  4.803 ns  3.410 ns
-==========================  =======  ==============  ========  ========
+The stage report measures the built tree against this budget, with the
+stages summed into four rows. The table below gives the core tree's latest
+path in stm16 on release 1.2's layout R35 (stage report on the sign-off's
+slow-corner parasitics), beside R16 and R29 against the first plan's rows.
 
-R16 had two trunk stages to three taps, so its trunk row is short and six
-builder levels sit below the tap. On R29 the trunk row includes the tap
-and misses its budget by 0.27 ns, the mux by 0.15 ns and the level by
-0.03 ns, so the total misses the planned 3.10 ns by 0.31 ns. The same path
-takes 3.502 ns in shift, where the scan arm gate and the merge are slower.
-The run record of the clock tree stage delays gives every stage of both
-layouts and all three modes.
+==========================  ==============  ==============  ========  ========  ========
+Row                         First plan      Budget          R16       R29       R35
+==========================  ==============  ==============  ========  ========  ========
+pin and mux                 0.40 (0.42) ns  0.514 (0.540)   0.680 ns  0.569 ns  0.530 ns
+trunk with the tap          1.60 (1.68) ns  1.503 (1.578)   0.885 ns  1.951 ns  1.497 ns
+level                       0.45 (0.47) ns  0.471 (0.495)   2.838 ns  0.499 ns  0.472 ns
+leaf and sink wire          0.50 (0.53) ns  0.366 (0.384)   0.400 ns  0.391 ns  0.474 ns
+total                       2.95 (3.10) ns  2.855 (2.997)   4.803 ns  3.410 ns  2.973 ns
+==========================  ==============  ==============  ========  ========  ========
+
+Derated figures are in parentheses. R35's trunk row includes a 0.301 ns
+delay cell ahead of the tap, which balances that branch with the far ones.
+R35 meets the trunk and level rows and the total. Its mux row misses the
+derated budget by 0.05 to 0.06 ns in stm4 and shift, whose arms enter the
+merge at its B and C inputs (0.591 and 0.597 ns), and its leaf, a clock gate
+copy with six flops, takes 0.09 ns more than the clkbuf_16 leaf that the
+budget prices. The run record of the clock tree stage delays gives every
+stage of R16, R29 and R35 in all three modes.
 
 13.3 Measurements
 -----------------
 
-The routed trees of layout R29 measure as given below (clock report on the
-sign-off parasitics of R29).
+The routed trees of layout R35 measure as given below (clock report on the
+sign-off parasitics of release 1.2's record run).
 
 =====  ==============  =========  ==============  =========  =============
 Mode   Core insertion  Core skew  Line insertion  Line skew  Reg insertion
 =====  ==============  =========  ==============  =========  =============
-stm16  3.410 ns        0.654 ns   2.503 ns        0.392 ns   2.090 ns
-stm4   3.466 ns        0.654 ns   2.591 ns        0.392 ns   2.090 ns
-shift  3.502 ns        0.654 ns   3.426 ns        0.392 ns   2.588 ns
+stm16  2.973 ns        0.484 ns   2.336 ns        0.381 ns   1.862 ns
+stm4   3.034 ns        0.484 ns   2.378 ns        0.381 ns   1.862 ns
+shift  3.040 ns        0.484 ns   3.188 ns        0.381 ns   2.342 ns
 =====  ==============  =========  ==============  =========  =============
 
-In shift the mean arrivals are 3.177 ns (core), 3.257 ns (line) and 2.495 ns
-(reg), a spread of 0.763 ns. R29 misses two limits. The core insertion in
-shift is 3.502 ns, 2 ps over 3.5 ns, and the core skew is 0.654 ns in every
-mode, 54 ps over 0.6 ns. The line and reg trees and the shift spread meet
-theirs. The implementation constraints time the shift relations of the line
-inputs, the host port and the drop bus, so that hold repair holds those
-inputs behind the later trees.
+Every tree meets its limits in every mode, the core tree with 0.46 ns of
+insertion and 0.12 ns of skew to spare. In shift the mean arrivals are
+2.830 ns (core), 3.016 ns (line) and 2.231 ns (reg), a spread of 0.786 ns.
+The implementation constraints time the shift relations of the line inputs,
+the host port and the drop bus, so that hold repair holds those inputs
+behind the later trees.
 
-At the tree stage, before routing, the flow's placement estimate of R29
-read 3.306 / 3.362 / 3.396 ns on the core tree in stm16 / stm4 / shift with
-0.426 ns of skew, and 2.693 / 2.766 / 3.549 ns on the line tree (floorplan
-check at the tree stage). The flow's route gate asks for 3.3 ns and 0.5 ns
-there, so it is missed on the core tree in every mode and on the line tree
-in shift, and that item stands open.
+At the tree stage, before routing, the flow's placement estimate of R35
+reads 3.024 / 3.078 / 3.085 ns on the core tree in stm16 / stm4 / shift
+with 0.434 ns of skew, and 2.435 / 2.473 / 3.283 ns on the line tree
+(floorplan check at the tree stage), within the route gate of 3.3 and
+0.5 ns in every mode.
 
 The binding paths at 77.76 MHz are expected to be the MCU's execute stage, the
 STS-48c position loop, the interchanger's 48-to-1 byte select and the SRAM

@@ -469,6 +469,83 @@ after the global route's repair. DRC is the router's count at the end.
      - 232
      - 0
      - 44.3%
+   * - R30
+     - core trunk branch points on the way to each part's sinks (four
+       threads)
+     - GDS, extracted
+     - +1.612 (extracted)
+     - 0
+     - not read
+     - not read
+     - not read
+     - 44.3%
+   * - R31
+     - R30, inverters behind a long stage at an effort of 4, no delay cell
+       ahead of a core clkinv_16 tap, antenna gates off clock nets (four
+       threads)
+     - GDS, extracted
+     - +1.286 (extracted)
+     - 0
+     - not read
+     - not read
+     - not read
+     - 44.3%
+   * - R32
+     - R31 with delay cells ahead of every core tap (six threads)
+     - GDS, extracted
+     - +1.202 (extracted)
+     - 0
+     - not read
+     - not read
+     - not read
+     - 44.3%
+   * - R33
+     - R31 with a clkinv_8 floor behind a long stage and core levels
+       balanced from 0.1 ns early (four threads)
+     - GDS, extracted
+     - +1.417 (extracted)
+     - 0
+     - not read
+     - not read
+     - not read
+     - 44.3%
+   * - R34
+     - R32 with a clkinv_8 floor behind a long stage (six threads)
+     - GDS, extracted
+     - +1.344 (extracted)
+     - 0
+     - not read
+     - not read
+     - not read
+     - 44.3%
+   * - R35
+     - R32 with the core trunk split 2, 8 and 4 ways (six threads)
+     - GDS, extracted
+     - +1.616 (extracted)
+     - 0
+     - not read
+     - not read
+     - not read
+     - 44.3%
+   * - R36
+     - R32 built at eight threads
+     - GDS, extracted
+     - +1.202 (extracted)
+     - 0
+     - not read
+     - not read
+     - not read
+     - 44.3%
+   * - P1
+     - R35's clock stages with the core mux's merge inputs reordered in the
+       RTL (scan arm to A), synthesized and placed anew
+     - global route, failed
+     - not read
+     - not read
+     - not read
+     - GRT-0116 west of u_imem1
+     - not read
+     - not read
 
 Utilization is at placement over the drawn L, and for R13 over its final
 cells, taps and macros without fillers. R3's hold figure is the extracted
@@ -484,7 +561,14 @@ distribution (``clock_distribution.rst``), and R24, whose tree-stage
 estimate read 3.60 ns on the core tree in shift, was not taken. R23 was
 first taken for release 1.1, until its clock figures, read again with the
 mux nets' wire, missed the limits in shift. R25 to R29 change only the
-clock tree stage on R23's placement, and R29 is release 1.1.
+clock tree stage on R23's placement, and R29 is release 1.1. R30 to R36
+change the clock tree and antenna stages on the same placement
+(``clock_distribution.rst``, section 6); their WNS is the slow corner in
+stm16 on OpenROAD's extraction with the sign-off's rules, which equals the
+sign-off's parasitics in the correlation record. R35 is release 1.2, whose
+sign-off figures are in ``release.rst``. P1 reordered the core mux's merge
+inputs, which needs a new synthesis, and its new placement failed global
+routing.
 
 3.3 Checks on R13
 -----------------

@@ -215,3 +215,188 @@ R29 is the release layout. It misses the core insertion in shift by 2 ps
 and the core skew by 54 ps, and its placement estimate at the tree stage
 (core 3.31 to 3.40 ns, line 3.55 ns in shift) misses the route gate of
 3.3 ns.
+
+6. R30 to R36: branch points on the way
+=======================================
+
+The stage table of R29 put the latest core sinks at the foot of the east
+arm, below a trunk whose branch points stood at the centres of their parts.
+The east half's branch point lay 330 um east of the core clock pins, and
+the part holding the foot had its branch point 300 um south of the taps it
+served, so the path ran about 1.1 mm out of its way in 2.9 mm of trunk.
+The third distribution keeps the kinds of stage and moves the branch
+points. Each part's branch point is its centre, moved into the box between
+the parent's branch point and the nearest point of the part's own box, so
+every path from the pins to a level runs without a detour. The taps stay at
+their branch points.
+
+Every run below starts from R29's placement and changes only the clock tree
+and global-route stages. The figures come from the routed DEF extracted
+with the kit's slow-corner rules and the sign-off's via resistances, which
+equals the sign-off's SPEF in every row of the correlation record. R30,
+R31 and R33 were built at four threads, R32, R34 and R35 at six, and R36 at
+eight as a check, which gave the figures of R32 to the picosecond.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 13 9 13 9
+
+   * - Run
+     - Change
+     - Core insertion, stm16 / stm4 / shift (ns)
+     - Core skew (ns)
+     - Line insertion, shift (ns)
+     - Shift spread (ns)
+   * - R29
+     - release 1.1
+     - 3.410 / 3.466 / 3.502
+     - 0.654
+     - 3.426
+     - 0.763
+   * - R30
+     - branch points on the way
+     - 3.058 / 3.105 / 3.116
+     - 0.507
+     - 3.203
+     - 0.835
+   * - R31
+     - R30, trunk inverters behind a stage of 800 um or more sized at an
+       effort of 4, no delay cell ahead of a core clkinv_16 tap, antenna
+       gates kept off clock nets
+     - 3.053 / 3.101 / 3.111
+     - 0.520
+     - 3.242
+     - 0.860
+   * - R32
+     - R31 with delay cells ahead of every core tap as before
+     - 3.047 / 3.095 / 3.104
+     - 0.468
+     - 3.252
+     - 0.877
+   * - R33
+     - R31 with at least a clkinv_8 behind a long stage and core levels
+       balanced from 0.1 ns early
+     - 3.083 / 3.129 / 3.139
+     - 0.483
+     - 3.242
+     - 0.860
+   * - R34
+     - R32 with at least a clkinv_8 behind a long stage
+     - 3.085 / 3.131 / 3.141
+     - 0.509
+     - 3.215
+     - 0.844
+   * - R35
+     - R32 with the core trunk split 2, 8 and 4 ways
+     - 2.973 / 3.034 / 3.040
+     - 0.484
+     - 3.188
+     - 0.786
+   * - R36
+     - R32 built at eight threads
+     - 3.047 / 3.095 / 3.104
+     - 0.468
+     - 3.252
+     - 0.877
+
+The branch points alone (R30) took 0.35 to 0.39 ns off the core tree and
+0.15 ns off its skew. R30's latest sink was still at the foot, where the
+first-level inverter drove 1.42 mm and eight trunk inverters (436 fF) and
+a clkinv_4 behind its 0.49 ns edge took 0.57 ns. The sizing rule of R31
+prices that inverter at 0.32 ns as a clkinv_8 on the kit's slow Liberty.
+Routed, it moved little (R31, R32): a clkinv_4 whose load sat just under
+the rule's limit kept its size, and where the rule did raise the size
+(R33, R34) the eight larger inputs slowed the long stage for every branch,
+its edge grew to 0.68 ns, and the tree came out 0.03 to 0.04 ns later. The
+split of 2, 8 and 4 (R35) hangs four inverters at the end of each long
+stage instead of eight, at the cost of eight clkinv_16 inputs on each
+first-stage inverter at the pins. It took another 0.06 to 0.07 ns off the
+core tree, and the foot no longer holds the latest sink.
+
+R31 put no delay cell ahead of a clkinv_16 tap and balanced those taps'
+levels instead, as the design review asks. Its skew came out 0.052 ns
+above R32's, which delays every early tap. On R29 the clkbuf_2 cells ahead
+of a tap took 0.340 ns estimated and 0.336 ns routed on average (33 cells),
+and those ahead of a level 0.264 and 0.265 ns (121 cells), read from the
+timer on R29's tree-stage DEF and on its sign-off SPEF, so the cells
+themselves are priced correctly. The 0.28 against 0.19 ns of earlier
+records is the balance loop's measured gain per cell, which also holds the
+faster parent net. R35 keeps delay cells ahead of every tap.
+
+Each change is set below against the stage it replaced, priced at the tree
+stage and measured routed. The priced figure is the latest core sink of the
+tree before the balance cells, on the placement estimate with the fitted
+wire values and the kit's slow Liberty (the balance log of the clock tree
+stage, implementation constraints). The measured one is the routed core
+insertion in stm16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 20 20 14
+
+   * - Change
+     - Runs
+     - Priced (ns)
+     - Measured (ns)
+     - Kept
+   * - branch points on the way
+     - R29 to R30
+     - 3.386 to 3.080 (-0.306)
+     - 3.410 to 3.058 (-0.352)
+     - yes
+   * - effort of 4 behind a stage of 800 um or more
+     - R30 to R32
+     - 3.080 to 3.105 (+0.025)
+     - 3.058 to 3.047 (-0.011)
+     - yes
+   * - clkinv_8 floor behind a long stage
+     - R32 to R34
+     - 3.105 to 3.120 (+0.015)
+     - 3.047 to 3.085 (+0.038)
+     - no
+   * - split 2, 8 and 4 in place of 2, 4 and 8
+     - R32 to R35
+     - 3.105 to 3.053 (-0.052)
+     - 3.047 to 2.973 (-0.074)
+     - yes
+   * - no delay cell ahead of a core clkinv_16 tap
+     - R32 to R31
+     - skew not priced
+     - skew 0.468 to 0.520 (+0.052)
+     - no
+
+The sizing rule was kept on its measured figure, against its price. The
+estimate gives the end of the long stage a 0.42 ns edge where the routed
+layout gives 0.58 to 0.68 ns, so it undervalues a stronger inverter there.
+
+R35 is the release layout. Its placement estimate at the tree stage reads
+3.024 / 3.078 / 3.085 ns on the core tree with 0.434 ns of skew, and
+2.435 / 2.473 / 3.283 ns on the line tree, which meets the route gate of
+3.3 and 0.5 ns in every mode.
+
+7. Core mux arms and placement
+==============================
+
+In shift R29's core mux took 0.660 ns from the pin to the merge's output,
+91 ps more than in stm16. Of that, 24 ps lay in the port net, which scan_clk
+shares with the clkbuf_16 toward the line mux and the reg arm's delay cell,
+9 ps in the arm gate behind the slower edge, and 58 ps in the merge, where
+the scan arm enters the nand3_4 at C and sys78_clk at A. The core mux's
+scan arm already branches at the pin, 34 um from it, ahead of the buffer
+toward the line mux. On R35 the three arms take 0.530, 0.591 and 0.597 ns
+(runs/clock_stages.rst, section 6.2): pin and gate lie within 17 ps, and
+the merge's inputs differ by 43 and 52 ps, so the arms lie 67 ps apart.
+
+No order of the three arms on the merge brings them within 30 ps, because
+A is 43 to 52 ps faster than B and C and two arms must take those. With
+the scan arm on A, sys78_clk on B and bp19_clk on C, a tree-stage estimate
+on a new synthesis and placement put the arms at 0.540, 0.567 and 0.515 ns
+in stm16, stm4 and shift, 52 ps apart. The order is set by the RTL, so it
+needs a new synthesis and placement. On the placement of the order that
+puts sys78_clk on C (P1) global routing failed with congestion west of
+u_imem1 (GRT-0116), so no order was taken into release 1.2.
+
+The far foot of the east arm holds the MCU's registers beside its
+instruction and data memories. With the branch points on the way, the foot
+no longer holds the latest sink (R35), so the clocked logic was not moved
+and the placement is R29's.

@@ -336,20 +336,168 @@ three as port buffers. In shift the reg tree's path passes the flow's delay cell
 mean arrivals in shift of 3.177 ns (core), 3.257 ns (line) and 2.495 ns
 (reg), a spread of 0.763 ns.
 
-6. Not checked
+6. R35
+======
+
+R35 keeps R29's placement and builds the core trunk with branch points on
+the way to each part's sinks, split 2, 8 and 4 ways (runs/clock_distribution.rst,
+section 6). The figures below come from ``scripts/clock_stages.tcl`` on
+R35's routed DEF with the slow-corner SPEF of release 1.2's record run,
+read with its bar divider, one session for each mode with all three trees.
+The budget rows are the priced stages of the specification's clock budget
+(``scripts/clock_budget.py``), summed into the report's four rows.
+
+6.1 Core tree, latest sink
+--------------------------
+
+The latest sink is the same flop in every mode
+(``u_regs.u_b3.g_lane[3].g_slot[10].count[10]``). Its path in stm16 is
+given below::
+
+    core latest sink u_regs.u_b3.g_lane\[3\].g_slot\[10\].count\[10\]$_DFFE_PN0P_/CLK
+      stage        cell                                         master           fanout  load fF  slew ns delay ns  arrival
+      pin          sys78_clk                                    port                  2     20.8    0.112    0.085    0.085
+      arm          u_core_ck/u_gate_a                           nand2_4               1      9.2    0.112    0.107    0.192
+      merge        u_core_ck/u_merge                            nand3_4               2     82.2    0.086    0.339    0.530
+      trunk 1      core_trunk_0_2                               clkinv_16             8    269.0    0.415    0.410    0.941
+      trunk 2      core_trunk_1_13                              clkinv_8              4     85.0    0.278    0.273    1.214
+      trunk 3      core_trunk_2_51                              clkinv_4              1     27.7    0.170    0.185    1.399
+      other        core_tap_51_delay_34                         clkbuf_2              1     22.5    0.109    0.301    1.701
+      tap          core_tap_51                                  clkinv_8              7    193.3    0.147    0.327    2.028
+      level 1      core_level_360                               clkbuf_16            11    110.7    0.328    0.472    2.500
+      leaf         u_regs.u_b3.g_lane[3].u_gate.u_cell_copy_7   sdlclkp_4             6     34.0    0.192    0.471    2.971
+      sink wire    u_regs.u_b3.g_lane\[3\].g_slot\[10\].count\[10\]$_DFFE_PN0P_/CLK sdfrtp_1              -        -    0.188    0.002    2.973
+
+The latest sink now lies below a balanced tap, whose delay cell raised it
+to the level of the far branches, and no longer at the foot of the east
+arm. The budget rows of the three modes are given below. Only the mux row
+differs between modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Budget (derated)
+     - stm16
+     - stm4
+     - shift
+   * - pin and mux
+     - 0.514 (0.540)
+     - 0.530
+     - 0.591
+     - 0.597
+   * - trunk with the tap
+     - 1.503 (1.578)
+     - 1.196
+     - 1.196
+     - 1.196
+   * - delay cell
+     - 0
+     - 0.301
+     - 0.301
+     - 0.301
+   * - level
+     - 0.471 (0.495)
+     - 0.472
+     - 0.472
+     - 0.472
+   * - leaf and sink wire
+     - 0.366 (0.384)
+     - 0.474
+     - 0.474
+     - 0.474
+   * - total
+     - 2.855 (2.997)
+     - 2.973
+     - 3.034
+     - 3.040
+
+The trunk with its delay cell and tap (1.497 ns) lies within the trunk's
+budget, and the level meets its own. The mux is 0.05 to 0.06 ns over its
+derated budget in stm4 and shift, whose arms enter the merge at its B and
+C inputs, and the leaf, a clock gate copy, is 0.09 ns over a budget priced
+for a clkbuf_16 leaf. The total meets the 3.5 ns limit by 0.46 to 0.53 ns.
+
+6.2 Core tree, earliest sink and mux arms
+-----------------------------------------
+
+The earliest sink (``u_ovh.u_b2.diff[18]``) is reached after 2.490 ns in
+stm16, 2.550 ns in stm4 and 2.556 ns in shift, so the skew is 0.484 ns in
+every mode::
+
+    core earliest sink u_ovh.u_b2.diff\[18\]$_DFF_PN0_/CLK
+      stage        cell                                         master           fanout  load fF  slew ns delay ns  arrival
+      merge        u_core_ck/u_merge                            nand3_4               2     82.2    0.086    0.339    0.530
+      trunk 1      core_trunk_0_1                               clkinv_16             8    286.6    0.415    0.420    0.951
+      trunk 2      core_trunk_1_2                               clkinv_16             4    300.4    0.296    0.363    1.314
+      trunk 3      core_trunk_2_7                               clkinv_8              1     50.9    0.336    0.313    1.627
+      tap          core_tap_7                                   clkinv_8              7     96.8    0.130    0.207    1.834
+      level 1      core_level_53                                clkbuf_16            10     68.7    0.173    0.348    2.182
+      leaf         core_leaf_69                                 clkbuf_8              7     32.1    0.132    0.307    2.489
+      sink wire    u_ovh.u_b2.diff\[18\]$_DFF_PN0_/CLK          sdfrtp_1              -        -    0.111    0.001    2.490
+
+The three arms of the core mux take the times below from pin to merge
+output. The pin and arm gate lie within 17 ps of each other. The merge's
+inputs differ by up to 52 ps, A (sys78_clk) being the fastest, so the arms
+lie 67 ps apart in all.
+
+=========  ========  ========  =========  ===========
+Arm        Pin (ns)  Gate (ns) Merge (ns) Total (ns)
+=========  ========  ========  =========  ===========
+sys78_clk  0.085     0.107     0.339 (A)  0.530
+bp19_clk   0.094     0.115     0.382 (B)  0.591
+scan_clk   0.095     0.111     0.391 (C)  0.597
+=========  ========  ========  =========  ===========
+
+6.3 Line and reg trees
+----------------------
+
+The table gives the latest arrival and the skew of the other trees from the
+same runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - stm16 (ns)
+     - stm4 (ns)
+     - shift (ns)
+     - Skew (ns)
+   * - Line
+     - 2.336
+     - 2.378
+     - 3.188
+     - 0.381
+   * - Reg
+     - 1.862
+     - 1.862
+     - 2.342
+     - 0.260
+
+In shift the line tree's path passes the scan arm's three cells, reaches
+the line mux's arm gate after 1.151 ns and its merge's C input, and leaves
+the merge after 1.677 ns. The clock report gives mean arrivals in shift
+of 2.830 ns (core), 3.016 ns (line) and 2.231 ns (reg), a spread of
+0.786 ns.
+
+7. Not checked
 ==============
 
 R23's stages were not measured again with the corrected reader, and R16's
-totals were not checked against the clock report with it, so only R29's
-stage figures have been compared with the clock report. Every figure is the
-rising edge at the slow corner with the late derate. The fast corner and the
-hold side of the trees are not covered here.
+totals were not checked against the clock report with it. Every figure is
+the rising edge at the slow corner with the late derate. The fast corner and
+the hold side of the trees are not covered here.
 
-The clock report's parasitics item fails on R29's SPEF. Of its 204 drivers
-without parasitics one is on a clock net, ``antload82/X``, a buf_1 that
-antenna repair left with an open output on ``core_trunk_2_10_out``. It
-drives no sink, so no arrival above rests on it, but the item stands failed
-until that gate is removed or listed.
-
-The R29 SPEF comes from a sign-off run that had passed its parasitics,
-electrical, slack and clocks items and had not run the others.
+R29 kept one antenna load gate on a clock net, ``antload82``, a buf_1 with
+an open output on ``core_trunk_2_10_out``. The antenna step now takes such
+cells off clock nets and gives those nets diodes where they need them. On
+R35 it took two load gates off clock nets, and the nets then needed no
+diode. The clock report has an item that fails on any antenna repeater or
+load gate on a clock net. Run on R29's routed DEF and SPEF it fails on
+``antload82``, and ``make clock-report-antenna-negative`` sees it fail on a
+load gate put on a core tap's input. On R35 it passes (0 of 139 such cells
+on 4,589 clock nets), the size table counts no antenna repeater, load gate
+or diode on a clock net, and the parasitics item finds every clock net
+annotated (0 of its 205 drivers without parasitics on a clock net). On
+R29 the parasitics item passes too, because antload82's output net reaches
+no input.
