@@ -15,8 +15,8 @@ cases, S-1 to S-6, which are settled in this specification and the RTL.
 
 The last column names the testbench run, project test, sign-off check or
 flow check that shows each case, with its result on the release run of
-release 1.1: the whole sign-off of layout R29 from a clean checkout (commit
-d42e1ca), with the project's own checks after it. Clock figures are at
+release 1.2: the whole sign-off of layout R35 from a clean checkout, with
+the project's own checks after it. Clock figures are at
 the slow corner with 5% derate, on the sign-off's parasitics.
 
 2. Findings
@@ -42,12 +42,11 @@ The findings and their fixes are given below.
        budget is redone with every level (3.28 ns, 3.44 ns derated), every
        clocked sink lies within 2.6 mm of the pins, and the clock gates are
        the leaf level.
-     - Clock report in every mode, on the sign-off's parasitics. Not met on
-       R29 with the distribution of R-14: core 3.410, 3.466 and 3.502 ns
-       (2 ps over in shift) with 0.654 ns of skew (54 ps over); line 2.503
-       to 3.426 ns and reg 2.090 to 2.588 ns pass. R16 had missed it with
-       4.80 ns and 0.72 ns, because the budget left out the stages below
-       the taps.
+     - Clock report in every mode, on the sign-off's parasitics. Pass on
+       R35: core 2.973, 3.034 and 3.040 ns with 0.484 ns of skew, line 2.336
+       to 3.188 ns, reg 1.862 to 2.342 ns. R29 had missed it by 2 ps in
+       shift with 0.654 ns of skew, and R16 with 4.80 ns and 0.72 ns,
+       because the budget left out the stages below the taps.
    * - R-2
      - bp19_clk stops while selected. The core stops, a host read of a core
        address never gets reg_ack, and the arm cannot be switched away
@@ -73,9 +72,7 @@ The findings and their fixes are given below.
        and is the flop that the other arm synchronizes.
      - Select-change test. Pass on the RTL, 1,006 switches a mux, shortest
        output phase equal to the shorter input phase; a broken mux is
-       caught. On R29's final netlist both muxes pass, ratio 1.000, after
-       two fixes to the cut-out that the record run's own checks showed
-       (README, section 2).
+       caught. On R35's final netlist both muxes pass, ratio 1.000.
    * - R-5
      - A core reset just after the acknowledge rose gives reg_ack with read
        data already cleared, and a reg reset under the core's request can
@@ -93,7 +90,7 @@ The findings and their fixes are given below.
        sum was taken again from a placed trial of the full RTL, which gave
        6.91 mm2.
      - Floorplan check, utilization item. Pass, 44.3% after placement on
-       R29.
+       R35.
    * - R-7
      - A slice at 2.9% drop from its own feeds passes its check, while any
        drop in the die's grid puts the cells over the 3% of the requirement.
@@ -185,7 +182,7 @@ are fixed in the RTL, and each is shown by a passing run.
      - high
      - Fixed. Each arm is an AND of its clock and its falling-edge enable
        flop, without a latch, so clearing the flop forces the arm low; in
-       R29 the AND is a nand2 arm gate and a nand3 merge.
+       R35 the AND is a nand2 arm gate and a nand3 merge.
      - clocks run, each clock stopped high and low while selected, on the
        RTL and on both netlists. Pass. Select-change test with the same
        stops. Pass on the RTL.
@@ -248,8 +245,8 @@ are fixed in the RTL, and each is shown by a passing run.
 R-14 and R-19 come from reading the routed layouts of release 1.0. The clock
 section of the specification was then rewritten, and R-15 to R-18 come from
 a further reading of that section against the budgets. Their figures are
-from layout R29 on the sign-off's parasitics, read with the SPEF's own
-hierarchy divider (runs/clock_distribution.rst, section 4).
+from layout R35 on the sign-off's parasitics, read with the SPEF's own
+hierarchy divider (runs/clock_stages.rst, section 6).
 
 .. list-table:: Findings on the routed layouts
    :header-rows: 1
@@ -271,36 +268,38 @@ hierarchy divider (runs/clock_distribution.rst, section 4).
        trunk to 64 taps with one level below each, the core clocks sit at
        x = 2,190 um and the keep-outs are gone.
      - correlation table (runs/correlation.rst), stage table
-       (runs/clock_stages.rst) and clock report in every mode. Not met:
-       core 3.410, 3.466 and 3.502 ns with 0.654 ns of skew, 2 ps and 54 ps
-       over in shift. The route gate at the tree stage (3.3 ns) was missed
-       at 3.31 to 3.40 ns and stands open.
+       (runs/clock_stages.rst) and clock report in every mode. Pass on R35,
+       with the branch points of R-20: core 2.973, 3.034 and 3.040 ns with
+       0.484 ns of skew, and the route gate at the tree stage met at 3.024
+       to 3.085 ns with 0.434 ns. R29 had missed both.
    * - R-15
      - A 1 mm clkinv_16 stage meets 0.35 to 0.42 pF on the sign-off's
        parasitics, so the trunk priced at 0.3 ns/mm came to 3.6 to 3.95 ns.
      - high
      - Fixed. The trunk is priced at 0.45 ns/mm, and the mux merges its arms
        in nand2 and nand3 cells.
-     - stage table, stm16. The mux takes 0.569 ns from the pin (R16:
-       0.680 ns) against 0.42 ns, and the trunk with the tap 1.951 ns
-       against 1.68 ns, both derated budgets; the total, 3.410 ns, meets
-       3.5 ns in stm16 and misses it by 2 ps in shift.
+     - stage table, stm16. On R35 the mux takes 0.530 ns from the pin
+       (R16: 0.680 ns, R29: 0.569 ns) and the trunk with the tap and a
+       delay cell 1.497 ns (R29: 1.951 ns); the total, 2.973 ns, meets
+       3.5 ns, and 3.040 ns in shift. The budget is now priced stage by
+       stage (R-24).
    * - R-16
      - The first amended budget had no tap row and priced two levels below
        a tap at 0.35 ns each, where R16 measured 0.4 to 0.55 ns a stage.
      - high
      - Fixed. The tap is the trunk's last stage, one clkbuf_16 level lies
        below it, and the leaf is priced at 0.50 ns.
-     - stage table, stm16 on R29. Level 0.499 ns, leaf 0.391 ns, both
-       within their derated budgets.
+     - stage table, stm16 on R35. Level 0.472 ns within its derated
+       budget of 0.495 ns; the leaf, a clock gate copy, takes 0.474 ns
+       against 0.384 ns priced for a clkbuf_16 leaf.
    * - R-17
      - A clkbuf_8 leaf with 24 flops gives about 180 ps of clock-pin slew at
        the typical corner against 150 ps.
      - medium
      - Fixed. A leaf buffer is sized by its load and is a clkbuf_16 above
        40 fF, and a clock gate copy drives at most 8 flops.
-     - sign-off clocks, clock-pin slew at the typical corner. Pass on R29:
-       136 ps worst, no pin over 150 ps.
+     - sign-off clocks, clock-pin slew at the typical corner. Pass on R35:
+       126 ps worst, no pin over 150 ps.
    * - R-18
      - A faster core tree moves the shift balance, and line input hold at
        the fast corner, +0.058 ns on R16, could go negative, since the
@@ -310,8 +309,8 @@ hierarchy divider (runs/clock_distribution.rst, section 4).
        the line inputs, the host port and the drop bus once the trees are
        built, and the scan arms balance the trees.
      - sign-off slack (hold in shift at the fast corner) and the clock
-       report's shift spread. Pass on R29: spread 0.763 ns, worst hold
-       slack +0.113 ns.
+       report's shift spread. Pass on R35: spread 0.786 ns, worst hold
+       slack +0.109 ns.
    * - R-19
      - On R16 the first cell of 123 data ports stands 60 to 752 um from its
        pin, 14 line inputs meet a hold delay cell first, and 23 drop pins
@@ -412,7 +411,7 @@ The results of the release run behind the last column are summarized below.
    * - Check
      - Result
    * - testbench runs
-     - All ten pass, in 37.1 s of simulation. words_per_cycle 1.000000,
+     - All ten pass, in 37.4 s of simulation. words_per_cycle 1.000000,
        stm4_words_per_cycle 1.000000, rate_change_frames 4.39.
    * - gate-level runs
      - All ten runs pass on the synthesized and on the final netlist, from
@@ -425,14 +424,16 @@ The results of the release run behind the last column are summarized below.
      - 97.5% / 95.9%
    * - layout
      - 0 router violations, 0 antenna faults, DRC and LVS pass, 44.3%
-       utilization after placement. The floorplan check fails its route
-       gate at the clock tree stage, which stands open.
+       utilization after placement. The floorplan check passes, its route
+       gate at the clock tree stage included, and no antenna repeater or
+       load gate stands on a clock net.
    * - timing
-     - Setup +1.541 ns (stm16), +1.960 ns (stm4) and +4.267 ns (shift) at
-       the slow corner, hold +0.113 ns at worst, every clock-pin slew under
-       150 ps at the typical corner (136 ps). The own clock report fails the
-       core tree's insertion in shift (3.502 ns) and its skew (0.654 ns),
-       which stand open.
+     - Setup +1.616 ns (stm16), +1.952 ns (stm4) and +4.270 ns (shift) at
+       the slow corner, hold +0.109 ns at worst, every clock-pin slew under
+       150 ps at the typical corner (126 ps). The own clock report passes
+       every item: core 2.973 to 3.040 ns with 0.484 ns of skew, line 2.336
+       to 3.188 ns with 0.381 ns, reg 1.862 to 2.342 ns, shift spread
+       0.786 ns, polarity even on every path.
    * - verdict
      - Record run: SIGNOFF PASS (30 checks passed; frozen, levels, faults
        and record not applicable). Release run: SIGNOFF PASS adm_slice

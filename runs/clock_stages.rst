@@ -441,13 +441,13 @@ output. The pin and arm gate lie within 17 ps of each other. The merge's
 inputs differ by up to 52 ps, A (sys78_clk) being the fastest, so the arms
 lie 67 ps apart in all.
 
-=========  ========  ========  =========  ===========
-Arm        Pin (ns)  Gate (ns) Merge (ns) Total (ns)
-=========  ========  ========  =========  ===========
-sys78_clk  0.085     0.107     0.339 (A)  0.530
-bp19_clk   0.094     0.115     0.382 (B)  0.591
-scan_clk   0.095     0.111     0.391 (C)  0.597
-=========  ========  ========  =========  ===========
+=========  ========  =========  ==========  ==========
+Arm        Pin (ns)  Gate (ns)  Merge (ns)  Total (ns)
+=========  ========  =========  ==========  ==========
+sys78_clk  0.085     0.107      0.339 (A)   0.530
+bp19_clk   0.094     0.115      0.382 (B)   0.591
+scan_clk   0.095     0.111      0.391 (C)   0.597
+=========  ========  =========  ==========  ==========
 
 6.3 Line and reg trees
 ----------------------
