@@ -663,15 +663,16 @@ Each run that decided something has its own record:
 * ``array_reads.rst``: the interchanger's reads past array ends and the
   strict equivalence.
 * ``release.rst``: release 1.0, the sign-off of R16 from a clean checkout,
-  and release 1.1, the sign-off of R29.
+  release 1.1, the sign-off of R29, and release 1.2, the sign-off of R35.
 * ``correlation.rst``: the flow's estimates and extraction against the
-  sign-off's parasitics, on R16 and R29, with the generated tables
-  ``correlation_r16.rst`` and ``correlation_r29.rst``.
-* ``clock_stages.rst``: the core tree's stages on R16, R23 and R29 against the
-  budget.
-* ``clock_distribution.rst``: R20 to R29, the distributions tried, the line
-  and reg trees in shift, and the mux nets that the reports had read without
-  wire.
+  sign-off's parasitics, on R16, R29 and R35, with the generated tables
+  ``correlation_r16.rst``, ``correlation_r29.rst`` and
+  ``correlation_r35.rst``.
+* ``clock_stages.rst``: the core tree's stages on R16, R23, R29 and R35
+  against the budget.
+* ``clock_distribution.rst``: R20 to R36 and P1, the distributions tried,
+  the line and reg trees in shift, the mux nets that the reports had read
+  without wire, and the core mux's arms.
 * ``port_table.rst``: every port's first cell on R16 and R29.
 * ``mutants.rst``: the surviving mutants of R14 and the release, and their
   tests.

@@ -2,7 +2,8 @@
 Correlation of estimates and extraction
 ==========================================
 
-Layouts R16 (release 1.0) and R29 (release 1.1) are timed at the slow
+Layouts R16 (release 1.0), R29 (release 1.1) and R35 (release 1.2) are
+timed at the slow
 corner for insertion, skew and setup, and at the fast corner for hold, on
 four sets of parasitics: the flow's estimate on the CTS DEF
 (``estimate_parasitics -placement``), an estimate on the global-route DEF
@@ -11,7 +12,8 @@ extraction of the final DEF, and the sign-off's SPEF. The estimates use the
 wire values of ``flow/set_rc.tcl``, fitted by ``scripts/rc_fit.py`` to the
 sign-off's extraction of R16. ``scripts/correlation.sh`` runs the clock and
 timing reports for every case and writes the tables, which are committed
-unchanged as ``correlation_r16.rst`` and ``correlation_r29.rst``. Every
+unchanged as ``correlation_r16.rst``, ``correlation_r29.rst`` and
+``correlation_r35.rst``. Every
 SPEF is read with the hierarchy divider that its header names, so the
 clock muxes' nets carry their wire (``clock_distribution.rst``, section
 4); the first version of this record read them without it.
@@ -70,7 +72,7 @@ The flow's extraction of the final DEF with the kit's rules and the
 sign-off's via resistances (mcon 9.3, via 4.5, via2 3.41, via3 3.41, via4
 0.38 ohm) reproduces the sign-off's SPEF of both corners line for line,
 apart from the hierarchy divider in the header. Its figures therefore
-equal the sign-off's, in every row of both layouts.
+equal the sign-off's, in every row of all three layouts.
 
 3. Results
 ==========
@@ -178,11 +180,67 @@ global-route column is discussed in section 4.
      - +0.134 / +0.113
      - +0.021 ns
 
+.. list-table:: R35
+   :header-rows: 1
+
+   * - Figure
+     - stm16, estimate / sign-off
+     - stm4, estimate / sign-off
+     - shift, estimate / sign-off
+     - Deviation
+   * - core insertion
+     - 3.024 / 2.973
+     - 3.078 / 3.034
+     - 3.085 / 3.040
+     - +1.5 to +1.7%
+   * - core skew
+     - 0.434 / 0.484
+     - 0.434 / 0.484
+     - 0.434 / 0.484
+     - -10%
+   * - line insertion
+     - 2.435 / 2.336
+     - 2.473 / 2.378
+     - 3.283 / 3.188
+     - +3.0 to +4.2%
+   * - line skew
+     - 0.414 / 0.381
+     - 0.414 / 0.381
+     - 0.414 / 0.381
+     - +8.7%
+   * - reg insertion
+     - 1.814 / 1.862
+     - 1.814 / 1.862
+     - 2.312 / 2.342
+     - -1.3 to -2.6%
+   * - reg skew
+     - 0.253 / 0.260
+     - 0.253 / 0.260
+     - 0.253 / 0.260
+     - -2.7%
+   * - worst setup slack, slow
+     - +1.501 / +1.616
+     - +2.600 / +1.952
+     - +4.245 / +4.270
+     - -0.12 to +0.65 ns
+   * - worst hold slack, fast
+     - +0.141 / +0.109
+     - +0.141 / +0.109
+     - +0.141 / +0.109
+     - +0.032 ns
+
 4. Where the figures differ
 ===========================
 
-On R29 the 3% aim is met by the reg insertion, and the core insertion
-lies at its edge (3.0% to 3.05% low). The core, line and reg skew, the
+On R35 the 3% aim is met by the core and reg insertion and the reg skew.
+The core skew reads 10% low on the estimate (0.434 against 0.484 ns),
+where R29's read 35% low, because no trunk path of R35 turns back and its
+long stages end at four inverters, so the routed trunk adds less to the
+latest sinks than R29's did. The routed latest sink is 0.05 ns earlier and
+the earliest 0.10 ns earlier than the estimate's. The line insertion reads
+3% to 4% high and the hold slack 32 ps optimistic. On R29 the 3% aim is met
+by the reg insertion, and the core insertion lies at its edge (3.0% to
+3.05% low). The core, line and reg skew, the
 line insertion and the slacks miss it. The steps that differ are the
 following.
 
@@ -222,4 +280,6 @@ The stages of the line tree were not compared between the estimate and the
 sign-off, and the flow's own global-route figures were not collected into
 the tables. The figures of both layouts come from one run each of
 ``scripts/correlation.sh``, R16's on its rebuilt layout (final DEF sha256
-996d5c621ee1b0bb) and R29's through ``make correlation``.
+996d5c621ee1b0bb), R29's through ``make correlation``, and R35's on a
+build equal to the release's (final DEF sha256 50f97794fbbc8dd9) with the
+SPEF of release 1.2's record run.
