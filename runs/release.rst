@@ -1,11 +1,276 @@
-==================================
-Run records: releases 1.1 and 1.0
-==================================
+==========================================
+Run records: releases 1.2, 1.1 and 1.0
+==========================================
 
-1. Release 1.1, sign-off of R29
+1. Release 1.2, sign-off of R35
 ===============================
 
 1.1 What was run
+----------------
+
+Layout R35 is R29's synthesis and placement with the third core tree
+distribution (runs/clock_distribution.rst, section 6) and the antenna step
+that keeps repeaters and load gates off clock nets. The release run started
+from a clean clone of commit 42220da with an empty build folder, on this
+machine:
+
+* ``make final`` and then ``make signoff`` (twelve sign-off jobs), whose
+  flow steps were thereby already done. The final DEF came out byte for
+  byte equal to the trial build of R35 (sha256 50f97794fbbc8dd9), from
+  which the views had been made;
+* inside ``make signoff``, the power and IR checks for the SRAM power view's
+  activity and ``make handoff``. While the handoff ran, the clone was
+  brought to commit 72ddb6d, which adds the views, the priced clock budget,
+  the stage report's new budget rows and the clock report's antenna item,
+  and changes no input of the layout;
+* the whole sign-off run with ``--record``, whose rebuilt check found the
+  fifteen committed views equal to the ones just built, then the project's
+  own checks and the read-back of the views;
+* the whole sign-off run with ``--release`` on the same build, on fourteen
+  jobs, against the record that the first run wrote (runs/signoff.csv,
+  committed unchanged in commit 701fdf7).
+
+1.2 Verdicts
+------------
+
+The whole run with ``--record`` gave these verdicts, in the order in which
+the checks ended:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      15 of 15 items passed, 1 s
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  structure    7 of 7 items passed, 84 s
+   PASS  bench        18 of 18 items passed, 90 s
+   PASS  coverage     3 of 3 items passed, 263 s
+   PASS  equiv        6 of 6 items passed, 293 s
+   PASS  placement    4 of 4 items passed, 520 s
+   PASS  crossings    11 of 11 items passed, 551 s
+   PASS  gatesim      20 of 20 items passed, 895 s
+   PASS  antenna      1 of 1 items passed, 954 s
+   PASS  grid         7 of 7 items passed, 980 s
+   PASS  parasitics   3 of 3 items passed, 1021 s
+   PASS  electrical   28 of 28 items passed, 1022 s
+   PASS  slack        72 of 72 items passed, 1047 s
+   PASS  corners      15 of 15 items passed, 1049 s
+   PASS  rtl          6 of 6 items passed, 1092 s
+   PASS  mutants      2 of 2 items passed, 1240 s
+   PASS  power        7 of 7 items passed, 1281 s
+   PASS  macros       15 of 15 items passed, 1600 s
+   PASS  exceptions   3 of 3 items passed, 1704 s
+   PASS  clocks       27 of 27 items passed, 1707 s
+   PASS  constrained  26 of 26 items passed, 1708 s
+   PASS  sdc          34 of 34 items passed, 1708 s
+   PASS  ir           2 of 2 items passed, 2014 s
+   PASS  routing      6 of 6 items passed, 2488 s
+   PASS  lvs          12 of 12 items passed, 2930 s
+   PASS  drc          3 of 3 items passed, 4696 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS adm_slice: 30 passed; not applicable: frozen, levels, faults, record
+
+The release bars were then applied in a run of their own with
+``--release``, in the same clone and build, against the record that the
+first run had written:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      15 of 15 items passed, 1 s
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  size         2 of 2 items passed, 17 s
+   PASS  bench        18 of 18 items passed, 69 s
+   PASS  structure    7 of 7 items passed, 80 s
+   PASS  equiv        6 of 6 items passed, 274 s
+   PASS  antenna      1 of 1 items passed, 349 s
+   PASS  coverage     3 of 3 items passed, 434 s
+   PASS  gatesim      20 of 20 items passed, 849 s
+   PASS  placement    4 of 4 items passed, 867 s
+   PASS  power        7 of 7 items passed, 956 s
+   PASS  grid         7 of 7 items passed, 978 s
+   PASS  parasitics   3 of 3 items passed, 982 s
+   PASS  electrical   28 of 28 items passed, 984 s
+   PASS  slack        72 of 72 items passed, 1002 s
+   PASS  corners      15 of 15 items passed, 1004 s
+   PASS  mutants      2 of 2 items passed, 1012 s
+   PASS  rtl          6 of 6 items passed, 1033 s
+   PASS  crossings    11 of 11 items passed, 1034 s
+   PASS  macros       15 of 15 items passed, 1430 s
+   PASS  clocks       27 of 27 items passed, 1602 s
+   PASS  exceptions   3 of 3 items passed, 1602 s
+   PASS  constrained  26 of 26 items passed, 1602 s
+   PASS  sdc          34 of 34 items passed, 1602 s
+   PASS  ir           2 of 2 items passed, 1710 s
+   PASS  routing      6 of 6 items passed, 2159 s
+   PASS  lvs          12 of 12 items passed, 2594 s
+   PASS  drc          3 of 3 items passed, 4277 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS adm_slice: 31 passed; not applicable: frozen, levels, faults
+
+1.3 Figures
+-----------
+
+The main figures of the record run are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, slow corner
+     - +1.616 ns stm16, +1.952 ns stm4, +4.270 ns shift
+   * - hold slack, worst
+     - +0.109 ns at the fast corner, the same in every mode
+   * - clock-pin slew, worst at the typical corner
+     - 126 ps, no pin over 150 ps
+   * - words a cycle, STM-16 and STM-4
+     - 1.000000 and 1.000000
+   * - rate change
+     - 4.39 STM-4 frames
+   * - mutants, all and control
+     - 29 of 30 (96.7%) and 20 of 20 (100%)
+   * - coverage, lines and branches
+     - 97.5% and 95.9%
+   * - bench simulation time
+     - 37.4 s for the ten runs, beside eleven other jobs
+   * - power, workload in stm16 at the typical corner
+     - 187.3 mW, of which 100.9 mW is the SRAMs counted twice (specification,
+       section 14)
+   * - static IR drop
+     - 0.52% VDD, 0.51% VSS, at u_imem1 (estimate: SRAM power as stated)
+   * - cells
+     - 53,539 synthesized, 72,629 placed, 938,112 um2 of placed cells
+   * - routing
+     - 5.02 m of wire, 0 router violations, 0 antenna faults, DRC and LVS
+       pass
+   * - run time
+     - 78 minutes on twelve jobs, most of it in the DRC deck; ``make
+       signoff`` took 153 minutes from the built layout
+
+1.4 Worst paths
+---------------
+
+The worst path of each mode, from the release run's reports
+(timing/MODE/CORNER/setup.rpt and hold.rpt), whose slacks equal the record
+run's, is given below in short. The worst hold slack is the same removal
+check in all three modes, on the reg reset's synchronized release into the
+host's arm synchronizer, 0.1091 ns in each.
+
+stm16, setup, ss_100C_1v60:
+
+.. code-block:: text
+
+   Startpoint: u_mcu.x_pc[11]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by sys78_clk)
+   Endpoint: u_mcu.m_operand[21]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by sys78_clk)
+   Path Group: sys78_clk
+   Path Type: max
+   12.6841 data arrival time
+   14.2998 data required time
+   1.6157 slack (MET)
+
+stm4, setup, ss_100C_1v60:
+
+.. code-block:: text
+
+   Startpoint: u_host.host_addr[9]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by reg_clk)
+   Endpoint: u_regs.rb_wdata[17]$_DFFE_PN0P_
+             (rising edge-triggered flip-flop clocked by bp19_clk)
+   Path Group: path delay
+   Path Type: max
+   7.3843 data arrival time
+   9.3359 data required time
+   1.9516 slack (MET)
+
+shift, setup, ss_100C_1v60:
+
+.. code-block:: text
+
+   Startpoint: u_line_ck/u_absent_a/stage2$_DFF_PN1_
+               (rising edge-triggered flip-flop clocked by rx78_clk)
+   Endpoint: u_line_ck/enable_a$_DFF_NN0_
+             (falling edge-triggered flip-flop clocked by rx78_clk)
+   Path Group: rx78_clk
+   Path Type: max
+   2.3351 data arrival time
+   6.6055 data required time
+   4.2703 slack (MET)
+
+every mode, hold, ff_n40C_1v95 (shown in stm16):
+
+.. code-block:: text
+
+   Startpoint: u_reg_rst/stage2$_DFF_PP0_
+               (rising edge-triggered flip-flop clocked by reg_clk)
+   Endpoint: u_host.u_arm_sync/stage2[0]$_DFF_PN0_
+             (removal check against rising-edge clock reg_clk)
+   Path Group: asynchronous
+   Path Type: min
+   0.9769 data arrival time
+   0.8678 data required time
+   0.1091 slack (MET)
+
+1.5 Own checks
+--------------
+
+The project's own checks ran after the whole run in the same clone
+(``make own-checks``, then ``make handoff-check``), as the table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock report, three modes
+     - pass: core 2.973, 3.034 and 3.040 ns with 0.484 ns of skew, line
+       2.336 to 3.188 ns with 0.381 ns, reg 1.862 to 2.342 ns, shift spread
+       0.786 ns, polarity even from every clock pin to all 19,287 clock
+       inputs in each mode, every clock net annotated, no antenna repeater
+       or load gate on a clock net
+   * - polarity and antenna negatives
+     - the polarity item fails on a tree with one trunk inverter removed,
+       and the antenna item on a load gate put on a tap's input
+   * - floorplan check
+     - pass, the route gate at the clock tree stage included: core 3.024
+       to 3.085 ns with 0.434 ns of skew, line 2.435 to 3.283 ns on the
+       placement estimate; utilization 44.3%
+   * - port table
+     - pass: every data port meets one buffer within 50 um of its pin
+   * - select-change test
+     - pass on the RTL and on both muxes cut from the final netlist, ratio
+       1.000; the broken mux is caught
+   * - scan flush
+     - pass on all eight chains of 2,032 or 2,033 flops; the cut chain fails
+   * - four-state test
+     - pass
+   * - timing report
+     - written for every mode and corner; the sign-off's slacks above
+   * - view read-back
+     - pass in every mode
+
+1.6 Open
+--------
+
+No item stands in signoff/pending. The core mux's arms lie 67 ps apart
+from pin to merge where 30 ps was aimed at, because of the merge's input
+positions (runs/clock_distribution.rst, section 7). The correlation of R35
+is in runs/correlation.rst.
+
+2. Release 1.1, sign-off of R29
+===============================
+
+2.1 What was run
 ----------------
 
 Layout R29 is the frozen RTL with its reasoned changes, taken by the flow
@@ -27,7 +292,7 @@ the views were still being committed:
 * the whole sign-off run with ``--release`` on the same build, against the
   record that the first run wrote.
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 The whole run with ``--record`` gave these verdicts, in the order in which
@@ -114,7 +379,7 @@ first run had written (runs/signoff.csv, committed unchanged):
    SIGNOFF PASS adm_slice: 31 passed; not applicable: frozen, levels, faults
 
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of the record run are given below.
@@ -154,7 +419,7 @@ The main figures of the record run are given below.
      - 81 minutes on twelve jobs, about an hour of it in the DRC deck
 
 
-1.4 Worst paths
+2.4 Worst paths
 ---------------
 
 The worst path of each mode, from the whole run's reports
@@ -218,7 +483,7 @@ every mode, hold, ff_n40C_1v95:
    0.1133 slack (MET)
 
 
-1.5 Own checks
+2.5 Own checks
 --------------
 
 The project's own checks ran after the whole run in the same clone
@@ -245,7 +510,7 @@ The project's own checks ran after the whole run in the same clone
    * - select-change test
      - pass on the RTL, ratio 1.000; the broken mux is caught. Fail on both
        muxes cut from the final netlist, through faults of the cut-out that
-       are fixed since (section 1.6)
+       are fixed since (section 2.6)
    * - scan flush
      - pass on all eight chains of 2,032 or 2,033 flops; the cut chain fails
    * - four-state test
@@ -256,7 +521,7 @@ The project's own checks ran after the whole run in the same clone
      - pass in every mode, 51 items
 
 
-1.6 Open
+2.6 Open
 --------
 
 The design is not signed off while own checks fail. Open are the core
@@ -283,10 +548,10 @@ corrected (commit d42e1ca) and the run started again from the same build;
 the earlier run's other checks up to that point had passed.
 
 
-2. Release 1.0, sign-off of R16
+3. Release 1.0, sign-off of R16
 ===============================
 
-2.1 What was run
+3.1 What was run
 ----------------
 
 Layout R16 is the frozen RTL with its three reasoned changes, taken by the
@@ -309,7 +574,7 @@ was then started by hand in the same clone with ``--record``, and the own
 checks after it, with the select-change test's cut-out and the landing
 checks' floorplan step of commit 137183a (section 2.4). The target now takes the two flags in separate runs.
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 .. code-block:: text
@@ -345,7 +610,7 @@ found all 18 figures within its bounds:
    PASS  record       18 of 18 items passed
    SIGNOFF PASS adm_slice: 31 passed; not applicable: frozen, levels, faults
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of the run are given below.
@@ -382,7 +647,7 @@ The main figures of the run are given below.
    * - routing
      - 5.07 m of wire, 0 router violations, 0 antenna faults
 
-2.4 Own checks
+3.4 Own checks
 --------------
 
 The project's own checks ran after the sign-off in the same clone, as the
@@ -417,7 +682,7 @@ inverted and sent its enable_b out through the host's synchronizer module
 and back in, which the cut-out did not follow. The cut-out now takes each
 port at the polarity that the layout gives it.
 
-2.5 Open
+3.5 Open
 --------
 
 The design is not signed off while the project's own clock report fails.
