@@ -10,11 +10,19 @@ design  = "design.json"
 [vars]
 layout = "build/flow/final"
 netlist = "build/flow/synth/adm_slice.v"
+# The power check takes the STM-16 workload; the power table also reads
+# the STM-4 run with -D power_mode=stm4 -D power_workload=test=stm4
+power_mode = "stm16"
+power_workload = "test=workload"
 
 [files]
 synth = "$netlist"
 def   = "$layout/adm_slice.def"
 gds   = "$layout/adm_slice.gds"
+
+[power]
+mode     = "$power_mode"
+workload = "$power_workload"
 
 # ----------------------------------------------------------------------------
 # Modes
