@@ -1,15 +1,23 @@
 # ============================================================================
 # check_floorplan.tcl
-# Floorplan and scan checks on the placed design
+# Floorplan and scan checks on each stage's DEF
 # ============================================================================
 
-# Runs in OpenROAD on the floorplan DEF (CHECK_STAGE floorplan), where
-# utilization is held to the plan's 45%, on the placed DEF, where the scan
-# chains are traced, and on the clock tree stage's DEF (CHECK_STAGE cts),
-# where the built trees are held to the route gate. Prints one line for each
-# item and exits with 1 on any failure or on a missing input.
+# Runs in OpenROAD on the DEF of the stage named by CHECK_STAGE. Every stage
+# is held to 45% utilization over the L-shaped core and to the outline,
+# keep-out, macro, pin, routing layer and power grid items. Beyond these,
+# each stage judges:
+#
+#   floorplan   scan flops in place of plain flops
+#   placed      scan flops, and the scan chains traced from pin to pin
+#   cts         as placed, and the built trees against the route gate
+#   routed      nothing more, because routing adds no flop and the sign-off
+#               measures the routed trees on their own parasitics
+#
+# Prints one line for each item and exits with 1 on any failure or on a
+# missing input.
 
-set stage $::env(CHECK_STAGE)
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
 
 set failures 0
 
@@ -43,12 +51,17 @@ proc finish {} {
 
 set platform_dir $::env(PLATFORM_DIR)
 set view_dir     $::env(VIEW_DIR)
-set inputs [list $::env(PLACED_DEF) $::env(FLOW_CONFIG) $::env(SYNTH_NETLIST) \
-    $platform_dir/lef/sky130_fd_sc_hd.tlef $platform_dir/lef/sky130_fd_sc_hd_merged.lef]
-foreach lef [glob -nocomplain $view_dir/*.lef] {
-    lappend inputs $lef
+set lefs [concat [list $platform_dir/lef/sky130_fd_sc_hd.tlef $platform_dir/lef/sky130_fd_sc_hd_merged.lef] \
+    [glob -nocomplain $view_dir/*.lef]]
+set inputs [concat [list $::env(PLACED_DEF) $::env(FLOW_CONFIG)] $lefs]
+# The netlist serves only the scan items, which the routed stage leaves out
+if {$stage ne "routed"} {
+    lappend inputs $::env(SYNTH_NETLIST)
 }
 set missing {}
+if {$stage ni {floorplan placed cts routed}} {
+    lappend missing "CHECK_STAGE floorplan, placed, cts or routed (given '$stage')"
+}
 foreach path $inputs {
     if {![file readable $path]} {
         lappend missing $path
@@ -62,7 +75,7 @@ if {[llength $missing] > 0} {
     finish
 }
 
-foreach lef [lrange $inputs 3 end] {
+foreach lef $lefs {
     read_lef $lef
 }
 read_def $::env(PLACED_DEF)
@@ -137,18 +150,30 @@ set core_area [expr {abs($core_area) / 2.0}]
 # Utilization
 # ----------------------------------------------------------------------------
 
-set cell_area  0.0
-set macro_area 0.0
-set cell_count 0
-set tap_count  0
+# Every standard cell counts (logic, clock tree, ties, antenna diodes, taps
+# and spares) except fill and decap cells, which only pad the rows.
+set cell_area   0.0
+set macro_area  0.0
+set spare_area  0.0
+set pad_area    0.0
+set cell_count  0
+set tap_count   0
+set spare_count 0
+set pad_count   0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {![string match *fill* [$master getName]] && ![string match *decap* [$master getName]]} {
+    } elseif {[regexp {__(fill|decap)_} [$master getName]]} {
+        set pad_area [expr {$pad_area + $area}]
+        incr pad_count
+    } else {
         set cell_area [expr {$cell_area + $area}]
-        if {[$master getType] eq "CORE_WELLTAP"} {
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+            incr spare_count
+        } elseif {[$master getType] eq "CORE_WELLTAP"} {
             incr tap_count
         } else {
             incr cell_count
@@ -156,10 +181,12 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set utilization_limit [expr {$stage eq "floorplan" ? 45.0 : 100.0}]
+set utilization_limit 45.0
 report utilization [expr {$utilization <= $utilization_limit}] [format \
-    "%.1f%% of the L-shaped core (%.0f um2) at %s: %d cells and %d taps %.0f um2, macros %.0f um2" \
-    $utilization $core_area $stage $cell_count $tap_count $cell_area $macro_area]
+    "%.1f%% of the L-shaped core (%.0f um2) at %s: %d cells, %d taps and %d spares %.0f um2, macros %.0f um2, spares alone %.0f um2 in %d cells" \
+    $utilization $core_area $stage $cell_count $tap_count $spare_count $cell_area $macro_area \
+    $spare_area $spare_count]
+note utilization [format "%d fill and decap cells not counted, %.0f um2" $pad_count $pad_area]
 
 # Area open to placement: the rows less what hard blockages and the macros
 # with their halos cover. A box that reaches into a row closes that stretch
@@ -210,10 +237,10 @@ foreach row [$block getRows] {
     set row_area  [expr {$row_area + ($x1 - $x0) / double($dbu) * $height}]
     set open_area [expr {$open_area + ($x1 - $x0 - $covered) / double($dbu) * $height}]
 }
-note utilization [format "%.1f%% of the L-shaped core: cells and taps %.0f um2 and macros %.0f um2 over %.0f um2" \
+note utilization [format "%.1f%% of the L-shaped core: cells, taps and spares %.0f um2 and macros %.0f um2 over %.0f um2" \
     $utilization $cell_area $macro_area $core_area]
 if {$open_area > 0} {
-    note utilization [format "%.1f%% of the area open to placement: cells and taps %.0f um2 over %.0f um2, the rows' %.0f um2 less hard blockages and macros with halos" \
+    note utilization [format "%.1f%% of the area open to placement: cells, taps and spares %.0f um2 over %.0f um2, the rows' %.0f um2 less hard blockages and macros with halos" \
         [expr {100.0 * $cell_area / $open_area}] $cell_area $open_area $row_area]
 } else {
     report utilization 0 "no area open to placement: [llength [$block getRows]] rows, $row_area um2"
@@ -481,8 +508,48 @@ report macro_orient [expr {[llength $orient_faults] == 0 && [llength $macros] ==
     "[llength $macros] macros, orientation and fixed status [join $orient_faults]"
 
 # ----------------------------------------------------------------------------
+# Routing layers and grid
+# ----------------------------------------------------------------------------
+
+set layer_settings {}
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+    lappend layer_settings [expr {[dict exists $settings $name] ? [dict get $settings $name] : "unset"}]
+}
+report routing_layers [expr {$layer_settings eq {met1 met4}}] "signal layers [join $layer_settings -]"
+
+set grid_layers {}
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set layers {}
+    if {$net ne "NULL"} {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                # Pads of the via stacks lie on met2 and met3; straps are long
+                set length [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
+                if {![$box isVia] && $length > 10 * $dbu} {
+                    lappend layers [[$box getTechLayer] getName]
+                }
+            }
+        }
+    }
+    dict set grid_layers $net_name [lsort -unique $layers]
+}
+set grid_ok 1
+foreach {net_name layers} $grid_layers {
+    if {$layers ne {met1 met4 met5}} {
+        set grid_ok 0
+    }
+}
+report power_grid $grid_ok "strap layers by net: $grid_layers"
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
+
+if {$stage eq "routed"} {
+    note scan_chains "traced at the placed and clock tree stages (CHECK_STAGE placed, cts)"
+    finish
+}
 
 # Paths of instances of the synchronizer and clock-mux modules, read from the
 # synthesized netlist, because the DEF keeps no modules.
@@ -608,40 +675,5 @@ foreach inst [$block getInsts] {
     }
 }
 report scan_swap [expr {[llength $plain] == 0}] "[llength $plain] plain flops outside synchronizers [lrange $plain 0 3]"
-
-# ----------------------------------------------------------------------------
-# Routing layers and grid
-# ----------------------------------------------------------------------------
-
-set layer_settings {}
-foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
-    lappend layer_settings [expr {[dict exists $settings $name] ? [dict get $settings $name] : "unset"}]
-}
-report routing_layers [expr {$layer_settings eq {met1 met4}}] "signal layers [join $layer_settings -]"
-
-set grid_layers {}
-foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    set layers {}
-    if {$net ne "NULL"} {
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                # Pads of the via stacks lie on met2 and met3; straps are long
-                set length [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]
-                if {![$box isVia] && $length > 10 * $dbu} {
-                    lappend layers [[$box getTechLayer] getName]
-                }
-            }
-        }
-    }
-    dict set grid_layers $net_name [lsort -unique $layers]
-}
-set grid_ok 1
-foreach {net_name layers} $grid_layers {
-    if {$layers ne {met1 met4 met5}} {
-        set grid_ok 0
-    }
-}
-report power_grid $grid_ok "strap layers by net: $grid_layers"
 
 finish
