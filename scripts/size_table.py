@@ -480,7 +480,7 @@ def attribute(cells):
 # ----------------------------------------------------------------------------
 
 # Kind, names as shown, instance name and cell type
-BUFFERS = r"(buf|clkbuf|bufbuf|bufinv|inv|clkinv|dlygate\w*|clkdlybuf\w*)_\d+"
+BUFFERS = r"(buf|clkbuf|bufbuf|bufinv|inv|clkinv|clkinvlp|dlygate\w*|clkdlybuf\w*)_\d+"
 KINDS = [
     ("scan lockup latches", "scan_lockup_*", r"scan_lockup_\d+_\d+", r"dlx[tb][pn]_\d+"),
     ("scan input buffers", "scan_in_buffer_*", r"scan_in_buffer_\d+", BUFFERS),
@@ -488,6 +488,8 @@ KINDS = [
      r"(and2_\d+|" + BUFFERS + ")"),
     ("port buffers", "input*, output*, port_buffer*", r"(input|output|port_buffer)\d+", BUFFERS),
     ("SRAM output buffers", "*_dout*_buffer", r"\w+_dout[01]_\d+__buffer", BUFFERS),
+    ("spare cells", "spare_*", r"spare_\d+_(inv|nand2|nor2|mux2|flop|tie)_\d+",
+     r"(inv|nand2|nor2|mux2|s?dfxtp|conb)_\d+"),
     ("clock trunks and taps", "*_trunk_*, *_tap_*, scan_arm_*",
      r"((core|line|reg)_(trunk_\d+_\d+|tap_\d+)|scan_arm_(\d+(_trunk_\d+|_\d+)?|reg_delay))", BUFFERS),
     ("clock levels and leaves", "*_level_*, *_leaf_*", r"(core|line|reg)_(level|leaf)_\d+", BUFFERS),
@@ -501,16 +503,16 @@ KINDS = [
     ("rebuffering buffers and inverters", "rebuffer*, split*", r"(rebuffer|split)\d+", BUFFERS),
     ("timing repair gates of rebuilt or cloned logic", "remap*, clone*", r"(remap|clone)\d+", r"\w+_\d+"),
     ("hold buffers", "hold*", r"hold\d+", BUFFERS),
-    ("tie cells", "any name", r".+", r"conb_\d+"),
+    ("tie cells", "any other name", r"(?!spare_).+", r"conb_\d+"),
     ("antenna repeaters and open-output gates", "antbuf*, antload*", r"(antbuf|antload)\d+", BUFFERS),
-    ("antenna diodes", "ANTENNA_*", r"ANTENNA_\d+", r"diode_\d+"),
+    ("antenna diodes", "ANTENNA_*", r"ANTENNA_(clock_)?\d+", r"diode_\d+"),
 ]
 # Antenna cells counted on clock nets: row, names as shown, kind and
 # instance name
 ANTENNA_ROWS = [
     ("antenna repeaters", "antbuf*", "antenna repeaters and open-output gates", r"antbuf\d+"),
     ("antenna gates with an open output", "antload*", "antenna repeaters and open-output gates", r"antload\d+"),
-    ("antenna diodes", "ANTENNA_*", "antenna diodes", r"ANTENNA_\d+"),
+    ("antenna diodes", "ANTENNA_*", "antenna diodes", r"ANTENNA_(clock_)?\d+"),
 ]
 PHYSICAL = [
     ("taps", r"tapvpwrvgnd_\d+"),
