@@ -4,7 +4,7 @@
 // ============================================================================
 
 module adm_slice #(
-    parameter INTERPRETERS = 4
+    parameter INTERPRETERS = 2
 ) (
     // Line
     input  wire        rx78_clk,
