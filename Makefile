@@ -8,7 +8,7 @@ include tools/tools.mk
 SHELL           := /bin/bash
 .SHELLFLAGS     := -eo pipefail -c
 
-INTERPRETERS    ?= 4
+INTERPRETERS    ?= 2
 BUILD           ?= build/flow
 STAMPS          := $(BUILD)/stamps
 FLOW_SDC        ?= constraints/adm_slice_flow.sdc
@@ -50,12 +50,12 @@ FLOORPLAN_HASH  := $(call text_hash,$(SYNTH_HASH) \
                    flow/power_sources.tcl flow/scan_swap.tcl))
 PLACE_HASH      := $(call text_hash,$(FLOORPLAN_HASH) \
                    $(call hash_of,flow/clock_roots.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
-                   flow/sram_outputs.tcl flow/port_buffers.tcl flow/padding.tcl))
+                   flow/sram_outputs.tcl flow/port_buffers.tcl flow/padding.tcl flow/spare_cells.tcl))
 CONGESTION_HASH := $(call text_hash,$(PLACE_HASH) $(call hash_of,flow/congestion.tcl))
 CTS_HASH        := $(call text_hash,$(PLACE_HASH) \
                    $(call hash_of,$(LATE_CONFIG) flow/cts_trunk.tcl flow/clock_gate_split.tcl flow/clock_tree.tcl \
-                   flow/cts_post.tcl))
-GRT_HASH        := $(call text_hash,$(CTS_HASH) $(call hash_of,flow/route_setup.tcl flow/antennas.tcl))
+                   flow/cts_post.tcl flow/clock_recovery.tcl))
+GRT_HASH        := $(call text_hash,$(CTS_HASH) $(call hash_of,flow/route_setup.tcl flow/grt_repair.tcl flow/antennas.tcl))
 ROUTE_HASH      := $(call text_hash,$(GRT_HASH) $(call hash_of,tools/post_route.tcl))
 FINAL_HASH      := $(call text_hash,$(ROUTE_HASH) $(call hash_of,flow/gds_pins.py))
 
@@ -66,10 +66,11 @@ touch $(STAMPS)/$(1).$(2)
 endef
 
 .PHONY: all views synth floorplan place congestion cts grt route final check-floorplan \
-        check-floorplan-negative check-floorplan-clock-negative ci-flow equivalence early clock-report \
+        check-floorplan-negative check-floorplan-clock-negative check-floorplan-routed \
+        check-floorplan-utilization-negative ci-flow equivalence early clock-report \
         clock-report-negative clock-report-parasitics-negative clock-report-polarity-negative \
         clock-report-antenna-negative clock-stages \
-        port-table rc-fit correlation timing-report picture layout-picture clean
+        port-table size-tables slack-compare power-stm4 power-table rc-fit correlation timing-report picture layout-picture clean
 
 all: final
 
@@ -238,6 +239,26 @@ check-floorplan-clock-negative: $(STAMPS)/cts.$(CTS_HASH)
 	    echo "check-floorplan passed delayed core taps"; exit 1; \
 	fi
 
+# The routed layout is held to 45% like every stage, fill cells left out.
+check-floorplan-routed: $(STAMPS)/route.$(ROUTE_HASH)
+	$(CHECK_ENV) CHECK_STAGE=routed PLACED_DEF=$(BUILD)/adm_slice_route.def \
+	    $(VIEWER_CMD) scripts/check_floorplan.tcl
+
+# Extra buffers of 10% of the core must fail the utilization item. The match
+# asks for 50% or more, because a layout can already fail on its own.
+UTILIZATION_DEF ?= $(BUILD)/adm_slice_route.def
+
+check-floorplan-utilization-negative: $(if $(filter $(BUILD)/adm_slice_route.def,$(UTILIZATION_DEF)),$(STAMPS)/route.$(ROUTE_HASH))
+	$(CHECK_ENV) PLACED_DEF=$(UTILIZATION_DEF) BAD_DEF=$(BUILD)/bad_utilization.def \
+	    $(VIEWER_CMD) tests/cases/utilization_extra_cells.tcl
+	$(CHECK_ENV) CHECK_STAGE=routed PLACED_DEF=$(BUILD)/bad_utilization.def \
+	    $(VIEWER_CMD) scripts/check_floorplan.tcl > $(BUILD)/bad_utilization.log 2>&1 || true
+	if grep -E '^FAIL  utilization +([5-9][0-9]|100)\.[0-9]% of the L-shaped core' $(BUILD)/bad_utilization.log; then \
+	    echo "check-floorplan failed the utilization item on the extra cells, as it should"; \
+	else \
+	    echo "check-floorplan passed 0.69 mm2 of extra cells"; exit 1; \
+	fi
+
 # A macro moved off its place and turned must fail the check.
 check-floorplan-negative: $(STAMPS)/place.$(PLACE_HASH)
 	$(CHECK_ENV) PLACED_DEF=$(BUILD)/adm_slice_placed.def BAD_DEF=$(BUILD)/bad_macro.def \
@@ -320,6 +341,45 @@ correlation: $(STAMPS)/final.$(FINAL_HASH)
 	VIEW_DIR=$(BUILD)/views PLATFORM_DIR=$(PLATFORM_DIR) JOBS=$(THREADS) \
 	REPORT_CMD="$(VIEWER_EXE) -no_init -exit" \
 	$(PIN) scripts/correlation.sh $(CORRELATION_DIR) "$(DESIGN_LABEL)"
+
+# Setup slack of every endpoint, the tree-stage estimate against the routed
+# layout on the sign-off's slow-corner parasitics. The inputs are checked by
+# the script, so the target never rebuilds a build folder that an earlier
+# release left.
+SLACK_COMPARE_DIR ?= $(BUILD)/slack_compare
+
+slack-compare:
+	PLATFORM_DIR=$(PLATFORM_DIR) JOBS=$(THREADS) THREADS=1 \
+	ESTIMATE_CMD="$(PNR_CMD)" ROUTED_CMD="$(VIEWER_CMD)" \
+	$(PIN) scripts/slack_compare.sh $(BUILD) $(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
+	    $(SLACK_COMPARE_DIR) "$(DESIGN_LABEL)"
+
+# Power by cell group in stm16 and stm4, from the sign-off's power check on
+# the STM-16 workload (the run that make signoff makes ahead of the whole
+# sign-off) and on the STM-4 run, each in a folder of its own
+POWER_STM16_DIR ?= build/signoff/activity
+POWER_STM4_DIR  ?= build/signoff/power_stm4
+POWER_LABEL     ?= final
+POWER_TABLE     ?= $(BUILD)/power_$(POWER_LABEL).rst
+# Standard cells in stm16 at least 10% below release 1.2's 86.317 mW
+POWER_MOST_MW   ?= 77.685
+
+power-stm4: $(STAMPS)/final.$(FINAL_HASH)
+	$(PIN) $(SIGNOFF_CMD) run signoff/adm_slice.toml --only power -j $(THREADS) \
+	    -D power_mode=stm4 -D power_workload=test=stm4 --out $(POWER_STM4_DIR)
+
+power-table:
+	scripts/power_table.py --layout "$(POWER_LABEL)" $(BUILD)/synth/adm_slice.v $(FINAL_DIR)/adm_slice.def \
+	    --run stm16=$(POWER_STM16_DIR) --run stm4=$(POWER_STM4_DIR) -o $(POWER_TABLE) \
+	    --most-mw $(POWER_MOST_MW)
+
+# Size tables and the list of spare groups of the final layout, included in
+# the specification
+size-tables: $(STAMPS)/final.$(FINAL_HASH)
+	scripts/size_table.py $(BUILD)/synth/adm_slice.v $(FINAL_DIR)/adm_slice.def \
+	    --stage placed=$(BUILD)/adm_slice_placed.def --stage tree=$(BUILD)/adm_slice_cts.def \
+	    > doc/size_tables.rst
+	scripts/spare_table.py $(FINAL_DIR)/adm_slice.def doc/spare_cells.rst
 
 # First cell of every port and its distance from the pin
 port-table: $(STAMPS)/final.$(FINAL_HASH)

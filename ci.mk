@@ -44,6 +44,10 @@ own-checks: final
 	$(MAKE) --no-print-directory clock-report-polarity-negative CLOCK_DEF=$(BUILD)/adm_slice_cts.def || status=1; \
 	$(MAKE) --no-print-directory clock-report-antenna-negative CLOCK_DEF=$(BUILD)/adm_slice_cts.def || status=1; \
 	scripts/own_check.sh floorplan $(MAKE) --no-print-directory check-floorplan || status=1; \
+	scripts/own_check.sh floorplan $(MAKE) --no-print-directory check-floorplan-routed || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-utilization-negative || status=1; \
+	$(MAKE) --no-print-directory power-stm4 || status=1; \
+	scripts/own_check.sh recovery $(MAKE) --no-print-directory power-table POWER_STM16_DIR=$(ACTIVITY_DIR) || status=1; \
 	scripts/own_check.sh ports $(MAKE) --no-print-directory port-table || status=1; \
 	$(MAKE) --no-print-directory test-select-change || status=1; \
 	$(MAKE) --no-print-directory test-select-change-final || status=1; \

@@ -3,6 +3,8 @@
 # Antenna repair after the global route
 # ============================================================================
 
+source [file join [file dirname [info script]] grt_repair.tcl]
+
 # The SRAM inputs carry a gate area from their run-time LEFs, so long nets
 # into the macros are protected here too.
 repair_antennas -iterations 5 -ratio_margin 30
@@ -90,10 +92,48 @@ if {[dict size $freed_nets] > 0} {
             lappend held $net
         }
     }
-    repair_antennas -diode_only -ratio_margin 30
+    # One diode a pin was not always enough: a freed trunk net kept a side
+    # area ratio of 4,829 against the 4,408 that its one diode allowed, and
+    # the repair at the same margin added no second one. While the check
+    # still finds a violation, the repair runs again with a wider margin.
+    foreach margin {30 50 70} {
+        repair_antennas -diode_only -ratio_margin $margin
+        if {[check_antennas] == 0} {
+            break
+        }
+    }
     foreach net $held {
         $net setDoNotTouch 0
     }
+
+    # Where the repair still left a freed net violating, every input pin on
+    # it gets diodes of its own, one more a round: each diode_2 raised the
+    # allowed side area ratio of that trunk net by about 170, and it needed
+    # some 420 more.
+    set pin_diodes 0
+    set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    for {set round 1} {$round <= 6 && [check_antennas] > 0} {incr round} {
+        global_route -start_incremental
+        foreach net [dict keys $freed_nets] {
+            if {[check_antennas -net [$net getName]] == 0} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                lassign [[$iterm getInst] getLocation] x y
+                set cell [odb::dbInst_create $block $diode "ANTENNA_clock_[incr pin_diodes]"]
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+                [$cell findITerm DIODE] connect $net
+            }
+        }
+        global_connect
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_diodes.rpt
+    }
+    puts "Diodes at the pins of freed clock nets that still violated: $pin_diodes"
     set diodes 0
     foreach net [dict keys $freed_nets] {
         foreach iterm [$net getITerms] {

@@ -19,6 +19,7 @@ if {![info exists ::tree_level_spread]} { set ::tree_level_spread 400 }
 if {![info exists ::tree_sizing]} { set ::tree_sizing 1 }
 if {![info exists ::tree_leaf_sizes]} { set ::tree_leaf_sizes {4 15 8 30 16 1e9} }
 if {![info exists ::tree_level_sizes]} { set ::tree_level_sizes {} }
+if {![info exists ::tree_tap_load]} { set ::tree_tap_load 0.45 }
 
 # ----------------------------------------------------------------------------
 # Locations
@@ -254,6 +255,56 @@ proc trunk_branch {prefix items fanouts input_net x y} {
         lassign [branch_point $part $x $y] part_x part_y
         trunk_branch $prefix $part [lrange $fanouts 1 end] [[$inst findITerm Y] getNet] $part_x $part_y
     }
+}
+
+# A tap whose levels lie far apart, such as the lone levels of flops and
+# SRAM clock pins among the macros, can load its inverter past the tree's
+# slew aim and then sets the latest sink that the whole tree is balanced
+# to: one tap at 0.75 pF took 0.8 ns of slew and lifted the core tree by
+# 0.43 ns. Such a tap gets a twin on the same input net, and each takes the
+# levels on its side of the group's longer axis, from a point on the way
+# to them.
+proc split_heavy_taps {prefix most} {
+    set block [ord::get_db_block]
+    set added 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        estimate_parasitics -placement
+        set heavy {}
+        foreach inst $::tree_cells {
+            if {[regexp "^${prefix}_tap_\\d+\$" [$inst getName]]} {
+                set net [[$inst findITerm Y] getNet]
+                if {[get_property [get_nets [$net getName]] capacitance] > $most} {
+                    lappend heavy $inst
+                }
+            }
+        }
+        if {[llength $heavy] == 0} {
+            break
+        }
+        foreach tap $heavy {
+            set net [[$tap findITerm Y] getNet]
+            set items {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend items [make_item $iterm 1]
+                }
+            }
+            if {[llength $items] < 2} {
+                continue
+            }
+            lassign [pin_location [$tap findITerm Y]] x y
+            lassign [bisect $items] kept moved
+            set input_net [[cell_input $tap] getNet]
+            lassign [branch_point $moved $x $y] moved_x moved_y
+            set name "${prefix}_tap_[incr ::tree_tap_index($prefix)]"
+            tree_cell [[$tap getMaster] getName] $name $moved_x $moved_y $input_net $moved
+            lassign [branch_point $kept $x $y] kept_x kept_y
+            lassign [tree_clear $kept_x $kept_y] kept_x kept_y
+            $tap setLocation [expr {$kept_x - [[$tap getMaster] getWidth] / 2}] $kept_y
+            incr added
+        }
+    }
+    return $added
 }
 
 # ----------------------------------------------------------------------------
@@ -592,6 +643,7 @@ proc build_clock_tree {prefix root_net fanouts} {
         }
     }
     trunk_branch $prefix $levels $fanouts $root_net $root_x $root_y
+    set split [split_heavy_taps $prefix $::tree_tap_load]
     if {$::tree_sizing} {
         if {[llength $::tree_leaf_sizes]} {
             size_buffers $prefix leaf $::tree_leaf_sizes
@@ -602,8 +654,8 @@ proc build_clock_tree {prefix root_net fanouts} {
         size_trunk $prefix
     }
 
-    puts [format "Clock tree %-5s %5d flops, %4d leaves (%d gates), %3d levels, %2d taps, %4d cells" \
+    puts [format "Clock tree %-5s %5d flops, %4d leaves (%d gates), %3d levels, %2d taps (%d split), %4d cells" \
         $prefix [items_weight $leaves] [llength $leaves] [expr {[llength $leaves] - $leaf_count}] \
-        [llength $levels] $::tree_tap_index($prefix) [llength $::tree_cells]]
+        [llength $levels] $::tree_tap_index($prefix) $split [llength $::tree_cells]]
     return $::tree_cells
 }

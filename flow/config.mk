@@ -62,6 +62,11 @@ export POST_PDN_TCL             = $(PROJECT_ROOT)/flow/power_sources.tcl
 export MACRO_PLACE_HALO         = 10 10
 export TIE_SEPARATION           = 5
 
+# Synthesis buffers are taken out here, as timing-driven placement takes
+# them out anyway, and the floorplan's own setup repair, which sized up
+# about 1,200 cells against no wire at all, is left out.
+export REMOVE_ABC_BUFFERS       = 1
+
 # Signals route on met1 to met4, and met4 and met5 carry the grid. The stock
 # layer script is left out, so these settings reach the router unchanged.
 export MIN_ROUTING_LAYER        = met1

@@ -22,9 +22,14 @@ export CTS_EXTRA_ARGS           = -max_skew 0.2 -no_tree_balance -max_slew 0.6 -
                                   -distance_between_buffers 1200
 export FLOW_SDC_PATH            = $(PROJECT_ROOT)/constraints/adm_slice_flow.sdc
 
-# Hold is repaired with margin at the fast corner, setup at the slow one
+# Setup is repaired once, after the trees, on the placement estimate with
+# the fitted wire. Its margin covers the estimate's optimism: on R35 the
+# stm4 worst path read 0.65 ns better on the estimate than routed. Hold is
+# repaired with margin at the fast corner. The global route's own repair is
+# left out; flow/grt_repair.tcl repairs slew, load, fanout and hold there.
 export HOLD_SLACK_MARGIN        = 0.15
-export SETUP_SLACK_MARGIN       = 0.0
+export SETUP_SLACK_MARGIN       = 0.65
+export SKIP_INCREMENTAL_REPAIR  = 1
 
 # ----------------------------------------------------------------------------
 # Routing

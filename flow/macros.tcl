@@ -179,3 +179,36 @@ foreach first $macros {
         }
     }
 }
+
+# The line bus enters on the notch's east edge, 60 um from the west edge of
+# u_imem1. Logic that gathered in that channel sent its wires north past
+# the notch's corner, which overflowed there at global route by up to 3.6
+# times the tracks once the placement without the placer's buffers had
+# 660 gates in it. The channel between the notch and any macro that faces
+# it takes a soft blockage like the others; the held port buffers at the
+# pins stay.
+set notch_left  [expr {round($notch_x * $dbu)}]
+set notch_top   [expr {round($notch_y * $dbu)}]
+set notch_bottom [$core yMin]
+set notch_west   [$core xMin]
+foreach macro $macros {
+    set box [$macro getBBox]
+    set gap_x [expr {[$box xMin] - $notch_left}]
+    set y0 [expr {max([$box yMin], $notch_bottom)}]
+    set y1 [expr {min([$box yMax], $notch_top)}]
+    if {$gap_x > 0 && $gap_x <= $channel_limit && $y0 < $y1} {
+        set blockage [odb::dbBlockage_create $block $notch_left $y0 [$box xMin] $y1]
+        $blockage setSoft
+        puts [format "Notch channel blockage beside %s: %.0f x %.0f um" [$macro getName] \
+            [expr {double($gap_x) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
+    }
+    set gap_y [expr {[$box yMin] - $notch_top}]
+    set x0 [expr {max([$box xMin], $notch_west)}]
+    set x1 [expr {min([$box xMax], $notch_left)}]
+    if {$gap_y > 0 && $gap_y <= $channel_limit && $x0 < $x1} {
+        set blockage [odb::dbBlockage_create $block $x0 $notch_top $x1 [$box yMin]]
+        $blockage setSoft
+        puts [format "Notch channel blockage below %s: %.0f x %.0f um" [$macro getName] \
+            [expr {double($x1 - $x0) / $dbu}] [expr {double($gap_y) / $dbu}]]
+    }
+}

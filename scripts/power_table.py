@@ -422,6 +422,9 @@ def main():
     parser.add_argument("--run", action=Run, metavar="MODE=DIR", help="sign-off power run of the layout")
     parser.add_argument("--limits", default=LIMITS, help="limits file with [power.macro_mw]")
     parser.add_argument("-o", "--output", help="reStructuredText file (default: standard output)")
+    parser.add_argument("--most-mw", type=float, metavar="MW",
+                        help="judge the last layout's standard-cell power in stm16 against this ceiling "
+                             "and print one PASS or FAIL line")
     parser.set_defaults(layouts=[])
     args = parser.parse_args()
     if not args.layouts or len(args.layouts) > 2:
@@ -453,6 +456,19 @@ def main():
             handle.write(text)
     else:
         print(text, end="")
+
+    # Target of the recovery: standard cells in stm16
+    if args.most_mw is not None:
+        last = layouts[-1]
+        runs = [run for run in last["runs"] if run["mode"] == "stm16"]
+        if not runs:
+            fail(f"{last['label']} has no stm16 run to judge")
+        standard = runs[0]["total_mw"] - runs[0]["sram_mw"]
+        verdict = "PASS" if standard <= args.most_mw else "FAIL"
+        print(f"{verdict}  standard_cells     {last['label']} {standard:.3f} mW in stm16 "
+              f"(at most {args.most_mw:.3f} mW)")
+        if verdict == "FAIL":
+            sys.exit(1)
 
 
 if __name__ == "__main__":
