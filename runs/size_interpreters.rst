@@ -47,3 +47,16 @@ At 4 the floorplan check reads 48.9% utilization over the L-shaped core
 INTERPRETERS stays 4. Either the flop count comes down in the RTL or the
 outline is set again from this sum, as the plan allows at RTL freeze. The
 floorplan check fails on utilization until one of these is done.
+
+4. INTERPRETERS = 2 (release 1.3)
+=================================
+
+Release 1.3 sets INTERPRETERS to 2, the low end of what the requirements
+accept with the throughput unchanged, because it comes nearest the planned
+size. On layout R54 synthesis gives 52,990 standard cells and 16,151 flops
+(R35 at 4: 53,539 and 16,365), and the layout holds 70,614 placed logic
+cells, 400 of them spare cells (R35: 72,629). The locked testbench passes
+all ten runs on the RTL, with throughput 1.000000 words a cycle in STM-16
+and STM-4, and the sign-off's gate-level runs pass on the synthesized and
+the final netlist of R54, with equivalence proved, in the whole sign-off
+run of R54 (runs/recovery.rst).
