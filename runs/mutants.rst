@@ -82,3 +82,16 @@ took 33.5 s of simulation against the 40 s budget (37.0 s in an earlier run
 at a machine load of about 11), coverage is 97.5% of lines and 95.9% of
 branches, and the mutants are as in the last row. The gate-level runs and
 the four-state test were not repeated with the new checks.
+
+Release 1.3 candidate R54
+=========================
+
+With INTERPRETERS = 2 the sign-off draws its mutants from a netlist whose
+interpreters each take two lanes. Its whole run on R54 caught 28 of 30 and
+20 of 20 control mutants (R35: 29 of 30). Survivor 9 is the constant bit in
+u_ovh.u_pos at core_restart, mutant 8 of the earlier draws. Survivor 2 is
+new: decode_ais of u_ptr[0], lane 1, held at 1 in the logic of slot 0's
+next_holdoff (rtl/adm_ptr_lane.v, line 504), so that slot's holdoff after a
+justification never restarts. The testbench is locked for the recovery, so
+no run was added for it; the justification checks of the locked bench do
+not reach that slot's holdoff. It stays a listed weakness.
