@@ -399,6 +399,81 @@ section 6).
        cell 1.497 ns against 1.578 ns derated, level and total within
        budget; mux and leaf over their rows, as listed there.
 
+R-25 to R-29 come from a review of the plan for the power and area
+recovery of release 1.3 (architecture, section 11). Their results are from
+layout R54, on the sign-off's parasitics of its whole run, beside release
+1.2's R35 (run record of the recovery, and runs/power_r54.rst).
+
+.. list-table:: Findings on the power and area recovery
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by, result
+   * - R-25
+     - R35 passes the route gate by 17 ps on the line tree in shift and by
+       66 ps of core skew. A line gate copy or level taken a size down adds
+       36 to 87 ps, and the estimate would then stop the flow before
+       routing, though routed it still passes 3.4 ns.
+     - high
+     - Fixed. The route gate stays beside the routed limits, the line tree
+       and its gate copies stay as built, and core changes keep their room
+       on the estimate.
+     - floorplan check at the tree stage of R54: core 3.071 / 3.126 /
+       3.148 ns, core skew 0.402 ns, line 2.383 / 2.420 / 3.222 ns, shift
+       balance 0.842 ns, all within the gate. Clock report routed: core
+       3.181 / 3.238 / 3.256 ns, skew 0.546 ns; line 2.274 / 2.299 /
+       3.246 ns, skew 0.347 ns.
+   * - R-26
+     - A level taken down to clkbuf_4 at 176 fF reaches 0.81 ns of slew
+       and adds 0.575 ns, and a sink 0.1 ns under the latest then reaches
+       3.51 ns in shift.
+     - high
+     - Fixed. Each gate copy, leaf and level goes one size down at a time
+       and stays smaller only where every clock pin below it stays 30 ps
+       under the tree's latest sink in the worst mode, pins within 0.2 ns
+       (0.225 ns behind leaves) and tree nets within 0.6 ns at the slow
+       corner, and the tree's mean rises by at most 0.1 ns.
+     - clock report of R54: core insertion 3.256 ns in shift, below its
+       3.4 ns target; shift means 3.009, 3.100 and 2.202 ns, a spread of
+       0.898 ns; the sign-off's clocks check for the clock-pin slew.
+   * - R-27
+     - Every copy taken down to sdlclkp_1 puts the latest core sink's copy
+       (34 fF) at 0.66 ns of skew; merging copies passes 47 fF.
+     - medium
+     - Fixed. Copies are sized by load (sdlclkp_1 up to 12 fF, sdlclkp_2
+       up to 21 fF) and only where their sinks have room, so the latest
+       paths keep theirs; none is merged. Measured: the gates' power is
+       the latch that each clock edge moves, and barely changes with size.
+     - power table by group: gate copies and gates 7.86 mW on R35,
+       7.774 mW on R54; R54's copies are 1,845 taken down of 2,633 in
+       the core tree.
+   * - R-28
+     - A removal test on setup alone takes out every hold buffer and the
+       delay cells behind the line-input port buffers.
+     - medium
+     - Fixed. Hold buffers and the port buffers' delay cells are held
+       against every repair and never taken out. The placer's buffers are
+       taken out after placement, and the slew, load and fanout repair and
+       the one setup repair then put back what the limits and the 0.65 ns
+       margin need; hold is repaired at the fast corner with 0.15 ns.
+     - sign-off of R54: hold +0.127 ns worst at the fast corner (shift; +0.135 ns in stm16 and stm4), electrical check passes.
+   * - R-29
+     - The correlation record compares each mode's worst slack only, and
+       R35's worst slacks include repairs made after the tree stage.
+     - medium
+     - Open on the margin. The endpoint comparison of a layout repaired
+       once (R50) finds the estimate at most 0.153 ns optimistic at the
+       endpoints under 1 ns routed and 0.198 ns under 2 ns, but 1.02 ns on
+       u_regs.rb_wdata from the host port, whose routed slack is 2.3 ns.
+       The margin stays 0.65 ns: a margin of 0.35 ns (R53) changed
+       neither power nor area, because the endpoints that the repair
+       mends begin far below either margin.
+     - runs/slack_compare_r54.rst: among the endpoints under 2 ns routed the estimate is at most 0.415 ns optimistic in stm16 and never in stm4; worst routed setup +0.701 ns (stm16) and +2.550 ns (stm4).
+
 5. Results
 ==========
 

@@ -25,9 +25,11 @@ STM-4         1          19.44 MHz       622.08 Mb/s     2,430 words
 ============  =========  ==============  ==============  ===========
 
 A frame lasts 125 us at both rates. The units are listed below in data-flow
-order. INTERPRETERS is 4. With 2, each interpreter takes two lanes and the
-throughput is unchanged, but the size barely moves, because the state is held
-for each timeslot whatever the number of instances.
+order. INTERPRETERS is 2, so each interpreter takes two lanes. The
+requirements accept 2 to 4 with the throughput unchanged, and 2 comes
+nearest the planned size, though it moves the count by less than 1%,
+because the state is held for each timeslot whatever the number of
+instances (runs/size_interpreters.rst).
 
 ===================  =====================  ======  ================================================
 Unit                 Instance               Clock   Function
@@ -746,12 +748,31 @@ macros                                              (L - macros)
 ==================================================  ============
 
 At 45% this gives L = 6.911 mm2. The notch keeps 40% of the width and 45% of
-the height, and the box keeps an aspect ratio of 1.238. The floorplan check
-(``make check-floorplan``) reads layout R35, whose placement is R29's, at
-44.3% after placement and 45.7% once the clock trees are built. With no
-keep-outs the area open to placement is the rows less the macros and their
-halos, 4.56 mm2, and the placed cells and taps fill 20.2% of it after
-placement.
+the height, and the box keeps an aspect ratio of 1.238.
+
+Utilization is held to 45% at every stage, the routed layout included, with
+the spare cells counted and fill left out. The floorplan check
+(``make check-floorplan`` for the floorplan, placement and tree stages,
+``make check-floorplan-routed`` for the routed layout) reads release 1.3's
+layout R50 as given below, beside release 1.2's R35.
+
+==================  ========  ========
+Stage               R35       R50
+==================  ========  ========
+floorplan           43.0%     42.9%
+after placement     44.3%     44.0%
+after the trees     45.7%     45.5%
+routed              45.7%     45.5%
+==================  ========  ========
+
+The routed layout misses the 45% by 0.5 points (about 35,000 um2 of cells).
+The trees and the setup repair add 1.5 points after placement where the
+outline allowed 8% of the cells for them: the clock gate copies alone take
+about 54,000 um2, and the setup repair to its 0.65 ns margin sizes about
+9,500 cells. Three ways of repairing once all routed at 45.5% or 45.6%
+(run record of the recovery), and the item is open. The rows hold
+4.71 mm2, of which R50's placed cells, taps and spares fill 19.1% after
+placement and 21.3% routed.
 
 12.2 Regions
 ------------
@@ -851,10 +872,11 @@ apart. The planned size
 is corrected to these measured figures, and they are given below with the
 first estimate. INTERPRETERS moves them by less than 1% (section 1), because
 the state is held for every timeslot whatever the number of instances.
-Release 1.2's layout R35 has 53,539 synthesized standard cells, the same
-16,365 flops and 72,629 placed logic cells. Its clock trees, their balance
-cells and the held port buffers account for most of the change, and the
-tables at the end of this section are taken from R35.
+Release 1.2's layout R35 has 53,539 synthesized standard cells, 16,365
+flops and 72,629 placed logic cells. Release 1.3's layout R50 is built with
+INTERPRETERS = 2 and repairs setup once: 52,990 synthesized cells, 16,151
+flops and 70,613 placed logic cells, of which 400 are spare cells. The
+tables at the end of this section are taken from R50.
 
 =========================  ==========  ================================
 Item                       Estimate    Planned size, measured on R16
@@ -899,6 +921,22 @@ the clock tree, repair and finishing add, by kind.
 
 .. include:: size_tables.rst
 
+12.5 Spare cells
+----------------
+
+Spare groups for metal-only changes stand on a grid of about 200 um over
+the logic (flow/spare_cells.tcl). Each group holds two inv_2, two nand2_2,
+two nor2_2, one mux2_2, two sdfxtp_1 and a conb_1, whose low output ties
+every input. Grid points in the notch, over a macro or a blockage with a
+15 um margin, in a fence, or where the rows around hold under 10% cells
+get no group. The gates, the tie cell and its net are held against repair.
+The flops are left free: their clock pins hang on the core tree like any
+other flop, so a change needs no new clock wire, and a flop can join a scan
+chain by the same change. The spares count in the size table and in
+utilization. The groups of the final layout are listed below.
+
+.. include:: spare_cells.rst
+
 13. Clock trees
 ===============
 
@@ -931,10 +969,13 @@ trunk      clkinv stages from the mux to the taps, one inverter for each
            a clkinv_8 in the line and reg trees
 tap        the trunk's last stage, a clkinv at its branch point driving up
            to about a dozen level buffers
-level      one clkbuf_16 over up to 12 leaves within 400 um
+level      one clkbuf_16 over up to 12 leaves within 400 um, taken down to
+           clkbuf_8 or _4 where its sinks have room
 leaf       a clkbuf_4 up to 15 fF of load, _8 up to 30 fF or _16 above,
-           with at most 24 flops within 120 um, or a functional clock gate
-           copy with at most 8 flops within 80 um
+           taken down a size or two where its sinks have room, with at most
+           24 flops within 120 um; or a functional clock gate copy with at
+           most 8 flops within 80 um, an sdlclkp_1 up to 12 fF of load, an
+           sdlclkp_2 up to 21 fF, else an sdlclkp_4
 =========  ====================================================================
 
 The core tree has 64 taps and four inversions from the merge to the leaves,
@@ -946,7 +987,17 @@ arm flops, because that step first copies every clock inverter out to its
 loads. A tap whose sinks come early gets clkbuf_2 cells ahead of it until
 its latest sink meets the tree's latest. A level buffer of the core tree is
 raised the same way, but only when its latest sink comes more than 0.2 ns
-before the tree's. Trunk and tap nets run at double width and spacing on
+before the tree's. A tap whose net carries over 0.45 pF on the estimate
+is split in two on the same input, each half taking the levels on its side.
+
+Once the core and reg trees are balanced, each gate copy, leaf and level
+is taken one size down at a time, and kept smaller only where every clock
+pin below it still arrives 30 ps or more before the tree's latest sink in
+the worst mode, clock pins stay within 0.2 ns of slew at the slow corner
+behind gates and 0.225 ns behind leaves (about 125 and 140 ps at the
+typical corner), nets inside the tree within 0.6 ns, and the tree's mean
+arrival rises by no more than 0.1 ns. The line tree and its gate copies
+stay as built. Trunk and tap nets run at double width and spacing on
 met3 and met4, and every tree cell is held against repair. Antenna repair
 leaves no repeater or load gate on a clock net, which takes diodes instead.
 
@@ -988,8 +1039,29 @@ stage of R16, R29 and R35 in all three modes.
 13.3 Measurements
 -----------------
 
-The routed trees of layout R35 measure as given below (clock report on the
-sign-off parasitics of release 1.2's record run).
+The routed trees of release 1.3's candidate R54 measure as given below
+(clock report on the sign-off parasitics of its whole sign-off run), with
+release 1.2's R35 after them.
+
+=====  ==============  =========  ==============  =========  =============
+Mode   Core insertion  Core skew  Line insertion  Line skew  Reg insertion
+=====  ==============  =========  ==============  =========  =============
+stm16  3.181 ns        0.546 ns   2.274 ns        0.347 ns   1.806 ns
+stm4   3.238 ns        0.546 ns   2.299 ns        0.347 ns   1.806 ns
+shift  3.256 ns        0.546 ns   3.246 ns        0.347 ns   2.305 ns
+=====  ==============  =========  ==============  =========  =============
+
+R54 meets every limit and the recovery's 3.4 ns insertion in every mode.
+In shift its mean arrivals are 3.009 ns (core), 3.100 ns (line) and
+2.202 ns (reg), a spread of 0.898 ns. Its placement estimate at the tree
+stage reads 3.071 / 3.126 / 3.148 ns on the core tree with 0.402 ns of
+skew and 2.383 / 2.420 / 3.222 ns on the line tree, within the route gate.
+The core skew reads 0.144 ns more routed than estimated: the latest sink
+lies behind a 1.85 mm trunk stage to the south, which the estimate prices
+about 0.15 ns short.
+
+R35's routed trees (clock report on the sign-off parasitics of release
+1.2's record run):
 
 =====  ==============  =========  ==============  =========  =============
 Mode   Core insertion  Core skew  Line insertion  Line skew  Reg insertion
@@ -1052,6 +1124,58 @@ of R16 counts 100.9 mW for the nine SRAMs (31.9 mW from the views and 69 mW
 stated). The stated 69 mW is the figure to use, and the power and IR figures
 of the analysis are conservative by about 32 mW. The SRAM power view
 (adm_slice_sram_power.tsv) gives each instance's figures.
+
+14.1 Standard-cell power
+------------------------
+
+Standard-cell power is the sign-off's power on the STM-16 workload at the
+typical corner, less the SRAMs as it counts them. Release 1.2's layout R35
+draws 86.317 mW of it in stm16, and the recovery aims at 10% less,
+77.685 mW or under. Release 1.3's layout R54 draws 78.541 mW in stm16
+and 19.536 mW in stm4 (R35: 21.450 mW). The groups below are from the
+power table (``make power-table``, scripts/power_table.py), which also
+judges the aim.
+
+.. list-table:: Standard-cell power in stm16 by group (mW)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Group
+     - R35
+     - R54
+   * - clock trunks and taps
+     - 5.718
+     - 5.653
+   * - clock levels and leaves
+     - 29.056
+     - 21.852
+   * - clock gates
+     - 7.855
+     - 7.774
+   * - flops
+     - 31.211
+     - 30.673
+   * - combinational logic
+     - 4.871
+     - 5.190
+   * - repair buffers
+     - 7.285
+     - 6.883
+   * - hold buffers
+     - 0.053
+     - 0.058
+   * - other layout additions
+     - 0.268
+     - 0.458
+   * - standard cells
+     - 86.317
+     - 78.541
+
+The trees' leaves and levels are where the power came back: a leaf, level
+or gate copy that the recovery takes down a size keeps its load, so what
+stays is the switching of the tree's nets and the latch of every gate copy,
+which moves at each clock edge whatever its size. The aim is missed by
+0.856 mW and stays open (run record of the recovery).
 
 15. Verification
 ================
