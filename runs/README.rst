@@ -836,7 +836,7 @@ Each run that decided something has its own record:
   sign-off's parasitics, on R16, R29 and R35, with the generated tables
   ``correlation_r16.rst``, ``correlation_r29.rst`` and
   ``correlation_r35.rst``.
-* ``clock_stages.rst``: the core tree's stages on R16, R23, R29 and R35
+* ``clock_stages.rst``: the core tree's stages on R16, R23, R29, R35 and R54
   against the budget.
 * ``recovery.rst``: R37 to R54, the power and area recovery, with where
   R35's repair cells came from, the runs and the setup margin.

@@ -480,7 +480,141 @@ the merge after 1.677 ns. The clock report gives mean arrivals in shift
 of 2.830 ns (core), 3.016 ns (line) and 2.231 ns (reg), a spread of
 0.786 ns.
 
-7. Not checked
+7. R54
+======
+
+R54 is the layout of the power and area recovery (runs/recovery.rst): a new
+synthesis and placement, with the clock gate copies, levels and leaves
+sized to their loads. The figures below come from ``make clock-stages``
+(``scripts/clock_stages.tcl``) with all three trees, on R54's routed DEF
+with the slow-corner SPEF of its whole sign-off run, read with its bar
+divider, one session for each mode.
+
+7.1 Core tree, latest sink
+--------------------------
+
+The latest sink is the same flop in every mode
+(``u_mcu.u_regfile.g_reg[22].data[0]``), below a clock gate copy taken down
+to sdlclkp_1. Its path in stm16 is given below, with the report's budget
+rows::
+
+    core latest sink u_mcu.u_regfile.g_reg\[22\].data\[0\]$_DFF_P_/CLK
+      stage        cell                                         master           fanout  load fF  slew ns delay ns  arrival
+      pin          sys78_clk                                    port                  2     18.0    0.100    0.074    0.074
+      arm          u_core_ck/u_gate_a                           nand2_4               1     13.1    0.100    0.116    0.190
+      merge        u_core_ck/u_merge                            nand3_4               2     82.8    0.088    0.342    0.532
+      trunk 1      core_trunk_0_2                               clkinv_16             8    271.4    0.418    0.414    0.946
+      trunk 2      core_trunk_1_9                               clkinv_16             4    463.1    0.281    0.395    1.342
+      trunk 3      core_trunk_2_36                              clkinv_4              1     21.9    0.575    0.506    1.848
+      other        core_tap_36_delay_60                         clkbuf_2              1     21.8    0.168    0.327    2.175
+      tap          core_tap_36                                  clkinv_8              6    107.5    0.143    0.220    2.395
+      level 1      core_level_252                               clkbuf_8              8     63.8    0.193    0.410    2.805
+      leaf         u_mcu.u_regfile.g_reg[22].u_gate.u_cell_copy_1 sdlclkp_1             2      9.8    0.187    0.375    3.180
+      sink wire    u_mcu.u_regfile.g_reg\[22\].data\[0\]$_DFF_P_/CLK sdfxtp_1              -        -    0.172    0.000    3.181
+
+The report puts the delay cell ahead of the tap in its unclassified row;
+R35's table above gives it a row of its own. The rows of the three modes
+are given below. Only the mux row differs between modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Budget (derated)
+     - stm16
+     - stm4
+     - shift
+   * - pin and mux
+     - 0.514 (0.540)
+     - 0.532
+     - 0.589
+     - 0.607
+   * - trunk with the tap
+     - 1.503 (1.578)
+     - 1.535
+     - 1.535
+     - 1.535
+   * - delay cell
+     - 0
+     - 0.327
+     - 0.327
+     - 0.327
+   * - level
+     - 0.471 (0.495)
+     - 0.410
+     - 0.410
+     - 0.410
+   * - leaf and sink wire
+     - 0.366 (0.384)
+     - 0.376
+     - 0.376
+     - 0.376
+   * - total
+     - 2.854 (2.997)
+     - 3.181
+     - 3.238
+     - 3.256
+
+Against R35 the latest path has moved from the east arm's slot banks to the
+MCU's register file. Its second trunk stage drives 463 fF and reaches the
+third stage's clkinv_4 with 0.575 ns of slew, and that stage and the tap's
+delay cell take 0.833 ns where R35's latest path took 0.486 ns. The level
+(a clkbuf_8 now, a clkbuf_16 on R35) and the leaf (sdlclkp_1, sdlclkp_4 on
+R35), with the sink wire, take 0.786 ns against 0.945 ns. The total meets the 3.5 ns limit by
+0.24 to 0.32 ns, and the recovery's 3.4 ns by 0.14 to 0.22 ns.
+
+7.2 Core tree, earliest sink
+----------------------------
+
+The earliest sink (``u_ptr[1].u_interp.g_lane[1].u_lane.store_new``) is
+reached after 2.634 ns in stm16, 2.691 ns in stm4 and 2.710 ns in shift, so
+the skew is 0.546 ns in every mode::
+
+    core earliest sink u_ptr\[1\].u_interp.g_lane\[1\].u_lane.store_new$_DFF_PN0_/CLK
+      stage        cell                                         master           fanout  load fF  slew ns delay ns  arrival
+      pin          sys78_clk                                    port                  2     18.0    0.100    0.074    0.074
+      arm          u_core_ck/u_gate_a                           nand2_4               1     13.1    0.100    0.116    0.190
+      merge        u_core_ck/u_merge                            nand3_4               2     82.8    0.088    0.342    0.532
+      trunk 1      core_trunk_0_1                               clkinv_16             8    289.1    0.418    0.413    0.945
+      trunk 2      core_trunk_1_6                               clkinv_8              4    115.4    0.307    0.336    1.281
+      trunk 3      core_trunk_2_24                              clkinv_4              1      4.2    0.228    0.150    1.431
+      other        core_tap_24_delay_9                          clkbuf_2              1     21.8    0.055    0.270    1.701
+      tap          core_tap_24                                  clkinv_8              6     81.9    0.143    0.192    1.893
+      level 1      core_level_193                               clkbuf_8             12     81.0    0.151    0.417    2.310
+      leaf         core_leaf_336                                clkbuf_4              2      7.5    0.230    0.324    2.634
+
+7.3 Line and reg trees
+----------------------
+
+The table gives the latest arrival and the skew of the other trees from the
+same runs. The line tree is built as on R35, with no cell sized down, and
+the reg tree's latest sink is a host address flop in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - stm16 (ns)
+     - stm4 (ns)
+     - shift (ns)
+     - Skew (ns)
+   * - Line
+     - 2.274
+     - 2.299
+     - 3.246
+     - 0.347
+   * - Reg
+     - 1.806
+     - 1.806
+     - 2.305
+     - 0.314
+
+In shift the line tree's path passes the scan arm's three cells, reaches
+the line mux's arm gate after 1.262 ns and leaves its merge after
+1.788 ns. The clock report gives mean arrivals in shift of 3.009 ns
+(core), 3.100 ns (line) and 2.202 ns (reg), a spread of 0.898 ns.
+
+8. Not checked
 ==============
 
 R23's stages were not measured again with the corrected reader, and R16's
@@ -500,4 +634,6 @@ on 4,589 clock nets), the size table counts no antenna repeater, load gate
 or diode on a clock net, and the parasitics item finds every clock net
 annotated (0 of its 205 drivers without parasitics on a clock net). On
 R29 the parasitics item passes too, because antload82's output net reaches
-no input.
+no input. On R54 the clock report finds 0 of 148 such cells on 4,754 clock
+nets in stm16 and stm4 (4,763 in shift) and 0 of its 628 drivers without
+parasitics on a clock net.
