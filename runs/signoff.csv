@@ -2,16 +2,16 @@ name,figure,value
 adm_slice,bench_rate_change_frames,4.39
 adm_slice,bench_stm4_words_per_cycle,1
 adm_slice,bench_words_per_cycle,1
-adm_slice,cell_area_um2,938112
+adm_slice,cell_area_um2,924513
 adm_slice,core_area_um2,8.4245e+06
 adm_slice,die_area_um2,8.5475e+06
 adm_slice,excepted_endpoints,1078
 adm_slice,exceptions,32
-adm_slice,hold_slack_ns,0.109098
+adm_slice,hold_slack_ns,0.127227
 adm_slice,max_delays_ns,10
 adm_slice,period_ns,12.86
-adm_slice,power_mw,187.265
-adm_slice,setup_slack_ns,1.61573
-adm_slice,synth_cells,53539
-adm_slice,timed_endpoints,148972
-adm_slice,wire_length_um,5.02224e+06
+adm_slice,power_mw,179.49
+adm_slice,setup_slack_ns,0.700486
+adm_slice,synth_cells,52990
+adm_slice,timed_endpoints,148354
+adm_slice,wire_length_um,5.13314e+06
