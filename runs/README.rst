@@ -735,8 +735,9 @@ routing.
 R37 to R54 are the power and area recovery (``recovery.rst``), from
 INTERPRETERS = 2 on, with one setup repair after the trees; their
 utilization is the floorplan check's routed stage over cells, taps, spares
-and macros. R50 to R54 share R45's placement, and R54 is the candidate for
-release 1.3.
+and macros. R50 to R54 share R45's placement, and R54 is release 1.3,
+whose sign-off runs are in ``release.rst``, section 1; it is not signed off,
+since its two recovery targets are missed.
 
 3.3 Checks on R13
 -----------------

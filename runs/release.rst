@@ -1,11 +1,283 @@
-==========================================
-Run records: releases 1.2, 1.1 and 1.0
-==========================================
+================================================
+Run records: releases 1.3, 1.2, 1.1 and 1.0
+================================================
 
-1. Release 1.2, sign-off of R35
+1. Release 1.3, sign-off of R54
 ===============================
 
 1.1 What was run
+----------------
+
+Layout R54 is the power and area recovery (runs/recovery.rst): INTERPRETERS
+set to 2, setup repaired once after the trees with a 0.65 ns margin, gate
+copies, leaves and levels a size down where their sinks have room, and 40
+spare groups. The release runs started from a clean clone of commit 9971187
+with an empty build folder, on this machine:
+
+* ``make signoff`` with twelve sign-off jobs, which built the layout from
+  the committed files (final DEF sha256 63cbb10e3328c0d1, byte for byte
+  the R54 build from which the views had been made), ran the power and IR
+  checks for the SRAM power view's activity and ``make handoff``, then the
+  whole sign-off run with ``--record``, whose rebuilt check found the
+  fifteen committed views equal to the ones just built, then the project's
+  own checks and the read-back of the views. It took 148 minutes and
+  ended with status 0;
+* the whole sign-off run with ``--release`` on the same build, on fourteen
+  jobs, against the record that the first run wrote (runs/signoff.csv,
+  committed unchanged in commit 6eb8af7, to which the clone was brought).
+  It took 70 minutes, most of them in the DRC deck.
+
+1.2 Verdicts
+------------
+
+The whole run with ``--record``:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      15 of 15 items passed, 1 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  structure    7 of 7 items passed, 70 s
+   PASS  bench        18 of 18 items passed, 82 s
+   PASS  equiv        6 of 6 items passed, 190 s
+   PASS  antenna      1 of 1 items passed, 352 s
+   PASS  crossings    11 of 11 items passed, 375 s
+   PASS  coverage     3 of 3 items passed, 421 s
+   PASS  grid         7 of 7 items passed, 732 s
+   PASS  placement    4 of 4 items passed, 830 s
+   PASS  rtl          6 of 6 items passed, 962 s
+   PASS  gatesim      20 of 20 items passed, 981 s
+   PASS  parasitics   3 of 3 items passed, 1127 s
+   PASS  electrical   28 of 28 items passed, 1130 s
+   PASS  macros       15 of 15 items passed, 1144 s
+   PASS  slack        72 of 72 items passed, 1152 s
+   PASS  corners      15 of 15 items passed, 1159 s
+   PASS  power        7 of 7 items passed, 1175 s
+   PASS  mutants      2 of 2 items passed, 1355 s
+   PASS  exceptions   3 of 3 items passed, 1695 s
+   PASS  clocks       27 of 27 items passed, 1696 s
+   PASS  constrained  26 of 26 items passed, 1697 s
+   PASS  sdc          34 of 34 items passed, 1697 s
+   PASS  ir           2 of 2 items passed, 1869 s
+   PASS  routing      6 of 6 items passed, 1963 s
+   PASS  lvs          12 of 12 items passed, 2593 s
+   PASS  drc          3 of 3 items passed, 4044 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS adm_slice: 30 passed; not applicable: frozen, levels, faults, record
+
+The whole run with ``--release``:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      15 of 15 items passed, 2 s
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  structure    7 of 7 items passed, 67 s
+   PASS  bench        18 of 18 items passed, 75 s
+   PASS  equiv        6 of 6 items passed, 191 s
+   PASS  coverage     3 of 3 items passed, 244 s
+   PASS  crossings    11 of 11 items passed, 375 s
+   PASS  antenna      1 of 1 items passed, 602 s
+   PASS  placement    4 of 4 items passed, 735 s
+   PASS  gatesim      20 of 20 items passed, 804 s
+   PASS  rtl          6 of 6 items passed, 834 s
+   PASS  grid         7 of 7 items passed, 848 s
+   PASS  parasitics   3 of 3 items passed, 982 s
+   PASS  electrical   28 of 28 items passed, 984 s
+   PASS  macros       15 of 15 items passed, 996 s
+   PASS  slack        72 of 72 items passed, 1006 s
+   PASS  corners      15 of 15 items passed, 1014 s
+   PASS  power        7 of 7 items passed, 1016 s
+   PASS  mutants      2 of 2 items passed, 1130 s
+   PASS  exceptions   3 of 3 items passed, 1445 s
+   PASS  clocks       27 of 27 items passed, 1446 s
+   PASS  constrained  26 of 26 items passed, 1446 s
+   PASS  sdc          34 of 34 items passed, 1446 s
+   PASS  ir           2 of 2 items passed, 1636 s
+   PASS  routing      6 of 6 items passed, 1754 s
+   PASS  lvs          12 of 12 items passed, 2509 s
+   PASS  drc          3 of 3 items passed, 4175 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS adm_slice: 31 passed; not applicable: frozen, levels, faults
+
+1.3 Figures
+-----------
+
+From the release run's report; the record run's recorded figures are the
+same (runs/signoff.csv).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, slow corner
+     - +0.700 ns stm16, +2.550 ns stm4, +4.280 ns shift
+   * - hold slack, worst
+     - +0.127 ns at the fast corner in shift, +0.135 ns in stm16 and stm4
+   * - clock-pin slew, worst at the typical corner
+     - 138 ps, no pin over 150 ps
+   * - words a cycle, STM-16 and STM-4
+     - 1.000000 and 1.000000
+   * - rate change
+     - 4.39 STM-4 frames
+   * - mutants, all and control
+     - 28 of 30 (93.3%) and 20 of 20 (100%)
+   * - coverage, lines and branches
+     - 97.5% and 95.9%
+   * - power, workload in stm16 at the typical corner
+     - 179.49 mW, of which 100.95 mW is the SRAMs as the check counts them;
+       standard cells 78.54 mW (release 1.2: 86.32 mW)
+   * - static IR drop
+     - 0.515% VDD, 0.504% VSS, at u_imem1
+   * - cells
+     - 52,990 synthesized, 70,614 placed, 924,513 um2 of placed cells
+   * - routing
+     - 5.13 m of wire, 718,773 vias, 0 router violations, 0 antenna faults,
+       DRC and LVS pass
+
+1.4 Worst paths
+---------------
+
+The worst path of each mode, from the release run's reports
+(timing/MODE/CORNER/setup.rpt and hold.rpt), in short.
+
+stm16, setup, ss_100C_1v60:
+
+.. code-block:: text
+
+   Startpoint: u_mcu.x_pc[11]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by sys78_clk)
+   Endpoint: u_mcu.m_operand[31]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by sys78_clk)
+   Path Group: sys78_clk
+   Path Type: max
+   13.6290 data arrival time
+   14.3295 data required time
+   0.7005 slack (MET)
+
+stm4, setup, ss_100C_1v60:
+
+.. code-block:: text
+
+   Startpoint: u_host.host_we$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by reg_clk)
+   Endpoint: u_regs.rb_wdata[27]$_DFFE_PN0P_
+             (rising edge-triggered flip-flop clocked by bp19_clk)
+   Path Group: path delay
+   Path Type: max
+   7.1705 data arrival time
+   9.7208 data required time
+   2.5503 slack (MET)
+
+shift, setup, ss_100C_1v60:
+
+.. code-block:: text
+
+   Startpoint: u_line_ck/u_other_a/stage2$_DFF_PN1_
+               (rising edge-triggered flip-flop clocked by rx78_clk)
+   Endpoint: u_line_ck/enable_a$_DFF_NN0_
+             (falling edge-triggered flip-flop clocked by rx78_clk)
+   Path Group: rx78_clk
+   Path Type: max
+   2.3520 data arrival time
+   6.6323 data required time
+   4.2803 slack (MET)
+
+stm16 (and stm4, the same pair at 0.1347 ns), hold, ff_n40C_1v95:
+
+.. code-block:: text
+
+   Startpoint: u_ovh.u_b2.g_slot[7].acc[12]$_DFF_PN0_
+               (rising edge-triggered flip-flop clocked by sys78_clk)
+   Endpoint: u_ovh.u_b2.g_slot[7].saved[12]$_DFF_PN0_
+             (rising edge-triggered flip-flop clocked by sys78_clk)
+   Path Group: sys78_clk
+   Path Type: min
+   1.2261 data arrival time
+   1.0914 data required time
+   0.1347 slack (MET)
+
+shift, hold, ff_n40C_1v95:
+
+.. code-block:: text
+
+   Startpoint: line_data[20] (input port clocked by scan_clk)
+   Endpoint: u_framer.word0[20]$_DFF_PN0_
+             (rising edge-triggered flip-flop clocked by scan_clk)
+   Path Group: scan_clk
+   Path Type: min
+   1.3776 data arrival time
+   1.2503 data required time
+   0.1272 slack (MET)
+
+1.5 Own checks
+--------------
+
+The project's own checks ran inside ``make signoff`` after the record run
+(``make own-checks``, then ``make handoff-check``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock report, three modes
+     - pass: core 3.181, 3.238 and 3.256 ns with 0.546 ns of skew, line
+       2.274 to 3.246 ns with 0.347 ns, reg 1.806 to 2.305 ns, shift spread
+       0.898 ns, polarity even in every mode, every clock net annotated,
+       no antenna repeater or load gate on a clock net
+   * - polarity and antenna negatives
+     - both fail on their damaged inputs, as they should
+   * - floorplan check
+     - pass at floorplan (42.9%) and placement (44.0%), route gate at the
+       clock tree stage included (core 3.071 to 3.148 ns, 0.402 ns skew on
+       the estimate); utilization open at the clock tree stage and routed,
+       45.5% against 45%, listed in signoff/pending; the utilization
+       negative fails at 55.5%, as it should
+   * - recovery (power table)
+     - sums agree with the check's totals (179.490 mW stm16, 96.622 mW
+       stm4); standard cells 78.541 mW in stm16 against at most 77.685 mW,
+       open, listed in signoff/pending
+   * - port table
+     - pass
+   * - select-change test
+     - pass on the RTL and on both muxes cut from the final netlist; the
+       broken mux is caught
+   * - scan flush
+     - pass on the final netlist's eight chains of 2,018 or 2,019 flops;
+       the cut chain fails
+   * - four-state test
+     - pass
+   * - timing report
+     - written for every mode and corner
+   * - view read-back
+     - pass in every mode
+
+1.6 Open
+--------
+
+Two targets of the recovery are missed and stay in signoff/pending, each
+after three different attempts (runs/recovery.rst): standard-cell power in
+stm16, 78.54 mW against at most 77.685 mW, and utilization over the L, 45.5%
+routed against 45%. The sign-off command passes, but release 1.3 is not
+signed off, since an own check of a specification target fails; release
+1.2 stays the signed-off release.
+
+2. Release 1.2, sign-off of R35
+===============================
+
+2.1 What was run
 ----------------
 
 Layout R35 is R29's synthesis and placement with the third core tree
@@ -30,7 +302,7 @@ machine:
   jobs, against the record that the first run wrote (runs/signoff.csv,
   committed unchanged in commit 701fdf7).
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 The whole run with ``--record`` gave these verdicts, in the order in which
@@ -116,7 +388,7 @@ first run had written:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS adm_slice: 31 passed; not applicable: frozen, levels, faults
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of the record run are given below.
@@ -156,7 +428,7 @@ The main figures of the record run are given below.
      - 78 minutes on twelve jobs, most of it in the DRC deck; ``make
        signoff`` took 153 minutes from the built layout
 
-1.4 Worst paths
+2.4 Worst paths
 ---------------
 
 The worst path of each mode, from the release run's reports
@@ -221,7 +493,7 @@ every mode, hold, ff_n40C_1v95 (shown in stm16):
    0.8678 data required time
    0.1091 slack (MET)
 
-1.5 Own checks
+2.5 Own checks
 --------------
 
 The project's own checks ran after the whole run in the same clone
@@ -259,7 +531,7 @@ The project's own checks ran after the whole run in the same clone
    * - view read-back
      - pass in every mode
 
-1.6 Open
+2.6 Open
 --------
 
 No item stands in signoff/pending. The core mux's arms lie 67 ps apart
@@ -267,10 +539,10 @@ from pin to merge where 30 ps was aimed at, because of the merge's input
 positions (runs/clock_distribution.rst, section 7). The correlation of R35
 is in runs/correlation.rst.
 
-2. Release 1.1, sign-off of R29
+3. Release 1.1, sign-off of R29
 ===============================
 
-2.1 What was run
+3.1 What was run
 ----------------
 
 Layout R29 is the frozen RTL with its reasoned changes, taken by the flow
@@ -292,7 +564,7 @@ the views were still being committed:
 * the whole sign-off run with ``--release`` on the same build, against the
   record that the first run wrote.
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 The whole run with ``--record`` gave these verdicts, in the order in which
@@ -379,7 +651,7 @@ first run had written (runs/signoff.csv, committed unchanged):
    SIGNOFF PASS adm_slice: 31 passed; not applicable: frozen, levels, faults
 
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of the record run are given below.
@@ -419,7 +691,7 @@ The main figures of the record run are given below.
      - 81 minutes on twelve jobs, about an hour of it in the DRC deck
 
 
-2.4 Worst paths
+3.4 Worst paths
 ---------------
 
 The worst path of each mode, from the whole run's reports
@@ -483,7 +755,7 @@ every mode, hold, ff_n40C_1v95:
    0.1133 slack (MET)
 
 
-2.5 Own checks
+3.5 Own checks
 --------------
 
 The project's own checks ran after the whole run in the same clone
@@ -510,7 +782,7 @@ The project's own checks ran after the whole run in the same clone
    * - select-change test
      - pass on the RTL, ratio 1.000; the broken mux is caught. Fail on both
        muxes cut from the final netlist, through faults of the cut-out that
-       are fixed since (section 2.6)
+       are fixed since (section 3.6)
    * - scan flush
      - pass on all eight chains of 2,032 or 2,033 flops; the cut chain fails
    * - four-state test
@@ -521,7 +793,7 @@ The project's own checks ran after the whole run in the same clone
      - pass in every mode, 51 items
 
 
-2.6 Open
+3.6 Open
 --------
 
 The design is not signed off while own checks fail. Open are the core
@@ -548,10 +820,10 @@ corrected (commit d42e1ca) and the run started again from the same build;
 the earlier run's other checks up to that point had passed.
 
 
-3. Release 1.0, sign-off of R16
+4. Release 1.0, sign-off of R16
 ===============================
 
-3.1 What was run
+4.1 What was run
 ----------------
 
 Layout R16 is the frozen RTL with its three reasoned changes, taken by the
@@ -572,9 +844,9 @@ The make target first asked the sign-off command for ``--record`` and
 figures with the record, which a run of its own must write). The whole run
 was then started by hand in the same clone with ``--record``, and the own
 checks after it, with the select-change test's cut-out and the landing
-checks' floorplan step of commit 137183a (section 2.4). The target now takes the two flags in separate runs.
+checks' floorplan step of commit 137183a (section 3.4). The target now takes the two flags in separate runs.
 
-3.2 Verdicts
+4.2 Verdicts
 ------------
 
 .. code-block:: text
@@ -610,7 +882,7 @@ found all 18 figures within its bounds:
    PASS  record       18 of 18 items passed
    SIGNOFF PASS adm_slice: 31 passed; not applicable: frozen, levels, faults
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures of the run are given below.
@@ -647,7 +919,7 @@ The main figures of the run are given below.
    * - routing
      - 5.07 m of wire, 0 router violations, 0 antenna faults
 
-3.4 Own checks
+4.4 Own checks
 --------------
 
 The project's own checks ran after the sign-off in the same clone, as the
@@ -682,7 +954,7 @@ inverted and sent its enable_b out through the host's synchronizer module
 and back in, which the cut-out did not follow. The cut-out now takes each
 port at the polarity that the layout gives it.
 
-3.5 Open
+4.5 Open
 --------
 
 The design is not signed off while the project's own clock report fails.
