@@ -311,8 +311,9 @@ and the host port depend on it. A source clock without a toggle for 16
 reg_clk cycles is flagged absent in CLKSTAT[3:0], which turns its arm off at
 once. Any change of these flags sets REGIRQ_STAT[0], which raises reg_irq
 when REGIRQ_EN[0] is set. If the selected core clock stops, each host
-access to a core address ends with the error after 256 reg_clk cycles, and
-the host reads CLKSTAT and moves RATE[0] to the other shelf rate.
+access to a core address ends with the error 255 reg_clk cycles after the
+edge that samples it, and the host reads CLKSTAT and moves RATE[0] to the
+other shelf rate.
 
 The host changes the rate by writing RATE[0] through the register port. Both
 muxes switch, the framer returns to hunt, the FIFO is cleared and the core
@@ -379,8 +380,8 @@ Reset       Inside the slice                      At the pins
 core_rst_n  Every core register returns to its    drop_data is zero, drop_valid,
             reset value and the MCU stops. The    drop_j1 and drop_fsync are low.
             pointers go to LOP, the map to the    Every core access ends with the
-            identity. The FIFO is emptied, and    error after one reg_clk cycle, and
-            the framer keeps its frame.           HOSTSTAT[1] is set.
+            identity. The FIFO is emptied, and    error at the edge that samples it,
+            the framer keeps its frame.           and HOSTSTAT[1] is set.
 line_rst_n  The framer returns to hunt with LOF   Every path carries AIS on the drop
             clear, and the FIFO write side is     bus until the pointers are acquired
             cleared. The core keeps running.      again. HOSTSTAT[2] is set.

@@ -233,18 +233,19 @@ with reg_rdata = 0, and it sets HOSTSTAT[0].
 ----------
 
 The latency of each kind of access is given below, counted in reg_clk cycles
-from the edge that first samples reg_req high to the edge that raises reg_ack.
+from the edge that first samples reg_req high to the edge that raises reg_ack,
+so 0 cycles means that reg_ack rises at the sampling edge.
 The core figures were measured on a register of the register block. Slaves on
 the register bus and the capture banks add a few core cycles.
 
 =============================================  ===========  =================
 Access                                         Core clock   reg_ack after
 =============================================  ===========  =================
-reg-domain register (0x0000 to 0x00FF)         any          1 cycle
-core register                                  77.76 MHz    7 cycles
+reg-domain register (0x0000 to 0x00FF)         any          0 cycles
+core register                                  77.76 MHz    6 or 7 cycles
 core register                                  19.44 MHz    14 cycles
-core address while HOSTSTAT[1] = 1             any          1 cycle, error
-core address without an answer                 any          256 cycles, error
+core address while HOSTSTAT[1] = 1             any          0 cycles, error
+core address without an answer                 any          255 cycles, error
 =============================================  ===========  =================
 
 4.3 Timeout and cancel
@@ -254,7 +255,7 @@ When a core access times out, its request stays up toward the core with a
 cancel bit. The core does not perform a cancelled write that it has not yet
 started. A cancelled read may still be performed, and its answer is dropped.
 The next core access waits until the late acknowledge has risen and fallen,
-and it times out in turn if that takes 256 cycles. A write racing the timeout
+and it times out in turn if that takes 255 cycles. A write racing the timeout
 is indeterminate. It may or may not take effect, and the access always ends
 with the error.
 
@@ -380,7 +381,9 @@ RATE, which is reset only while all three reset pins are low together.
 
 The u_regs registers are given below. They are reset by core_rst_n. Sticky
 bits set on the rising edge of their condition, and an event in the cycle of a
-clear wins over the clear. The counters clear only on a core reset.
+clear wins over the clear. A condition that is present when a reset ends
+counts as a rise, so after a core reset PATH_STICKY is set for every used
+timeslot, for example. The counters clear only on a core reset.
 
 .. list-table:: u_regs registers
    :header-rows: 1
@@ -404,6 +407,7 @@ clear wins over the clear. The counters clear only on a core reset.
      - RW
      - 0
      - Bit g set makes STS-3 group g an STS-3c (groups 0 to 3 in STM-4).
+       Ignored while PROV[1] selects STS-48c.
    * - 0x0102
      - LINE_ALARM
      - 2:0
@@ -469,8 +473,10 @@ clear wins over the clear. The counters clear only on a core reset.
      - LOP_P
      - 15:0
      - RO
-     - 0
-     - Path LOP of timeslots 16n to 16n + 15 at 0x0110 + n.
+     - 1, used
+     - Path LOP of timeslots 16n to 16n + 15 at 0x0110 + n. A reset leaves
+       every path in LOP, so every used timeslot reads 1 once accesses are
+       served again.
    * - 0x0114 to 0x0116
      - AIS_P
      - 15:0
@@ -500,7 +506,8 @@ register of its own and adds the errors of every checked B3 of its path.
 ------------
 
 The u_tsi registers are given below. They are reset by core_rst_n, and the
-map banks reset to the identity (entry d holds d).
+map banks reset to the identity (entry d holds d). A restart keeps both map
+banks.
 
 .. list-table:: u_tsi registers
    :header-rows: 1
@@ -563,7 +570,7 @@ only. Addresses 0x0330 to 0x033F and 0x0370 to 0x037F read zero.
      - RO
      - 0
      - Current offset. A member shows its primary's offset. In LOP with a
-       candidate pending, the candidate's offset.
+       candidate pending, the candidate's offset. In AIS the value is free.
    * -
      -
      - 16
@@ -585,8 +592,12 @@ only. Addresses 0x0330 to 0x033F and 0x0370 to 0x037F read zero.
 Capture bank A is read at 0x1000 + w and bank B at 0x1200 + w, for word w of
 the frame layout below. Writes are acknowledged and ignored. A bank holds a
 complete frame from the frame-captured event (IRQ_STAT[2], CAP_STATUS) until
-the frame after next starts writing it, which is about one frame time. Words
-that were not written in a frame keep their older contents. The frame layout
+the frame after next starts writing it, which is about one frame time. A
+frame starts at its first A1 word, so a bank holds its own frame's A1 words.
+The partial frame before the first frame start after a reset or restart gives
+no flags and no event, so the first event is that of the first complete frame,
+in bank B (CAP_STATUS[0] = 1). Words that were not written in a frame keep
+their older contents. The frame layout
 is given below.
 
 .. list-table:: Capture frame layout
@@ -606,7 +617,8 @@ is given below.
      - Flags of timeslot t in word 432 + t/4, byte lane t%4. Bit 7 is set when
        a POH byte was carried in H3 in that frame (the byte stays only in its
        TOH word). Bits 3:0 hold the transport row of J1, or 15 when no J1 came
-       in that frame. A J1 carried in H3 gives row 3 with bit 7 set. In STM-4 only words 432 to 434 are used.
+       in that frame. With two J1s of one path in a frame, they hold the row
+       of the last one. A J1 carried in H3 gives row 3 with bit 7 set. In STM-4 only words 432 to 434 are used.
    * - 444 to 511
      - unused
 
@@ -664,8 +676,9 @@ below.
      - The MCU runs the word it fetched. FENCE.I makes it fetch again from
        the next instruction.
    * - map shadow bank
-     - a shadow write and a switch in one cycle (the last cycle of the drop
-       frame)
+     - a shadow write and a switch in one cycle (the last cycle of the
+       interchanger's drop frame, which ends two core cycles before the edge
+       that raises drop_fsync)
      - The switch takes the shadow bank as it was, and the write waits in the
        shadow bank for the next switch. A write served before that cycle is
        in the switch.
@@ -685,7 +698,7 @@ below.
      - Cannot happen. A path whose fill falls below 2 or rises above 61 bytes
        is realigned.
    * - host timeout
-     - a core write and the 256-cycle timeout
+     - a core write and the timeout
      - Indeterminate. The write may or may not take effect, and the access
        ends with the error.
 
@@ -710,8 +723,8 @@ releases the domain.
        access waits while the core masks requests for the 4 reg_clk cycles of
        reg_busy_rst and is then served.
    * - core_rst_n
-     - Every core address ends with the error after one reg_clk cycle, and a
-       write does not take effect. Reg-domain registers are served as usual.
+     - Every core address ends with the error at the edge that samples the
+       request (0 cycles), and a write does not take effect. Reg-domain registers are served as usual.
      - Ends with the error while HOSTSTAT[1] still reads 1, which lasts
        8 core cycles and a synchronizer after the release. After that the
        access is served, with every core register at its reset value. A

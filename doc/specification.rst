@@ -213,7 +213,8 @@ of the previous frame, after descrambling, except rows 0 to 2 of the TOH
 columns. It is compared with that timeslot's B2 byte (row 4, column 0). The
 bit errors of all timeslots are summed once a frame. A frame is checked only
 when the previous frame was summed from its own start with no unexpected
-fmark, LOS, OOF or LOF.
+fmark, LOS, OOF or LOF. The early fmark of a dropped A1 word is expected and
+skips no check.
 
 B3 is computed for each path as the BIP-8 over every byte of the previous SPE,
 from J1 to the byte before the next J1, with the POH and fixed stuff included
@@ -230,7 +231,8 @@ groups it affects.
 
 Each frame's TOH and POH are written into one of two 512 x 32 capture SRAMs,
 chosen by frame parity. The bank changes at every frame start and is 0 after a
-reset or restart, so the first complete frame lands in bank 1. The layout of a
+reset or restart. A frame starts at its first A1 word, so a bank holds its own
+frame's A1 words. The layout of a
 captured frame is given in the interface specification. The POH area holds
 one word for each transport row and slot, with the four lanes in the byte
 lanes, written with byte masks. All POH bytes that arrive in one cycle share a
@@ -238,8 +240,9 @@ row and a slot, so they go to one word. A POH byte carried in H3 during a
 negative justification stays in its TOH word, and the path's flag records it.
 A frame's flag words are written into its own bank in idle cycles of the next
 frame, because J1 can arrive in the last word of row 8. The frame-captured
-event follows the last flag word. The first frame after a reset or restart
-gives no flags and no event.
+event follows the last flag word. The partial frame before the first frame start
+after a reset or restart gives no flags and no event, so the first event is
+that of the first complete frame, in bank 1.
 
 6. Pointer interpreters
 =======================
@@ -447,11 +450,11 @@ Address  Name        Contents
 0x305    mtvec       trap address, direct mode only, reset 0
 0x340    mscratch    scratch word
 0x341    mepc        trap return address
-0x342    mcause      interrupt flag (bit 31) and code
+0x342    mcause      interrupt flag (bit 31) and code (bits 3:0), other bits read 0
 0x343    mtval       trap value
 0x344    mip         MEIP (bit 11), writes ignored
-0xB00    mcycle      cycle count, low word (0xB80 high word)
-0xB02    minstret    retired instructions, low word (0xB82 high word)
+0xB00    mcycle      cycle count, low word (0xB80 mcycleh, high word), read-write
+0xB02    minstret    retired instructions, low word (0xB82 minstreth, high word), read-write
 0xF11    mvendorid   reads 0 (also marchid, mimpid and mhartid at 0xF12 to 0xF14)
 =======  ==========  ==============================================================
 
@@ -539,13 +542,14 @@ the register bus to u_tsi, the interpreters and u_mcu. A slave answers within
 and reads zero, without error. The host's requests cross from reg_clk as a
 level with held address and data, and the answer crosses back the same way.
 
-A host access to a core address that is not answered within 256 reg_clk cycles
-ends with reg_ack, reg_rdata = 0 and the error bit HOSTSTAT[0] set. If the
-request had reached the core, it stays up with a cancel bit, and the core then
-drops the write if it has not yet started it. The next core access waits until
-the late acknowledge has risen and fallen, so it can never take that answer as
-its own. A write that meets the timeout is indeterminate: it may or may not
-take effect, and the access always ends with the error.
+A host access to a core address that is not answered by the edge 255 reg_clk
+cycles after the one that first samples the request ends there with reg_ack,
+reg_rdata = 0 and the error bit HOSTSTAT[0] set. If the request had reached
+the core, it stays up with a cancel bit, and the core then drops the write if
+it has not yet started it. The next core access waits until the late
+acknowledge has risen and fallen, so it can never take that answer as its
+own. A write that meets the timeout is indeterminate: it may or may not take
+effect, and the access always ends with the error.
 
 10. Clocks and resets
 =====================
@@ -587,9 +591,9 @@ the MCU register file.
 
 The core and line tree roots (u_core_ck, u_line_ck) are glitch-free muxes
 built from kit cells. Arm A takes the 77.76 MHz clock, arm B the 19.44 MHz
-clock, and the rate bit selects B. Each functional arm is an and2_4 of its
+clock, and the rate bit selects B. Each functional arm is a nand2_4 of its
 clock and an enable flop clocked on the falling edge of that clock, and the
-arms and the scan arm meet in an or3_4. There is no latch in the arm, so
+arms and the scan arm meet in a nand3_4. There is no latch in the arm, so
 clearing the enable flop forces the arm low at once, even if its clock has
 stopped high.
 
@@ -597,9 +601,9 @@ An arm's enable flop sets only when the arm is selected, its clock is present
 and the other arm's enable flop has been seen low through a two-flop
 synchronizer on this arm's clock. The enable changes only while its clock is
 low, so no output phase is shorter than the shorter input phase. The scan arm
-is an AND of scan_clk and scan_mode, and scan_mode also clears both functional
-enables. The reg root (u_reg_ck) is a plain mux2_4 between reg_clk and
-scan_clk on scan_mode. The mux flops are reset only while all three reset pins
+is a nand2_4 of scan_clk and scan_mode, and scan_mode also clears both functional
+enables. The reg root (u_reg_ck) is a plain mux of nand2_4 cells between
+reg_clk and scan_clk on scan_mode. The mux flops are reset only while all three reset pins
 are low together, and then take arm A.
 
 10.3 Clock loss
@@ -616,7 +620,7 @@ CLKSTAT also shows which arm of each mux is on and whether a switch is still
 pending.
 
 If the selected core clock stops, every host access to a core address ends
-with the error after 256 reg_clk cycles. The host can read CLKSTAT, which is in
+with the error 255 reg_clk cycles after the edge that samples it. The host can read CLKSTAT, which is in
 the reg domain, and move the rate bit to the other shelf rate.
 
 10.4 Resets
@@ -657,8 +661,8 @@ cleared only while all three reset pins are low together.
        LOP and the map to the identity. The drop bus holds data zero and
        drop_valid, drop_j1 and drop_fsync low.
      - The FIFO is emptied from both sides. The framer keeps its frame. The
-       host sees HOSTSTAT[1] and every core access ends with the error after
-       one reg_clk cycle, without taking effect. Reg-domain registers, the rate bit and the muxes are
+       host sees HOSTSTAT[1] and every core access ends with the error at
+       the edge that samples it, without taking effect. Reg-domain registers, the rate bit and the muxes are
        unchanged.
    * - line_rst_n
      - The framer returns to hunt with LOF clear, and the FIFO write side is
