@@ -271,8 +271,8 @@ Two targets of the recovery are missed and stay in signoff/pending, each
 after three different attempts (runs/recovery.rst): standard-cell power in
 stm16, 78.54 mW against at most 77.685 mW, and utilization over the L, 45.5%
 routed against 45%. The sign-off command passes, but release 1.3 is not
-signed off, since an own check of a specification target fails; release
-1.2 stays the signed-off release.
+signed off, since an own check of a specification target fails. Release 1.2
+is not signed off either, since R35 reads 45.7% routed.
 
 2. Release 1.2, sign-off of R35
 ===============================
