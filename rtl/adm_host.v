@@ -144,8 +144,11 @@ module adm_host (
     // reg_ack of a timed-out access comes 256 cycles after the request
     wire timeout      = core_wait & (wait_count == 8'hfe);
     wire deliver      = core_wait & (link_state == LINK_REQ) & ack_seen & ~host_cancel;
+    // No link starts before reg_busy_rst has ended. By then ack_seen was
+    // sampled after the core saw the reset, so an acknowledge still held for
+    // an access the reset cut off shows there and holds the link back.
     wire start_link   = core_wait & core_issue & (link_state == LINK_IDLE) & ~ack_seen
-                        & ~timeout & ~core_busy_seen;
+                        & ~timeout & ~core_busy_seen & ~reg_busy_rst;
     wire core_error   = (accept & core_space & core_busy_seen)
                         | (core_wait & core_busy_seen)
                         | (core_wait & timeout & ~deliver);

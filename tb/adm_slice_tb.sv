@@ -1340,6 +1340,126 @@ module adm_slice_tb;
         endcase
     endtask
 
+    // Waits for reg_ack of a request already raised and lowers the request
+    task automatic finish_access(input int limit, output logic [31:0] read_data, output bit acked,
+                                 output int cycles);
+        acked = 1'b0;
+        read_data = 32'h0;
+        for (cycles = 1; cycles <= limit; cycles++) begin
+            @(negedge reg_clk);
+            if (reg_ack) begin
+                acked = 1'b1;
+                read_data = reg_rdata;
+                break;
+            end
+        end
+        reg_req = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Reg reset against a late core acknowledge
+    // ------------------------------------------------------------------------
+
+    // sys78_clk stops just after a read is answered, so the core still holds
+    // its acknowledge. A write held through a reg reset must then time out
+    // with the error rather than take that acknowledge.
+    task automatic reg_reset_with_ack_held();
+        logic [31:0] data;
+        bit          acked;
+        bit          error;
+        int          cycles;
+
+        set_rate(1'b0);
+        reg_write(IRQ_EN, 32'h3);
+        reg_write(MCU_IRQ_EN, 32'h0);
+        take_error(error);
+
+        // Read, clock stopped low at its reg_ack
+        @(negedge reg_clk);
+        reg_req  = 1'b1;
+        reg_we   = 1'b0;
+        reg_addr = IRQ_EN;
+        @(posedge reg_ack);
+        stop_clock(0, 1'b0, 1'b0);
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        reg_cycles(50);
+
+        // Write held through the reset
+        reg_req   = 1'b1;
+        reg_we    = 1'b1;
+        reg_addr  = MCU_IRQ_EN;
+        reg_wdata = 32'h5;
+        reg_rst_n = 1'b0;
+        #(200);
+        reg_rst_n = 1'b1;
+        finish_access(400, data, acked, cycles);
+        take_error(error);
+        if (!acked) fail("write after a reg reset with sys78_clk stopped never completed");
+        if (acked && (!error || cycles < 256)) begin
+            fail($sformatf("write after a reg reset with sys78_clk stopped: reg_ack %0d cycles after the release, error %0b",
+                           cycles, error));
+        end
+
+        // The core drops the write, and the next access gets its own answer
+        stop_clock(0, 1'b1, 1'b0);
+        reg_cycles(20);
+        expect_read(MCU_IRQ_EN, 32'h7, 32'h0, "write timed out with sys78_clk stopped");
+        expect_read(IRQ_EN, 32'h7, 32'h3, "read after sys78_clk returned");
+        take_error(error);
+        if (error) fail("error after sys78_clk returned");
+    endtask
+
+    // A short reg reset meets a core read near its answer. The write raised
+    // just after it must be performed, without the error. The reset falls
+    // just after a bp19_clk edge, so that the core sees reg_busy_rst as late
+    // as it can, and the sweep moves it against reg_clk.
+    task automatic reg_reset_during_core_read();
+        logic [31:0] data;
+        logic [31:0] stored;
+        bit          acked;
+        bit          error;
+        int          cycles;
+
+        set_rate(1'b1);
+        keep_rate_clocks(1'b1);
+        for (int position = 8; position <= 11; position++) begin
+            for (int width = 5; width <= 10; width += 5) begin
+                string what = $sformatf("write after a reg reset %0d cycles into a read, %0d ns", position, width);
+
+                reg_write(MCU_IRQ_EN, 32'h0);
+                reg_cycles(8);
+
+                // Read, reset before its reg_ack
+                reg_req  = 1'b1;
+                reg_we   = 1'b0;
+                reg_addr = IRQ_EN;
+                repeat (position) @(posedge reg_clk);
+                @(posedge bp19_clk);
+                #(1);
+                reg_rst_n = 1'b0;
+                reg_req   = 1'b0;
+                #(width);
+                reg_rst_n = 1'b1;
+
+                // Write from the next edge
+                @(reg_clk);
+                reg_req   = 1'b1;
+                reg_we    = 1'b1;
+                reg_addr  = MCU_IRQ_EN;
+                reg_wdata = 32'h5;
+                finish_access(400, data, acked, cycles);
+                take_error(error);
+                reg_read(MCU_IRQ_EN, stored);
+                if (!acked || error || stored[2:0] != 3'h5) begin
+                    fail($sformatf("%s: ack %0b after %0d cycles, error %0b, MCU_IRQ_EN %0h",
+                                   what, acked, cycles, error, stored[2:0]));
+                end
+            end
+        end
+        reg_write(MCU_IRQ_EN, 32'h0);
+    endtask
+
     task automatic run_clocks();
         logic [31:0] status;
         bit          acked;
@@ -1399,6 +1519,9 @@ module adm_slice_tb;
                 if (reg_irq) fail($sformatf("%s: clock interrupt did not clear", what));
             end
         end
+
+        reg_reset_with_ack_held();
+        reg_reset_during_core_read();
 
         // Traffic after all the switching
         begin
