@@ -388,6 +388,9 @@ line_rst_n  The framer returns to hunt with LOF   Every path carries AIS on the 
 reg_rst_n   u_host returns to its reset values    reg_ack stays low, and the core
             except RATE. The absent flags clear   drops a host request in progress.
             and are found again after 16 cycles.  Rate, muxes and traffic go on.
+                                                  The first core access waits for
+                                                  the end of reg_busy_rst and for
+                                                  the core's acknowledge to fall.
 ==========  ====================================  ====================================
 
 5. Power

@@ -717,11 +717,15 @@ releases the domain.
      - While in reset
      - First access after it
    * - reg_rst_n
-     - reg_ack stays low. The core drops a host request in progress without
-       answering it.
+     - reg_ack stays low. The core drops a host request in progress, but an
+       acknowledge that it raised before it saw the reset stays up until it
+       sees the request low.
      - Served. A request held high through the reset is served once. A core
-       access waits while the core masks requests for the 4 reg_clk cycles of
-       reg_busy_rst and is then served.
+       access waits until reg_busy_rst has ended, 4 reg_clk cycles after the
+       release, and the core's acknowledge of the access that the reset broke
+       off has been seen low. It is then served. If the selected core clock
+       stopped while that acknowledge was high, the access ends with the
+       error after the timeout.
    * - core_rst_n
      - Every core address ends with the error at the edge that samples the
        request (0 cycles), and a write does not take effect. Reg-domain registers are served as usual.

@@ -638,7 +638,7 @@ such a level are therefore synchronized. The levels are given below.
 Level           From    High                                   Taken by
 ==============  ======  =====================================  ===================
 core_busy_rst   core    in reset and 8 core cycles after       u_host
-reg_busy_rst    reg     in reset and 4 reg_clk cycles after    u_regs
+reg_busy_rst    reg     in reset and 4 reg_clk cycles after    u_regs, u_host
 line_busy_rst   line    in reset and about 32 line cycles      u_host
                         after
 FIFO busy       each    in reset or restart and 32 own cycles  other FIFO side
@@ -673,9 +673,11 @@ cleared only while all three reset pins are low together.
    * - reg_rst_n
      - u_host returns to its reset values except the rate bit. reg_ack stays
        low. The absent flags clear and are found again after 16 cycles.
-     - The core drops a host request in progress without answering it. The
-       rate, the muxes, the traffic and every core register are unchanged.
-       A request held through the reset is served once after it.
+     - The core drops a host request in progress. The rate, the muxes, the
+       traffic and every core register are unchanged. A request held through
+       the reset is served once after it. u_host starts no core access until
+       reg_busy_rst has ended and the core's acknowledge is seen low, so an
+       acknowledge of the broken-off access never answers a later one.
 
 11. Rate change
 ===============
