@@ -321,6 +321,7 @@ package adm_model_pkg;
         int         spe_length;
         logic [7:0] bip;
         logic [7:0] b3_error;
+        logic [7:0] b3_error_every;
         logic [7:0] b3_sent[int];
         int         b3_flipped_bits;
         pointer_reader reader;
@@ -339,6 +340,7 @@ package adm_model_pkg;
             spe_length = POSITIONS * path_width;
             bip = 8'h00;
             b3_error = 8'h00;
+            b3_error_every = 8'h00;
             b3_flipped_bits = 0;
             reader = new(sdh, 0);
         endfunction
@@ -504,6 +506,11 @@ package adm_model_pkg;
             paths[id].b3_error = mask;
         endfunction
 
+        // Inverts the mask in every B3 byte from the next SPE on
+        function void inject_b3_every(int id, logic [7:0] mask);
+            paths[id].b3_error_every = mask;
+        endfunction
+
         function void corrupt_framing(int frames);
             framing_corrupt = frames;
         endfunction
@@ -538,9 +545,9 @@ package adm_model_pkg;
             if (force_j1 || (path.spe_frame >= 0 && path.spe_index == path.spe_length)) begin
                 path.spe_frame++;
                 path.spe_index = 0;
-                path.b3_sent[path.spe_frame] = path.bip ^ path.b3_error;
+                path.b3_sent[path.spe_frame] = path.bip ^ path.b3_error ^ path.b3_error_every;
                 for (int bit_index = 0; bit_index < 8; bit_index++) begin
-                    path.b3_flipped_bits += path.b3_error[bit_index];
+                    path.b3_flipped_bits += path.b3_error[bit_index] ^ path.b3_error_every[bit_index];
                 end
                 path.b3_error = 8'h00;
                 path.bip = 8'h00;

@@ -86,8 +86,10 @@ module adm_ovh_cap (
     reg [47:0]  live_h3;
     reg [191:0] snap_row;
     reg [47:0]  snap_h3;
+    reg [47:0]  late_j1;
 
     wire frame_start = word_valid & word_fstart;
+    wire last_column = (word_row == 4'd8) & (word_col == 7'd89);
 
     genvar path;
     generate
@@ -131,7 +133,23 @@ module adm_ovh_cap (
                 end
             end
 
-            assign path_own[path] = ~(&live_row[4*path +: 4]) | ~(&snap_row[4*path +: 4]);
+            // An increment from pointer 521 moves J1 from the last column of
+            // row 8 to row 0 of the frame after next, so the frame between
+            // carries none. Such a J1 therefore owns the path for one more
+            // frame.
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    late_j1[path] <= 1'b0;
+                end else if (core_restart) begin
+                    late_j1[path] <= 1'b0;
+                end else if (frame_start) begin
+                    late_j1[path] <= late_j1[path] & (~(&live_row[4*path +: 4]) | ~(&snap_row[4*path +: 4]));
+                end else if (own_j1) begin
+                    late_j1[path] <= last_column;
+                end
+            end
+
+            assign path_own[path] = ~(&live_row[4*path +: 4]) | ~(&snap_row[4*path +: 4]) | late_j1[path];
         end
     endgenerate
 

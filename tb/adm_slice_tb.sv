@@ -1727,6 +1727,55 @@ module adm_slice_tb;
         end
     endtask
 
+    // Every path on pointer 521 with four bits of each B3 byte inverted, then
+    // an increment on every path. J1 moves from the last column of row 8 to
+    // row 0 of the frame after the increment, so that frame carries none. Two
+    // B3 bytes lie between the reads, the second one closing the SPE across
+    // the increment, and both must be counted.
+    task automatic check_b3_increment(input frame_generator line);
+        logic [7:0]  mask = 8'b1001_0110;
+        logic [31:0] b3_before[int];
+        logic [31:0] just_before[int];
+        logic [31:0] status;
+        int          start = line.frame_number;
+
+        // The NDF re-centres every drop path, which the checker does not follow
+        scoreboard.enabled = 1'b0;
+        foreach (line.paths[id]) begin
+            line.new_pointer(id, 521);
+            line.inject_b3_every(id, mask);
+        end
+
+        // NDF in frame start + 1, increment in start + 5
+        quiet_line_frame(start + 4);
+        reg_run = 1'b0;
+        wait_line_row(3);
+        reg_run = 1'b1;
+        reg_cycles(4);
+        foreach (line.paths[id]) begin
+            reg_read(B3_COUNT + id, b3_before[id]);
+            reg_read(PTR_JUST + id, just_before[id]);
+            line.justify(id, 1);
+        end
+
+        quiet_line_frame(start + 6);
+        reg_run = 1'b0;
+        wait_line_row(3);
+        reg_run = 1'b1;
+        reg_cycles(4);
+        foreach (line.paths[id]) begin
+            reg_read(PTR_STATUS + id, status);
+            if (status[1:0] != ST_NORM[1:0] || status[13:4] != 10'd522) begin
+                fail($sformatf("increment from 521: timeslot %0d state %0d offset %0d, expected NORM at 522",
+                               id, status[1:0], status[13:4]));
+            end
+            expect_read(PTR_JUST + id, 32'hFFFF, just_before[id] + 1,
+                        $sformatf("increment from 521: justification count of timeslot %0d", id));
+            expect_read(B3_COUNT + id, 32'hFFFF, b3_before[id] + 2 * $countones(mask),
+                        $sformatf("increment from 521: B3 count of timeslot %0d", id));
+        end
+    endtask
+
     task automatic run_overhead();
         frame_generator line;
         bit             locked;
@@ -1800,6 +1849,7 @@ module adm_slice_tb;
         expect_read(LINE_STICKY, 32'h7, 32'h0, "no line alarm in traffic");
         if (reg_irq) fail("interrupt raised before any alarm");
         report_checker("overhead");
+        check_b3_increment(line);
 
         // Loss of signal
         scoreboard.enabled = 1'b0;
