@@ -625,6 +625,6 @@ module adm_ptr_lane (
     wire [9:0]  status_offset = status_view[15:6];
 
     assign read_status = {15'd0, status_ndf, 2'd0, status_offset, 2'd0, status_state};
-    assign read_count  = bank_count[16*read_slot +: 16];
+    assign read_count  = members[read_slot] ? 16'd0 : bank_count[16*read_slot +: 16];
 
 endmodule

@@ -7,6 +7,9 @@ module adm_regs_b3 (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
+    input  wire        core_stm4,
+    input  wire        cfg_sts48c,
+    input  wire [15:0] cfg_sts3c,
     input  wire [3:0]  b3_strobe,
     input  wire [15:0] b3_slot,
     input  wire [15:0] b3_errors,
@@ -105,8 +108,15 @@ module adm_regs_b3 (
         end
     endgenerate
 
-    wire [1023:0] counts_padded = {256'd0, counts};
+    // ------------------------------------------------------------------------
+    // Read, zero for member timeslots
+    // ------------------------------------------------------------------------
 
-    assign read_count = counts_padded[16*read_slot +: 16];
+    wire [1023:0] counts_padded = {256'd0, counts};
+    wire [3:0]    read_group    = core_stm4 ? {2'b00, read_slot[1:0]} : read_slot[3:0];
+    wire [3:0]    read_index    = core_stm4 ? read_slot[5:2] : {2'b00, read_slot[5:4]};
+    wire          read_member   = cfg_sts48c ? (read_slot != 6'd0) : (cfg_sts3c[read_group] & (read_index != 4'd0));
+
+    assign read_count = read_member ? 16'd0 : counts_padded[16*read_slot +: 16];
 
 endmodule

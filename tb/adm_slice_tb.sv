@@ -1776,6 +1776,26 @@ module adm_slice_tb;
         end
     endtask
 
+    // Every group made an STS-3c under traffic, so timeslots 4 to 11 become
+    // members. They must show CONC with zero justification and B3 counts,
+    // although most of them counted as STS-1 paths, while the new primaries
+    // keep their justification counts.
+    task automatic check_member_counts();
+        logic [31:0] just_before[3];
+
+        for (int t = 1; t < 4; t++) reg_read(PTR_JUST + t, just_before[t - 1]);
+        scoreboard.enabled = 1'b0;
+        reg_write(STS3C, 32'hF);
+        for (int t = 4; t < 12; t++) begin
+            expect_read(PTR_STATUS + t, 32'h3, ST_CONC, $sformatf("member timeslot %0d state", t));
+            expect_read(PTR_JUST + t, 32'hFFFF, 32'h0, $sformatf("member timeslot %0d justification count", t));
+            expect_read(B3_COUNT + t, 32'hFFFF, 32'h0, $sformatf("member timeslot %0d B3 count", t));
+        end
+        for (int t = 1; t < 4; t++) begin
+            expect_read(PTR_JUST + t, 32'hFFFF, just_before[t - 1], $sformatf("new primary %0d justification count", t));
+        end
+    endtask
+
     task automatic run_overhead();
         frame_generator line;
         bit             locked;
@@ -1867,6 +1887,8 @@ module adm_slice_tb;
         reg_write(IRQ_STAT, 32'h7);
         reg_cycles(10);
         if (reg_irq) fail("interrupt stays after clearing");
+
+        check_member_counts();
     endtask
 
     // ------------------------------------------------------------------------
