@@ -495,7 +495,9 @@ timeslot, for example. The counters clear only on a core reset.
      - RO
      - 0
      - B3 bit errors of the path whose pointer timeslot is t, at 0x0140 + t,
-       saturating. Member timeslots read 0.
+       saturating. Member timeslots read 0. A timeslot's counter keeps its
+       value while the timeslot is a member and reads it again once the
+       timeslot is a primary.
 
 LOP_P and AIS_P pack 16 timeslots a word and show every timeslot of a path,
 members included, with the primary's state. In STM-4 timeslots 12 to 47 read
@@ -584,7 +586,8 @@ only. Addresses 0x0330 to 0x033F and 0x0370 to 0x037F read zero.
      - RO
      - 0
      - Increments and decrements taken, wrapping. Not cleared by a restart.
-       Member timeslots read 0.
+       Member timeslots read 0, and the counter keeps its value as for
+       B3_COUNT.
 
 5.6 Capture banks
 -----------------
