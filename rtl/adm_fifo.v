@@ -18,20 +18,21 @@ module adm_fifo (
     input  wire        core_restart,
     input  wire        scan_en,
     output reg  [31:0] read_data,
-    output reg  [9:0]  read_tag,
+    output reg  [10:0] read_tag,
     output reg         read_valid
 );
 
     localparam       WORDS       = 16;
-    localparam       WIDTH       = 42;
+    localparam       WIDTH       = 43;
     localparam [4:0] HOLD_CYCLES = 5'd31;
     localparam [4:0] DROP_FILL   = 5'd12;
     localparam [4:0] REPEAT_FILL = 5'd4;
     localparam [4:0] START_FILL  = 5'd8;
 
-    // Sent while the line side delivers nothing: all ones with OOF and LOF
+    // Sent while the line side delivers nothing: all ones with OOF, LOF and
+    // the break tag
     localparam [31:0] IDLE_DATA = 32'hFFFFFFFF;
-    localparam [9:0]  IDLE_TAG  = 10'b00_0000_1100;
+    localparam [10:0] IDLE_TAG  = 11'b100_0000_1100;
 
     function [4:0] to_gray;
         input [4:0] binary;
@@ -129,6 +130,7 @@ module adm_fifo (
 
     reg  [4:0] read_at_line;
     reg        dropped;
+    reg        lost;
     wire [4:0] read_gray_at_line;
 
     adm_sync #(.WIDTH(5)) u_read_sync (
@@ -152,6 +154,7 @@ module adm_fifo (
             write_gray   <= 5'd0;
             read_at_line <= 5'd0;
             dropped      <= 1'b0;
+            lost         <= 1'b0;
         end else begin
             read_at_line <= to_binary(read_gray_at_line);
 
@@ -159,10 +162,19 @@ module adm_fifo (
                 write_binary <= 5'd0;
                 write_gray   <= 5'd0;
                 dropped      <= 1'b0;
+                lost         <= 1'b0;
             end else begin
                 if (write_enable) begin
                     write_binary <= write_next;
                     write_gray   <= to_gray(write_next);
+                end
+
+                // A word refused by a full FIFO is lost, so the next word
+                // written carries the break tag
+                if (write_enable) begin
+                    lost <= 1'b0;
+                end else if (write_full) begin
+                    lost <= 1'b1;
                 end
 
                 // One drop a frame, rearmed by the fmark word
@@ -207,7 +219,7 @@ module adm_fifo (
             );
 
             always @(posedge word_clk) begin
-                contents <= write_word;
+                contents <= {lost, write_word};
             end
 
             assign stored[WIDTH*word +: WIDTH] = contents;
@@ -256,7 +268,7 @@ module adm_fifo (
             repeated      <= 1'b0;
             read_valid    <= 1'b0;
             read_data     <= 32'd0;
-            read_tag      <= 10'd0;
+            read_tag      <= 11'd0;
         end else begin
             write_at_core <= to_binary(write_gray_at_core);
 
@@ -289,13 +301,13 @@ module adm_fifo (
 
             if (!read_clear && deliver) begin
                 read_data <= head[31:0];
-                read_tag  <= head[41:32];
+                read_tag  <= head[42:32];
             end else if (read_valid && !core_busy) begin
                 read_data <= IDLE_DATA;
                 read_tag  <= IDLE_TAG;
             end else begin
                 read_data <= 32'd0;
-                read_tag  <= 10'd0;
+                read_tag  <= 11'd0;
             end
         end
     end

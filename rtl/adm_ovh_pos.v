@@ -10,7 +10,7 @@ module adm_ovh_pos (
     input  wire        core_restart,
 
     input  wire [31:0] fifo_data,
-    input  wire [9:0]  fifo_tag,
+    input  wire [10:0] fifo_tag,
     input  wire        fifo_valid,
 
     output reg  [31:0] pos_data,
@@ -40,6 +40,7 @@ module adm_ovh_pos (
     wire       tag_los   = fifo_tag[4];
     wire       tag_b1    = fifo_tag[5];
     wire [3:0] tag_b1err = fifo_tag[9:6];
+    wire       tag_break = fifo_tag[10];
 
     // ------------------------------------------------------------------------
     // Next position
@@ -86,7 +87,7 @@ module adm_ovh_pos (
             pos_slip   <= 1'b0;
         end else if (fifo_valid) begin
             pos_data   <= fifo_data;
-            pos_valid  <= known | tag_fmark;
+            pos_valid  <= (known & ~tag_break) | tag_fmark;
             pos_alarm  <= tag_los | tag_lof;
             pos_slip   <= tag_fmark & ~fmark_ok;
             if (tag_fmark) begin
@@ -94,6 +95,10 @@ module adm_ovh_pos (
                 pos_row    <= 4'd0;
                 pos_col    <= 7'd1;
                 pos_slot   <= 4'd0;
+                pos_fstart <= 1'b0;
+            end else if (tag_break) begin
+                // Words after a break are placed only from the next fmark
+                known      <= 1'b0;
                 pos_fstart <= 1'b0;
             end else if (hold_a1) begin
                 pos_fstart <= 1'b0;

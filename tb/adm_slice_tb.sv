@@ -1117,6 +1117,56 @@ module adm_slice_tb;
         join
     endtask
 
+    // Watches the drop bus from a break in the line words until the H1 of a
+    // given line frame, the first at which three pointers read on the frame
+    // found again can give NORM. No path may start before it.
+    task automatic watch_drop_idle(input int first_norm, output bit early, output string seen);
+        bit    started = 1'b0;
+        string text;
+        fork
+            begin
+                fork
+                    begin
+                        wait (drop_valid != 4'h0);
+                        started = 1'b1;
+                        text = $sformatf("drop_valid %h in line frame %0d row %0d", drop_valid,
+                                         generator.frame_number, generator.line_row());
+                    end
+                join_none
+                reg_run = 1'b0;
+                while (generator.frame_number < first_norm || generator.line_row() < 3) @(line_rows);
+                disable fork;
+            end
+        join
+        early = started;
+        seen = text;
+        reg_run = 1'b1;
+        reg_cycles(4);
+    endtask
+
+    // Line reset alone from a chosen row, released before the H1 row, so
+    // that the hunting framer's words pass the H1 position before the
+    // framer finds the frame again
+    task automatic line_reset_in_traffic(input int start_row, input real frames);
+        int    first_norm;
+        int    release_row;
+        bit    early;
+        string seen;
+        reg_run = 1'b0;
+        wait_line_row(start_row);
+        line_rst_n = 1'b0;
+        #(frames * FRAME_NS);
+        line_rst_n = 1'b1;
+        first_norm = generator.frame_number + 3;
+        release_row = generator.line_row();
+        scoreboard.resync_all();
+        watch_drop_idle(first_norm, early, seen);
+        if (early) begin
+            fail($sformatf("line reset of %0.3f frames released in row %0d: %s, before the H1 of line frame %0d",
+                           frames, release_row, seen, first_norm));
+        end
+    endtask
+
     task automatic run_resets();
         frame_generator line;
         bit             locked;
@@ -1181,6 +1231,22 @@ module adm_slice_tb;
         scoreboard.enabled = 1'b1;
         quiet_frames(0.3);
         report_checker("line reset");
+
+        // Line resets of 2 us to 1.2 frames, released before H1
+        begin
+            scoreboard.enabled = 1'b0;
+            line_reset_in_traffic(1, 0.016);
+            line_reset_in_traffic(6, 0.5);
+            line_reset_in_traffic(0, 1.2);
+            reg_run = 1'b0;
+            wait_lock(3.0, locked);
+            reg_run = 1'b1;
+            reg_cycles(4);
+            if (!locked) fail("traffic not back after the line resets");
+            scoreboard.enabled = 1'b1;
+            quiet_frames(0.3);
+            report_checker("line resets before H1");
+        end
         scoreboard.enabled = 1'b0;
         drop_sample = 1'b0;
         line_drive = 1'b0;
@@ -1340,6 +1406,46 @@ module adm_slice_tb;
         endcase
     endtask
 
+    // The core clock stops in traffic for 2 us from row 1 while the line runs
+    // on, so the FIFO fills and refuses words. The pointers must be read
+    // again only from the next fmark, so every path keeps its offset.
+    task automatic core_clock_gap();
+        scoreboard.enabled = 1'b0;
+        rx19_period = bp19_period;
+        line_follow = 1'b0;
+        reg_run = 1'b0;
+        wait_line_row(1);
+        stop_clock(1, 1'b0, 1'b0);
+        #(2000);
+        stop_clock(1, 1'b1, 1'b0);
+        line_follow = 1'b1;
+        wait_line_frame(generator.frame_number + 1);
+        wait_line_row(5);
+        reg_run = 1'b1;
+        reg_cycles(4);
+        check_pointer_status("core clock stopped for 2 us");
+    endtask
+
+    // The line clock stops in traffic for 2 us from row 1, so the FIFO runs
+    // empty and sends idle words, which put every path into AIS. reg_clk is
+    // held, so the clock is never flagged absent and the line tree loses no
+    // edge. The framer keeps its frame, and the words after the gap must be
+    // placed only from its next fmark.
+    task automatic line_clock_gap();
+        int    first_norm;
+        bit    early;
+        string seen;
+        scoreboard.enabled = 1'b0;
+        reg_run = 1'b0;
+        wait_line_row(1);
+        stop_clock(3, 1'b0, 1'b0);
+        #(2000);
+        stop_clock(3, 1'b1, 1'b0);
+        first_norm = generator.frame_number + 3;
+        watch_drop_idle(first_norm, early, seen);
+        if (early) fail($sformatf("line clock stopped for 2 us: %s, before the H1 of line frame %0d", seen, first_norm));
+    endtask
+
     task automatic run_clocks();
         logic [31:0] status;
         bit          acked;
@@ -1411,6 +1517,22 @@ module adm_slice_tb;
             start_traffic(line, 0, 1'b0, 6.0, locked);
             quiet_frames(0.4);
             report_checker("traffic after clock loss");
+        end
+
+        // Breaks in the line words: the FIFO run full, then run empty
+        begin
+            bit locked;
+            core_clock_gap();
+            line_clock_gap();
+            scoreboard.resync_all();
+            reg_run = 1'b0;
+            wait_lock(3.0, locked);
+            reg_run = 1'b1;
+            reg_cycles(4);
+            if (!locked) fail("traffic not back after the FIFO ran full and empty");
+            scoreboard.enabled = 1'b1;
+            quiet_frames(0.3);
+            report_checker("traffic after the FIFO ran full and empty");
         end
     endtask
 
