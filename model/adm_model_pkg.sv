@@ -376,6 +376,10 @@ package adm_model_pkg;
         int         framing_errors;
         int         framing_corrupt;
 
+        // When set, every A1 byte but the two the framer checks gets a value
+        // of its own
+        bit         a1_marked;
+
         // Receive-side expectations, by frame number
         logic [7:0] toh_history[int][];
         int         poh_history[int][int];
@@ -407,6 +411,7 @@ package adm_model_pkg;
             b2_flipped_bits = 0;
             framing_errors = 0;
             framing_corrupt = 0;
+            a1_marked = 1'b0;
             for (int t = 0; t < 48; t++) begin
                 b2_value[t] = 8'h00;
                 b2_error[t] = 8'h00;
@@ -565,6 +570,7 @@ package adm_model_pkg;
 
         function logic [7:0] toh_default(int frame, int row, int column, int t);
             if (row == 0) begin
+                if (column == 0 && a1_marked && t < slots - 2) return pattern_byte(2000 + seed, frame, t);
                 if (column == 0) return A1_BYTE;
                 if (column == 1) return A2_BYTE;
                 return t[7:0] + 8'h01;

@@ -18,7 +18,7 @@ module adm_fifo (
     input  wire        core_restart,
     input  wire        scan_en,
     output reg  [31:0] read_data,
-    output reg  [10:0] read_tag,
+    output reg  [11:0] read_tag,
     output reg         read_valid
 );
 
@@ -32,7 +32,7 @@ module adm_fifo (
     // Sent while the line side delivers nothing: all ones with OOF, LOF and
     // the break tag
     localparam [31:0] IDLE_DATA = 32'hFFFFFFFF;
-    localparam [10:0] IDLE_TAG  = 11'b100_0000_1100;
+    localparam [11:0] IDLE_TAG  = 12'b0100_0000_1100;
 
     function [4:0] to_gray;
         input [4:0] binary;
@@ -233,6 +233,7 @@ module adm_fifo (
     reg  [4:0] write_at_core;
     reg        reading;
     reg        repeated;
+    reg        second_read;
     wire [4:0] write_gray_at_core;
 
     adm_sync #(.WIDTH(5)) u_write_sync (
@@ -266,9 +267,10 @@ module adm_fifo (
             read_gray     <= 5'd0;
             reading       <= 1'b0;
             repeated      <= 1'b0;
+            second_read   <= 1'b0;
             read_valid    <= 1'b0;
             read_data     <= 32'd0;
-            read_tag      <= 11'd0;
+            read_tag      <= 12'd0;
         end else begin
             write_at_core <= to_binary(write_gray_at_core);
 
@@ -277,8 +279,10 @@ module adm_fifo (
                 read_gray   <= 5'd0;
                 reading     <= 1'b0;
                 repeated    <= 1'b0;
+                second_read <= 1'b0;
             end else begin
-                reading <= deliver;
+                reading     <= deliver;
+                second_read <= reading && repeat_a1;
 
                 if (pop) begin
                     read_binary <= read_next;
@@ -299,15 +303,16 @@ module adm_fifo (
                 read_valid <= 1'b1;
             end
 
+            // The second read of a repeated word carries the repeat tag
             if (!read_clear && deliver) begin
                 read_data <= head[31:0];
-                read_tag  <= head[42:32];
+                read_tag  <= {second_read, head[42:32]};
             end else if (read_valid && !core_busy) begin
                 read_data <= IDLE_DATA;
                 read_tag  <= IDLE_TAG;
             end else begin
                 read_data <= 32'd0;
-                read_tag  <= 11'd0;
+                read_tag  <= 12'd0;
             end
         end
     end

@@ -10,7 +10,10 @@ module adm_ovh_pos (
     input  wire        core_restart,
 
     input  wire [31:0] fifo_data,
-    input  wire [10:0] fifo_tag,
+    // The A1 tag (bit 1) is not needed here
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [11:0] fifo_tag,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire        fifo_valid,
 
     output reg  [31:0] pos_data,
@@ -33,14 +36,14 @@ module adm_ovh_pos (
     // Word tags
     // ------------------------------------------------------------------------
 
-    wire       tag_fmark = fifo_tag[0];
-    wire       tag_a1    = fifo_tag[1];
-    wire       tag_oof   = fifo_tag[2];
-    wire       tag_lof   = fifo_tag[3];
-    wire       tag_los   = fifo_tag[4];
-    wire       tag_b1    = fifo_tag[5];
-    wire [3:0] tag_b1err = fifo_tag[9:6];
-    wire       tag_break = fifo_tag[10];
+    wire       tag_fmark  = fifo_tag[0];
+    wire       tag_oof    = fifo_tag[2];
+    wire       tag_lof    = fifo_tag[3];
+    wire       tag_los    = fifo_tag[4];
+    wire       tag_b1     = fifo_tag[5];
+    wire [3:0] tag_b1err  = fifo_tag[9:6];
+    wire       tag_break  = fifo_tag[10];
+    wire       tag_repeat = fifo_tag[11];
 
     // ------------------------------------------------------------------------
     // Next position
@@ -60,9 +63,8 @@ module adm_ovh_pos (
 
     wire in_a1_columns = (pos_row == 4'd0) & (pos_col == 7'd0);
 
-    // An inserted A1 word would land on the first A2 position, so it keeps
-    // the last A1 label instead. A dropped A1 word shows as an early fmark.
-    wire hold_a1  = known & tag_a1 & ~tag_fmark & in_a1_columns & slot_wrap;
+    // A repeated A1 word keeps the position of its first read. A dropped A1
+    // word shows as an early fmark.
     wire fmark_ok = known & in_a1_columns & (slot_wrap | (pos_slot == last_slot - 4'd1));
 
     // ------------------------------------------------------------------------
@@ -100,7 +102,7 @@ module adm_ovh_pos (
                 // Words after a break are placed only from the next fmark
                 known      <= 1'b0;
                 pos_fstart <= 1'b0;
-            end else if (hold_a1) begin
+            end else if (tag_repeat) begin
                 pos_fstart <= 1'b0;
             end else begin
                 pos_row    <= step_row;

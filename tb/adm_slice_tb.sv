@@ -1849,6 +1849,48 @@ module adm_slice_tb;
         end
     endtask
 
+    // Captured A1 words of the next frames, whose A1 bytes are marked. A
+    // word can be left unwritten in a frame and keep older contents, which
+    // is allowed for the given number of words a frame, but it must not hold
+    // another A1 word of the frame.
+    task automatic check_a1_capture(input int frames, input int unwritten_allowed);
+        int first;
+        generator.a1_marked = 1'b1;
+        first = generator.frame_number + 1;
+        for (int frame = first; frame < first + frames; frame++) begin
+            bit          found;
+            logic [15:0] bank_base;
+            logic [31:0] line_words[12];
+            int          unwritten = 0;
+            quiet_line_frame(frame + 1);
+            read_capture(frame, found, bank_base);
+            if (!found) begin
+                fail($sformatf("frame %0d never seen in the capture banks", frame));
+                continue;
+            end
+            for (int word = 0; word < generator.slots / 4; word++) begin
+                for (int lane = 0; lane < 4; lane++) begin
+                    line_words[word][31 - 8 * lane -: 8] = generator.toh_history[frame][4 * word + lane];
+                end
+            end
+            for (int word = 0; word < generator.slots / 4; word++) begin
+                logic [31:0] data;
+                bit          misplaced = 1'b0;
+                reg_read(bank_base + word, data);
+                if (data == line_words[word]) continue;
+                for (int other = 0; other < generator.slots / 4; other++) begin
+                    if (data == line_words[other]) misplaced = 1'b1;
+                end
+                unwritten++;
+                if (misplaced || unwritten > unwritten_allowed) begin
+                    fail($sformatf("capture frame %0d A1 word %0d: %08h, expected %08h", frame, word, data,
+                                   line_words[word]));
+                end
+            end
+        end
+        generator.a1_marked = 1'b0;
+    endtask
+
     task automatic run_overhead();
         frame_generator line;
         bit             locked;
@@ -1939,6 +1981,11 @@ module adm_slice_tb;
         reg_write(IRQ_STAT, 32'h7);
         reg_cycles(10);
         if (reg_irq) fail("interrupt stays after clearing");
+
+        // A1 words of frames in which the FIFO repeats one
+        begin
+            check_a1_capture(3, 0);
+        end
     endtask
 
     // ------------------------------------------------------------------------
