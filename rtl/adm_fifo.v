@@ -18,12 +18,12 @@ module adm_fifo (
     input  wire        core_restart,
     input  wire        scan_en,
     output reg  [31:0] read_data,
-    output reg  [11:0] read_tag,
+    output reg  [12:0] read_tag,
     output reg         read_valid
 );
 
     localparam       WORDS       = 16;
-    localparam       WIDTH       = 43;
+    localparam       WIDTH       = 44;
     localparam [4:0] HOLD_CYCLES = 5'd31;
     localparam [4:0] DROP_FILL   = 5'd12;
     localparam [4:0] REPEAT_FILL = 5'd4;
@@ -32,7 +32,7 @@ module adm_fifo (
     // Sent while the line side delivers nothing: all ones with OOF, LOF and
     // the break tag
     localparam [31:0] IDLE_DATA = 32'hFFFFFFFF;
-    localparam [11:0] IDLE_TAG  = 12'b0100_0000_1100;
+    localparam [12:0] IDLE_TAG  = 13'b0_0100_0000_1100;
 
     function [4:0] to_gray;
         input [4:0] binary;
@@ -131,6 +131,7 @@ module adm_fifo (
     reg  [4:0] read_at_line;
     reg        dropped;
     reg        lost;
+    reg        skipped;
     wire [4:0] read_gray_at_line;
 
     adm_sync #(.WIDTH(5)) u_read_sync (
@@ -155,6 +156,7 @@ module adm_fifo (
             read_at_line <= 5'd0;
             dropped      <= 1'b0;
             lost         <= 1'b0;
+            skipped      <= 1'b0;
         end else begin
             read_at_line <= to_binary(read_gray_at_line);
 
@@ -163,6 +165,7 @@ module adm_fifo (
                 write_gray   <= 5'd0;
                 dropped      <= 1'b0;
                 lost         <= 1'b0;
+                skipped      <= 1'b0;
             end else begin
                 if (write_enable) begin
                     write_binary <= write_next;
@@ -170,11 +173,15 @@ module adm_fifo (
                 end
 
                 // A word refused by a full FIFO is lost, so the next word
-                // written carries the break tag
+                // written carries the break tag. The word written after a
+                // dropped A1 word carries the skip tag.
                 if (write_enable) begin
-                    lost <= 1'b0;
+                    lost    <= 1'b0;
+                    skipped <= 1'b0;
                 end else if (write_full) begin
                     lost <= 1'b1;
+                end else if (drop_a1) begin
+                    skipped <= 1'b1;
                 end
 
                 // One drop a frame, rearmed by the fmark word
@@ -219,7 +226,7 @@ module adm_fifo (
             );
 
             always @(posedge word_clk) begin
-                contents <= {lost, write_word};
+                contents <= {skipped, lost, write_word};
             end
 
             assign stored[WIDTH*word +: WIDTH] = contents;
@@ -270,7 +277,7 @@ module adm_fifo (
             second_read   <= 1'b0;
             read_valid    <= 1'b0;
             read_data     <= 32'd0;
-            read_tag      <= 12'd0;
+            read_tag      <= 13'd0;
         end else begin
             write_at_core <= to_binary(write_gray_at_core);
 
@@ -306,13 +313,13 @@ module adm_fifo (
             // The second read of a repeated word carries the repeat tag
             if (!read_clear && deliver) begin
                 read_data <= head[31:0];
-                read_tag  <= {second_read, head[42:32]};
+                read_tag  <= {head[43], second_read, head[42:32]};
             end else if (read_valid && !core_busy) begin
                 read_data <= IDLE_DATA;
                 read_tag  <= IDLE_TAG;
             end else begin
                 read_data <= 32'd0;
-                read_tag  <= 12'd0;
+                read_tag  <= 13'd0;
             end
         end
     end

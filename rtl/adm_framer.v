@@ -18,7 +18,7 @@ module adm_framer (
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire        core_restart,
     output wire [31:0] fifo_data,
-    output wire [11:0] fifo_tag,
+    output wire [12:0] fifo_tag,
     output wire        fifo_valid,
     output wire        line_busy_rst
 );

@@ -14,7 +14,7 @@ module adm_ovh (
 
     // FIFO stream
     input  wire [31:0] fifo_data,
-    input  wire [11:0] fifo_tag,
+    input  wire [12:0] fifo_tag,
     input  wire        fifo_valid,
 
     // Positioned stream

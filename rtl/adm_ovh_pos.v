@@ -12,7 +12,7 @@ module adm_ovh_pos (
     input  wire [31:0] fifo_data,
     // The A1 tag (bit 1) is not needed here
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [11:0] fifo_tag,
+    input  wire [12:0] fifo_tag,
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire        fifo_valid,
 
@@ -44,6 +44,7 @@ module adm_ovh_pos (
     wire [3:0] tag_b1err  = fifo_tag[9:6];
     wire       tag_break  = fifo_tag[10];
     wire       tag_repeat = fifo_tag[11];
+    wire       tag_skip   = fifo_tag[12];
 
     // ------------------------------------------------------------------------
     // Next position
@@ -61,11 +62,12 @@ module adm_ovh_pos (
     wire [3:0] step_row  = (slot_wrap & col_wrap) ? (row_wrap ? 4'd0 : pos_row + 4'd1) : pos_row;
     wire       step_frame = slot_wrap & col_wrap & row_wrap;
 
+    // Steps over a dropped A1 word, which is never the last one
+    wire [3:0] skip_slot = step_slot + 4'd1;
+
     wire in_a1_columns = (pos_row == 4'd0) & (pos_col == 7'd0);
 
-    // A repeated A1 word keeps the position of its first read. A dropped A1
-    // word shows as an early fmark.
-    wire fmark_ok = known & in_a1_columns & (slot_wrap | (pos_slot == last_slot - 4'd1));
+    wire fmark_ok = known & in_a1_columns & slot_wrap;
 
     // ------------------------------------------------------------------------
     // Positioned stream
@@ -103,7 +105,13 @@ module adm_ovh_pos (
                 known      <= 1'b0;
                 pos_fstart <= 1'b0;
             end else if (tag_repeat) begin
+                // A repeated A1 word keeps the position of its first read
                 pos_fstart <= 1'b0;
+            end else if (tag_skip) begin
+                pos_row    <= step_row;
+                pos_col    <= step_col;
+                pos_slot   <= skip_slot;
+                pos_fstart <= known & step_frame;
             end else begin
                 pos_row    <= step_row;
                 pos_col    <= step_col;

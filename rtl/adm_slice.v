@@ -304,7 +304,7 @@ module adm_slice #(
     // ------------------------------------------------------------------------
 
     wire [31:0] fifo_data;
-    wire [11:0] fifo_tag;
+    wire [12:0] fifo_tag;
     wire        fifo_valid;
 
     adm_framer u_framer (

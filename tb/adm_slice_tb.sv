@@ -1850,11 +1850,12 @@ module adm_slice_tb;
     endtask
 
     // Captured A1 words of the next frames, whose A1 bytes are marked. A
-    // word can be left unwritten in a frame and keep older contents, which
-    // is allowed for the given number of words a frame, but it must not hold
-    // another A1 word of the frame.
-    task automatic check_a1_capture(input int frames, input int unwritten_allowed);
+    // dropped A1 word leaves its capture word unwritten with older contents,
+    // which is allowed for the given number of words a frame, but no word
+    // may hold another A1 word of the frame.
+    task automatic check_a1_capture(input int frames, input int unwritten_allowed, output int unwritten_words);
         int first;
+        unwritten_words = 0;
         generator.a1_marked = 1'b1;
         first = generator.frame_number + 1;
         for (int frame = first; frame < first + frames; frame++) begin
@@ -1882,6 +1883,7 @@ module adm_slice_tb;
                     if (data == line_words[other]) misplaced = 1'b1;
                 end
                 unwritten++;
+                unwritten_words++;
                 if (misplaced || unwritten > unwritten_allowed) begin
                     fail($sformatf("capture frame %0d A1 word %0d: %08h, expected %08h", frame, word, data,
                                    line_words[word]));
@@ -1921,6 +1923,13 @@ module adm_slice_tb;
         read_capture(target, found, bank_base);
         if (!found) fail($sformatf("frame %0d never seen in the capture banks", target));
         else check_capture(target, bank_base, watched);
+
+        // A1 words of frames in which the FIFO drops one, as its fill settles
+        begin
+            int unwritten;
+            check_a1_capture(2, 1, unwritten);
+            if (unwritten == 0) fail("no A1 word dropped in the frames checked");
+        end
         wait_traffic(6.0, locked);
         if (!locked) return;
         reg_write(IRQ_STAT, 32'h7);
@@ -1984,7 +1993,8 @@ module adm_slice_tb;
 
         // A1 words of frames in which the FIFO repeats one
         begin
-            check_a1_capture(3, 0);
+            int unwritten;
+            check_a1_capture(3, 0, unwritten);
         end
     endtask
 
