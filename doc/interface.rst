@@ -599,8 +599,9 @@ the frame after next starts writing it, which is about one frame time. A
 frame starts at its first A1 word, so a bank holds its own frame's A1 words.
 The partial frame before the first frame start after a reset or restart gives
 no flags and no event, so the first event is that of the first complete frame,
-in bank B (CAP_STATUS[0] = 1). Words that were not written in a frame keep
-their older contents. The frame layout
+in bank B (CAP_STATUS[0] = 1). The capture word of an A1 word that the FIFO
+dropped is not written in that frame, at most one a frame. Words that were
+not written in a frame keep their older contents. The frame layout
 is given below.
 
 .. list-table:: Capture frame layout

@@ -165,8 +165,8 @@ the whole previous frame was summed on the current alignment.
 ============
 
 The FIFO moves the framer's words and their tags from the line clock to the
-core clock. It has 16 words of 42 bits (32 data bits and 10 tag bits) in
-flops, and each side's pointer crosses in Gray code through a two-flop
+core clock. It has 16 words of 44 bits (32 data bits, the framer's 10 tag bits, a
+break flag and a skip flag) in flops, and each side's pointer crosses in Gray code through a two-flop
 synchronizer. Each Gray pointer changes by at most one bit a cycle, which an
 assertion in the RTL checks. The line runs up to 20 ppm off the core clock,
 which is about 0.19 words a frame in STM-16. One A1 word a frame absorbs the
@@ -184,6 +184,10 @@ insert (read side)      the head A1 word is read twice when the fill is 2 to 4
                         and the word behind it is also A1
 limit                   at most one drop and one insert a frame, never the last
                         A1 word of the frame
+full (write side)       a word that finds 16 words in the FIFO is refused and
+                        lost, and the next word written carries the break tag
+skip tag                carried by the word written after a dropped A1 word
+repeat tag              carried by the second read of a repeated A1 word
 ======================  ========================================================
 
 One A1 word a frame covers 103 ppm at STM-16, against the 40 ppm needed. In
@@ -191,8 +195,9 @@ steady state the fill settles near 8 words.
 
 If the line side stops delivering (line reset, rate restart, or an empty FIFO
 with no A1 word to repeat), fifo_valid stays high and the read side sends idle
-words (data 0xFFFFFFFF, OOF and LOF tags set) until the fill reaches 8 again.
-A fill seen above 16 on either side clears the FIFO from both sides.
+words (data 0xFFFFFFFF, OOF, LOF and break tags set) until the fill reaches 8
+again. If the core side stops reading (the selected core clock stopped), the
+FIFO fills and refuses the line's words. It is never cleared by its fill.
 
 5. Overhead unit
 ================
@@ -201,9 +206,12 @@ A fill seen above 16 on either side clears the FIFO from both sides.
 ------------------
 
 The overhead unit counts row, column and slot from each fmark and gives the
-positioned words to the interpreters. An inserted A1 word keeps the last A1
-position, and a dropped one shows as an early fmark, which resets the
-position.
+positioned words to the interpreters. A repeated A1 word keeps the position of
+its first read. The word after a dropped A1 word takes the position after the
+dropped one, so the next fmark comes in its place. An fmark elsewhere resets
+the position and counts as a slip. After a word with the break tag no word is
+positioned until the next fmark, so pointers are read only on positions that
+an fmark gave.
 
 5.2 B2 and B3
 -------------
@@ -213,8 +221,7 @@ of the previous frame, after descrambling, except rows 0 to 2 of the TOH
 columns. It is compared with that timeslot's B2 byte (row 4, column 0). The
 bit errors of all timeslots are summed once a frame. A frame is checked only
 when the previous frame was summed from its own start with no unexpected
-fmark, LOS, OOF or LOF. The early fmark of a dropped A1 word is expected and
-skips no check.
+fmark, LOS, OOF or LOF. A dropped or repeated A1 word skips no check.
 
 B3 is computed for each path as the BIP-8 over every byte of the previous SPE,
 from J1 to the byte before the next J1, with the POH and fixed stuff included
@@ -619,9 +626,12 @@ after the clock returns. Any change of the absent flags sets the clock event in 
 CLKSTAT also shows which arm of each mux is on and whether a switch is still
 pending.
 
-If the selected core clock stops, every host access to a core address ends
-with the error 255 reg_clk cycles after the edge that samples it. The host can read CLKSTAT, which is in
-the reg domain, and move the rate bit to the other shelf rate.
+While the selected core clock is stopped the FIFO refuses line words. The
+words after the gap are positioned only from the next fmark, and every path
+keeps its pointer state. If the selected core clock stops, every host access
+to a core address ends with the error 255 reg_clk cycles after the edge that
+samples it. The host can read CLKSTAT, which is in the reg domain, and move
+the rate bit to the other shelf rate.
 
 10.4 Resets
 -----------
@@ -669,7 +679,9 @@ cleared only while all three reset pins are low together.
        cleared.
      - The core keeps running. The FIFO sends idle words, so every path goes
        to AIS and the drop bus carries path AIS until the pointers are
-       acquired again. HOSTSTAT[2] is set. All registers are unchanged.
+       acquired again. Positions count again only from the framer's first
+       fmark after the release, so no path starts before the H1 of the third
+       line frame that starts after it. HOSTSTAT[2] is set. All registers are unchanged.
    * - reg_rst_n
      - u_host returns to its reset values except the rate bit. reg_ack stays
        low. The absent flags clear and are found again after 16 cycles.
@@ -905,7 +917,7 @@ B2 and B3 accumulators, 4 x 48 x 8 bits           u_ovh            5.2         1
 MCU register file, 31 x 32 bits                   u_mcu            8.1         992
 column-group double buffer, 2 x 12 x 40 bits      u_tsi            7.4, 10.1   960
 B3 counters, 48 x 16 bits                         u_regs           5.2         768
-line FIFO words, 16 x 42 bits                     u_framer.u_fifo  4           672
+line FIFO words, 16 x 44 bits                     u_framer.u_fifo  4           704
 map shadow and active banks, 2 x 48 x 6 bits      u_tsi            7.3         576
 capture flags, 2 x 48 x 5 bits                    u_ovh            5.3         480
 ================================================  ===============  ==========  ======
