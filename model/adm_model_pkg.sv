@@ -324,6 +324,8 @@ package adm_model_pkg;
         logic [7:0] b3_error_every;
         logic [7:0] b3_sent[int];
         int         b3_flipped_bits;
+        int         early_delay;
+        int         early_direction;
         pointer_reader reader;
 
         function new(int primary, int path_width, int start_offset, bit sdh);
@@ -342,6 +344,8 @@ package adm_model_pkg;
             b3_error = 8'h00;
             b3_error_every = 8'h00;
             b3_flipped_bits = 0;
+            early_delay = -1;
+            early_direction = 0;
             reader = new(sdh, 0);
         endfunction
     endclass
@@ -474,6 +478,13 @@ package adm_model_pkg;
 
         function void justify(int id, int direction);
             paths[id].action = (direction > 0) ? ACT_INC : ACT_DEC;
+        endfunction
+
+        // Justification pattern in the given frame after the next one built,
+        // with the payload left in place
+        function void early_justify(int id, int direction, int frames);
+            paths[id].early_delay = frames;
+            paths[id].early_direction = direction;
         endfunction
 
         function void new_pointer(int id, int offset);
@@ -676,6 +687,15 @@ package adm_model_pkg;
             bit          is_spe;
             bit          is_j1;
             logic [7:0]  value;
+            logic [9:0]  early_mask;
+
+            early_mask = 10'h000;
+            if (path.early_delay == 0) begin
+                early_mask = (path.early_direction > 0) ? I_BITS : D_BITS;
+            end
+            if (path.early_delay >= 0) begin
+                path.early_delay--;
+            end
 
             act = path.action;
             if (path.ais) begin
@@ -687,7 +707,7 @@ package adm_model_pkg;
 
             j1_position = path.offset;
             case (act)
-                ACT_NORMAL:  word = pointer_word(NDF_NORMAL, sdh, path.offset[9:0]);
+                ACT_NORMAL:  word = pointer_word(NDF_NORMAL, sdh, path.offset[9:0] ^ early_mask);
                 ACT_INC:     begin
                     word = pointer_word(NDF_NORMAL, sdh, path.offset[9:0] ^ I_BITS);
                     path.offset = (path.offset + 1) % POSITIONS;

@@ -1541,14 +1541,43 @@ module adm_slice_tb;
     // pointers: pointer events while out of frame, then LOF
     // ------------------------------------------------------------------------
 
+    // Every justifying path also gets a justification pattern one to three
+    // frames after its last justification or NDF, which must be refused.
+    // Timeslots 0 and 2 justify only here, so that slot 0 of lanes 0 and 2
+    // is reached as well.
+    task automatic early_justifications(input frame_generator line, input int round, input int moved);
+        line.justify(0, round ? -1 : 1);
+        line.justify(2, round ? 1 : -1);
+        if (round == 0) begin
+            line.early_justify(moved, 1, 1);
+            line.early_justify(0, -1, 1);
+            line.early_justify(3, -1, 2);
+            line.early_justify(4, 1, 2);
+            line.early_justify(2, 1, 2);
+            line.early_justify(1, 1, 3);
+            line.early_justify(6, 1, 3);
+            line.early_justify(8, -1, 3);
+        end else begin
+            line.early_justify(1, 1, 1);
+            line.early_justify(8, 1, 1);
+            line.early_justify(2, -1, 1);
+            line.early_justify(6, -1, 2);
+            line.early_justify(0, 1, 2);
+            line.early_justify(3, 1, 3);
+            line.early_justify(4, -1, 3);
+        end
+    endtask
+
     task automatic run_pointers();
         frame_generator line;
         bit             locked;
-        logic [31:0]    count_before[4];
+        logic [31:0]    count_before[8];
         logic [31:0]    count_after;
+        logic [31:0]    alarmed_count;
         logic [31:0]    status;
         int             ais_before[$];
-        int             watched[4] = '{3, 4, 8, 6};
+        int             watched[8] = '{3, 4, 8, 6, 1, 0, 2, 7};
+        int             expected;
         int             lost = 10;
         int             alarmed = 11;
         int             moved = 7;
@@ -1561,7 +1590,7 @@ module adm_slice_tb;
         start_traffic(line, 0, 1'b0, 6.0, locked);
         if (!locked) return;
         quiet_frames(0.5);
-        for (int index = 0; index < 4; index++) begin
+        for (int index = 0; index < 8; index++) begin
             reg_read(PTR_JUST + watched[index], count_before[index]);
         end
         reg_write(PATH_STICKY, 32'hFFF);
@@ -1594,6 +1623,7 @@ module adm_slice_tb;
             line.justify(1, round ? -1 : 1);
             line.justify(8, round ? -1 : 1);
             line.justify(6, -1);
+            early_justifications(line, round, moved);
             if (round == 0) begin
                 hold_host_clock(lost_at, 2.6);
                 expect_read(LINE_ALARM, 32'h6, 32'h0, "in frame after three errored framing patterns");
@@ -1614,11 +1644,12 @@ module adm_slice_tb;
         // Eight invalid pointers have arrived by row 6
         wait_line_row(6);
         check_pointer_status("in LOP and AIS, after justifications");
-        for (int index = 0; index < 4; index++) begin
+        for (int index = 0; index < 8; index++) begin
+            expected = (watched[index] == moved) ? 0 : 2;
             reg_read(PTR_JUST + watched[index], count_after);
-            if (count_after[15:0] - count_before[index][15:0] != 2) begin
-                fail($sformatf("timeslot %0d justification count moved by %0d, expected 2",
-                               watched[index], count_after[15:0] - count_before[index][15:0]));
+            if (count_after[15:0] - count_before[index][15:0] != expected) begin
+                fail($sformatf("timeslot %0d justification count moved by %0d, expected %0d",
+                               watched[index], count_after[15:0] - count_before[index][15:0], expected));
             end
         end
         reg_read(PTR_STATUS + lost, status);
@@ -1657,11 +1688,17 @@ module adm_slice_tb;
             path.expect_traffic = 1'b1;
             path.returning = 1'b1;
         end
+        reg_read(PTR_JUST + alarmed, alarmed_count);
         line.set_invalid(lost, 1'b0);
         line.set_ais(alarmed, 1'b0);
+        line.early_justify(alarmed, -1, 2);
         quiet_frames(4.0);
         wait_line_row(6);
         check_pointer_status("after recovery");
+        reg_read(PTR_JUST + alarmed, count_after);
+        if (count_after[15:0] != alarmed_count[15:0]) begin
+            fail($sformatf("timeslot %0d took a justification two frames after its NDF", alarmed));
+        end
         expect_read(LOP_P, 32'hFFF, 32'h0, "LOP bits after recovery");
         expect_read(AIS_P, 32'hFFF, 32'h0, "AIS bits after recovery");
         if (scoreboard.path_at(map_of(lost)).lock_count < 2 || scoreboard.path_at(map_of(alarmed)).lock_count < 2 ||
