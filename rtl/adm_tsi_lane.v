@@ -341,8 +341,13 @@ module adm_tsi_lane #(
                     // A J1 written before the source failed is dropped when
                     // LOP or AIS rises. The writes may resume on another
                     // alignment without a new-alignment mark, and a start on
-                    // the old J1 would then send a misplaced SPE.
-                    if (write_here && wev_j1) begin
+                    // the old J1 would then send a misplaced SPE. A J1 held
+                    // across a change of the STS-3c or STS-48c provisioning
+                    // is dropped too, because its members' J1 addresses were
+                    // taken under the old structure.
+                    if (realign) begin
+                        j1_pending <= 1'b0;
+                    end else if (write_here && wev_j1) begin
                         j1_pending <= 1'b1;
                     end else if (write_here && wev_new) begin
                         j1_pending <= 1'b0;

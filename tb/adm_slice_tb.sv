@@ -1948,6 +1948,52 @@ module adm_slice_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // recentre: every path re-centred under STM-16 traffic
+    // ------------------------------------------------------------------------
+
+    // Joins the STS-1 paths into STS-3c in mid-frame. The line sends them
+    // from its next frame, each on the pointer its member 0 had, so no source
+    // takes a new alignment and the members must follow their primary's J1.
+    // The J1 bytes of timeslots 0 to 15 lie six columns apart in row 4, so
+    // several are still unread in the stores when the write lands in row 5.
+    task automatic join_sts3c(input frame_generator line);
+        bit locked;
+        wait_line_row(5);
+        drop_sample = 1'b0;
+        reg_write(STS3C, 32'hFFFF);
+        for (int group = 0; group < 16; group++) begin
+            int offset = line.paths[group].offset;
+            line.paths.delete(group + 16);
+            line.paths.delete(group + 32);
+            line.add_sts3c(group, offset);
+            line.paths[group].action = ACT_NORMAL;
+        end
+        scoreboard = new(line, 1'b0);
+        for (int group = 0; group < 16; group++) scoreboard.add_path(3, group, group);
+        drop_sample = 1'b1;
+        traffic_started = $realtime;
+        wait_traffic(6.0, locked);
+        if (!locked) return;
+        quiet_frames(0.4);
+        report_checker("recentre, STS-3c joined in mid-frame");
+    endtask
+
+    task automatic run_recentre();
+        frame_generator line;
+        bit             locked;
+        int             none[$];
+
+        // 48 STS-1 paths, no two groups alike in their pointers
+        line = mixed_line(1'b0, 1'b0, none, none);
+        for (int group = 0; group < 16; group++) set_offset(line, group, 87 + 6 * group);
+        start_traffic(line, -1, 1'b0, 6.0, locked);
+        if (!locked) return;
+        quiet_frames(0.2);
+        report_checker("recentre, STS-1 paths");
+        join_sts3c(line);
+    endtask
+
+    // ------------------------------------------------------------------------
     // mcu: test programs, load use, host access while it runs
     // ------------------------------------------------------------------------
 
@@ -2337,9 +2383,10 @@ module adm_slice_tb;
         // Runs at one rate stop the other rate's clocks once the muxes are on
         // their own
         one_rate = (test_name != "rate" && test_name != "clocks");
-        line_follow = (test_name == "sts48c" || test_name == "rate" || test_name == "resets" || test_name == "tsi");
+        line_follow = (test_name == "sts48c" || test_name == "rate" || test_name == "resets" || test_name == "tsi" ||
+                       test_name == "recentre");
         power_up();
-        if (test_name == "workload" || test_name == "sts48c") keep_rate_clocks(1'b0);
+        if (test_name == "workload" || test_name == "sts48c" || test_name == "recentre") keep_rate_clocks(1'b0);
 
         // The programs need only the core and the host port
         if (test_name == "mcu") begin
@@ -2355,6 +2402,7 @@ module adm_slice_tb;
             "pointers": run_pointers();
             "overhead": run_overhead();
             "tsi":      run_tsi();
+            "recentre": run_recentre();
             "mcu":      run_mcu();
             "power":    run_power();
             default:    fail($sformatf("unknown run %s", test_name));
