@@ -26,6 +26,7 @@ module adm_tsi_lane #(
     input  wire        a_live,
     input  wire [6:0]  a_column,
     input  wire [3:0]  a_slot,
+    input  wire [9:0]  a_offset,
 
     input  wire        b_live,
     input  wire [3:0]  b_row,
@@ -37,10 +38,16 @@ module adm_tsi_lane #(
     input  wire        cat_aligned_in,
     input  wire [1:0]  cat_just_in,
     input  wire [5:0]  cat_j1_addr_in,
+    input  wire        cat_sent_in,
+    input  wire        cat_pointer_on_in,
+    input  wire        cat_drop_in,
     output wire        cat_start_out,
     output wire        cat_aligned_out,
     output wire [1:0]  cat_just_out,
     output wire [5:0]  cat_j1_addr_out,
+    output wire        cat_sent_out,
+    output wire        cat_pointer_on_out,
+    output wire        cat_drop_out,
 
     output reg         rd_en,
     output reg  [9:0]  rd_addr,
@@ -131,6 +138,7 @@ module adm_tsi_lane #(
     wire [15:0]      j1_pending_all;
     wire [15:0]      new_request_all;
     wire [15:0]      aligned_all;
+    wire [15:0]      pointer_on_all;
     wire [15:0]      ndf_all;
     wire [16*10-1:0] pointer_all;
     wire [16*2-1:0]  timer_all;
@@ -145,6 +153,7 @@ module adm_tsi_lane #(
     assign j1_pending_all[15:12]         = 4'd0;
     assign new_request_all[15:12]        = 4'd0;
     assign aligned_all[15:12]            = 4'd0;
+    assign pointer_on_all[15:12]         = 4'd0;
     assign ndf_all[15:12]                = 4'd0;
     assign pointer_all[16*10-1:12*10]    = 40'd0;
     assign timer_all[16*2-1:12*2]        = 8'd0;
@@ -161,15 +170,20 @@ module adm_tsi_lane #(
     wire [5:0] a_j1_addr    = j1_addr_all[6*a_slot +: 6];
     wire       a_j1_pending = j1_pending_all[a_slot];
     wire       a_aligned    = aligned_all[a_slot];
+    wire       a_pointer_on = pointer_on_all[a_slot];
     wire       a_request    = new_request_all[a_slot];
     wire       a_bad        = path_bad_all[a_slot];
+    wire [9:0] a_pointer    = pointer_all[10*a_slot +: 10];
     wire       a_primary    = is_primary(a_slot, stm4, cat48, sts3c);
 
     wire [5:0] a_fill    = a_write_ptr + 6'd1 - a_read_ptr;
     wire [5:0] a_fill_j1 = a_write_ptr + 6'd1 - a_j1_addr;
+    wire       a_slip    = (a_fill < FILL_SLIP_LOW) || (a_fill > FILL_SLIP_HIGH);
 
+    // A path starts only in a frame whose H1 and H2 it sent as AIS, so that
+    // the J1 of the start is never away from a pointer already sent.
     wire a_waiting = a_live && a_primary && !a_aligned && a_j1_pending;
-    wire a_start   = a_waiting && !a_bad && !a_request && (a_column >= 7'd3)
+    wire a_start   = a_waiting && !a_bad && !a_request && !a_pointer_on && (a_column >= 7'd3)
                      && (a_fill_j1 >= FILL_START) && (a_fill_j1 < FILL_STALE);
     wire a_stale   = a_waiting && (a_fill_j1 >= FILL_STALE);
 
@@ -177,18 +191,30 @@ module adm_tsi_lane #(
     reg low_b;
     reg high_b;
     reg slip_b;
+    reg send_b;
+    reg located_b;
+    reg zero_b;
 
+    // The pointer of a path is sent at its H1 only if the path runs on past
+    // that visit. The offsets compare here, one visit after the pointer last
+    // moved.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            start_b <= 1'b0;
-            low_b   <= 1'b0;
-            high_b  <= 1'b0;
-            slip_b  <= 1'b0;
+            start_b   <= 1'b0;
+            low_b     <= 1'b0;
+            high_b    <= 1'b0;
+            slip_b    <= 1'b0;
+            send_b    <= 1'b0;
+            located_b <= 1'b0;
+            zero_b    <= 1'b0;
         end else begin
-            start_b <= a_start && !restart;
-            low_b   <= (a_fill < FILL_LOW);
-            high_b  <= (a_fill > FILL_HIGH);
-            slip_b  <= (a_fill < FILL_SLIP_LOW) || (a_fill > FILL_SLIP_HIGH);
+            start_b   <= a_start && !restart;
+            low_b     <= (a_fill < FILL_LOW);
+            high_b    <= (a_fill > FILL_HIGH);
+            slip_b    <= a_slip;
+            send_b    <= a_aligned && !a_bad && !a_request && !a_slip;
+            located_b <= (a_offset == a_pointer);
+            zero_b    <= (a_pointer == 10'd0);
         end
     end
 
@@ -224,20 +250,36 @@ module adm_tsi_lane #(
 
     wire active = b_live && (path_aligned || start_here) && !b_bad;
 
+    // H1 and H2 of a path both follow the state taken at its primary's H1.
+    // Members of an STS-48c in the primary's own cycle take it from lane 0.
+    wire cat_now   = at_h1 && (b_slot == 4'd0);
+    wire path_sent = cat_remote ? (cat_now ? cat_sent_in : cat_pointer_on_in) :
+                     (b_primary && at_h1) ? send_b :
+                                            pointer_on_all[b_path_slot];
+
     // Justification, decided at the primary's H1, carried in just[0] (positive)
     // and just[1] (negative) until the next H1
     wire       can_justify = (b_timer == 2'd3) && !b_ndf && !hold_justification;
     wire [1:0] just_new    = {can_justify && high_b && !low_b, can_justify && low_b};
     wire [1:0] just_now    = (b_primary && at_h1) ? just_new : path_just;
 
-    wire read = active && ((!toh && !(at_zero && just_now[0])) || (at_h3 && just_now[1]));
+    wire read_open = active && ((!toh && !(at_zero && just_now[0])) || (at_h3 && just_now[1]));
 
     wire [5:0] cat_j1_addr = (LANE == 0) ? j1_addr_all[5:0] : cat_j1_addr_in;
     wire [5:0] load_addr   = cat_remote ? cat_j1_addr : b_j1_addr;
     wire [5:0] read_addr = start_here ? load_addr : b_read_ptr;
 
-    wire is_j1     = b_primary && read && (start_here || (b_j1_pending && (b_read_ptr == b_j1_addr)));
-    wire misplaced = is_j1 && !start_here && !at_h3 && (b_offset != b_pointer);
+    // The J1 on the drop bus is the byte that the regenerated pointer
+    // locates, at H3 only in a decrement from offset 0. A J1 tag of the store
+    // elsewhere, or none there, drops the path from that byte on.
+    wire stored_j1   = b_j1_pending && (b_read_ptr == b_j1_addr);
+    wire located     = toh ? zero_b : located_b;
+    wire mismatch    = b_primary && read_open && !start_here && (stored_j1 != located);
+    wire cat_dropped = cat_remote && (b_slot == 4'd0) && cat_drop_in;
+
+    wire read   = read_open && !mismatch && !cat_dropped;
+    wire is_j1  = b_primary && read_open && (start_here || stored_j1);
+    wire j1_out = b_primary && read && (start_here || located);
 
     // Pointer bytes, SDH ss bits (10) in both SONET and SDH output
     wire [9:0] flip = just_now[0] ? 10'b1010101010 : just_now[1] ? 10'b0101010101 : 10'd0;
@@ -245,16 +287,19 @@ module adm_tsi_lane #(
     wire [7:0] h1_byte = b_primary ? {(b_ndf ? 4'b1001 : 4'b0110), 2'b10, pointer_word[9:8]} : 8'h9B;
     wire [7:0] h2_byte = b_primary ? pointer_word[7:0] : 8'hFF;
 
-    wire [7:0] fixed_byte = !active ? 8'hFF :
-                            at_h1   ? h1_byte :
-                            at_h2   ? h2_byte :
-                                      8'h00;
+    wire [7:0] pointer_byte = !path_sent ? 8'hFF :
+                              at_h1      ? h1_byte :
+                                           h2_byte;
+
+    wire [7:0] fixed_byte = (at_h1 || at_h2)                    ? pointer_byte :
+                            (!active || mismatch || cat_dropped) ? 8'hFF :
+                                                                   8'h00;
 
     wire [9:0] pointer_up   = (b_pointer == 10'd782) ? 10'd0 : b_pointer + 10'd1;
     wire [9:0] pointer_down = (b_pointer == 10'd0) ? 10'd782 : b_pointer - 10'd1;
 
     wire primary_visit = b_live && b_primary;
-    wire drop_path     = b_request || b_bad || misplaced || (slip_b && b_own_aligned);
+    wire drop_path     = b_request || b_bad || mismatch || (slip_b && b_own_aligned);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -267,7 +312,7 @@ module adm_tsi_lane #(
             rd_en    <= read;
             rd_addr  <= {b_slot, read_addr};
             tag_read <= read;
-            tag_j1   <= is_j1;
+            tag_j1   <= j1_out;
             tag_byte <= fixed_byte;
         end
     end
@@ -276,10 +321,13 @@ module adm_tsi_lane #(
     // STS-48c path state shared from lane 0, slot 0
     // ------------------------------------------------------------------------
 
-    assign cat_start_out   = start_b && (b_slot == 4'd0);
-    assign cat_aligned_out = aligned_all[0];
-    assign cat_just_out    = just_all[1:0];
-    assign cat_j1_addr_out = j1_addr_all[5:0];
+    assign cat_start_out      = start_b && (b_slot == 4'd0);
+    assign cat_aligned_out    = aligned_all[0];
+    assign cat_just_out       = just_all[1:0];
+    assign cat_j1_addr_out    = j1_addr_all[5:0];
+    assign cat_sent_out       = send_b;
+    assign cat_pointer_on_out = pointer_on_all[0];
+    assign cat_drop_out       = mismatch;
 
     wire cat_start_now = (LANE == 0) ? (cat48 && cat_start_out && b_live) : (cat48 && cat_start_in && b_live);
 
@@ -303,6 +351,7 @@ module adm_tsi_lane #(
             reg       j1_wait;
             reg       new_request;
             reg       aligned;
+            reg       pointer_on;
             reg       ndf;
             reg [9:0] pointer;
             reg [1:0] timer;
@@ -400,7 +449,6 @@ module adm_tsi_lane #(
                     just    <= 2'd0;
                 end else if (realign) begin
                     aligned <= 1'b0;
-                    just    <= 2'd0;
                 end else if (visit) begin
                     if (drop_path) begin
                         aligned <= 1'b0;
@@ -412,7 +460,7 @@ module adm_tsi_lane #(
                         ndf     <= 1'b1;
                         pointer <= b_offset;
                         timer   <= 2'd0;
-                    end else if (at_h1 && active) begin
+                    end else if (at_h1 && send_b) begin
                         ndf <= 1'b0;
                         if (b_ndf || (just_new != 2'd0)) begin
                             timer <= 2'd0;
@@ -426,8 +474,22 @@ module adm_tsi_lane #(
                     end
 
                     if (at_h1) begin
-                        just <= active ? just_new : 2'd0;
+                        just <= send_b ? just_new : 2'd0;
                     end
+                end
+            end
+
+            // Pointer sent in this frame's H1, kept until the next H1 so that
+            // H2 follows it. A slot that is no longer a primary drops it.
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    pointer_on <= 1'b0;
+                end else if (restart) begin
+                    pointer_on <= 1'b0;
+                end else if (visit && at_h1) begin
+                    pointer_on <= send_b;
+                end else if (realign && !is_primary(slot, stm4, cat48, sts3c)) begin
+                    pointer_on <= 1'b0;
                 end
             end
 
@@ -437,6 +499,7 @@ module adm_tsi_lane #(
             assign j1_pending_all[slot]          = j1_pending;
             assign new_request_all[slot]         = new_request;
             assign aligned_all[slot]             = aligned;
+            assign pointer_on_all[slot]          = pointer_on;
             assign ndf_all[slot]                 = ndf;
             assign pointer_all[10*slot +: 10]    = pointer;
             assign timer_all[2*slot +: 2]        = timer;

@@ -1951,6 +1951,113 @@ module adm_slice_tb;
     // recentre: every path re-centred under STM-16 traffic
     // ------------------------------------------------------------------------
 
+    // Pointer and J1 watch on the drop bus. The H1 and H2 of a path must be
+    // AIS, or a pointer to the last J1 sent (moved by one for a
+    // justification), and in a frame with a pointer drop_j1 must be high on
+    // exactly the byte that it locates while the path sends valid bytes. A
+    // member sends 9B FF exactly when its primary sends a pointer. Only a
+    // frame with AIS in H1 and H2 may carry a J1 elsewhere, as a start.
+    bit          watch_on = 1'b0;
+    int          watch_faults = 0;
+    int          watch_pointers = 0;
+    int          watch_word = -1;
+    int          watch_primary[48];
+    logic [7:0]  watch_h1[48];
+    bit          watch_sent[48];
+    bit          watch_known[48];
+    int          watch_located[48];
+    int          watch_last_j1[48];
+
+    function automatic void watch_fault(string text);
+        watch_faults++;
+        if (watch_faults <= 20) $display("[%0t] pointer watch: %s", $realtime, text);
+    endfunction
+
+    task automatic report_watch(input string what);
+        $display("%s: %0d pointers watched, %0d pointer or J1 faults", what, watch_pointers, watch_faults);
+        if (watch_faults != 0) fail($sformatf("%s: %0d pointer or J1 faults on the drop bus", what, watch_faults));
+        watch_pointers = 0;
+        watch_faults = 0;
+    endtask
+
+    function automatic void watch_reset(input int primary[48]);
+        watch_word = -1;
+        for (int t = 0; t < 48; t++) begin
+            watch_primary[t] = primary[t];
+            watch_known[t] = 1'b0;
+            watch_sent[t] = 1'b0;
+            watch_last_j1[t] = -2;
+        end
+    endfunction
+
+    function automatic void watch_pointer(int t, logic [15:0] word);
+        int last = watch_last_j1[t];
+        watch_known[t] = 1'b1;
+        watch_sent[t] = (word != 16'hFFFF);
+        if (!watch_sent[t]) return;
+        watch_pointers++;
+        watch_located[t] = word[9:0];
+        if (last == -2) return;
+        if ((word[15:12] == NDF_SET || word[15:12] == NDF_NORMAL) && word[9:0] == last) return;
+        if (word[15:12] == NDF_NORMAL && (word[9:0] ^ I_BITS) == last) begin
+            watch_located[t] = (last + 1) % POSITIONS;
+            return;
+        end
+        if (word[15:12] == NDF_NORMAL && (word[9:0] ^ D_BITS) == last) begin
+            watch_located[t] = last - 1;
+            return;
+        end
+        watch_fault($sformatf("drop timeslot %0d pointer %04h, its last J1 at position %0d", t, word, last));
+    endfunction
+
+    function automatic void watch_byte(int row, int column, int t, logic [7:0] value, logic valid, logic j1);
+        int primary = watch_primary[t];
+        int position;
+        if (primary < 0) return;
+        if (row == 3 && column == 0) begin
+            watch_h1[t] = value;
+            return;
+        end
+        if (row == 3 && column == 1) begin
+            if (primary != t) begin
+                logic [15:0] member = {watch_h1[t], value};
+                if (watch_known[primary] && member != (watch_sent[primary] ? 16'h9BFF : 16'hFFFF)) begin
+                    watch_fault($sformatf("member timeslot %0d sends %04h, its primary %s", t, member,
+                                          watch_sent[primary] ? "a pointer" : "AIS"));
+                end
+            end else begin
+                watch_pointer(t, {watch_h1[t], value});
+            end
+            return;
+        end
+        if (primary != t || (column < 2) || (column == 2 && row != 3)) return;
+        position = (column == 2) ? -1 : (row < 3) ? (row + 6) * SPE_COLUMNS + column - 3 :
+                                                    (row - 3) * SPE_COLUMNS + column - 3;
+        if (j1) begin
+            if (watch_known[t] && watch_sent[t] && position != watch_located[t] &&
+                !(watch_located[t] == -1 && position == POSITIONS - 1)) begin
+                watch_fault($sformatf("drop timeslot %0d J1 at position %0d, its pointer locates %0d",
+                                      t, position, watch_located[t]));
+            end
+            watch_last_j1[t] = (position < 0) ? POSITIONS - 1 : position;
+        end else if (valid && watch_known[t] && watch_sent[t] && position == watch_located[t]) begin
+            watch_fault($sformatf("drop timeslot %0d valid byte %02h without J1 at its pointer %0d", t, value, position));
+        end
+    endfunction
+
+    always @(negedge sys78_clk) begin
+        if (watch_on && drop_sample && !drop_stm4) begin
+            if (drop_fsync) watch_word = 0;
+            if (watch_word >= 0) begin
+                for (int lane = 0; lane < 4; lane++) begin
+                    watch_byte(watch_word / 1080, (4 * (watch_word % 1080) + lane) / 48, (4 * (watch_word % 1080) + lane) % 48,
+                               drop_data[31 - 8 * lane -: 8], drop_valid[lane], drop_j1[lane]);
+                end
+                watch_word = (watch_word + 1) % 9720;
+            end
+        end
+    end
+
     // Joins the STS-1 paths into STS-3c in mid-frame. The line sends them
     // from its next frame, each on the pointer its member 0 had, so no source
     // takes a new alignment and the members must follow their primary's J1.
@@ -1958,9 +2065,12 @@ module adm_slice_tb;
     // several are still unread in the stores when the write lands in row 5.
     task automatic join_sts3c(input frame_generator line);
         bit locked;
+        int primary[48];
         wait_line_row(5);
         drop_sample = 1'b0;
         reg_write(STS3C, 32'hFFFF);
+        for (int t = 0; t < 48; t++) primary[t] = t % 16;
+        watch_reset(primary);
         for (int group = 0; group < 16; group++) begin
             int offset = line.paths[group].offset;
             line.paths.delete(group + 16);
@@ -1976,21 +2086,94 @@ module adm_slice_tb;
         if (!locked) return;
         quiet_frames(0.4);
         report_checker("recentre, STS-3c joined in mid-frame");
+        report_watch("recentre, STS-3c joined in mid-frame");
+    endtask
+
+    // Line started so that its frame leads the drop frame by the given
+    // number of words, with the identity map of the reset
+    task automatic start_line_leading(input frame_generator line, input int lead_words);
+        int map[48];
+        line_drive = 1'b0;
+        drop_sample = 1'b0;
+        generator = line;
+        line_stm4 = 1'b0;
+        drop_stm4 = 1'b0;
+        scoreboard = new(line, 1'b0);
+        plan_map(line, scoreboard, -1, 1'b0, map);
+        foreach (line.paths[id]) line.paths[id].reader.state = ST_AIS;
+        line_los = 1'b1;
+        provision(line, 1'b0);
+        reg_run = 1'b0;
+        @(posedge drop_fsync);
+        #((9720 - lead_words) * sys78_period);
+        line_los = 1'b0;
+        line_drive = 1'b1;
+        drop_sample = 1'b1;
+        traffic_started = $realtime;
+        reg_run = 1'b1;
+        reg_cycles(4);
+    endtask
+
+    // Every source takes an NDF to a new offset and, in the next frame, back
+    // to its old one. The line leads the drop frame so that the first write
+    // of each new alignment reaches the interchanger about when it visits the
+    // path's H1. The old J1 of timeslots 16 to 47 lies 15 to 46 bytes ahead
+    // of that write, so some are still unread when it comes.
+    task automatic new_offsets_twice(input frame_generator line);
+        bit locked;
+        int offsets[48];
+        scoreboard.enabled = 1'b0;
+        reg_run = 1'b0;
+        wait_line_row(1);
+        for (int t = 0; t < 48; t++) begin
+            offsets[t] = line.paths[t].offset;
+            line.new_pointer(t, 50 + t);
+        end
+        wait_line_frame(line.frame_number + 1);
+        for (int t = 0; t < 48; t++) line.new_pointer(t, offsets[t]);
+        wait_line_frame(line.frame_number + 3);
+        reg_run = 1'b1;
+        scoreboard.resync_all();
+        wait_traffic(6.0, locked);
+        if (!locked) return;
+        quiet_frames(0.2);
+        report_checker("recentre, new offsets in two frames");
+        report_watch("recentre, new offsets in two frames");
     endtask
 
     task automatic run_recentre();
         frame_generator line;
         bit             locked;
         int             none[$];
+        int             primary[48];
 
-        // 48 STS-1 paths, no two groups alike in their pointers
+        // 48 STS-1 paths, timeslots 0 to 15 with their J1 six columns apart
+        // in row 4 and the others with theirs in the last columns of row 2
         line = mixed_line(1'b0, 1'b0, none, none);
-        for (int group = 0; group < 16; group++) set_offset(line, group, 87 + 6 * group);
-        start_traffic(line, -1, 1'b0, 6.0, locked);
+        for (int t = 0; t < 48; t++) set_offset(line, t, (t < 16) ? 87 + 6 * t : 724 + t);
+        start_line_leading(line, 82);
+        wait_traffic(6.0, locked);
         if (!locked) return;
+        for (int t = 0; t < 48; t++) primary[t] = t;
+        watch_reset(primary);
+        watch_on = 1'b1;
         quiet_frames(0.2);
         report_checker("recentre, STS-1 paths");
+        report_watch("recentre, STS-1 paths");
+
+        new_offsets_twice(line);
         join_sts3c(line);
+
+        // Line lost so that path AIS reaches the interchanger between the H1
+        // and H2 visits of the primaries, which lead the drop bus by about a
+        // column group
+        scoreboard.enabled = 1'b0;
+        reg_run = 1'b0;
+        @(posedge drop_fsync);
+        #(3213 * sys78_period);
+        line_los = 1'b1;
+        quiet_frames(0.5);
+        report_watch("recentre, line lost");
     endtask
 
     // ------------------------------------------------------------------------
