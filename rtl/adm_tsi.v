@@ -77,9 +77,17 @@ module adm_tsi (
     // side: one for the fill checks and five for the store read. The drop
     // side then reads each column group in the cycles after its last write
     // and before the same bank is written again.
+    //
+    // Both start a row early, in row 8, so that the first drop frame begins
+    // one row after the restart. A line frame that starts as a rate change is
+    // acknowledged may lose its first A1/A2 match, and its third pointer then
+    // reaches the interpreters just after the drop H1 of a frame started at
+    // once. One row puts that H1 after NORM, so the NDF goes out in the same
+    // frame. The drop side starts in a TOH column, which it sends as zero
+    // while the read side fills the column-group buffer.
     wire [6:0] read_start_column = stm4 ? 7'd3 : 7'd1;
     wire [3:0] read_start_slot   = stm4 ? 4'd0 : 4'd6;
-    wire [9:0] read_start_offset = stm4 ? 10'd522 : 10'd521;
+    wire [9:0] read_start_offset = stm4 ? 10'd435 : 10'd434;
 
     wire [3:0] a_row;
     wire [6:0] a_column;
@@ -93,6 +101,7 @@ module adm_tsi (
         .rst_n       (rst_n),
         .stm4        (stm4),
         .load        (restart),
+        .load_row    (4'd8),
         .load_column (read_start_column),
         .load_slot   (read_start_slot),
         .load_offset (read_start_offset),
@@ -116,9 +125,10 @@ module adm_tsi (
         .rst_n       (rst_n),
         .stm4        (stm4),
         .load        (restart),
+        .load_row    (4'd8),
         .load_column (7'd0),
         .load_slot   (4'd0),
-        .load_offset (10'd0),
+        .load_offset (10'd434),
         .row         (d_row),
         .column      (d_column),
         .slot        (d_slot),

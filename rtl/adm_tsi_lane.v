@@ -183,7 +183,7 @@ module adm_tsi_lane #(
     // A path starts only in a frame whose H1 and H2 it sent as AIS, so that
     // the J1 of the start is never away from a pointer already sent.
     wire a_waiting = a_live && a_primary && !a_aligned && a_j1_pending;
-    wire a_start   = a_waiting && !a_bad && !a_request && !a_pointer_on && (a_column >= 7'd3)
+    wire a_start   = a_waiting && !a_request && !a_pointer_on && (a_column >= 7'd3)
                      && (a_fill_j1 >= FILL_START) && (a_fill_j1 < FILL_STALE);
     wire a_stale   = a_waiting && (a_fill_j1 >= FILL_STALE);
 
@@ -248,7 +248,12 @@ module adm_tsi_lane #(
     wire at_h3   = row3 && (b_column == 7'd2);
     wire at_zero = row3 && (b_column == 7'd3);
 
-    wire active = b_live && (path_aligned || start_here) && !b_bad;
+    // A path may start while its source is still in LOP or AIS with a
+    // candidate, reading on the candidate's alignment from its first J1 with
+    // AIS on the drop bus, so that it carries its SPE from the moment the
+    // source reaches NORM. Its NDF follows in the first H1 it sends.
+    wire reading = b_live && (path_aligned || start_here);
+    wire active  = reading && !b_bad;
 
     // H1 and H2 of a path both follow the state taken at its primary's H1.
     // Members of an STS-48c in the primary's own cycle take it from lane 0.
@@ -263,7 +268,7 @@ module adm_tsi_lane #(
     wire [1:0] just_new    = {can_justify && high_b && !low_b, can_justify && low_b};
     wire [1:0] just_now    = (b_primary && at_h1) ? just_new : path_just;
 
-    wire read_open = active && ((!toh && !(at_zero && just_now[0])) || (at_h3 && just_now[1]));
+    wire read_open = reading && ((!toh && !(at_zero && just_now[0])) || (at_h3 && just_now[1]));
 
     wire [5:0] cat_j1_addr = (LANE == 0) ? j1_addr_all[5:0] : cat_j1_addr_in;
     wire [5:0] load_addr   = cat_remote ? cat_j1_addr : b_j1_addr;
@@ -299,7 +304,7 @@ module adm_tsi_lane #(
     wire [9:0] pointer_down = (b_pointer == 10'd0) ? 10'd782 : b_pointer - 10'd1;
 
     wire primary_visit = b_live && b_primary;
-    wire drop_path     = b_request || b_bad || mismatch || (slip_b && b_own_aligned);
+    wire drop_path     = b_request || mismatch || (slip_b && b_own_aligned);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -311,8 +316,8 @@ module adm_tsi_lane #(
         end else begin
             rd_en    <= read;
             rd_addr  <= {b_slot, read_addr};
-            tag_read <= read;
-            tag_j1   <= j1_out;
+            tag_read <= read && !b_bad;
+            tag_j1   <= j1_out && !b_bad;
             tag_byte <= fixed_byte;
         end
     end
@@ -412,7 +417,9 @@ module adm_tsi_lane #(
                         j1_wait <= 1'b0;
                     end
 
-                    if (write_here && wev_new) begin
+                    // A new alignment, or the source entering LOP or AIS,
+                    // drops a running path at its next visit
+                    if ((write_here && wev_new) || path_fail[slot]) begin
                         new_request <= 1'b1;
                     end else if (visit) begin
                         new_request <= 1'b0;

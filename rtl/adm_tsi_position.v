@@ -8,6 +8,7 @@ module adm_tsi_position (
     input  wire       rst_n,
     input  wire       stm4,
     input  wire       load,
+    input  wire [3:0] load_row,
     input  wire [6:0] load_column,
     input  wire [3:0] load_slot,
     input  wire [9:0] load_offset,
@@ -39,7 +40,7 @@ module adm_tsi_position (
             slot   <= 4'd0;
             offset <= 10'd0;
         end else if (load) begin
-            row    <= 4'd0;
+            row    <= load_row;
             column <= load_column;
             slot   <= load_slot;
             offset <= load_offset;

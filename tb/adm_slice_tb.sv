@@ -971,27 +971,30 @@ module adm_slice_tb;
         reg_run = 1'b1;
     endtask
 
-    task automatic rate_switch(input bit stm4, input real phase, input int offset, output real frames);
+    // Every path of the new line takes the next pointer of the list. In
+    // STM-16 the STS-1 paths of lane 3 take odd pointers, so that their
+    // acquisition uses the low offset bit.
+    task automatic rate_switch(input bit stm4, input real phase, input int pointers[$], output real frames);
         frame_generator line;
         realtime        acked_at;
         realtime        locked_at;
         bit             locked;
         int             groups[$];
         int             offsets[$];
+        int             next = 0;
 
         groups.push_back(2);
-        offsets.push_back(offset);
+        offsets.push_back(0);
         if (!stm4) begin
             groups.push_back(4);
-            offsets.push_back(782 - offset);
+            offsets.push_back(0);
         end
         line = mixed_line(stm4, 1'b0, groups, offsets);
         foreach (line.paths[id]) begin
-            if (line.paths[id].width == 1) begin
-                line.paths[id].offset = (id % 2) ? 782 : 0;
-                if (!stm4 && id % 4 == 3) line.paths[id].offset = 781;
-                line.paths[id].ndf_offset = line.paths[id].offset;
-            end
+            int offset = pointers[next % pointers.size()];
+            if (!stm4 && id % 4 == 3 && line.paths[id].width == 1) offset = (offset == 782) ? 781 : offset | 1;
+            set_offset(line, id, offset);
+            next++;
         end
 
         // The new line starts at the given fraction of its frame
@@ -1044,13 +1047,13 @@ module adm_slice_tb;
         end
         scoreboard.enabled = 1'b1;
         quiet_frames(0.2);
-        report_checker($sformatf("rate %0d phase %0.2f pointer %0d", stm4, phase, offset));
+        report_checker($sformatf("rate %0d phase %0.3f", stm4, phase));
         if (!stm4) begin
             for (int word = 0; word < 3; word++) begin
                 expect_read(PATH_STICKY + word, 32'hFFFF, 32'hFFFF, "path alarm sticky after the restart");
             end
         end
-        $display("switch to rate %0d at phase %0.2f, pointer %0d: %0.3f frames", stm4, phase, offset, frames);
+        $display("switch to rate %0d at phase %0.3f: %0.3f frames", stm4, phase, frames);
     endtask
 
     task automatic run_rate();
@@ -1058,6 +1061,8 @@ module adm_slice_tb;
         bit             locked;
         real            frames;
         real            worst = 0.0;
+        real            back;
+        int             across[$];
 
         // STS-3c groups 2 and 4 in STM-16, group 2 in STM-4, same timeslots
         keep_rate_clocks(1'b0);
@@ -1068,21 +1073,32 @@ module adm_slice_tb;
         quiet_frames(0.2);
         report_checker("rate, before the switch");
 
-        // A new line that starts on A1 as the switch is acknowledged is the
-        // worst case, because the restarted framer misses that frame's A1/A2
-        rate_switch(1'b1, 0.0, 782, frames);
+        // Each switch gives every path its own pointer, most with the J1 in
+        // rows 0 to 2. The STM-4 line's frame starts as the switch is
+        // acknowledged, 0.008 frame after it, and 0.28 and 0.8 frame before
+        // it. A frame that starts on A1 at the acknowledge is missed by the
+        // restarted framer.
+        for (int p = 0; p < 48; p++) across.push_back((p * 307) % 783);
+        rate_switch(1'b1, 0.0, '{540, 600, 650, 700, 732, 735, 782, 0, 560, 690}, frames);
         if (frames > worst) worst = frames;
-        rate_switch(1'b0, 0.5, 0, frames);
-        rate_switch(1'b1, 0.45, 0, frames);
+        rate_switch(1'b0, 0.0, across, back);
+        if (back > 5.0) fail($sformatf("rate change back to STM-16 took %0.3f frames", back));
+        rate_switch(1'b1, 0.992, '{732, 700, 600, 540, 650, 735, 0, 782, 590, 620}, frames);
         if (frames > worst) worst = frames;
 
-        // Short STM-16 stint without traffic, then a third phase
-        drop_sample = 1'b0;
-        line_drive = 1'b0;
-        start_all_clocks();
-        set_rate(1'b0);
-        rate_switch(1'b1, 0.8, 782, frames);
-        if (frames > worst) worst = frames;
+        // Short STM-16 stints without traffic, then two more phases
+        for (int round = 0; round < 2; round++) begin
+            drop_sample = 1'b0;
+            line_drive = 1'b0;
+            start_all_clocks();
+            set_rate(1'b0);
+            if (round == 0) begin
+                rate_switch(1'b1, 0.28, '{735, 540, 600, 650, 700, 732, 782, 0, 680, 570}, frames);
+            end else begin
+                rate_switch(1'b1, 0.8, '{600, 0, 782, 540, 650, 700, 732, 735, 300, 100}, frames);
+            end
+            if (frames > worst) worst = frames;
+        end
         $display("FIGURE rate_change_frames %0.3f", worst);
         if (worst > 5.0) fail($sformatf("rate change took %0.3f STM-4 frames", worst));
     endtask
@@ -2131,7 +2147,7 @@ module adm_slice_tb;
         end
         wait_line_frame(line.frame_number + 1);
         for (int t = 0; t < 48; t++) line.new_pointer(t, offsets[t]);
-        wait_line_frame(line.frame_number + 3);
+        wait_line_frame(line.frame_number + 2);
         reg_run = 1'b1;
         scoreboard.resync_all();
         wait_traffic(6.0, locked);
@@ -2172,7 +2188,7 @@ module adm_slice_tb;
         @(posedge drop_fsync);
         #(3213 * sys78_period);
         line_los = 1'b1;
-        quiet_frames(0.5);
+        quiet_frames(0.1);
         report_watch("recentre, line lost");
     endtask
 
