@@ -114,7 +114,8 @@
       "+test=pointers",
       "+test=overhead",
       "+test=tsi",
-      "+test=mcu"
+      "+test=mcu",
+      "+test=recentre"
     ],
     "timescale": "1ns/10fs"
   },

@@ -77,9 +77,17 @@ module adm_tsi (
     // side: one for the fill checks and five for the store read. The drop
     // side then reads each column group in the cycles after its last write
     // and before the same bank is written again.
+    //
+    // Both start a row early, in row 8, so that the first drop frame begins
+    // one row after the restart. A line frame that starts as a rate change is
+    // acknowledged may lose its first A1/A2 match, and its third pointer then
+    // reaches the interpreters just after the drop H1 of a frame started at
+    // once. One row puts that H1 after NORM, so the NDF goes out in the same
+    // frame. The drop side starts in a TOH column, which it sends as zero
+    // while the read side fills the column-group buffer.
     wire [6:0] read_start_column = stm4 ? 7'd3 : 7'd1;
     wire [3:0] read_start_slot   = stm4 ? 4'd0 : 4'd6;
-    wire [9:0] read_start_offset = stm4 ? 10'd522 : 10'd521;
+    wire [9:0] read_start_offset = stm4 ? 10'd435 : 10'd434;
 
     wire [3:0] a_row;
     wire [6:0] a_column;
@@ -93,6 +101,7 @@ module adm_tsi (
         .rst_n       (rst_n),
         .stm4        (stm4),
         .load        (restart),
+        .load_row    (4'd8),
         .load_column (read_start_column),
         .load_slot   (read_start_slot),
         .load_offset (read_start_offset),
@@ -116,9 +125,10 @@ module adm_tsi (
         .rst_n       (rst_n),
         .stm4        (stm4),
         .load        (restart),
+        .load_row    (4'd8),
         .load_column (7'd0),
         .load_slot   (4'd0),
-        .load_offset (10'd0),
+        .load_offset (10'd434),
         .row         (d_row),
         .column      (d_column),
         .slot        (d_slot),
@@ -226,6 +236,9 @@ module adm_tsi (
     wire [3:0]    cat_aligned;
     wire [4*2-1:0] cat_just;
     wire [4*6-1:0] cat_j1_addr;
+    wire [3:0]    cat_sent;
+    wire [3:0]    cat_pointer_on;
+    wire [3:0]    cat_drop;
 
     genvar lane;
     generate
@@ -259,6 +272,7 @@ module adm_tsi (
                 .a_live             (a_live),
                 .a_column           (a_column),
                 .a_slot             (a_slot),
+                .a_offset           (a_offset),
                 .b_live             (b_live),
                 .b_row              (b_row),
                 .b_column           (b_column),
@@ -268,10 +282,16 @@ module adm_tsi (
                 .cat_aligned_in     (cat_aligned[0]),
                 .cat_just_in        (cat_just[1:0]),
                 .cat_j1_addr_in     (cat_j1_addr[5:0]),
+                .cat_sent_in        (cat_sent[0]),
+                .cat_pointer_on_in  (cat_pointer_on[0]),
+                .cat_drop_in        (cat_drop[0]),
                 .cat_start_out      (cat_start[lane]),
                 .cat_aligned_out    (cat_aligned[lane]),
                 .cat_just_out       (cat_just[2*lane +: 2]),
                 .cat_j1_addr_out    (cat_j1_addr[6*lane +: 6]),
+                .cat_sent_out       (cat_sent[lane]),
+                .cat_pointer_on_out (cat_pointer_on[lane]),
+                .cat_drop_out       (cat_drop[lane]),
                 .rd_en              (es_rd_en[lane]),
                 .rd_addr            (es_rd_addr[10*lane +: 10]),
                 .tag_read           (tag_read[lane]),
@@ -281,7 +301,8 @@ module adm_tsi (
         end
     endgenerate
 
-    wire unused_cat = &{1'b0, cat_start[3:1], cat_aligned[3:1], cat_just[7:2], cat_j1_addr[23:6]};
+    wire unused_cat = &{1'b0, cat_start[3:1], cat_aligned[3:1], cat_just[7:2], cat_j1_addr[23:6],
+                        cat_sent[3:1], cat_pointer_on[3:1], cat_drop[3:1]};
 
     // ------------------------------------------------------------------------
     // Column-group buffer

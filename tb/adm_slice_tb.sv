@@ -971,27 +971,30 @@ module adm_slice_tb;
         reg_run = 1'b1;
     endtask
 
-    task automatic rate_switch(input bit stm4, input real phase, input int offset, output real frames);
+    // Every path of the new line takes the next pointer of the list. In
+    // STM-16 the STS-1 paths of lane 3 take odd pointers, so that their
+    // acquisition uses the low offset bit.
+    task automatic rate_switch(input bit stm4, input real phase, input int pointers[$], output real frames);
         frame_generator line;
         realtime        acked_at;
         realtime        locked_at;
         bit             locked;
         int             groups[$];
         int             offsets[$];
+        int             next = 0;
 
         groups.push_back(2);
-        offsets.push_back(offset);
+        offsets.push_back(0);
         if (!stm4) begin
             groups.push_back(4);
-            offsets.push_back(782 - offset);
+            offsets.push_back(0);
         end
         line = mixed_line(stm4, 1'b0, groups, offsets);
         foreach (line.paths[id]) begin
-            if (line.paths[id].width == 1) begin
-                line.paths[id].offset = (id % 2) ? 782 : 0;
-                if (!stm4 && id % 4 == 3) line.paths[id].offset = 781;
-                line.paths[id].ndf_offset = line.paths[id].offset;
-            end
+            int offset = pointers[next % pointers.size()];
+            if (!stm4 && id % 4 == 3 && line.paths[id].width == 1) offset = (offset == 782) ? 781 : offset | 1;
+            set_offset(line, id, offset);
+            next++;
         end
 
         // The new line starts at the given fraction of its frame
@@ -1044,13 +1047,13 @@ module adm_slice_tb;
         end
         scoreboard.enabled = 1'b1;
         quiet_frames(0.2);
-        report_checker($sformatf("rate %0d phase %0.2f pointer %0d", stm4, phase, offset));
+        report_checker($sformatf("rate %0d phase %0.3f", stm4, phase));
         if (!stm4) begin
             for (int word = 0; word < 3; word++) begin
                 expect_read(PATH_STICKY + word, 32'hFFFF, 32'hFFFF, "path alarm sticky after the restart");
             end
         end
-        $display("switch to rate %0d at phase %0.2f, pointer %0d: %0.3f frames", stm4, phase, offset, frames);
+        $display("switch to rate %0d at phase %0.3f: %0.3f frames", stm4, phase, frames);
     endtask
 
     task automatic run_rate();
@@ -1058,6 +1061,8 @@ module adm_slice_tb;
         bit             locked;
         real            frames;
         real            worst = 0.0;
+        real            back;
+        int             across[$];
 
         // STS-3c groups 2 and 4 in STM-16, group 2 in STM-4, same timeslots
         keep_rate_clocks(1'b0);
@@ -1068,21 +1073,32 @@ module adm_slice_tb;
         quiet_frames(0.2);
         report_checker("rate, before the switch");
 
-        // A new line that starts on A1 as the switch is acknowledged is the
-        // worst case, because the restarted framer misses that frame's A1/A2
-        rate_switch(1'b1, 0.0, 782, frames);
+        // Each switch gives every path its own pointer, most with the J1 in
+        // rows 0 to 2. The STM-4 line's frame starts as the switch is
+        // acknowledged, 0.008 frame after it, and 0.28 and 0.8 frame before
+        // it. A frame that starts on A1 at the acknowledge is missed by the
+        // restarted framer.
+        for (int p = 0; p < 48; p++) across.push_back((p * 307) % 783);
+        rate_switch(1'b1, 0.0, '{540, 600, 650, 700, 732, 735, 782, 0, 560, 690}, frames);
         if (frames > worst) worst = frames;
-        rate_switch(1'b0, 0.5, 0, frames);
-        rate_switch(1'b1, 0.45, 0, frames);
+        rate_switch(1'b0, 0.0, across, back);
+        if (back > 5.0) fail($sformatf("rate change back to STM-16 took %0.3f frames", back));
+        rate_switch(1'b1, 0.992, '{732, 700, 600, 540, 650, 735, 0, 782, 590, 620}, frames);
         if (frames > worst) worst = frames;
 
-        // Short STM-16 stint without traffic, then a third phase
-        drop_sample = 1'b0;
-        line_drive = 1'b0;
-        start_all_clocks();
-        set_rate(1'b0);
-        rate_switch(1'b1, 0.8, 782, frames);
-        if (frames > worst) worst = frames;
+        // Short STM-16 stints without traffic, then two more phases
+        for (int round = 0; round < 2; round++) begin
+            drop_sample = 1'b0;
+            line_drive = 1'b0;
+            start_all_clocks();
+            set_rate(1'b0);
+            if (round == 0) begin
+                rate_switch(1'b1, 0.28, '{735, 540, 600, 650, 700, 732, 782, 0, 680, 570}, frames);
+            end else begin
+                rate_switch(1'b1, 0.8, '{600, 0, 782, 540, 650, 700, 732, 735, 300, 100}, frames);
+            end
+            if (frames > worst) worst = frames;
+        end
         $display("FIGURE rate_change_frames %0.3f", worst);
         if (worst > 5.0) fail($sformatf("rate change took %0.3f STM-4 frames", worst));
     endtask
@@ -2359,6 +2375,235 @@ module adm_slice_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // recentre: every path re-centred under STM-16 traffic
+    // ------------------------------------------------------------------------
+
+    // Pointer and J1 watch on the drop bus. The H1 and H2 of a path must be
+    // AIS, or a pointer to the last J1 sent (moved by one for a
+    // justification), and in a frame with a pointer drop_j1 must be high on
+    // exactly the byte that it locates while the path sends valid bytes. A
+    // member sends 9B FF exactly when its primary sends a pointer. Only a
+    // frame with AIS in H1 and H2 may carry a J1 elsewhere, as a start.
+    bit          watch_on = 1'b0;
+    int          watch_faults = 0;
+    int          watch_pointers = 0;
+    int          watch_word = -1;
+    int          watch_primary[48];
+    logic [7:0]  watch_h1[48];
+    bit          watch_sent[48];
+    bit          watch_known[48];
+    int          watch_located[48];
+    int          watch_last_j1[48];
+
+    function automatic void watch_fault(string text);
+        watch_faults++;
+        if (watch_faults <= 20) $display("[%0t] pointer watch: %s", $realtime, text);
+    endfunction
+
+    task automatic report_watch(input string what);
+        $display("%s: %0d pointers watched, %0d pointer or J1 faults", what, watch_pointers, watch_faults);
+        if (watch_faults != 0) fail($sformatf("%s: %0d pointer or J1 faults on the drop bus", what, watch_faults));
+        watch_pointers = 0;
+        watch_faults = 0;
+    endtask
+
+    function automatic void watch_reset(input int primary[48]);
+        watch_word = -1;
+        for (int t = 0; t < 48; t++) begin
+            watch_primary[t] = primary[t];
+            watch_known[t] = 1'b0;
+            watch_sent[t] = 1'b0;
+            watch_last_j1[t] = -2;
+        end
+    endfunction
+
+    function automatic void watch_pointer(int t, logic [15:0] word);
+        int last = watch_last_j1[t];
+        watch_known[t] = 1'b1;
+        watch_sent[t] = (word != 16'hFFFF);
+        if (!watch_sent[t]) return;
+        watch_pointers++;
+        watch_located[t] = word[9:0];
+        if (last == -2) return;
+        if ((word[15:12] == NDF_SET || word[15:12] == NDF_NORMAL) && word[9:0] == last) return;
+        if (word[15:12] == NDF_NORMAL && (word[9:0] ^ I_BITS) == last) begin
+            watch_located[t] = (last + 1) % POSITIONS;
+            return;
+        end
+        if (word[15:12] == NDF_NORMAL && (word[9:0] ^ D_BITS) == last) begin
+            watch_located[t] = last - 1;
+            return;
+        end
+        watch_fault($sformatf("drop timeslot %0d pointer %04h, its last J1 at position %0d", t, word, last));
+    endfunction
+
+    function automatic void watch_byte(int row, int column, int t, logic [7:0] value, logic valid, logic j1);
+        int primary = watch_primary[t];
+        int position;
+        if (primary < 0) return;
+        if (row == 3 && column == 0) begin
+            watch_h1[t] = value;
+            return;
+        end
+        if (row == 3 && column == 1) begin
+            if (primary != t) begin
+                logic [15:0] member = {watch_h1[t], value};
+                if (watch_known[primary] && member != (watch_sent[primary] ? 16'h9BFF : 16'hFFFF)) begin
+                    watch_fault($sformatf("member timeslot %0d sends %04h, its primary %s", t, member,
+                                          watch_sent[primary] ? "a pointer" : "AIS"));
+                end
+            end else begin
+                watch_pointer(t, {watch_h1[t], value});
+            end
+            return;
+        end
+        if (primary != t || (column < 2) || (column == 2 && row != 3)) return;
+        position = (column == 2) ? -1 : (row < 3) ? (row + 6) * SPE_COLUMNS + column - 3 :
+                                                    (row - 3) * SPE_COLUMNS + column - 3;
+        if (j1) begin
+            if (watch_known[t] && watch_sent[t] && position != watch_located[t] &&
+                !(watch_located[t] == -1 && position == POSITIONS - 1)) begin
+                watch_fault($sformatf("drop timeslot %0d J1 at position %0d, its pointer locates %0d",
+                                      t, position, watch_located[t]));
+            end
+            watch_last_j1[t] = (position < 0) ? POSITIONS - 1 : position;
+        end else if (valid && watch_known[t] && watch_sent[t] && position == watch_located[t]) begin
+            watch_fault($sformatf("drop timeslot %0d valid byte %02h without J1 at its pointer %0d", t, value, position));
+        end
+    endfunction
+
+    always @(negedge sys78_clk) begin
+        if (watch_on && drop_sample && !drop_stm4) begin
+            if (drop_fsync) watch_word = 0;
+            if (watch_word >= 0) begin
+                for (int lane = 0; lane < 4; lane++) begin
+                    watch_byte(watch_word / 1080, (4 * (watch_word % 1080) + lane) / 48, (4 * (watch_word % 1080) + lane) % 48,
+                               drop_data[31 - 8 * lane -: 8], drop_valid[lane], drop_j1[lane]);
+                end
+                watch_word = (watch_word + 1) % 9720;
+            end
+        end
+    end
+
+    // Joins the STS-1 paths into STS-3c in mid-frame. The line sends them
+    // from its next frame, each on the pointer its member 0 had, so no source
+    // takes a new alignment and the members must follow their primary's J1.
+    // The J1 bytes of timeslots 0 to 15 lie six columns apart in row 4, so
+    // several are still unread in the stores when the write lands in row 5.
+    task automatic join_sts3c(input frame_generator line);
+        bit locked;
+        int primary[48];
+        wait_line_row(5);
+        drop_sample = 1'b0;
+        reg_write(STS3C, 32'hFFFF);
+        for (int t = 0; t < 48; t++) primary[t] = t % 16;
+        watch_reset(primary);
+        for (int group = 0; group < 16; group++) begin
+            int offset = line.paths[group].offset;
+            line.paths.delete(group + 16);
+            line.paths.delete(group + 32);
+            line.add_sts3c(group, offset);
+            line.paths[group].action = ACT_NORMAL;
+        end
+        scoreboard = new(line, 1'b0);
+        for (int group = 0; group < 16; group++) scoreboard.add_path(3, group, group);
+        drop_sample = 1'b1;
+        traffic_started = $realtime;
+        wait_traffic(6.0, locked);
+        if (!locked) return;
+        quiet_frames(0.4);
+        report_checker("recentre, STS-3c joined in mid-frame");
+        report_watch("recentre, STS-3c joined in mid-frame");
+    endtask
+
+    // Line started so that its frame leads the drop frame by the given
+    // number of words, with the identity map of the reset
+    task automatic start_line_leading(input frame_generator line, input int lead_words);
+        int map[48];
+        line_drive = 1'b0;
+        drop_sample = 1'b0;
+        generator = line;
+        line_stm4 = 1'b0;
+        drop_stm4 = 1'b0;
+        scoreboard = new(line, 1'b0);
+        plan_map(line, scoreboard, -1, 1'b0, map);
+        foreach (line.paths[id]) line.paths[id].reader.state = ST_AIS;
+        line_los = 1'b1;
+        provision(line, 1'b0);
+        reg_run = 1'b0;
+        @(posedge drop_fsync);
+        #((9720 - lead_words) * sys78_period);
+        line_los = 1'b0;
+        line_drive = 1'b1;
+        drop_sample = 1'b1;
+        traffic_started = $realtime;
+        reg_run = 1'b1;
+        reg_cycles(4);
+    endtask
+
+    // Every source takes an NDF to a new offset and, in the next frame, back
+    // to its old one. The line leads the drop frame so that the first write
+    // of each new alignment reaches the interchanger about when it visits the
+    // path's H1. The old J1 of timeslots 16 to 47 lies 15 to 46 bytes ahead
+    // of that write, so some are still unread when it comes.
+    task automatic new_offsets_twice(input frame_generator line);
+        bit locked;
+        int offsets[48];
+        scoreboard.enabled = 1'b0;
+        reg_run = 1'b0;
+        wait_line_row(1);
+        for (int t = 0; t < 48; t++) begin
+            offsets[t] = line.paths[t].offset;
+            line.new_pointer(t, 50 + t);
+        end
+        wait_line_frame(line.frame_number + 1);
+        for (int t = 0; t < 48; t++) line.new_pointer(t, offsets[t]);
+        wait_line_frame(line.frame_number + 2);
+        reg_run = 1'b1;
+        scoreboard.resync_all();
+        wait_traffic(6.0, locked);
+        if (!locked) return;
+        quiet_frames(0.2);
+        report_checker("recentre, new offsets in two frames");
+        report_watch("recentre, new offsets in two frames");
+    endtask
+
+    task automatic run_recentre();
+        frame_generator line;
+        bit             locked;
+        int             none[$];
+        int             primary[48];
+
+        // 48 STS-1 paths, timeslots 0 to 15 with their J1 six columns apart
+        // in row 4 and the others with theirs in the last columns of row 2
+        line = mixed_line(1'b0, 1'b0, none, none);
+        for (int t = 0; t < 48; t++) set_offset(line, t, (t < 16) ? 87 + 6 * t : 724 + t);
+        start_line_leading(line, 82);
+        wait_traffic(6.0, locked);
+        if (!locked) return;
+        for (int t = 0; t < 48; t++) primary[t] = t;
+        watch_reset(primary);
+        watch_on = 1'b1;
+        quiet_frames(0.2);
+        report_checker("recentre, STS-1 paths");
+        report_watch("recentre, STS-1 paths");
+
+        new_offsets_twice(line);
+        join_sts3c(line);
+
+        // Line lost so that path AIS reaches the interchanger between the H1
+        // and H2 visits of the primaries, which lead the drop bus by about a
+        // column group
+        scoreboard.enabled = 1'b0;
+        reg_run = 1'b0;
+        @(posedge drop_fsync);
+        #(3213 * sys78_period);
+        line_los = 1'b1;
+        quiet_frames(0.1);
+        report_watch("recentre, line lost");
+    endtask
+
+    // ------------------------------------------------------------------------
     // mcu: test programs, load use, host access while it runs
     // ------------------------------------------------------------------------
 
@@ -2748,9 +2993,10 @@ module adm_slice_tb;
         // Runs at one rate stop the other rate's clocks once the muxes are on
         // their own
         one_rate = (test_name != "rate" && test_name != "clocks");
-        line_follow = (test_name == "sts48c" || test_name == "rate" || test_name == "resets" || test_name == "tsi");
+        line_follow = (test_name == "sts48c" || test_name == "rate" || test_name == "resets" || test_name == "tsi" ||
+                       test_name == "recentre");
         power_up();
-        if (test_name == "workload" || test_name == "sts48c") keep_rate_clocks(1'b0);
+        if (test_name == "workload" || test_name == "sts48c" || test_name == "recentre") keep_rate_clocks(1'b0);
 
         // The programs need only the core and the host port
         if (test_name == "mcu") begin
@@ -2766,6 +3012,7 @@ module adm_slice_tb;
             "pointers": run_pointers();
             "overhead": run_overhead();
             "tsi":      run_tsi();
+            "recentre": run_recentre();
             "mcu":      run_mcu();
             "power":    run_power();
             default:    fail($sformatf("unknown run %s", test_name));
