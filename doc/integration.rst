@@ -319,7 +319,7 @@ The host changes the rate by writing RATE[0] through the register port. Both
 muxes switch, the framer returns to hunt, the FIFO is cleared and the core
 restarts with every path in LOP. The drop bus carries zero during the
 restart and path AIS until the pointers are acquired again, and the payload
-returns within five STM-4 frames (4.39 in the testbench, adm_slice
+returns within five STM-4 frames (4.419 in the testbench, adm_slice
 specification, section 11). CLKSTAT[5:4] show a switch pending and
 CLKSTAT[9:6] the arms that are on. The drop bus is launched from the core
 tree, so the fabric captures it on the clock that RATE selects. Each slice

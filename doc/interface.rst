@@ -195,17 +195,21 @@ The signals are given below.
        stuff byte, or H3 during a negative justification. Low in the TOH and
        on the positive justification byte.
    * - drop_j1[j]
-     - High on the J1 byte of lane j.
+     - High on the J1 byte of lane j, which is exactly the byte that the
+       regenerated pointer locates while the path carries SPE.
    * - drop_data
      - The bytes. In the TOH every byte is zero except H1 and H2 (the
        regenerated pointer, or the concatenation indication 0x9B 0xFF on a
        member) and H3, which is zero unless it carries data.
 
 The regenerated H1 has NDF 0110, or 1001 in the first H1 after a path starts
-or after a map switch changed its source, and ss = 10. A path starts at a J1
-in the middle of a drop frame, and it carries SPE bytes and that J1 from the
-start point while the frame's H1 and H2 still carry AIS. A downstream
-receiver takes the payload from the J1 after the NDF. A drop timeslot whose
+or after a map switch changed its source, and ss = 10. H1 and H2 always come
+from one state, so path AIS never begins between them. A path starts at a J1
+in the middle of a drop frame whose H1 and H2 carried AIS. From the start
+point it carries that J1 and SPE bytes, or, while its source is still
+acquiring the pointer, path AIS until the source is in NORM and SPE bytes
+from there. A downstream receiver takes the payload from the J1 after the
+NDF. The first drop frame begins one row after a reset or restart ends. A drop timeslot whose
 path is dropped, in LOP or AIS, or unequipped carries path AIS. Its H1, H2, H3
 and SPE bytes are all ones, and drop_valid and drop_j1 are low. While the core
 is in reset, and in the cycles of a restart, drop_data is zero and the other

@@ -349,8 +349,9 @@ falls below 2 or rises above 61 bytes is realigned (section 7.2).
 ------------------------
 
 The drop side runs its own frame counter, free running at 9,720 or 2,430
-words a frame from the end of a reset or restart, and regenerates the pointer
-of every source path against that frame. The fill of a path is the number of
+words a frame, and regenerates the pointer of every source path against that
+frame. The counter starts in row 8 at the end of a reset or restart, so the
+first drop frame begins one row later (1,080 words in STM-16, 270 in STM-4). The fill of a path is the number of
 bytes written and not yet read in its 64-byte region. The thresholds are given
 below.
 
@@ -366,14 +367,14 @@ high                         38        above it, a negative justification
 slip                         2 and 61  below 2 or above 61, the path is realigned
 ===========================  ========  ===============================================
 
-A path starts only in an SPE column of the drop frame, and only if it is not
-in LOP or AIS and no new alignment is pending. The J1 is read at the start
-point and the regenerated offset is set to the drop frame's position there.
-SPE bytes and the J1 go out from the start point while that frame's H1 and H2
-still carry AIS, and the next H1 carries NDF (1001), which comes up to 1.03
-frames after the J1 was written. The first J1 write to the first valid drop
-byte takes at most 0.045 frame in STM-16 (442 cycles) and 0.048 frame in
-STM-4. The pipeline from a store write to the drop bus takes at least 21
+A path starts only in an SPE column of a drop frame whose H1 and H2 it sent as
+path AIS, and only while no new alignment is pending. Its source may still be
+in LOP or AIS with a candidate, whose alignment the store is written on
+(section 6.3). The J1 is read at the start point and the regenerated offset
+is set to the drop frame's position there. From the start point the path
+reads on. It sends the J1 and SPE bytes while its source is in NORM, and
+path AIS until then. The next H1 carries NDF (1001), which comes up to 1.03
+frames after the J1 was written. The pipeline from a store write to the drop bus takes at least 21
 cycles in STM-16 and 12 in STM-4, and in steady state about 32 bytes of each
 timeslot are held, about 400 cycles in STM-16 and 105 in STM-4.
 
@@ -389,14 +390,23 @@ SONET and SDH. Members carry H1 = 0x9B and H2 = 0xFF.
 A path is re-centred, which means dropped until it starts again at a later
 J1, when any of these occurs:
 
-* its source is in LOP or AIS,
+* its source enters LOP or AIS,
 * the interpreter marked a new alignment on the primary's store writes,
 * the fill fell below 2 or rose above 61 bytes,
-* a J1 was read at an offset that differs from the regenerated pointer,
-* the provisioning of STS-3c or STS-48c paths changed (every path).
+* the byte that the regenerated pointer locates carries no J1 tag, or a J1
+  tag comes at another byte (that byte already goes out as path AIS),
+* the provisioning of STS-3c or STS-48c paths changed (every path). A J1
+  held in the store is then discarded, so a path restarts only on a J1
+  written under the new structure.
 
 While a path is dropped or not yet started, its drop timeslots carry path
-AIS. A concatenated path follows the state of its primary. A J1 held in the
+AIS. A concatenated path follows the state of its primary. drop_j1 is high
+exactly on the byte that the regenerated pointer locates, while the path
+carries SPE. H1 and H2 of a path, and the H1 of its members, come from one
+state, taken just ahead of the primary's H1 and kept until its next H1. Path
+AIS at a re-centre may therefore begin at any byte, in a concatenated path
+also between its members, but never between a path's H1 and H2. A path
+dropped after its H1 keeps that pointer in H2 and sends path AIS from H3. A J1 held in the
 store when the source enters LOP or AIS is discarded, because the writes can
 resume on another alignment without a new-alignment mark. A change of the
 rate restarts the interchanger as core_restart does, and the drop registers
@@ -711,33 +721,44 @@ The host changes the rate by writing RATE[0]. The sequence is this:
    the false alignment is not cleared, and the state rules of section 6
    replace it.
 5. From the first pointer of a candidate the store is written on its
-   alignment (section 6.3), so the J1 is in the store when the third equal
-   pointer gives NORM. The interchanger starts the path at that J1 once 32
-   bytes follow it, and the drop side sends NDF in its next H1.
+   alignment (section 6.3). The interchanger starts the path at the
+   candidate's J1 once 32 bytes follow it, in a drop frame whose H1 and H2 it
+   sent as AIS, and reads on with path AIS. From the third equal pointer,
+   which gives NORM, it sends SPE bytes, and the drop side sends NDF in its
+   next H1.
+6. The drop frame counter starts in row 8 at the restart, so the first drop
+   frame begins one row later. Where the new line's frame starts at the
+   acknowledge, the framer loses its first A1/A2 match, and that row puts
+   the drop H1 after the line H1 that gives NORM, so the NDF is not sent a
+   frame late.
 
 The rate change must be complete within five STM-4 frames, counted from the
-RATE acknowledge to the first J1 after the NDF on every drop path. The worst
-case has pointer 782, whose J1 is in the last column of row 2, just ahead of
-the H1 that completes acquisition. The match found while the FIFO's write side
-is still clearing can be lost, so the interpreters may start only at the
-second match, one frame later. The stages of the worst switch in the
-testbench's rate run are given below.
+RATE acknowledge to the first J1 after the NDF on every drop path. The time
+depends on the new line's frame phase at the acknowledge and on where each
+path's J1 lies, because the first J1 after the NDF follows the first drop
+H1 after NORM. The match found while the FIFO's write side is still clearing
+can be lost, so the interpreters may start only at the second match, one
+frame later. The stages of the worst switch in the testbench's rate run are
+given below.
 
 =====================================================  ===============
-Stage (switch at phase 0 of the frame, pointer 782)    Frames
+Stage (line frame 0.8 in at the acknowledge)           Frames
 =====================================================  ===============
 muxes switched                                         0.002
-in frame, interpreters started                         1.01
-NORM on every path (third equal pointer, row 3)        3.35 to 3.41
-first drop_valid and drop_j1, start at the stored J1   3.39
-first matching J1 after the NDF, every drop path       4.39
+in frame, interpreters started                         1.220
+NORM on every path (third equal pointer, row 3)        2.549 to 2.606
+first drop_valid                                       2.549
+first drop_j1                                          2.589
+first matching J1 after the NDF, every drop path       3.485 to 4.419
 =====================================================  ===============
 
-The run sweeps the switch over phases 0, 0.45 and 0.8 of the frame with
-pointers 0 and 782, and its worst case is 4.39 frames, which leaves 0.61
-frame. The lost first match is already contained in that figure. Without the
-candidate writes the interchanger had to wait for the next J1 after NORM, and
-the same switch took 5.39 frames.
+The run gives every path of a switch a pointer of its own, with J1 in rows 0
+to 2 on most of them (pointers 540 to 782 in STM-4, beside 0, 100 and 300), and
+switches to STM-4 with the new line's frame starting at the acknowledge,
+0.008 frame after it, and 0.28 and 0.8 frame before it. Its worst case is
+4.419 frames (pointer 650), which leaves 0.581 frame, and the switch back to
+STM-16 takes 4.437 frame times. The lost first match is contained in these
+figures.
 
 12. Floorplan
 =============
@@ -1231,31 +1252,39 @@ take 31.3 s of simulation.
      -
      - pass
    * - rate
-     - rate changes under traffic, switch at 0, 0.45 and 0.8 of the frame,
-       pointers 0 and 782
+     - rate changes under traffic with a pointer of its own on every path,
+       the new line's frame at the acknowledge, 0.008 frame after it and
+       0.28 and 0.8 frame before it, and the switch back judged too
      - rate_change_frames <= 5.0
-     - 4.39
+     - 4.419
    * - resets
      - each reset alone in traffic, each reset at every cycle of a write and
        a read, an access in the first cycle after each reset, a write to a
        core in reset, the core clock restarted around the host timeout;
        after the release, a cancelled write shown to the core, which must
-       not land
+       not land; line resets of 2 us to 1.2 frames with no path started
+       before the H1 of the third line frame after the release
      -
      - pass
    * - clocks
      - each source clock stopped high and then low while selected, absent
-       flag, error completion, switch away, core access
+       flag, error completion, switch away, core access; a reg reset while
+       the core holds an acknowledge; the core clock stopped in traffic
+       (every pointer offset kept) and the line clock stopped (no early
+       path start)
      -
      - pass
    * - pointers
-     - NDF, justifications at +39 and -39 ppm, LOP, AIS and recovery, OOF and
-       LOF thresholds
+     - NDF, justifications at +39 and -39 ppm, justification patterns inside
+       the hold-off refused, LOP, AIS and recovery, OOF and LOF thresholds
      -
      - pass
    * - overhead
      - B1, B2 and B3 errors at +200 and -200 ppm with A1 drop and insert, POH
-       in H3 at pointers 522 and 0, capture layout and flags, LOS
+       in H3 at pointers 522 and 0, capture layout and flags, every captured
+       A1 word across a dropped and a repeated A1 word, B3 across an
+       increment from pointer 521, LOS, zero counts of timeslots made
+       members
      -
      - pass
    * - tsi
@@ -1270,6 +1299,14 @@ take 31.3 s of simulation.
      - test programs with load-use pairs, ALU and CSR operations, bus and
        data-memory access by the MCU and the host, an instruction-memory
        write taken by the running program
+     -
+     - pass
+   * - recentre
+     - STM-16, 48 STS-1 paths joined into 16 STS-3c in mid-frame with every
+       member byte compared, every source moved to new offsets in two
+       frames, and line loss between the H1 and H2 of the primaries, with
+       a watch on every drop pointer (H1 and H2 from one state, drop_j1
+       exactly at the byte that the pointer locates)
      -
      - pass
 
