@@ -828,18 +828,35 @@ module adm_slice_tb;
 
         // Line 350 ppm slow, close to the one A1 word a frame that the FIFO
         // can repeat, and increments on source 4. Its store runs low, so the
-        // drop side must send an increment of its own.
+        // drop side must send an increment of its own. Decrements on source
+        // 8 keep its store near its start fill for the fast line below.
         begin
             drop_path watched = scoreboard.path_at(map_of(4));
             int       start = line.frame_number;
             rx19_period = 51.458;
             for (int frame = 0; frame < 24 && watched.increments == 0; frame++) begin
                 if (frame % 4 == 0) line.justify(4, 1);
+                if (line.frame_number % 4 == 0) line.justify(8, -1);
                 quiet_line_frame(line.frame_number + 1);
             end
             $display("drop increment for source 4 after %0d frames", line.frame_number - start);
             if (watched.increments == 0) fail("no drop-side increment while source 4 ran low");
             report_checker("slow line");
+        end
+
+        // Line 350 ppm fast and decrements on source 8, so its store runs
+        // high and the drop side must send a decrement with data in H3
+        begin
+            drop_path watched = scoreboard.path_at(map_of(8));
+            int       start = line.frame_number;
+            rx19_period = 51.418;
+            for (int frame = 0; frame < 24 && watched.decrements == 0; frame++) begin
+                if (line.frame_number % 4 == 0) line.justify(8, -1);
+                quiet_line_frame(line.frame_number + 1);
+            end
+            $display("drop decrement for source 8 after %0d frames", line.frame_number - start);
+            if (watched.decrements == 0) fail("no drop-side decrement while source 8 ran high");
+            report_checker("fast line");
         end
     endtask
 
