@@ -1242,7 +1242,9 @@ take 31.3 s of simulation.
      - 1.000000
    * - stm4
      - STM-4 sustained traffic, then a slow line until the drop side
-       justifies
+       sends an increment, then a fast line with a decrement on one source
+       every four frames until the drop side sends a decrement with its data
+       byte in H3
      - stm4_words_per_cycle >= 0.9999
      - 1.000000
    * - sts48c
