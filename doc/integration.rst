@@ -12,23 +12,24 @@ two slices, one for the working line and one for the protection line. Each
 takes its line from a SerDes of its own, which sits in the notch of the
 slice's L-shaped outline, and drives its drop bus toward the switch fabric.
 
-Figures marked R54 were measured on layout R54, the layout of release 1.3.
-Release 1.2 was layout R35, release 1.1 layout R29 and release 1.0 layout
-R16. R54 keeps the outline, macro places, pins and power grid of R35, and
-its pin order file is the same but for the layout's checksum. It is
-synthesized again with two pointer interpreters instead of three, placed
-again with timing repaired once after the clock trees, and carries 40
-groups of spare cells (adm_slice specification, section 12.5). Its clock
-gate copies, levels and leaves are sized to their loads, and its trees are
-built again (section 4.3). Between R16 and R29 the core clock pins and
-reg_clk moved east along the north edge, the drop bus moved north on the
-east edge, every data port got a held buffer beside its pin and the clock
-trees were rebuilt. A figure that was measured on R29 or R16 and not
-repeated on R54 is marked as such.
+Figures marked R55 were measured on layout R55, the layout of release 1.4.
+Release 1.3 was layout R54, release 1.2 layout R35, release 1.1 layout R29
+and release 1.0 layout R16. R55 is the RTL with eight design faults mended
+(run record of the design faults), synthesized, placed and routed again
+with the flow, constraints and settings of R54. Like R54 it has two pointer
+interpreters, repairs timing once after the clock trees, carries groups of
+spare cells (adm_slice specification, section 12.5) and sizes its clock
+gate copies, levels and leaves to their loads (section 4.3). It keeps the
+outline, macro places, pins and power grid of R54, and its pin order file
+is the same but for the layout's checksum. Between R16 and R29 the core
+clock pins and reg_clk moved east along the north edge, the drop bus moved
+north on the east edge, every data port got a held buffer beside its pin
+and the clock trees were rebuilt. A figure that was not measured again on
+R55 is marked with the layout it was measured on.
 
-On the sign-off's parasitics every clock tree of R54 meets its insertion and
-skew limits in every mode (section 4.3). The sign-off verdicts of release
-1.3 are in the README.
+On the parasitics of the sign-off's slack run on R55, every clock tree meets
+its insertion and skew limits in every mode (section 4.3). The sign-off
+verdicts of each release are in the README.
 
 1.1 Outline and layers
 ----------------------
@@ -58,19 +59,20 @@ SRAM macros            u_es0 to u_es3 (1024 x 8), u_cap0, u_cap1, u_imem0,
 ---------
 
 ``make handoff`` builds the views into $(BUILD)/handoff, and the released
-text views are kept in views/. The views of R54 are listed below. The GDS,
-netlists and SPEF files are not kept in views/.
+text views are kept in views/. The views of R55 are listed below with the
+sizes that ``make handoff`` wrote. The GDS, netlists and SPEF files are not
+kept in views/.
 
 =========================  =======================  ================================================================
 File                       Size                     Contents
 =========================  =======================  ================================================================
-adm_slice.gds              200.3 MB                 merged layout with the SRAMs, pins on datatypes 16 and 20
-adm_slice.lef              156.5 kB                 abstract with bounding box, pins and obstructions (section 2.2)
-adm_slice_MODE_CORNER.lib  135.5 to 144.5 kB        each mode (stm16, stm4, shift) at slow (ss, 1.60 V, 100 C),
+adm_slice.gds              202.0 MB                 merged layout with the SRAMs, pins on datatypes 16 and 20
+adm_slice.lef              156.7 kB                 abstract with bounding box, pins and obstructions (section 2.2)
+adm_slice_MODE_CORNER.lib  135.4 to 144.5 kB        each mode (stm16, stm4, shift) at slow (ss, 1.60 V, 100 C),
                                                     typical (tt, 1.80 V, 25 C) and fast (ff, 1.95 V, -40 C)
-adm_slice.v                13.3 MB                  netlist without supply pins
+adm_slice.v                13.5 MB                  netlist without supply pins
 adm_slice.pg.v             73.2 MB                  netlist with supply pins, for LVS
-adm_slice.CORNER.spef      131.3 to 134.4 MB        each corner, max RC at slow, nominal at typical, min RC at fast
+adm_slice.CORNER.spef      131.1 to 134.1 MB        each corner, max RC at slow, nominal at typical, min RC at fast
 adm_slice_MODE.sdc         6.4 to 7.4 kB            each mode, stand-alone, with clocks, case analysis, port
                                                     budgets and the mean clock arrivals at all three corners
 adm_slice_pins.tsv         53.5 kB                  every pin shape with its side, order, direction, layer and box
@@ -107,7 +109,8 @@ insertion delays of sections 3.3 and 4.3 rest on them to that extent. Power
 and IR drop rest on the SRAM power of the analysis, so every figure of
 section 5 is an estimate. The slice's LVS treats the SRAMs as black boxes.
 
-The power and IR analysis of R54 used 100.9 mW for the nine SRAMs. That
+The power and IR analysis of R55 used 100.9 mW for the nine SRAMs (the
+sign-off's power run on the STM-16 workload, and the SRAM power view). That
 figure counts each macro twice, once with the power of its own typical
 Liberty view (31.9 mW in all) and once with its stated power (69 mW in all,
 adm_slice specification, section 14). The power and IR figures of section 5
@@ -159,11 +162,10 @@ obstruction and is free to the router. A check that tests overlaps by
 bounding box reports the SerDes inside the slice. Both are therefore placed
 by hand and fixed, and that overlap is waived.
 
-In R54, two met4 pins on the north edge have block metal in their tracks,
-a VSS pin at x = 566.49 (y 2,615.3 to 2,616.9) and a VDD pin at
-x = 1,041.44 (y 2,618.0 to 2,619.6). They are reached from met5, which the
-abstract leaves open above them, north of the slice's last met5 strap. The
-other 677 supply pins are reached along their straps.
+In R55 the track of every supply pin is free of block metal from the
+outline to the pin, so all 679 supply pins are reached along their straps
+(abstract of R55). In R54 two met4 pins on the north edge had block metal
+in their tracks and were reached from met5.
 
 The halo is 30 um on every edge and on both notch faces, and holds no cell
 of the top. It is derived from the grid. The top's straps end at a crossing
@@ -185,7 +187,7 @@ The SerDes keeps the halo from both notch faces, which leaves it at most
 The pin-order file counts the pins along each side, west to east on
 horizontal sides and south to north on vertical ones, and lists each supply
 pin under the side that its strap runs to. Edge pins touch the outline, and
-the notch pins stand 0.5 um back from the face. The signal pins of R54 are
+the notch pins stand 0.5 um back from the face. The signal pins of R55 are
 summarized below in that order, in the drawn orientation. In the mirrored
 slice x becomes 3,250 - x.
 
@@ -212,9 +214,9 @@ west, south edge         supply pins only
 The slice has 185 signal pins, and 339 VDD and 340 VSS pins (section 5.1),
 864 pin shapes in all. The drop bus leaves the east edge north of the
 capture SRAMs, and its last pin (drop_fsync) lies 140 um below the northeast
-corner. In R54 every data port, that is every port but the six clock
-inputs, meets one buf_4 placed 10.5 to 12.4 um from its pin. The buffer and
-its net to the pin are held against repair.
+corner. In R55 every data port, that is every port but the six clock
+inputs, meets one buf_4 placed 10.5 to 12.4 um from its pin (port table of
+R55). The buffer and its net to the pin are held against repair.
 
 3.2 Port budgets
 ----------------
@@ -246,24 +248,25 @@ each mode, and line_los and the three resets are asynchronous.
 3.3 Mean clock arrivals
 -----------------------
 
-The mean arrivals at the port registers are given below for R54, in ns
-after an ideal edge at the clock pin, as the views take them.
+The mean arrivals at the port registers are given below for R55, in ns
+after an ideal edge at the clock pin, as ``make handoff`` measured them for
+the views.
 
 =====  =========  ==============  ======  =======  =====
 Mode   Clock      Port registers  Slow    Typical  Fast
 =====  =========  ==============  ======  =======  =====
-stm16  sys78_clk  drop bus        2.672   1.499    1.018
-stm16  rx78_clk   line_data       1.642   0.920    0.620
-stm16  reg_clk    host port       1.547   0.866    0.583
-stm4   bp19_clk   drop bus        2.706   1.523    1.037
-stm4   rx19_clk   line_data       1.685   0.947    0.641
-stm4   reg_clk    host port       1.547   0.866    0.583
-shift  scan_clk   all ports       2.707   1.525    1.039
+stm16  sys78_clk  drop bus        2.748   1.533    1.037
+stm16  rx78_clk   line_data       1.660   0.923    0.619
+stm16  reg_clk    host port       1.475   0.825    0.557
+stm4   bp19_clk   drop bus        2.798   1.563    1.059
+stm4   rx19_clk   line_data       1.698   0.948    0.637
+stm4   reg_clk    host port       1.475   0.825    0.557
+shift  scan_clk   all ports       2.776   1.552    1.053
 =====  =========  ==============  ======  =======  =====
 
 The stand-alone SDC of each mode holds the same means at all three corners
 and takes the slow ones unless handoff_corner is set. The spread of the
-registers about these means was measured on R29 and not read again on R54.
+registers about these means was measured on R29 and not read again on R55.
 On R29 the sign-off, which drives every input through a buf_4, read the
 arrivals 0.04 to 0.16 ns later than the means. At the slow corner the
 registers of each group lay within 0.17 ns of their mean in the functional
@@ -332,36 +335,37 @@ The core tree is a trunk of clock inverters from the mux to 64 taps, with
 one clkbuf_16 level and a leaf below each tap (adm_slice specification,
 section 13). On the way to each part's sinks the trunk has branch points,
 which split it 2, 8 and 4 ways. The line and reg trees are built as in R29.
-In R54 the clock gate copies, levels and leaves are sized to their loads
-where every sink behind them keeps its room (specification, section 13.1).
-The insertion delay to the latest clock pin of each tree and the skew are
-given below for R54, on the sign-off's parasitics at the slow corner with
-5% derate. The limits are 3.5 ns of insertion, 0.6 ns of core skew and
-0.5 ns of line skew, and every tree meets them in every mode.
+As in R54, the clock gate copies, levels and leaves of R55 are sized to
+their loads where every sink behind them keeps its room (specification,
+section 13.1). The insertion delay to the latest clock pin of each tree and
+the skew are given below for R55, from the clock report on the parasitics
+of the sign-off's slack run at the slow corner with 5% derate. The limits
+are 3.5 ns of insertion, 0.6 ns of core skew and 0.5 ns of line skew, and
+every tree meets them in every mode.
 
 =====  ===============  ===============  ==============  =========  =========
 Mode   Core insertion   Line insertion   Reg insertion   Core skew  Line skew
 =====  ===============  ===============  ==============  =========  =========
-stm16  3.181 ns         2.274 ns         1.806 ns        0.546 ns   0.347 ns
-stm4   3.238 ns         2.299 ns         1.806 ns        0.546 ns   0.347 ns
-shift  3.256 ns         3.246 ns         2.305 ns        0.546 ns   0.347 ns
+stm16  3.230 ns         2.310 ns         1.681 ns        0.455 ns   0.281 ns
+stm4   3.279 ns         2.330 ns         1.681 ns        0.455 ns   0.281 ns
+shift  3.280 ns         3.193 ns         2.152 ns        0.455 ns   0.281 ns
 =====  ===============  ===============  ==============  =========  =========
 
-Timed with these trees at the slow corner, R54 has at least 0.700 ns of
-setup slack in stm16, 2.550 ns in stm4 and 4.280 ns in shift; its setup was
-repaired to a margin of 0.65 ns on the flow's estimate. Its worst hold
-slack is 0.127 ns, at the fast corner. The sign-off verdicts of release 1.3
-are in the README. For the top the insertion is a fixed delay
-within the Liberty arcs and the mean arrivals of section 3.3.
+Timed with these trees at the slow corner, R55 has at least 0.586 ns of
+setup slack in stm16, 1.007 ns in stm4 and 4.269 ns in shift (the
+sign-off's slack run on R55). Its setup was repaired to a margin of 0.65 ns
+on the flow's estimate. Its worst hold slack is 0.129 ns, at the fast
+corner. For the top the insertion is a fixed delay within the Liberty arcs
+and the mean arrivals of section 3.3.
 
 In shift mode the scan arms balance the three trees. scan_clk reaches the
 line mux through a clkbuf_16 at the pin and two clkinv_16 stages about
 1 mm apart. The line root's scan arm has no delay cell, and the reg root's
 has the RTL's clkbuf_2 and one more clkbuf_2 that the flow places beside
-it. The mean arrivals of the core, line and reg trees are then 3.009, 3.100
-and 2.202 ns (R54), a spread of 0.898 ns against a limit of 1.0 ns. The
-worst clock-pin slew of R54 is 138 ps at the typical corner against
-150 ps.
+it. The mean arrivals of the core, line and reg trees are then 3.085, 3.051
+and 2.104 ns (R55, clock report), a spread of 0.981 ns against a limit of
+1.0 ns. The clock-pin slew was not measured again on R55. The worst on R54
+was 138 ps at the typical corner against 150 ps.
 
 4.4 Resets
 ----------
@@ -406,8 +410,8 @@ meets the outer edges, at the strap ends, and never on the notch faces. Each
 feed point is a supply pin, a square of the strap's width at the end of its
 strap. Because the grid trims each strap back to its last crossing, the pins
 lie 9 to 36 um inside the outline, and the top reaches each one along its
-strap's track on the same layer, or from met5 for the two pins of section
-2.2. The supply pins of R54 are given below.
+strap's track on the same layer. The supply pins of R55 are given below,
+from its pin order file.
 
 ===========  =====  ====  ====  ================================================
 Edge         Layer  VDD   VSS   Track centres (um)
@@ -426,23 +430,23 @@ notch faces         none  none
 
 The specification allows 3% (54 mV) of static drop on each rail. The drops
 of the die's grid and of the slice add, so the slice takes 2% from its feed
-points and leaves 1% to the die. The shares and the R54 drop are given
+points and leaves 1% to the die. The shares and the R55 drop are given
 below.
 
 ============================  ===============  ===============
 Share                         VDD              VSS
 ============================  ===============  ===============
 slice, from its feed points   2% (36 mV)       2% (36 mV)
-slice in R54 (estimate)       0.52% (9.3 mV)   0.50% (9.1 mV)
+slice in R55 (estimate)       0.51% (9.2 mV)   0.50% (9.0 mV)
 die, to each feed point       1% (18 mV)       1% (18 mV)
 ============================  ===============  ===============
 
-The R54 figure is static at the typical corner with the STM-16 power of
-section 5.3, 100.9 mW of it in the SRAMs (section 1.3), and all feed points
-held at the ideal supply. The worst point of both rails is at u_imem1,
-near (1,704, 1,042). The die's grid must hold
-the feed points of both slices within 18 mV of the ideal supply while each
-slice draws the current below.
+The R55 figure is the sign-off's IR check, static at the typical corner
+with the STM-16 power of section 5.3, 100.9 mW of it in the SRAMs (section
+1.3), and all feed points held at the ideal supply. The worst point of both
+rails is at u_imem1, near (1,704, 1,042). The die's grid must hold the feed
+points of both slices within 18 mV of the ideal supply while each slice
+draws the current below.
 
 5.3 Supply current
 ------------------
@@ -454,29 +458,29 @@ and the shift figure is scaled.
 =====  ===================================  ========  ========  ==================
 Mode   Clocks                               Power     Current   Basis
 =====  ===================================  ========  ========  ==================
-stm16  core and line 77.76 MHz, reg 25 MHz  179.5 mW  99.7 mA   R54 workload
-stm4   core and line 19.44 MHz, reg 25 MHz  44.9 mW   24.9 mA   R54 STM-4 run
-shift  all trees 25 MHz                     83.0 mW   46.1 mA   scaled from R54
+stm16  core and line 77.76 MHz, reg 25 MHz  179.8 mW  99.9 mA   R55 workload
+stm4   core and line 19.44 MHz, reg 25 MHz  44.8 mW   24.9 mA   R55 STM-4 run
+shift  all trees 25 MHz                     83.2 mW   46.2 mA   scaled from R55
 =====  ===================================  ========  ========  ==================
 
-The STM-16 figure is the result of the sign-off's power check on R54 at the
+The STM-16 figure is the result of the sign-off's power check on R55 at the
 typical corner with extracted wires, over the testbench's STM-16 workload,
 without glitch power. Of it, 100.9 mW is in the SRAMs (the stated 69 mW
-added to 31.9 mW from their typical views), 35.3 mW in the clock trees and
-their gates, 30.7 mW in the flops and 12.6 mW in the other logic, repair
-and port cells. By kind, the check reads 80.2 mW of internal power,
-30.1 mW of switching power and 0.12 mW of leakage, and adds the stated
-69 mW of the SRAMs to these. With the stated 69 mW alone for the SRAMs the
-STM-16 figure would be 31.9 mW lower. The STM-4 figure comes from the same
-check on the testbench's STM-4 run: 19.5 mW in the standard cells and
-8.1 mW from the SRAMs' typical views, to which the stated 69 mW is added
-scaled by 19.44 / 77.76 (17.3 mW), since the check adds it unscaled. The
-shift figure scales all but leakage of the STM-16 figure by 12.86 / 40 and
-doubles the share of the standard cells (78.5 mW in R54), because scan_en
-opens every clock gate and scan data toggles the flops more often than
-traffic. The power of each group of cells is given in the specification,
-section 14.1.
-The die's two slices draw twice these figures.
+added to 31.9 mW from their typical views), 34.7 mW in the clock trees and
+their gates, 31.2 mW in the flops and 12.9 mW in the other logic, repair
+and port cells (R55's power table, runs/power_r55.rst). By kind, the check
+reads 80.4 mW of internal power, 30.3 mW of switching power and 0.12 mW of
+leakage, and adds the stated 69 mW of the SRAMs to these. With the stated
+69 mW alone for the SRAMs the STM-16 figure would be 31.9 mW lower. The
+STM-4 figure comes from the same check on the testbench's STM-4 run:
+19.5 mW in the standard cells and 8.1 mW from the SRAMs' typical views, to
+which the stated 69 mW is added scaled by 19.44 / 77.76 (17.3 mW), since
+the check adds it unscaled. The shift figure scales all but leakage of the
+STM-16 figure by 12.86 / 40 and doubles the share of the standard cells
+(78.8 mW in R55), because scan_en opens every clock gate and scan data
+toggles the flops more often than traffic. The power of each group of
+cells is given in the specification, section 14.1. The die's two slices
+draw twice these figures.
 
 6. Scan
 =======
@@ -486,16 +490,15 @@ synchronizers, the reset synchronizers and the clock muxes, and stitches
 eight chains by location after placement. Each chain starts at its end
 nearer the scan pins, behind a buffer beside its scan_in pin. A dlxtn lockup
 latch, open while the previous tree's clock is low, sits wherever a chain
-passes from one clock tree to another. R54 has 16,151 scan flops and two
-lockup latches, as given below. The 80 flops of the spare groups are on no
-chain.
+passes from one clock tree to another. R55 has 16,296 scan flops and two
+lockup latches, as given below from the chains traced in its final netlist.
+The 82 flops of the spare groups are on no chain.
 
 ================  ===========  =================================================
-Chains            Flops (R54)  Trees
+Chains            Flops (R55)  Trees
 ================  ===========  =================================================
-0                 2,018        core
-1 to 6            2,019 each   core
-7                 2,019        core (802), line (1,082) and reg (135), with a
+0 to 6            2,037 each   core
+7                 2,037        core (786), line (1,116) and reg (135), with a
                                lockup latch at each change of tree
 ================  ===========  =================================================
 
@@ -507,8 +510,8 @@ Both are high in shift and low in the functional modes, where the
 constraints also take scan_in as low. Each scan_out is the last flop of its
 chain gated with scan_mode, and a buffer drives the pin from that gate. It
 is low outside scan mode. Shift runs at 25 MHz with the budgets of section
-3.2. A flush through all eight chains passed on the final netlist of R54
-in the project's own checks, and a cut chain fails it.
+3.2. A flush through all eight chains passed on the final netlist of R55
+(``make test-scan-flush``), and a cut chain fails it.
 
 Only shift is constrained. Capture, with scan_mode high and scan_en low, has
 no constraints and is not signed off. The top runs the two slices as sixteen
