@@ -912,10 +912,13 @@ is corrected to these measured figures, and they are given below with the
 first estimate. INTERPRETERS moves them by less than 1% (section 1), because
 the state is held for every timeslot whatever the number of instances.
 Release 1.2's layout R35 has 53,539 synthesized standard cells, 16,365
-flops and 72,629 placed logic cells. Release 1.3's layout R50 is built with
-INTERPRETERS = 2 and repairs setup once: 52,990 synthesized cells, 16,151
-flops and 70,613 placed logic cells, of which 400 are spare cells. The
-tables at the end of this section are taken from R50.
+flops and 72,629 placed logic cells. Release 1.3's layout R54 is built with
+INTERPRETERS = 2 and repairs setup once: 52,990 synthesized cells, 16,259
+flops and 70,614 placed logic cells, of which 400 are spare cells.
+Release 1.4's layout R55 is built the same way from the mended RTL:
+54,393 synthesized cells (1,403 more than R54), 16,404 flops (145 more) and
+71,245 placed logic cells, of which 410 are spare cells. The tables at the
+end of this section are taken from R55.
 
 =========================  ==========  ================================
 Item                       Estimate    Planned size, measured on R16
@@ -926,14 +929,15 @@ placed logic cells         37,000      70,695
 =========================  ==========  ================================
 
 The flops follow from the state that sections 4 to 10 give, most of it held
-for every one of the 48 timeslots. The largest groups are given below, and
-together they hold about 70% of the flops.
+for every one of the 48 timeslots. The largest groups of R55's synthesized
+netlist are given below, and together they hold about 70% of the flops
+(11,488 of 16,404).
 
 ================================================  ===============  ==========  ======
 Group                                             Unit             Section     Flops
 ================================================  ===============  ==========  ======
 pointer state banks, 48 x 76 bits                 u_ptr            6.1 to 6.3  3,648
-store reader and pointer generator, 48 x 37 bits  u_tsi            7.1, 7.2    1,776
+store reader and pointer generator, 48 x 38 bits  u_tsi            7.1, 7.2    1,824
 B2 and B3 accumulators, 4 x 48 x 8 bits           u_ovh            5.2         1,536
 MCU register file, 31 x 32 bits                   u_mcu            8.1         992
 column-group double buffer, 2 x 12 x 40 bits      u_tsi            7.4, 10.1   960
@@ -972,7 +976,9 @@ get no group. The gates, the tie cell and its net are held against repair.
 The flops are left free: their clock pins hang on the core tree like any
 other flop, so a change needs no new clock wire, and a flop can join a scan
 chain by the same change. The spares count in the size table and in
-utilization. The groups of the final layout are listed below.
+utilization. Which grid points qualify depends on the placement, so R55
+has 41 groups (410 cells, 4,104 um2) where R54 had 40. The groups of R55
+are listed below.
 
 .. include:: spare_cells.rst
 
