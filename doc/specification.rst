@@ -1086,9 +1086,30 @@ stage of R16, R29 and R35 in all three modes.
 13.3 Measurements
 -----------------
 
-The routed trees of release 1.3's candidate R54 measure as given below
-(clock report on the sign-off parasitics of its whole sign-off run), with
-release 1.2's R35 after them.
+The routed trees of release 1.4's layout R55 measure as given below (clock
+report on the slow-corner parasitics of the sign-off's slack run on R55),
+with release 1.3's R54 after them.
+
+=====  ==============  =========  ==============  =========  =============
+Mode   Core insertion  Core skew  Line insertion  Line skew  Reg insertion
+=====  ==============  =========  ==============  =========  =============
+stm16  3.230 ns        0.455 ns   2.310 ns        0.281 ns   1.681 ns
+stm4   3.279 ns        0.455 ns   2.330 ns        0.281 ns   1.681 ns
+shift  3.280 ns        0.455 ns   3.193 ns        0.281 ns   2.152 ns
+=====  ==============  =========  ==============  =========  =============
+
+R55 meets every limit and the recovery's 3.4 ns insertion in every mode.
+The latest core sink is again in the MCU's register file. In shift its mean
+arrivals are 3.085 ns (core), 3.051 ns (line) and 2.104 ns (reg), a spread
+of 0.981 ns against 1.0 ns. Its placement estimate at the tree stage reads
+3.214 / 3.270 / 3.262 ns on the core tree with 0.465 ns of skew and
+2.375 / 2.412 / 3.195 ns on the line tree, within the route gate's
+insertion and skew. The estimate puts the shift spread at 1.013 ns,
+however, so the floorplan check at the tree stage fails the gate's balance
+by 13 ps. Routed, the spread meets the limit by 19 ps.
+
+R54's routed trees (clock report on the sign-off parasitics of its whole
+sign-off run):
 
 =====  ==============  =========  ==============  =========  =============
 Mode   Core insertion  Core skew  Line insertion  Line skew  Reg insertion
@@ -1098,38 +1119,16 @@ stm4   3.238 ns        0.546 ns   2.299 ns        0.347 ns   1.806 ns
 shift  3.256 ns        0.546 ns   3.246 ns        0.347 ns   2.305 ns
 =====  ==============  =========  ==============  =========  =============
 
-R54 meets every limit and the recovery's 3.4 ns insertion in every mode.
-In shift its mean arrivals are 3.009 ns (core), 3.100 ns (line) and
-2.202 ns (reg), a spread of 0.898 ns. Its placement estimate at the tree
-stage reads 3.071 / 3.126 / 3.148 ns on the core tree with 0.402 ns of
-skew and 2.383 / 2.420 / 3.222 ns on the line tree, within the route gate.
-The core skew reads 0.144 ns more routed than estimated: the latest sink
-lies behind a 1.85 mm trunk stage to the south, which the estimate prices
-about 0.15 ns short.
+In shift R54's mean arrivals were 3.009 ns (core), 3.100 ns (line) and
+2.202 ns (reg), a spread of 0.898 ns, and its estimate at the tree stage
+read 3.071 / 3.126 / 3.148 ns on the core tree with 0.402 ns of skew. Its
+core skew read 0.144 ns more routed than estimated, because its latest
+sink lay behind a 1.85 mm trunk stage to the south, which the estimate
+prices about 0.15 ns short.
 
-R35's routed trees (clock report on the sign-off parasitics of release
-1.2's record run):
-
-=====  ==============  =========  ==============  =========  =============
-Mode   Core insertion  Core skew  Line insertion  Line skew  Reg insertion
-=====  ==============  =========  ==============  =========  =============
-stm16  2.973 ns        0.484 ns   2.336 ns        0.381 ns   1.862 ns
-stm4   3.034 ns        0.484 ns   2.378 ns        0.381 ns   1.862 ns
-shift  3.040 ns        0.484 ns   3.188 ns        0.381 ns   2.342 ns
-=====  ==============  =========  ==============  =========  =============
-
-Every tree meets its limits in every mode, the core tree with 0.46 ns of
-insertion and 0.12 ns of skew to spare. In shift the mean arrivals are
-2.830 ns (core), 3.016 ns (line) and 2.231 ns (reg), a spread of 0.786 ns.
 The implementation constraints time the shift relations of the line inputs,
 the host port and the drop bus, so that hold repair holds those inputs
 behind the later trees.
-
-At the tree stage, before routing, the flow's placement estimate of R35
-reads 3.024 / 3.078 / 3.085 ns on the core tree in stm16 / stm4 / shift
-with 0.434 ns of skew, and 2.435 / 2.473 / 3.283 ns on the line tree
-(floorplan check at the tree stage), within the route gate of 3.3 and
-0.5 ns in every mode.
 
 The binding paths at 77.76 MHz are expected to be the MCU's execute stage, the
 STS-48c position loop, the interchanger's 48-to-1 byte select and the SRAM
