@@ -792,26 +792,28 @@ the height, and the box keeps an aspect ratio of 1.238.
 Utilization is held to 45% at every stage, the routed layout included, with
 the spare cells counted and fill left out. The floorplan check
 (``make check-floorplan`` for the floorplan, placement and tree stages,
-``make check-floorplan-routed`` for the routed layout) reads release 1.3's
-layout R50 as given below, beside release 1.2's R35.
+``make check-floorplan-routed`` for the routed layout) reads release 1.4's
+layout R55 as given below, beside release 1.2's R35 and R50, whose
+placement release 1.3's R54 shares (45.5% routed).
 
-==================  ========  ========
-Stage               R35       R50
-==================  ========  ========
-floorplan           43.0%     42.9%
-after placement     44.3%     44.0%
-after the trees     45.7%     45.5%
-routed              45.7%     45.5%
-==================  ========  ========
+==================  ========  ========  ========
+Stage               R35       R50       R55
+==================  ========  ========  ========
+floorplan           43.0%     42.9%     43.1%
+after placement     44.3%     44.0%     44.2%
+after the trees     45.7%     45.5%     45.6%
+routed              45.7%     45.5%     45.7%
+==================  ========  ========  ========
 
-The routed layout misses the 45% by 0.5 points (about 35,000 um2 of cells).
-The trees and the setup repair add 1.5 points after placement where the
-outline allowed 8% of the cells for them: the clock gate copies alone take
-about 54,000 um2, and the setup repair to its 0.65 ns margin sizes about
-9,500 cells. Three ways of repairing once all routed at 45.5% or 45.6%
-(run record of the recovery), and the item is open. The rows hold
-4.71 mm2, of which R50's placed cells, taps and spares fill 19.1% after
-placement and 21.3% routed.
+R55's routed layout misses the 45% by 0.7 points (about 47,000 um2 of
+cells). Its trees and setup repair add 1.5 points after placement
+(102,000 um2) where the outline allowed 8% of the cells for them, and the
+clock gate copies alone take about 53,000 um2 (size table of R55). The
+mended RTL synthesizes to about 9,900 um2 more than R54's. Three ways of
+repairing once all routed at 45.5% or 45.6% on R54's RTL (run record of
+the recovery), and the item is open. The rows hold 4.71 mm2, of which
+R55's placed cells, taps and spares fill 19.3% after placement and 21.6%
+routed.
 
 12.2 Regions
 ------------
@@ -912,10 +914,13 @@ is corrected to these measured figures, and they are given below with the
 first estimate. INTERPRETERS moves them by less than 1% (section 1), because
 the state is held for every timeslot whatever the number of instances.
 Release 1.2's layout R35 has 53,539 synthesized standard cells, 16,365
-flops and 72,629 placed logic cells. Release 1.3's layout R50 is built with
-INTERPRETERS = 2 and repairs setup once: 52,990 synthesized cells, 16,151
-flops and 70,613 placed logic cells, of which 400 are spare cells. The
-tables at the end of this section are taken from R50.
+flops and 72,629 placed logic cells. Release 1.3's layout R54 is built with
+INTERPRETERS = 2 and repairs setup once: 52,990 synthesized cells, 16,259
+flops and 70,614 placed logic cells, of which 400 are spare cells.
+Release 1.4's layout R55 is built the same way from the mended RTL:
+54,393 synthesized cells (1,403 more than R54), 16,404 flops (145 more) and
+71,245 placed logic cells, of which 410 are spare cells. The tables at the
+end of this section are taken from R55.
 
 =========================  ==========  ================================
 Item                       Estimate    Planned size, measured on R16
@@ -926,14 +931,15 @@ placed logic cells         37,000      70,695
 =========================  ==========  ================================
 
 The flops follow from the state that sections 4 to 10 give, most of it held
-for every one of the 48 timeslots. The largest groups are given below, and
-together they hold about 70% of the flops.
+for every one of the 48 timeslots. The largest groups of R55's synthesized
+netlist are given below, and together they hold about 70% of the flops
+(11,488 of 16,404).
 
 ================================================  ===============  ==========  ======
 Group                                             Unit             Section     Flops
 ================================================  ===============  ==========  ======
 pointer state banks, 48 x 76 bits                 u_ptr            6.1 to 6.3  3,648
-store reader and pointer generator, 48 x 37 bits  u_tsi            7.1, 7.2    1,776
+store reader and pointer generator, 48 x 38 bits  u_tsi            7.1, 7.2    1,824
 B2 and B3 accumulators, 4 x 48 x 8 bits           u_ovh            5.2         1,536
 MCU register file, 31 x 32 bits                   u_mcu            8.1         992
 column-group double buffer, 2 x 12 x 40 bits      u_tsi            7.4, 10.1   960
@@ -972,7 +978,9 @@ get no group. The gates, the tie cell and its net are held against repair.
 The flops are left free: their clock pins hang on the core tree like any
 other flop, so a change needs no new clock wire, and a flop can join a scan
 chain by the same change. The spares count in the size table and in
-utilization. The groups of the final layout are listed below.
+utilization. Which grid points qualify depends on the placement, so R55
+has 41 groups (410 cells, 4,104 um2) where R54 had 40. The groups of R55
+are listed below.
 
 .. include:: spare_cells.rst
 
@@ -1078,9 +1086,30 @@ stage of R16, R29 and R35 in all three modes.
 13.3 Measurements
 -----------------
 
-The routed trees of release 1.3's candidate R54 measure as given below
-(clock report on the sign-off parasitics of its whole sign-off run), with
-release 1.2's R35 after them.
+The routed trees of release 1.4's layout R55 measure as given below (clock
+report on the slow-corner parasitics of the sign-off's slack run on R55),
+with release 1.3's R54 after them.
+
+=====  ==============  =========  ==============  =========  =============
+Mode   Core insertion  Core skew  Line insertion  Line skew  Reg insertion
+=====  ==============  =========  ==============  =========  =============
+stm16  3.230 ns        0.455 ns   2.310 ns        0.281 ns   1.681 ns
+stm4   3.279 ns        0.455 ns   2.330 ns        0.281 ns   1.681 ns
+shift  3.280 ns        0.455 ns   3.193 ns        0.281 ns   2.152 ns
+=====  ==============  =========  ==============  =========  =============
+
+R55 meets every limit and the recovery's 3.4 ns insertion in every mode.
+The latest core sink is again in the MCU's register file. In shift its mean
+arrivals are 3.085 ns (core), 3.051 ns (line) and 2.104 ns (reg), a spread
+of 0.981 ns against 1.0 ns. Its placement estimate at the tree stage reads
+3.214 / 3.270 / 3.262 ns on the core tree with 0.465 ns of skew and
+2.375 / 2.412 / 3.195 ns on the line tree, within the route gate's
+insertion and skew. The estimate puts the shift spread at 1.013 ns,
+however, so the floorplan check at the tree stage fails the gate's balance
+by 13 ps. Routed, the spread meets the limit by 19 ps.
+
+R54's routed trees (clock report on the sign-off parasitics of its whole
+sign-off run):
 
 =====  ==============  =========  ==============  =========  =============
 Mode   Core insertion  Core skew  Line insertion  Line skew  Reg insertion
@@ -1090,38 +1119,16 @@ stm4   3.238 ns        0.546 ns   2.299 ns        0.347 ns   1.806 ns
 shift  3.256 ns        0.546 ns   3.246 ns        0.347 ns   2.305 ns
 =====  ==============  =========  ==============  =========  =============
 
-R54 meets every limit and the recovery's 3.4 ns insertion in every mode.
-In shift its mean arrivals are 3.009 ns (core), 3.100 ns (line) and
-2.202 ns (reg), a spread of 0.898 ns. Its placement estimate at the tree
-stage reads 3.071 / 3.126 / 3.148 ns on the core tree with 0.402 ns of
-skew and 2.383 / 2.420 / 3.222 ns on the line tree, within the route gate.
-The core skew reads 0.144 ns more routed than estimated: the latest sink
-lies behind a 1.85 mm trunk stage to the south, which the estimate prices
-about 0.15 ns short.
+In shift R54's mean arrivals were 3.009 ns (core), 3.100 ns (line) and
+2.202 ns (reg), a spread of 0.898 ns, and its estimate at the tree stage
+read 3.071 / 3.126 / 3.148 ns on the core tree with 0.402 ns of skew. Its
+core skew read 0.144 ns more routed than estimated, because its latest
+sink lay behind a 1.85 mm trunk stage to the south, which the estimate
+prices about 0.15 ns short.
 
-R35's routed trees (clock report on the sign-off parasitics of release
-1.2's record run):
-
-=====  ==============  =========  ==============  =========  =============
-Mode   Core insertion  Core skew  Line insertion  Line skew  Reg insertion
-=====  ==============  =========  ==============  =========  =============
-stm16  2.973 ns        0.484 ns   2.336 ns        0.381 ns   1.862 ns
-stm4   3.034 ns        0.484 ns   2.378 ns        0.381 ns   1.862 ns
-shift  3.040 ns        0.484 ns   3.188 ns        0.381 ns   2.342 ns
-=====  ==============  =========  ==============  =========  =============
-
-Every tree meets its limits in every mode, the core tree with 0.46 ns of
-insertion and 0.12 ns of skew to spare. In shift the mean arrivals are
-2.830 ns (core), 3.016 ns (line) and 2.231 ns (reg), a spread of 0.786 ns.
 The implementation constraints time the shift relations of the line inputs,
 the host port and the drop bus, so that hold repair holds those inputs
 behind the later trees.
-
-At the tree stage, before routing, the flow's placement estimate of R35
-reads 3.024 / 3.078 / 3.085 ns on the core tree in stm16 / stm4 / shift
-with 0.434 ns of skew, and 2.435 / 2.473 / 3.283 ns on the line tree
-(floorplan check at the tree stage), within the route gate of 3.3 and
-0.5 ns in every mode.
 
 The binding paths at 77.76 MHz are expected to be the MCU's execute stage, the
 STS-48c position loop, the interchanger's 48-to-1 byte select and the SRAM
@@ -1159,10 +1166,11 @@ total                                   9                  69 mW
 
 The sign-off's power check adds these figures to the power that each
 macro's own Liberty view gives at the workload's activity, so its analysis
-of R16 counts 100.9 mW for the nine SRAMs (31.9 mW from the views and 69 mW
-stated). The stated 69 mW is the figure to use, and the power and IR figures
-of the analysis are conservative by about 32 mW. The SRAM power view
-(adm_slice_sram_power.tsv) gives each instance's figures.
+of R55 on the STM-16 workload counts 100.9 mW for the nine SRAMs (31.9 mW
+from the views and 69 mW stated). The stated 69 mW is the figure to use,
+and the power and IR figures of the analysis are conservative by about
+32 mW. The SRAM power view (adm_slice_sram_power.tsv) gives each instance's
+figures.
 
 14.1 Standard-cell power
 ------------------------
@@ -1170,51 +1178,65 @@ of the analysis are conservative by about 32 mW. The SRAM power view
 Standard-cell power is the sign-off's power on the STM-16 workload at the
 typical corner, less the SRAMs as it counts them. Release 1.2's layout R35
 draws 86.317 mW of it in stm16, and the recovery aims at 10% less,
-77.685 mW or under. Release 1.3's layout R54 draws 78.541 mW in stm16
-and 19.536 mW in stm4 (R35: 21.450 mW). The groups below are from the
-power table (``make power-table``, scripts/power_table.py), which also
-judges the aim.
+77.685 mW or under. Release 1.3's layout R54 draws 78.541 mW in stm16 and
+19.536 mW in stm4 (R35: 21.450 mW). Release 1.4's layout R55 draws
+78.849 mW in stm16 and 19.489 mW in stm4. The groups below are from the
+power tables of R54 and R55 (``make power-table``, scripts/power_table.py),
+which also judge the aim.
 
 .. list-table:: Standard-cell power in stm16 by group (mW)
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 20 20 20
 
    * - Group
      - R35
      - R54
+     - R55
    * - clock trunks and taps
      - 5.718
      - 5.653
+     - 5.621
    * - clock levels and leaves
      - 29.056
      - 21.852
+     - 21.568
    * - clock gates
      - 7.855
      - 7.774
+     - 7.497
    * - flops
      - 31.211
      - 30.673
+     - 31.214
    * - combinational logic
      - 4.871
      - 5.190
+     - 5.277
    * - repair buffers
      - 7.285
      - 6.883
+     - 7.141
    * - hold buffers
      - 0.053
      - 0.058
+     - 0.046
    * - other layout additions
      - 0.268
      - 0.458
+     - 0.483
    * - standard cells
      - 86.317
      - 78.541
+     - 78.849
 
 The trees' leaves and levels are where the power came back: a leaf, level
 or gate copy that the recovery takes down a size keeps its load, so what
 stays is the switching of the tree's nets and the latch of every gate copy,
-which moves at each clock edge whatever its size. The aim is missed by
-0.856 mW and stays open (run record of the recovery).
+which moves at each clock edge whatever its size. R55 draws 0.308 mW more
+than R54. Its flops take 0.541 mW more, about half of it in its 145 added
+flops, and its repair buffers 0.258 mW more, while its trees and gates take
+0.593 mW less. The aim is missed by 1.164 mW on R55 (0.856 mW on R54) and
+stays open (run record of the recovery).
 
 15. Verification
 ================
