@@ -225,13 +225,14 @@ foreach iterm [net_loads $scan_net] {
         incr index
     } elseif {[string match u_reg_ck/* [[$iterm getInst] getName]]} {
         # The reg tree is the shortest in shift, so its scan arm takes one
-        # more delay cell than the RTL's, to bring its mean arrival within
-        # the balance of the other two trees
+        # more delay cell than the RTL's, a clkdlybuf4s15 of about 0.28 ns,
+        # to bring its mean arrival within the balance of the other two
+        # trees with room for the estimate
         lassign [centre [$iterm getInst]] x y
         set load_inst [$iterm getInst]
         set held [$load_inst isDoNotTouch]
         $load_inst setDoNotTouch 0
-        set delay [new_buffer scan_arm_reg_delay $x $y $scan_net sky130_fd_sc_hd__clkbuf_2]
+        set delay [new_buffer scan_arm_reg_delay $x $y $scan_net sky130_fd_sc_hd__clkdlybuf4s15_1]
         $iterm disconnect
         $iterm connect [output_net $delay X]
         $load_inst setDoNotTouch $held
