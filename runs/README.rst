@@ -708,6 +708,25 @@ after the global route's repair. DRC is the router's count at the end.
      - 0
      - 0 (sign-off)
      - 45.5% routed
+   * - R55
+     - R54's flow on the RTL with the eight design mends
+       (``design_faults.rst``)
+     - GDS, sign-off slack and power
+     - +0.586 (sign-off)
+     - 0
+     - +0.129 (sign-off)
+     - 0
+     - not read
+     - 45.7% routed
+   * - R56
+     - R55 with a clkdlybuf4s15_1 in the reg tree's scan arm
+     - GDS, whole sign-off
+     - +0.708 (sign-off slack check)
+     - 0
+     - +0.125 (sign-off slack check)
+     - 0
+     - see ``release.rst``
+     - 45.6% routed
 
 Utilization is at placement over the drawn L, and for R13 over its final
 cells, taps and macros without fillers. R3's hold figure is the extracted
@@ -736,8 +755,13 @@ R37 to R54 are the power and area recovery (``recovery.rst``), from
 INTERPRETERS = 2 on, with one setup repair after the trees; their
 utilization is the floorplan check's routed stage over cells, taps, spares
 and macros. R50 to R54 share R45's placement, and R54 is release 1.3,
-whose sign-off runs are in ``release.rst``, section 1; it is not signed off,
-since its two recovery targets are missed.
+whose sign-off runs are in ``release.rst``; it is not signed off, since its
+two recovery targets are missed. R55 is the first layout of the design mends
+(``design_faults.rst``). Its placement estimate read the shift spread of the
+three trees at 1.013 ns, over the route gate's 1.0 ns, because its reg tree
+arrived 150 ps earlier in shift than R54's, so R56 gives the reg tree's scan
+arm a clkdlybuf4s15_1 in place of a clkbuf_2 (estimate 0.817 ns, routed
+0.791 ns against R55's 0.981 ns). R56 is release 1.4.
 
 3.3 Checks on R13
 -----------------
