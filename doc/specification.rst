@@ -1086,27 +1086,33 @@ stage of R16, R29 and R35 in all three modes.
 13.3 Measurements
 -----------------
 
-The routed trees of release 1.4's layout R55 measure as given below (clock
-report on the slow-corner parasitics of the sign-off's slack run on R55),
+The routed trees of release 1.4's layout R56 measure as given below (clock
+report on the slow-corner parasitics of the sign-off's slack run on R56),
 with release 1.3's R54 after them.
 
 =====  ==============  =========  ==============  =========  =============
 Mode   Core insertion  Core skew  Line insertion  Line skew  Reg insertion
 =====  ==============  =========  ==============  =========  =============
-stm16  3.230 ns        0.455 ns   2.310 ns        0.281 ns   1.681 ns
-stm4   3.279 ns        0.455 ns   2.330 ns        0.281 ns   1.681 ns
-shift  3.280 ns        0.455 ns   3.193 ns        0.281 ns   2.152 ns
+stm16  3.236 ns        0.486 ns   2.315 ns        0.277 ns   1.682 ns
+stm4   3.285 ns        0.486 ns   2.339 ns        0.277 ns   1.682 ns
+shift  3.284 ns        0.486 ns   3.182 ns        0.277 ns   2.344 ns
 =====  ==============  =========  ==============  =========  =============
 
-R55 meets every limit and the recovery's 3.4 ns insertion in every mode.
+R56 meets every limit and the recovery's 3.4 ns insertion in every mode.
 The latest core sink is again in the MCU's register file. In shift its mean
-arrivals are 3.085 ns (core), 3.051 ns (line) and 2.104 ns (reg), a spread
-of 0.981 ns against 1.0 ns. Its placement estimate at the tree stage reads
-3.214 / 3.270 / 3.262 ns on the core tree with 0.465 ns of skew and
-2.375 / 2.412 / 3.195 ns on the line tree, within the route gate's
-insertion and skew. The estimate puts the shift spread at 1.013 ns,
-however, so the floorplan check at the tree stage fails the gate's balance
-by 13 ps. Routed, the spread meets the limit by 19 ps.
+arrivals are 3.087 ns (core), 3.040 ns (line) and 2.296 ns (reg), a spread
+of 0.791 ns against 1.0 ns. Its placement estimate at the tree stage
+(floorplan check on R56) reads 3.214 / 3.270 / 3.260 ns on the core tree
+with 0.465 ns of skew and 2.375 / 2.412 / 3.193 ns on the line tree, and
+puts the shift spread at 0.817 ns, within the route gate's insertion, skew
+and balance.
+
+R56 has the placement of R55, the first layout of release 1.4, and its reg
+root's scan arm takes a clkdlybuf4s15_1 (scan_arm_reg_delay) where R55 had
+a clkbuf_2. On R55 the estimate put the shift spread at 1.013 ns and failed
+the gate's balance by 13 ps, although the routed spread was 0.981 ns. The
+delay cell moves the reg tree's insertion in shift from 2.152 to 2.344 ns
+and its mean arrival from 2.104 to 2.296 ns.
 
 R54's routed trees (clock report on the sign-off parasitics of its whole
 sign-off run):
