@@ -1172,11 +1172,11 @@ total                                   9                  69 mW
 
 The sign-off's power check adds these figures to the power that each
 macro's own Liberty view gives at the workload's activity, so its analysis
-of R55 on the STM-16 workload counts 100.9 mW for the nine SRAMs (31.9 mW
-from the views and 69 mW stated). The stated 69 mW is the figure to use,
-and the power and IR figures of the analysis are conservative by about
-32 mW. The SRAM power view (adm_slice_sram_power.tsv) gives each instance's
-figures.
+of R56 on the STM-16 workload counts 100.9 mW for the nine SRAMs (31.9 mW
+from the views and 69 mW stated, power table of R56). The stated 69 mW is
+the figure to use, and the power and IR figures of the analysis are
+conservative by about 32 mW. The SRAM power view (adm_slice_sram_power.tsv)
+gives each instance's figures.
 
 14.1 Standard-cell power
 ------------------------
@@ -1185,9 +1185,9 @@ Standard-cell power is the sign-off's power on the STM-16 workload at the
 typical corner, less the SRAMs as it counts them. Release 1.2's layout R35
 draws 86.317 mW of it in stm16, and the recovery aims at 10% less,
 77.685 mW or under. Release 1.3's layout R54 draws 78.541 mW in stm16 and
-19.536 mW in stm4 (R35: 21.450 mW). Release 1.4's layout R55 draws
-78.849 mW in stm16 and 19.489 mW in stm4. The groups below are from the
-power tables of R54 and R55 (``make power-table``, scripts/power_table.py),
+19.536 mW in stm4 (R35: 21.450 mW). Release 1.4's layout R56 draws
+78.856 mW in stm16 and 19.551 mW in stm4. The groups below are from the
+power tables of R54 and R56 (``make power-table``, scripts/power_table.py),
 which also judge the aim.
 
 .. list-table:: Standard-cell power in stm16 by group (mW)
@@ -1197,31 +1197,31 @@ which also judge the aim.
    * - Group
      - R35
      - R54
-     - R55
+     - R56
    * - clock trunks and taps
      - 5.718
      - 5.653
-     - 5.621
+     - 5.636
    * - clock levels and leaves
      - 29.056
      - 21.852
-     - 21.568
+     - 21.592
    * - clock gates
      - 7.855
      - 7.774
-     - 7.497
+     - 7.499
    * - flops
      - 31.211
      - 30.673
-     - 31.214
+     - 31.212
    * - combinational logic
      - 4.871
      - 5.190
-     - 5.277
+     - 5.195
    * - repair buffers
      - 7.285
      - 6.883
-     - 7.141
+     - 7.196
    * - hold buffers
      - 0.053
      - 0.058
@@ -1229,19 +1229,19 @@ which also judge the aim.
    * - other layout additions
      - 0.268
      - 0.458
-     - 0.483
+     - 0.481
    * - standard cells
      - 86.317
      - 78.541
-     - 78.849
+     - 78.856
 
 The trees' leaves and levels are where the power came back: a leaf, level
 or gate copy that the recovery takes down a size keeps its load, so what
 stays is the switching of the tree's nets and the latch of every gate copy,
-which moves at each clock edge whatever its size. R55 draws 0.308 mW more
-than R54. Its flops take 0.541 mW more, about half of it in its 145 added
-flops, and its repair buffers 0.258 mW more, while its trees and gates take
-0.593 mW less. The aim is missed by 1.164 mW on R55 (0.856 mW on R54) and
+which moves at each clock edge whatever its size. R56 draws 0.315 mW more
+than R54. Its flops take 0.539 mW more, about half of it in its 145 added
+flops, and its repair buffers 0.313 mW more, while its trees and gates take
+0.552 mW less. The aim is missed by 1.171 mW on R56 (0.856 mW on R54) and
 stays open (run record of the recovery).
 
 15. Verification
