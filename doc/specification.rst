@@ -917,10 +917,10 @@ Release 1.2's layout R35 has 53,539 synthesized standard cells, 16,365
 flops and 72,629 placed logic cells. Release 1.3's layout R54 is built with
 INTERPRETERS = 2 and repairs setup once: 52,990 synthesized cells, 16,259
 flops and 70,614 placed logic cells, of which 400 are spare cells.
-Release 1.4's layout R55 is built the same way from the mended RTL:
+Release 1.4's layout R56 is built the same way from the mended RTL:
 54,393 synthesized cells (1,403 more than R54), 16,404 flops (145 more) and
-71,245 placed logic cells, of which 410 are spare cells. The tables at the
-end of this section are taken from R55.
+71,557 placed logic cells, of which 410 are spare cells. The tables at the
+end of this section are taken from R56.
 
 =========================  ==========  ================================
 Item                       Estimate    Planned size, measured on R16
@@ -931,7 +931,7 @@ placed logic cells         37,000      70,695
 =========================  ==========  ================================
 
 The flops follow from the state that sections 4 to 10 give, most of it held
-for every one of the 48 timeslots. The largest groups of R55's synthesized
+for every one of the 48 timeslots. The largest groups of R56's synthesized
 netlist are given below, and together they hold about 70% of the flops
 (11,488 of 16,404).
 
@@ -978,8 +978,8 @@ get no group. The gates, the tie cell and its net are held against repair.
 The flops are left free: their clock pins hang on the core tree like any
 other flop, so a change needs no new clock wire, and a flop can join a scan
 chain by the same change. The spares count in the size table and in
-utilization. Which grid points qualify depends on the placement, so R55
-has 41 groups (410 cells, 4,104 um2) where R54 had 40. The groups of R55
+utilization. Which grid points qualify depends on the placement, so R56
+has 41 groups (410 cells, 4,104 um2) where R54 had 40. The groups of R56
 are listed below.
 
 .. include:: spare_cells.rst
