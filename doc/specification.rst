@@ -793,27 +793,27 @@ Utilization is held to 45% at every stage, the routed layout included, with
 the spare cells counted and fill left out. The floorplan check
 (``make check-floorplan`` for the floorplan, placement and tree stages,
 ``make check-floorplan-routed`` for the routed layout) reads release 1.4's
-layout R55 as given below, beside release 1.2's R35 and R50, whose
+layout R56 as given below, beside release 1.2's R35 and R50, whose
 placement release 1.3's R54 shares (45.5% routed).
 
 ==================  ========  ========  ========
-Stage               R35       R50       R55
+Stage               R35       R50       R56
 ==================  ========  ========  ========
 floorplan           43.0%     42.9%     43.1%
 after placement     44.3%     44.0%     44.2%
 after the trees     45.7%     45.5%     45.6%
-routed              45.7%     45.5%     45.7%
+routed              45.7%     45.5%     45.6%
 ==================  ========  ========  ========
 
-R55's routed layout misses the 45% by 0.7 points (about 47,000 um2 of
-cells). Its trees and setup repair add 1.5 points after placement
-(102,000 um2) where the outline allowed 8% of the cells for them, and the
-clock gate copies alone take about 53,000 um2 (size table of R55). The
-mended RTL synthesizes to about 9,900 um2 more than R54's. Three ways of
-repairing once all routed at 45.5% or 45.6% on R54's RTL (run record of
-the recovery), and the item is open. The rows hold 4.71 mm2, of which
-R55's placed cells, taps and spares fill 19.3% after placement and 21.6%
-routed.
+R56's routed layout misses the 45% by 0.6 points (about 44,000 um2 of
+cells). It has the placement of R55, which routed at 45.7%. Its trees and
+setup repair add 1.4 points after placement (100,000 um2) where the outline
+allowed 8% of the cells for them, and the clock gate copies alone take
+about 53,000 um2 (size table of R56). The mended RTL synthesizes to about
+9,900 um2 more than R54's. Three ways of repairing once all routed at 45.5%
+or 45.6% on R54's RTL (run record of the recovery), and the item is open.
+The rows hold 4.71 mm2, of which R56's placed cells, taps and spares fill
+19.3% after placement and 21.5% routed.
 
 12.2 Regions
 ------------
