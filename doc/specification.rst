@@ -793,27 +793,27 @@ Utilization is held to 45% at every stage, the routed layout included, with
 the spare cells counted and fill left out. The floorplan check
 (``make check-floorplan`` for the floorplan, placement and tree stages,
 ``make check-floorplan-routed`` for the routed layout) reads release 1.4's
-layout R55 as given below, beside release 1.2's R35 and R50, whose
+layout R56 as given below, beside release 1.2's R35 and R50, whose
 placement release 1.3's R54 shares (45.5% routed).
 
 ==================  ========  ========  ========
-Stage               R35       R50       R55
+Stage               R35       R50       R56
 ==================  ========  ========  ========
 floorplan           43.0%     42.9%     43.1%
 after placement     44.3%     44.0%     44.2%
 after the trees     45.7%     45.5%     45.6%
-routed              45.7%     45.5%     45.7%
+routed              45.7%     45.5%     45.6%
 ==================  ========  ========  ========
 
-R55's routed layout misses the 45% by 0.7 points (about 47,000 um2 of
-cells). Its trees and setup repair add 1.5 points after placement
-(102,000 um2) where the outline allowed 8% of the cells for them, and the
-clock gate copies alone take about 53,000 um2 (size table of R55). The
-mended RTL synthesizes to about 9,900 um2 more than R54's. Three ways of
-repairing once all routed at 45.5% or 45.6% on R54's RTL (run record of
-the recovery), and the item is open. The rows hold 4.71 mm2, of which
-R55's placed cells, taps and spares fill 19.3% after placement and 21.6%
-routed.
+R56's routed layout misses the 45% by 0.6 points (about 44,000 um2 of
+cells). It has the placement of R55, which routed at 45.7%. Its trees and
+setup repair add 1.4 points after placement (100,000 um2) where the outline
+allowed 8% of the cells for them, and the clock gate copies alone take
+about 53,000 um2 (size table of R56). The mended RTL synthesizes to about
+9,900 um2 more than R54's. Three ways of repairing once all routed at 45.5%
+or 45.6% on R54's RTL (run record of the recovery), and the item is open.
+The rows hold 4.71 mm2, of which R56's placed cells, taps and spares fill
+19.3% after placement and 21.5% routed.
 
 12.2 Regions
 ------------
@@ -917,10 +917,10 @@ Release 1.2's layout R35 has 53,539 synthesized standard cells, 16,365
 flops and 72,629 placed logic cells. Release 1.3's layout R54 is built with
 INTERPRETERS = 2 and repairs setup once: 52,990 synthesized cells, 16,259
 flops and 70,614 placed logic cells, of which 400 are spare cells.
-Release 1.4's layout R55 is built the same way from the mended RTL:
+Release 1.4's layout R56 is built the same way from the mended RTL:
 54,393 synthesized cells (1,403 more than R54), 16,404 flops (145 more) and
-71,245 placed logic cells, of which 410 are spare cells. The tables at the
-end of this section are taken from R55.
+71,557 placed logic cells, of which 410 are spare cells. The tables at the
+end of this section are taken from R56.
 
 =========================  ==========  ================================
 Item                       Estimate    Planned size, measured on R16
@@ -931,7 +931,7 @@ placed logic cells         37,000      70,695
 =========================  ==========  ================================
 
 The flops follow from the state that sections 4 to 10 give, most of it held
-for every one of the 48 timeslots. The largest groups of R55's synthesized
+for every one of the 48 timeslots. The largest groups of R56's synthesized
 netlist are given below, and together they hold about 70% of the flops
 (11,488 of 16,404).
 
@@ -978,8 +978,8 @@ get no group. The gates, the tie cell and its net are held against repair.
 The flops are left free: their clock pins hang on the core tree like any
 other flop, so a change needs no new clock wire, and a flop can join a scan
 chain by the same change. The spares count in the size table and in
-utilization. Which grid points qualify depends on the placement, so R55
-has 41 groups (410 cells, 4,104 um2) where R54 had 40. The groups of R55
+utilization. Which grid points qualify depends on the placement, so R56
+has 41 groups (410 cells, 4,104 um2) where R54 had 40. The groups of R56
 are listed below.
 
 .. include:: spare_cells.rst
@@ -1086,27 +1086,33 @@ stage of R16, R29 and R35 in all three modes.
 13.3 Measurements
 -----------------
 
-The routed trees of release 1.4's layout R55 measure as given below (clock
-report on the slow-corner parasitics of the sign-off's slack run on R55),
+The routed trees of release 1.4's layout R56 measure as given below (clock
+report on the slow-corner parasitics of the sign-off's slack run on R56),
 with release 1.3's R54 after them.
 
 =====  ==============  =========  ==============  =========  =============
 Mode   Core insertion  Core skew  Line insertion  Line skew  Reg insertion
 =====  ==============  =========  ==============  =========  =============
-stm16  3.230 ns        0.455 ns   2.310 ns        0.281 ns   1.681 ns
-stm4   3.279 ns        0.455 ns   2.330 ns        0.281 ns   1.681 ns
-shift  3.280 ns        0.455 ns   3.193 ns        0.281 ns   2.152 ns
+stm16  3.236 ns        0.486 ns   2.315 ns        0.277 ns   1.682 ns
+stm4   3.285 ns        0.486 ns   2.339 ns        0.277 ns   1.682 ns
+shift  3.284 ns        0.486 ns   3.182 ns        0.277 ns   2.344 ns
 =====  ==============  =========  ==============  =========  =============
 
-R55 meets every limit and the recovery's 3.4 ns insertion in every mode.
+R56 meets every limit and the recovery's 3.4 ns insertion in every mode.
 The latest core sink is again in the MCU's register file. In shift its mean
-arrivals are 3.085 ns (core), 3.051 ns (line) and 2.104 ns (reg), a spread
-of 0.981 ns against 1.0 ns. Its placement estimate at the tree stage reads
-3.214 / 3.270 / 3.262 ns on the core tree with 0.465 ns of skew and
-2.375 / 2.412 / 3.195 ns on the line tree, within the route gate's
-insertion and skew. The estimate puts the shift spread at 1.013 ns,
-however, so the floorplan check at the tree stage fails the gate's balance
-by 13 ps. Routed, the spread meets the limit by 19 ps.
+arrivals are 3.087 ns (core), 3.040 ns (line) and 2.296 ns (reg), a spread
+of 0.791 ns against 1.0 ns. Its placement estimate at the tree stage
+(floorplan check on R56) reads 3.214 / 3.270 / 3.260 ns on the core tree
+with 0.465 ns of skew and 2.375 / 2.412 / 3.193 ns on the line tree, and
+puts the shift spread at 0.817 ns, within the route gate's insertion, skew
+and balance.
+
+R56 has the placement of R55, the first layout of release 1.4, and its reg
+root's scan arm takes a clkdlybuf4s15_1 (scan_arm_reg_delay) where R55 had
+a clkbuf_2. On R55 the estimate put the shift spread at 1.013 ns and failed
+the gate's balance by 13 ps, although the routed spread was 0.981 ns. The
+delay cell moves the reg tree's insertion in shift from 2.152 to 2.344 ns
+and its mean arrival from 2.104 to 2.296 ns.
 
 R54's routed trees (clock report on the sign-off parasitics of its whole
 sign-off run):
@@ -1166,11 +1172,11 @@ total                                   9                  69 mW
 
 The sign-off's power check adds these figures to the power that each
 macro's own Liberty view gives at the workload's activity, so its analysis
-of R55 on the STM-16 workload counts 100.9 mW for the nine SRAMs (31.9 mW
-from the views and 69 mW stated). The stated 69 mW is the figure to use,
-and the power and IR figures of the analysis are conservative by about
-32 mW. The SRAM power view (adm_slice_sram_power.tsv) gives each instance's
-figures.
+of R56 on the STM-16 workload counts 100.9 mW for the nine SRAMs (31.9 mW
+from the views and 69 mW stated, power table of R56). The stated 69 mW is
+the figure to use, and the power and IR figures of the analysis are
+conservative by about 32 mW. The SRAM power view (adm_slice_sram_power.tsv)
+gives each instance's figures.
 
 14.1 Standard-cell power
 ------------------------
@@ -1179,9 +1185,9 @@ Standard-cell power is the sign-off's power on the STM-16 workload at the
 typical corner, less the SRAMs as it counts them. Release 1.2's layout R35
 draws 86.317 mW of it in stm16, and the recovery aims at 10% less,
 77.685 mW or under. Release 1.3's layout R54 draws 78.541 mW in stm16 and
-19.536 mW in stm4 (R35: 21.450 mW). Release 1.4's layout R55 draws
-78.849 mW in stm16 and 19.489 mW in stm4. The groups below are from the
-power tables of R54 and R55 (``make power-table``, scripts/power_table.py),
+19.536 mW in stm4 (R35: 21.450 mW). Release 1.4's layout R56 draws
+78.856 mW in stm16 and 19.551 mW in stm4. The groups below are from the
+power tables of R54 and R56 (``make power-table``, scripts/power_table.py),
 which also judge the aim.
 
 .. list-table:: Standard-cell power in stm16 by group (mW)
@@ -1191,31 +1197,31 @@ which also judge the aim.
    * - Group
      - R35
      - R54
-     - R55
+     - R56
    * - clock trunks and taps
      - 5.718
      - 5.653
-     - 5.621
+     - 5.636
    * - clock levels and leaves
      - 29.056
      - 21.852
-     - 21.568
+     - 21.592
    * - clock gates
      - 7.855
      - 7.774
-     - 7.497
+     - 7.499
    * - flops
      - 31.211
      - 30.673
-     - 31.214
+     - 31.212
    * - combinational logic
      - 4.871
      - 5.190
-     - 5.277
+     - 5.195
    * - repair buffers
      - 7.285
      - 6.883
-     - 7.141
+     - 7.196
    * - hold buffers
      - 0.053
      - 0.058
@@ -1223,19 +1229,19 @@ which also judge the aim.
    * - other layout additions
      - 0.268
      - 0.458
-     - 0.483
+     - 0.481
    * - standard cells
      - 86.317
      - 78.541
-     - 78.849
+     - 78.856
 
 The trees' leaves and levels are where the power came back: a leaf, level
 or gate copy that the recovery takes down a size keeps its load, so what
 stays is the switching of the tree's nets and the latch of every gate copy,
-which moves at each clock edge whatever its size. R55 draws 0.308 mW more
-than R54. Its flops take 0.541 mW more, about half of it in its 145 added
-flops, and its repair buffers 0.258 mW more, while its trees and gates take
-0.593 mW less. The aim is missed by 1.164 mW on R55 (0.856 mW on R54) and
+which moves at each clock edge whatever its size. R56 draws 0.315 mW more
+than R54. Its flops take 0.539 mW more, about half of it in its 145 added
+flops, and its repair buffers 0.313 mW more, while its trees and gates take
+0.552 mW less. The aim is missed by 1.171 mW on R56 (0.856 mW on R54) and
 stays open (run record of the recovery).
 
 15. Verification
