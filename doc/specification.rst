@@ -1050,9 +1050,10 @@ leaves no repeater or load gate on a clock net, which takes diodes instead.
 
 scan_clk reaches the line mux, about 2.0 mm away, through a clkbuf_16 at the
 pin and two clkinv_16 stages about 1 mm apart. The line arm has no delay
-cell. The reg root's scan arm has the RTL's clkbuf_2 and, ahead of it, one
-more clkbuf_2 that the flow adds (scan_arm_reg_delay), so that in shift
-the three trees' mean arrivals lie within 1.0 ns of each other.
+cell. The reg root's scan arm has the RTL's clkbuf_2 and, ahead of it, a
+clkdlybuf4s15_1 of about 0.28 ns that the flow adds (scan_arm_reg_delay), so
+that in shift the three trees' mean arrivals lie within 1.0 ns of each
+other, the placement estimate included.
 
 13.2 Stages
 -----------
@@ -1106,13 +1107,6 @@ of 0.791 ns against 1.0 ns. Its placement estimate at the tree stage
 with 0.465 ns of skew and 2.375 / 2.412 / 3.193 ns on the line tree, and
 puts the shift spread at 0.817 ns, within the route gate's insertion, skew
 and balance.
-
-R56 has the placement of R55, the first layout of release 1.4, and its reg
-root's scan arm takes a clkdlybuf4s15_1 (scan_arm_reg_delay) where R55 had
-a clkbuf_2. On R55 the estimate put the shift spread at 1.013 ns and failed
-the gate's balance by 13 ps, although the routed spread was 0.981 ns. The
-delay cell moves the reg tree's insertion in shift from 2.152 to 2.344 ns
-and its mean arrival from 2.104 to 2.296 ns.
 
 R54's routed trees (clock report on the sign-off parasitics of its whole
 sign-off run):
