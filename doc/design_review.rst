@@ -53,8 +53,9 @@ The findings and their fixes are given below.
        without a bp19 edge.
      - high
      - Each source clock is watched in reg_clk and flagged absent after 16
-       cycles, which clears its arm. A core access unanswered for 256
-       reg_clk cycles ends with reg_ack and an error bit.
+       cycles, which clears its arm. A core access unanswered by the edge
+       255 reg_clk cycles after the one that samples it ends there with
+       reg_ack and an error bit.
      - clocks run. Pass.
    * - R-3
      - reg_rst_n alone returns the rate bit to its reset value and switches
