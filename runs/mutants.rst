@@ -95,3 +95,18 @@ next_holdoff (rtl/adm_ptr_lane.v, line 504), so that slot's holdoff after a
 justification never restarts. The testbench is locked for the recovery, so
 no run was added for it; the justification checks of the locked bench do
 not reach that slot's holdoff. It stays a listed weakness.
+
+Release 1.4 layout R56
+======================
+
+With the testbench unlocked, the pointers run gained justification patterns
+sent one to three frames after a justification or NDF, which must be
+refused, and catches the survivor on decode_ais in the hold-off logic. The
+stm4 run gained a fast line until the drop side sends a decrement with its
+data byte in H3, which catches a new survivor that never reads H3
+(rtl/adm_tsi_lane.v, just_now[1] stuck at 0). The whole runs of R56 caught
+29 of 30 and 20 of 20 control mutants. Survivor 23 (u_ovh.u_route.word_col
+never reset) changes no output, because every reader of word_col is gated by
+flops of the same reset that load together with it; a one-off equivalence of
+the route and capture blocks with and without its reset proved every output
+equal, and that check is not kept in the repository.

@@ -1,11 +1,190 @@
-================================================
-Run records: releases 1.3, 1.2, 1.1 and 1.0
-================================================
+=================================================
+Run records: releases 1.4, 1.3, 1.2, 1.1 and 1.0
+=================================================
 
-1. Release 1.3, sign-off of R54
+1. Release 1.4, sign-off of R56
 ===============================
 
 1.1 What was run
+----------------
+
+Layout R56 is release 1.3's flow on the RTL with the eight design mends
+(runs/design_faults.rst), with a clkdlybuf4s15_1 in the reg tree's scan arm.
+The release runs started from a clean clone of commit f2f03da with an empty
+build folder, on this machine:
+
+* ``make signoff`` with twelve sign-off jobs, which built the layout from
+  the committed files (final DEF sha256 cf56ce4950d47df8, byte for byte the
+  R56 build from which the views had been made), ran the power and IR checks
+  for the SRAM power view's activity and ``make handoff``, then the whole
+  sign-off run with ``--record``, whose rebuilt check found the fifteen
+  committed views equal to the ones just built, then the project's own
+  checks and the read-back of the views. It took 71 minutes and ended with
+  status 0;
+* the whole sign-off run with ``--release`` on the same build, on fourteen
+  jobs, against the record that the first run wrote (runs/signoff.csv,
+  committed unchanged in commit 980e3e2, to which the clone was brought).
+  It took 30 minutes, most of them in the DRC deck.
+
+1.2 Verdicts
+------------
+
+The whole run with ``--record``:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      15 of 15 items passed, 1 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  structure    7 of 7 items passed, 33 s
+   PASS  equiv        6 of 6 items passed, 100 s
+   PASS  bench        19 of 19 items passed, 131 s
+   PASS  antenna      1 of 1 items passed, 159 s
+   PASS  crossings    11 of 11 items passed, 183 s
+   PASS  placement    4 of 4 items passed, 193 s
+   PASS  grid         7 of 7 items passed, 236 s
+   PASS  coverage     3 of 3 items passed, 354 s
+   PASS  rtl          6 of 6 items passed, 430 s
+   PASS  gatesim      22 of 22 items passed, 487 s
+   PASS  parasitics   3 of 3 items passed, 525 s
+   PASS  electrical   28 of 28 items passed, 528 s
+   PASS  power        7 of 7 items passed, 528 s
+   PASS  corners      15 of 15 items passed, 531 s
+   PASS  slack        72 of 72 items passed, 535 s
+   PASS  macros       15 of 15 items passed, 544 s
+   PASS  clocks       27 of 27 items passed, 751 s
+   PASS  constrained  26 of 26 items passed, 751 s
+   PASS  exceptions   3 of 3 items passed, 751 s
+   PASS  sdc          34 of 34 items passed, 751 s
+   PASS  ir           2 of 2 items passed, 761 s
+   PASS  mutants      2 of 2 items passed, 783 s
+   PASS  routing      6 of 6 items passed, 1010 s
+   PASS  lvs          12 of 12 items passed, 1106 s
+   PASS  drc          3 of 3 items passed, 1743 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS adm_slice: 30 passed; not applicable: frozen, levels, faults, record
+
+The whole run with ``--release``:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      15 of 15 items passed, 1 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  equiv        6 of 6 items passed, 100 s
+   PASS  placement    4 of 4 items passed, 142 s
+   PASS  crossings    11 of 11 items passed, 157 s
+   PASS  bench        19 of 19 items passed, 183 s
+   PASS  coverage     3 of 3 items passed, 348 s
+   PASS  antenna      1 of 1 items passed, 404 s
+   PASS  rtl          6 of 6 items passed, 416 s
+   PASS  grid         7 of 7 items passed, 431 s
+   PASS  gatesim      22 of 22 items passed, 436 s
+   PASS  parasitics   3 of 3 items passed, 442 s
+   PASS  electrical   28 of 28 items passed, 445 s
+   PASS  corners      15 of 15 items passed, 454 s
+   PASS  slack        72 of 72 items passed, 459 s
+   PASS  power        7 of 7 items passed, 546 s
+   PASS  macros       15 of 15 items passed, 607 s
+   PASS  mutants      2 of 2 items passed, 684 s
+   PASS  clocks       27 of 27 items passed, 707 s
+   PASS  constrained  26 of 26 items passed, 707 s
+   PASS  exceptions   3 of 3 items passed, 707 s
+   PASS  sdc          34 of 34 items passed, 707 s
+   PASS  ir           2 of 2 items passed, 754 s
+   PASS  routing      6 of 6 items passed, 1012 s
+   PASS  lvs          12 of 12 items passed, 1120 s
+   PASS  drc          3 of 3 items passed, 1778 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS adm_slice: 31 passed; not applicable: frozen, levels, faults
+
+1.3 Figures
+-----------
+
+From the release run's report and the record run's own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, slow corner
+     - +0.708 ns stm16, +1.344 ns stm4, +4.269 ns shift
+   * - hold slack, worst
+     - +0.125 ns at the fast corner
+   * - clock-pin slew, worst at the typical corner
+     - 135 ps, no pin over 150 ps (timing report)
+   * - words a cycle, STM-16 and STM-4
+     - 1.000000 and 1.000000
+   * - rate change
+     - 4.419 STM-4 frames
+   * - mutants, all and control
+     - 29 of 30 (96.7%) and 20 of 20 (100%); survivor 23, word_col never
+       reset, changes no output
+   * - coverage, lines and branches
+     - 97.6% and 96.0%
+   * - bench
+     - eleven runs, 20.2 s of simulation
+   * - power, workload in stm16 at the typical corner
+     - 179.80 mW; standard cells 78.856 mW (R54: 78.54 mW)
+   * - cells
+     - 54,393 synthesized, 71,557 placed, 933,608 um2 of placed cells
+   * - routing
+     - 5.19 m of wire, DRC and LVS pass
+
+1.4 Own checks
+--------------
+
+The project's own checks ran inside ``make signoff`` after the record run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock report, three modes
+     - pass: core 3.236, 3.285 and 3.284 ns with 0.486 ns of skew, line
+       2.315 to 3.182 ns with 0.277 ns, reg 1.682 to 2.344 ns, shift spread
+       0.791 ns, polarity even in every mode
+   * - polarity and antenna negatives
+     - both fail on their damaged inputs, as they should
+   * - floorplan check
+     - pass at floorplan (43.1%) and placement (44.2%), route gate at the
+       tree stage included (shift spread 0.817 ns on the estimate);
+       utilization open at the tree stage and routed, 45.6% against 45%,
+       listed in signoff/pending; the negative fails at 55.6%, as it should
+   * - recovery (power table)
+     - standard cells 78.856 mW in stm16 against at most 77.685 mW, open,
+       listed in signoff/pending
+   * - port table, select-change, scan flush, four-state
+     - pass (chains of 2,037 flops; the broken mux and the cut chain are
+       caught)
+   * - view read-back
+     - pass in every mode
+
+1.5 Open
+--------
+
+Utilization over the L (45.6% routed) and standard-cell power in stm16
+(78.856 mW) miss their targets and stay in signoff/pending. The worst paths
+of the release run were not copied into this record. The sign-off command
+passes, but release 1.4 is not signed off.
+
+2. Release 1.3, sign-off of R54
+===============================
+
+2.1 What was run
 ----------------
 
 Layout R54 is the power and area recovery (runs/recovery.rst): INTERPRETERS
@@ -27,7 +206,7 @@ with an empty build folder, on this machine:
   committed unchanged in commit 6eb8af7, to which the clone was brought).
   It took 70 minutes, most of them in the DRC deck.
 
-1.2 Verdicts
+2.2 Verdicts
 ------------
 
 The whole run with ``--record``:
@@ -110,7 +289,7 @@ The whole run with ``--release``:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS adm_slice: 31 passed; not applicable: frozen, levels, faults
 
-1.3 Figures
+2.3 Figures
 -----------
 
 From the release run's report; the record run's recorded figures are the
@@ -146,7 +325,7 @@ same (runs/signoff.csv).
      - 5.13 m of wire, 718,773 vias, 0 router violations, 0 antenna faults,
        DRC and LVS pass
 
-1.4 Worst paths
+2.4 Worst paths
 ---------------
 
 The worst path of each mode, from the release run's reports
@@ -221,7 +400,7 @@ shift, hold, ff_n40C_1v95:
    1.2503 data required time
    0.1272 slack (MET)
 
-1.5 Own checks
+2.5 Own checks
 --------------
 
 The project's own checks ran inside ``make signoff`` after the record run
@@ -264,7 +443,7 @@ The project's own checks ran inside ``make signoff`` after the record run
    * - view read-back
      - pass in every mode
 
-1.6 Open
+2.6 Open
 --------
 
 Two targets of the recovery are missed and stay in signoff/pending, each
@@ -274,10 +453,10 @@ routed against 45%. The sign-off command passes, but release 1.3 is not
 signed off, since an own check of a specification target fails. Release 1.2
 is not signed off either, since R35 reads 45.7% routed.
 
-2. Release 1.2, sign-off of R35
+3. Release 1.2, sign-off of R35
 ===============================
 
-2.1 What was run
+3.1 What was run
 ----------------
 
 Layout R35 is R29's synthesis and placement with the third core tree
@@ -302,7 +481,7 @@ machine:
   jobs, against the record that the first run wrote (runs/signoff.csv,
   committed unchanged in commit 701fdf7).
 
-2.2 Verdicts
+3.2 Verdicts
 ------------
 
 The whole run with ``--record`` gave these verdicts, in the order in which
@@ -388,7 +567,7 @@ first run had written:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS adm_slice: 31 passed; not applicable: frozen, levels, faults
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of the record run are given below.
@@ -428,7 +607,7 @@ The main figures of the record run are given below.
      - 78 minutes on twelve jobs, most of it in the DRC deck; ``make
        signoff`` took 153 minutes from the built layout
 
-2.4 Worst paths
+3.4 Worst paths
 ---------------
 
 The worst path of each mode, from the release run's reports
@@ -493,7 +672,7 @@ every mode, hold, ff_n40C_1v95 (shown in stm16):
    0.8678 data required time
    0.1091 slack (MET)
 
-2.5 Own checks
+3.5 Own checks
 --------------
 
 The project's own checks ran after the whole run in the same clone
@@ -531,7 +710,7 @@ The project's own checks ran after the whole run in the same clone
    * - view read-back
      - pass in every mode
 
-2.6 Open
+3.6 Open
 --------
 
 No item stands in signoff/pending. The core mux's arms lie 67 ps apart
@@ -539,10 +718,10 @@ from pin to merge where 30 ps was aimed at, because of the merge's input
 positions (runs/clock_distribution.rst, section 7). The correlation of R35
 is in runs/correlation.rst.
 
-3. Release 1.1, sign-off of R29
+4. Release 1.1, sign-off of R29
 ===============================
 
-3.1 What was run
+4.1 What was run
 ----------------
 
 Layout R29 is the frozen RTL with its reasoned changes, taken by the flow
@@ -564,7 +743,7 @@ the views were still being committed:
 * the whole sign-off run with ``--release`` on the same build, against the
   record that the first run wrote.
 
-3.2 Verdicts
+4.2 Verdicts
 ------------
 
 The whole run with ``--record`` gave these verdicts, in the order in which
@@ -651,7 +830,7 @@ first run had written (runs/signoff.csv, committed unchanged):
    SIGNOFF PASS adm_slice: 31 passed; not applicable: frozen, levels, faults
 
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures of the record run are given below.
@@ -691,7 +870,7 @@ The main figures of the record run are given below.
      - 81 minutes on twelve jobs, about an hour of it in the DRC deck
 
 
-3.4 Worst paths
+4.4 Worst paths
 ---------------
 
 The worst path of each mode, from the whole run's reports
@@ -755,7 +934,7 @@ every mode, hold, ff_n40C_1v95:
    0.1133 slack (MET)
 
 
-3.5 Own checks
+4.5 Own checks
 --------------
 
 The project's own checks ran after the whole run in the same clone
@@ -793,7 +972,7 @@ The project's own checks ran after the whole run in the same clone
      - pass in every mode, 51 items
 
 
-3.6 Open
+4.6 Open
 --------
 
 The design is not signed off while own checks fail. Open are the core
@@ -820,10 +999,10 @@ corrected (commit d42e1ca) and the run started again from the same build;
 the earlier run's other checks up to that point had passed.
 
 
-4. Release 1.0, sign-off of R16
+5. Release 1.0, sign-off of R16
 ===============================
 
-4.1 What was run
+5.1 What was run
 ----------------
 
 Layout R16 is the frozen RTL with its three reasoned changes, taken by the
@@ -846,7 +1025,7 @@ was then started by hand in the same clone with ``--record``, and the own
 checks after it, with the select-change test's cut-out and the landing
 checks' floorplan step of commit 137183a (section 3.4). The target now takes the two flags in separate runs.
 
-4.2 Verdicts
+5.2 Verdicts
 ------------
 
 .. code-block:: text
@@ -882,7 +1061,7 @@ found all 18 figures within its bounds:
    PASS  record       18 of 18 items passed
    SIGNOFF PASS adm_slice: 31 passed; not applicable: frozen, levels, faults
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The main figures of the run are given below.
@@ -919,7 +1098,7 @@ The main figures of the run are given below.
    * - routing
      - 5.07 m of wire, 0 router violations, 0 antenna faults
 
-4.4 Own checks
+5.4 Own checks
 --------------
 
 The project's own checks ran after the sign-off in the same clone, as the
@@ -954,7 +1133,7 @@ inverted and sent its enable_b out through the host's synchronizer module
 and back in, which the cut-out did not follow. The cut-out now takes each
 port at the polarity that the layout gives it.
 
-4.5 Open
+5.5 Open
 --------
 
 The design is not signed off while the project's own clock report fails.
