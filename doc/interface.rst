@@ -247,7 +247,7 @@ Access                                         Core clock   reg_ack after
 =============================================  ===========  =================
 reg-domain register (0x0000 to 0x00FF)         any          0 cycles
 core register                                  77.76 MHz    6 or 7 cycles
-core register                                  19.44 MHz    14 cycles
+core register                                  19.44 MHz    10 to 15 cycles
 core address while HOSTSTAT[1] = 1             any          0 cycles, error
 core address without an answer                 any          255 cycles, error
 =============================================  ===========  =================
