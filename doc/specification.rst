@@ -340,10 +340,13 @@ others.
 There are four elastic stores of 1024 x 8, one for each lane. Each store
 gives every timeslot of its lane a 64-byte region (12 regions used in STM-16,
 3 in STM-4). The interchanger keeps a copy of every write pointer and J1
-address from the write events, because the store is only eight bits wide. An
-STS-48c uses the four stores as one 32-bit store with a shared pointer. A
-store read and a write of the same byte never meet, because a path whose fill
-falls below 2 or rises above 61 bytes is realigned (section 7.2).
+address from the write events, because the store is only eight bits wide. The
+timeslots of an STS-3c or STS-48c keep their own write and read pointers. These
+need not be equal, because each write pointer also counts the bytes written
+for the paths that its timeslot carried before, which may have justified or
+stopped at other times. A store read and a write of the same byte never meet,
+because a path whose fill falls below 2 or rises above 61 bytes is realigned
+(section 7.2).
 
 7.2 Pointer regeneration
 ------------------------
@@ -371,9 +374,10 @@ A path starts only in an SPE column of a drop frame whose H1 and H2 it sent as
 path AIS, and only while no new alignment is pending. Its source may still be
 in LOP or AIS with a candidate, whose alignment the store is written on
 (section 6.3). The J1 is read at the start point and the regenerated offset
-is set to the drop frame's position there. From the start point the path
-reads on. It sends the J1 and SPE bytes while its source is in NORM, and
-path AIS until then. The next H1 carries NDF (1001), which comes up to 1.03
+is set to the drop frame's position there. Every member starts at the same
+point, at the address where its own timeslot wrote its byte of the J1's
+column. From the start point the path reads on. It sends the J1 and SPE
+bytes while its source is in NORM, and path AIS until then. The next H1 carries NDF (1001), which comes up to 1.03
 frames after the J1 was written. The pipeline from a store write to the drop bus takes at least 21
 cycles in STM-16 and 12 in STM-4, and in steady state about 32 bytes of each
 timeslot are held, about 400 cycles in STM-16 and 105 in STM-4.
@@ -1328,9 +1332,12 @@ take 31.3 s of simulation.
    * - recentre
      - STM-16, 48 STS-1 paths joined into 16 STS-3c in mid-frame with every
        member byte compared, every source moved to new offsets in two
-       frames, and line loss between the H1 and H2 of the primaries, with
-       a watch on every drop pointer (H1 and H2 from one state, drop_j1
-       exactly at the byte that the pointer locates)
+       frames, and line loss between the H1 and H2 of the primaries. The
+       STS-3c paths are then joined into an STS-48c while the line is lost,
+       and 48 STS-1 paths, ten of them justified once, into an STS-48c in
+       mid-frame, with every member byte compared. A watch runs on every
+       drop pointer (H1 and H2 from one state, drop_j1 exactly at the byte
+       that the pointer locates)
      -
      - pass
 

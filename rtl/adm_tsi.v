@@ -235,7 +235,7 @@ module adm_tsi (
     wire [3:0]    cat_start;
     wire [3:0]    cat_aligned;
     wire [4*2-1:0] cat_just;
-    wire [4*6-1:0] cat_j1_addr;
+    wire [3:0]    cat_j1;
     wire [3:0]    cat_sent;
     wire [3:0]    cat_pointer_on;
     wire [3:0]    cat_drop;
@@ -281,14 +281,14 @@ module adm_tsi (
                 .cat_start_in       (cat_start[0]),
                 .cat_aligned_in     (cat_aligned[0]),
                 .cat_just_in        (cat_just[1:0]),
-                .cat_j1_addr_in     (cat_j1_addr[5:0]),
+                .cat_j1_in          (cat_j1[0]),
                 .cat_sent_in        (cat_sent[0]),
                 .cat_pointer_on_in  (cat_pointer_on[0]),
                 .cat_drop_in        (cat_drop[0]),
                 .cat_start_out      (cat_start[lane]),
                 .cat_aligned_out    (cat_aligned[lane]),
                 .cat_just_out       (cat_just[2*lane +: 2]),
-                .cat_j1_addr_out    (cat_j1_addr[6*lane +: 6]),
+                .cat_j1_out         (cat_j1[lane]),
                 .cat_sent_out       (cat_sent[lane]),
                 .cat_pointer_on_out (cat_pointer_on[lane]),
                 .cat_drop_out       (cat_drop[lane]),
@@ -301,7 +301,7 @@ module adm_tsi (
         end
     endgenerate
 
-    wire unused_cat = &{1'b0, cat_start[3:1], cat_aligned[3:1], cat_just[7:2], cat_j1_addr[23:6],
+    wire unused_cat = &{1'b0, cat_start[3:1], cat_aligned[3:1], cat_just[7:2], cat_j1[3:1],
                         cat_sent[3:1], cat_pointer_on[3:1], cat_drop[3:1]};
 
     // ------------------------------------------------------------------------

@@ -37,14 +37,14 @@ module adm_tsi_lane #(
     input  wire        cat_start_in,
     input  wire        cat_aligned_in,
     input  wire [1:0]  cat_just_in,
-    input  wire [5:0]  cat_j1_addr_in,
+    input  wire        cat_j1_in,
     input  wire        cat_sent_in,
     input  wire        cat_pointer_on_in,
     input  wire        cat_drop_in,
     output wire        cat_start_out,
     output wire        cat_aligned_out,
     output wire [1:0]  cat_just_out,
-    output wire [5:0]  cat_j1_addr_out,
+    output wire        cat_j1_out,
     output wire        cat_sent_out,
     output wire        cat_pointer_on_out,
     output wire        cat_drop_out,
@@ -270,9 +270,7 @@ module adm_tsi_lane #(
 
     wire read_open = reading && ((!toh && !(at_zero && just_now[0])) || (at_h3 && just_now[1]));
 
-    wire [5:0] cat_j1_addr = (LANE == 0) ? j1_addr_all[5:0] : cat_j1_addr_in;
-    wire [5:0] load_addr   = cat_remote ? cat_j1_addr : b_j1_addr;
-    wire [5:0] read_addr = start_here ? load_addr : b_read_ptr;
+    wire [5:0] read_addr = start_here ? b_j1_addr : b_read_ptr;
 
     // The J1 on the drop bus is the byte that the regenerated pointer
     // locates, at H3 only in a decrement from offset 0. A J1 tag of the store
@@ -323,24 +321,33 @@ module adm_tsi_lane #(
     end
 
     // ------------------------------------------------------------------------
+    // Member J1 marks
+    // ------------------------------------------------------------------------
+
+    // Primary's write of J1 marks its members, so that each takes the
+    // address of its own write of the J1's column, as their write pointers
+    // need not keep step. Slot 0 of lanes 1 to 3 writes its byte of an
+    // STS-48c's J1 column in the cycle of lane 0's J1 write, so lane 0's mark
+    // reaches them without a register.
+    wire wev_primary = is_primary(wev_slot, stm4, cat48, sts3c);
+    wire wev_is3c    = !cat48 && sts3c[group_of(wev_slot[1:0], stm4)];
+    wire wev_lead    = wev_valid && wev_j1 && wev_primary;
+    wire wev_marks   = wev_lead && wev_is3c;
+    wire cat_mark    = cat48 && ((LANE == 0) ? wev_lead : cat_j1_in);
+
+    // ------------------------------------------------------------------------
     // STS-48c path state shared from lane 0, slot 0
     // ------------------------------------------------------------------------
 
     assign cat_start_out      = start_b && (b_slot == 4'd0);
     assign cat_aligned_out    = aligned_all[0];
     assign cat_just_out       = just_all[1:0];
-    assign cat_j1_addr_out    = j1_addr_all[5:0];
+    assign cat_j1_out         = wev_lead;
     assign cat_sent_out       = send_b;
     assign cat_pointer_on_out = pointer_on_all[0];
     assign cat_drop_out       = mismatch;
 
     wire cat_start_now = (LANE == 0) ? (cat48 && cat_start_out && b_live) : (cat48 && cat_start_in && b_live);
-
-    // Primary's write of J1 marks its STS-3c members so that each takes the
-    // address of its own next write, in case their pointers do not match.
-    wire wev_primary = is_primary(wev_slot, stm4, cat48, sts3c);
-    wire wev_is3c    = !cat48 && sts3c[group_of(wev_slot[1:0], stm4)];
-    wire wev_marks   = wev_valid && wev_j1 && wev_primary && wev_is3c;
 
     // ------------------------------------------------------------------------
     // Per-slot registers
@@ -366,7 +373,7 @@ module adm_tsi_lane #(
             wire a_here     = a_live && (a_slot == slot);
             wire b_here     = b_live && (b_slot == slot);
             wire visit      = primary_visit && (b_slot == slot);
-            wire wait_set   = wev_marks && is_member(slot, wev_slot, stm4);
+            wire wait_set   = (wev_marks && is_member(slot, wev_slot, stm4)) || (cat_mark && (slot != 0));
 
             wire load_3c  = b_live && b_primary && start_b && b_is3c && is_member(slot, b_slot, stm4);
             wire load_cat = cat_start_now && (slot != 0);
@@ -388,7 +395,7 @@ module adm_tsi_lane #(
                         write_ptr <= wev_addr;
                     end
 
-                    if (write_here && (wev_j1 || j1_wait)) begin
+                    if (write_here && (wev_j1 || j1_wait || cat_mark)) begin
                         j1_addr <= wev_addr;
                     end
 
@@ -433,9 +440,7 @@ module adm_tsi_lane #(
                     read_ptr <= 6'd0;
                 end else if (b_here && read) begin
                     read_ptr <= read_addr + 6'd1;
-                end else if (load_cat) begin
-                    read_ptr <= cat_j1_addr;
-                end else if (load_3c) begin
+                end else if (load_cat || load_3c) begin
                     read_ptr <= j1_addr;
                 end
             end

@@ -2533,6 +2533,32 @@ module adm_slice_tb;
         report_watch("recentre, STS-3c joined in mid-frame");
     endtask
 
+    // Joins every path into one STS-48c in mid-frame. The line sends it from
+    // its next frame on the pointer of timeslot 0, so the primary keeps its
+    // alignment and every member must follow the primary's J1.
+    task automatic join_sts48c(input frame_generator line, input string what);
+        bit locked;
+        int primary[48];
+        int offset = line.paths[0].offset;
+        wait_line_row(5);
+        drop_sample = 1'b0;
+        reg_write(PROV, {30'h0, 1'b1, line.sdh});
+        for (int t = 0; t < 48; t++) primary[t] = 0;
+        watch_reset(primary);
+        line.paths.delete();
+        line.add_sts48c(offset);
+        line.paths[0].action = ACT_NORMAL;
+        scoreboard = new(line, 1'b0);
+        scoreboard.add_path(48, 0, 0);
+        drop_sample = 1'b1;
+        traffic_started = $realtime;
+        wait_traffic(6.0, locked);
+        if (!locked) return;
+        quiet_frames(0.4);
+        report_checker(what);
+        report_watch(what);
+    endtask
+
     // Line started so that its frame leads the drop frame by the given
     // number of words, with the identity map of the reset
     task automatic start_line_leading(input frame_generator line, input int lead_words);
@@ -2585,6 +2611,80 @@ module adm_slice_tb;
         report_watch("recentre, new offsets in two frames");
     endtask
 
+    // Brings the line back from its loss at the start of its next frame,
+    // whose pointers carry NDF
+    task automatic line_back(input frame_generator line, output int first, output bit locked);
+        quiet_line_frame(line.frame_number + 1);
+        first = line.frame_number;
+        line_los = 1'b0;
+        traffic_started = $realtime;
+        wait_traffic(6.0, locked);
+    endtask
+
+    // Joins the STS-3c paths into one STS-48c while the line is lost. It
+    // comes back with an NDF on the pointer of timeslot 0.
+    task automatic lost_sts48c(input frame_generator line);
+        bit locked;
+        int first;
+        int primary[48];
+        int offset = line.paths[0].offset;
+        wait_line_row(5);
+        reg_write(PROV, {30'h0, 1'b1, line.sdh});
+        line.paths.delete();
+        line.add_sts48c(offset);
+        line.paths[0].reader.state = ST_AIS;
+        scoreboard = new(line, 1'b0);
+        scoreboard.add_path(48, 0, 0);
+        for (int t = 0; t < 48; t++) primary[t] = 0;
+        watch_reset(primary);
+        line_back(line, first, locked);
+        if (!locked) return;
+        quiet_frames(0.4);
+        report_checker("recentre, STS-48c joined while the line was lost");
+        report_watch("recentre, STS-48c joined while the line was lost");
+    endtask
+
+    // Traffic back after a line loss on 48 STS-1 paths with pointers of
+    // their own. Timeslots 1, 6, 11 and so on to 46 take one justification
+    // each, an increment on the odd ones and a decrement on the even ones,
+    // which moves their write pointers against timeslot 0's. The paths are
+    // then joined into one STS-48c.
+    task automatic justified_sts48c(input frame_generator line);
+        bit locked;
+        int first;
+        int primary[48];
+        scoreboard.enabled = 1'b0;
+        line_los = 1'b1;
+        wait_line_row(5);
+        reg_write(PROV, {30'h0, 1'b0, line.sdh});
+        reg_write(STS3C, 32'h0);
+        line.paths.delete();
+        for (int t = 0; t < 48; t++) begin
+            line.add_sts1(t, random_below(POSITIONS));
+            line.paths[t].reader.state = ST_AIS;
+            primary[t] = t;
+        end
+        scoreboard = new(line, 1'b0);
+        for (int t = 0; t < 48; t++) scoreboard.add_path(1, t, t);
+        watch_reset(primary);
+        line_back(line, first, locked);
+        if (!locked) return;
+
+        // The NDF frame and the three after it may not justify
+        quiet_line_frame(first + 3);
+        for (int t = 1; t < 48; t += 5) line.justify(t, (t % 2) ? 1 : -1);
+
+        // Reported once the moved J1 bytes are through
+        quiet_line_frame(first + 5);
+        reg_run = 1'b0;
+        wait_line_row(4);
+        reg_run = 1'b1;
+        reg_cycles(4);
+        report_checker("recentre, STS-1 paths justified");
+        report_watch("recentre, STS-1 paths justified");
+        join_sts48c(line, "recentre, STS-48c joined from STS-1");
+    endtask
+
     task automatic run_recentre();
         frame_generator line;
         bit             locked;
@@ -2618,6 +2718,8 @@ module adm_slice_tb;
         line_los = 1'b1;
         quiet_frames(0.1);
         report_watch("recentre, line lost");
+        lost_sts48c(line);
+        justified_sts48c(line);
     endtask
 
     // ------------------------------------------------------------------------
