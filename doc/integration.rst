@@ -399,7 +399,8 @@ reg_rst_n   u_host returns to its reset values    reg_ack stays low, and the cor
             except RATE. The absent flags clear   drops a host request in progress.
             and are found again after 16 cycles.  Rate, muxes and traffic go on.
                                                   The first core access waits for
-                                                  the end of reg_busy_rst and for
+                                                  the end of reg_busy_rst, which
+                                                  needs the core clock, and for
                                                   the core's acknowledge to fall.
 ==========  ====================================  ====================================
 

@@ -730,10 +730,11 @@ releases the domain.
        sees the request low.
      - Served. A request held high through the reset is served once. A core
        access waits until reg_busy_rst has ended, 4 reg_clk cycles after the
-       release, and the core's acknowledge of the access that the reset broke
-       off has been seen low. It is then served. If the selected core clock
-       stopped while that acknowledge was high, the access ends with the
-       error after the timeout.
+       release once the core has seen the reset, and the core's acknowledge
+       of the access that the reset broke off has been seen low. It is then
+       served. If the selected core clock is stopped, the core cannot see the
+       reset, and the access is served only if the clock returns before the
+       timeout. Otherwise it ends with the error.
    * - core_rst_n
      - Every core address ends with the error at the edge that samples the
        request (0 cycles), and a write does not take effect. Reg-domain registers are served as usual.

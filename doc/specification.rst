@@ -652,13 +652,16 @@ scan_mode holds the synchronized resets inactive. A domain takes another
 domain's reset only as a level, made by that domain from its own synchronized
 reset and stretched so that the slower clock sees it, which is then passed
 through a two-flop synchronizer and used as a synchronous clear. Both edges of
-such a level are therefore synchronized. The levels are given below.
+such a level are therefore synchronized. The core's synchronized copy of
+reg_busy_rst returns to u_host through another two-flop synchronizer. The
+levels are given below.
 
 ==============  ======  =====================================  ===================
 Level           From    High                                   Taken by
 ==============  ======  =====================================  ===================
 core_busy_rst   core    in reset and 8 core cycles after       u_host
-reg_busy_rst    reg     in reset and 4 reg_clk cycles after    u_regs, u_host
+reg_busy_rst    reg     in reset and 4 reg_clk cycles after,   u_regs, u_host
+                        and until the core's copy is seen
 line_busy_rst   line    in reset and about 32 line cycles      u_host
                         after
 FIFO busy       each    in reset or restart and 32 own cycles  other FIFO side
@@ -698,8 +701,11 @@ cleared only while all three reset pins are low together.
      - The core drops a host request in progress. The rate, the muxes, the
        traffic and every core register are unchanged. A request held through
        the reset is served once after it. u_host starts no core access until
-       reg_busy_rst has ended and the core's acknowledge is seen low, so an
-       acknowledge of the broken-off access never answers a later one.
+       reg_busy_rst has ended. By then the core has seen the reset and masks
+       the request, so it can no longer raise an acknowledge for the
+       broken-off access. u_host also waits until an acknowledge that the
+       core still holds is seen low, so an acknowledge of the broken-off
+       access never answers a later one.
 
 11. Rate change
 ===============

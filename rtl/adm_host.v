@@ -33,6 +33,7 @@ module adm_host (
     input  wire        core_irq,
     input  wire        core_busy_rst,
     input  wire        line_busy_rst,
+    input  wire        reg_busy_seen,
     output wire        reg_busy_rst
 );
 
@@ -57,6 +58,7 @@ module adm_host (
     wire       ack_raw;
     wire       core_busy_seen;
     wire       line_busy_seen;
+    wire       busy_echo;
     wire       core_irq_seen;
     wire [3:0] arm_seen;
 
@@ -67,11 +69,11 @@ module adm_host (
         .q     (ack_raw)
     );
 
-    adm_sync #(.WIDTH(2)) u_busy_sync (
+    adm_sync #(.WIDTH(3)) u_busy_sync (
         .clk   (clk),
         .rst_n (rst_n),
-        .d     ({line_busy_rst, core_busy_rst}),
-        .q     ({line_busy_seen, core_busy_seen})
+        .d     ({reg_busy_seen, line_busy_rst, core_busy_rst}),
+        .q     ({busy_echo, line_busy_seen, core_busy_seen})
     );
 
     adm_sync u_irq_sync (
@@ -104,11 +106,14 @@ module adm_host (
 
     reg [3:0] busy_stretch;
 
+    // The last stage holds until the core's copy of reg_busy_rst is seen.
+    // A core whose clock stopped has not dropped the access that the reset
+    // broke off, and would answer the next request with it.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy_stretch <= 4'hf;
         end else begin
-            busy_stretch <= {busy_stretch[2:0], 1'b0};
+            busy_stretch <= {busy_stretch[2] | (busy_stretch[3] & ~busy_echo), busy_stretch[1:0], 1'b0};
         end
     end
 
@@ -144,9 +149,9 @@ module adm_host (
     // reg_ack of a timed-out access comes 256 cycles after the request
     wire timeout      = core_wait & (wait_count == 8'hfe);
     wire deliver      = core_wait & (link_state == LINK_REQ) & ack_seen & ~host_cancel;
-    // No link starts before reg_busy_rst has ended. By then ack_seen was
-    // sampled after the core saw the reset, so an acknowledge still held for
-    // an access the reset cut off shows there and holds the link back.
+    // No link starts before reg_busy_rst has ended, and so before the core
+    // has seen it. An acknowledge that the core still holds for an access
+    // the reset cut off then shows in ack_seen and holds the link back.
     wire start_link   = core_wait & core_issue & (link_state == LINK_IDLE) & ~ack_seen
                         & ~timeout & ~core_busy_seen & ~reg_busy_rst;
     wire core_error   = (accept & core_space & core_busy_seen)

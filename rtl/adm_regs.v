@@ -13,6 +13,7 @@ module adm_regs (
     output wire         core_restart,
     output wire         core_busy_rst,
     input  wire         reg_busy_rst,
+    output wire         reg_busy_seen,
 
     input  wire         host_req,
     input  wire         host_cancel,
@@ -135,7 +136,6 @@ module adm_regs (
 
     wire req_raw;
     wire cancel_seen;
-    wire reg_busy_seen;
 
     adm_sync u_req_sync (
         .clk   (clk),

@@ -146,6 +146,7 @@ module adm_slice #(
     wire        core_busy_rst;
     wire        line_busy_rst;
     wire        reg_busy_rst;
+    wire        reg_busy_seen;
 
     adm_host u_host (
         .clk           (reg_clk_g),
@@ -174,6 +175,7 @@ module adm_slice #(
         .core_irq      (core_irq),
         .core_busy_rst (core_busy_rst),
         .line_busy_rst (line_busy_rst),
+        .reg_busy_seen (reg_busy_seen),
         .reg_busy_rst  (reg_busy_rst)
     );
 
@@ -252,6 +254,7 @@ module adm_slice #(
         .core_restart  (core_restart),
         .core_busy_rst (core_busy_rst),
         .reg_busy_rst  (reg_busy_rst),
+        .reg_busy_seen (reg_busy_seen),
         .host_req      (host_req),
         .host_cancel   (host_cancel),
         .host_we       (host_we),

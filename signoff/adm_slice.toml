@@ -105,8 +105,8 @@ from   = ["u_core_ck.toggle_a", "u_core_ck.toggle_b", "u_line_ck.toggle_a", "u_l
           "u_framer.u_fifo.core_busy", "u_framer.u_fifo.line_busy", "u_framer.u_fifo.line_busy_rst",
           "u_framer.u_fifo.read_gray", "u_framer.u_fifo.write_gray",
           "u_host.host_cancel", "u_host.host_req", "u_host.rate_stm4",
-          "u_regs.core_irq", "u_regs.host_ack"]
-reason = "levels into two-flop synchronizers: Gray FIFO pointers, reset-busy indications, the host request and acknowledge, the rate bit, the clock-presence toggles and the interrupt"
+          "u_regs.core_irq", "u_regs.host_ack", "u_regs.u_reg_busy_sync.stage2"]
+reason = "levels into two-flop synchronizers: Gray FIFO pointers, reset-busy indications and the core's copy of reg_busy_rst, the host request and acknowledge, the rate bit, the clock-presence toggles and the interrupt"
 
 [[crossing]]
 scheme = "reset"

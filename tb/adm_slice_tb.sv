@@ -1509,6 +1509,84 @@ module adm_slice_tb;
         if (error) fail("error after sys78_clk returned");
     endtask
 
+    // sys78_clk stops low once the core may have taken a read but before it
+    // answers, so the core sees neither the reg reset nor the request fall.
+    // A write held through the reset must be performed once the clock
+    // returns, before the host timeout. The stop point is swept over the
+    // core's handling of the read, and the clock returns 0.8 to 7.55 us after
+    // the release. Every other round adds a second reset while the clock is
+    // still stopped, so a bit that merely alternates with each start of a
+    // core access cannot tell the write's answer from the read's.
+    task automatic reg_reset_with_read_taken();
+        logic [31:0] data;
+        logic [31:0] stored;
+        bit          acked;
+        bit          error;
+        int          cycles;
+        int          fewest = 1000;
+        int          most = 0;
+
+        set_rate(1'b0);
+        reg_write(IRQ_EN, 32'h6);
+        for (int point = 0; point < 10; point++) begin
+            real   stop_after = 144.0 + 4.0 * point;
+            real   restart_after = 800.0 + 750.0 * point;
+            string what = $sformatf("write after a reg reset, sys78_clk stopped %0.0f ns into a read", stop_after);
+
+            reg_write(MCU_IRQ_EN, 32'h0);
+
+            // Read, clock stopped before its answer
+            @(negedge reg_clk);
+            reg_req  = 1'b1;
+            reg_we   = 1'b0;
+            reg_addr = IRQ_EN;
+            @(posedge reg_clk);
+            #(stop_after);
+            stop_clock(0, 1'b0, 1'b0);
+            #(1000);
+
+            // Write held through the reset, clock back before the timeout
+            @(negedge reg_clk);
+            reg_req = 1'b0;
+            @(negedge reg_clk);
+            reg_req   = 1'b1;
+            reg_we    = 1'b1;
+            reg_addr  = MCU_IRQ_EN;
+            reg_wdata = 32'h2;
+            reg_rst_n = 1'b0;
+            #(200);
+            reg_rst_n = 1'b1;
+            fork
+                finish_access(300, data, acked, cycles);
+                begin
+                    if (point % 2 == 1) begin
+                        #(400);
+                        reg_rst_n = 1'b0;
+                        #(200);
+                        reg_rst_n = 1'b1;
+                        #(restart_after - 600.0);
+                    end else begin
+                        #(restart_after);
+                    end
+                    stop_clock(0, 1'b1, 1'b0);
+                end
+            join
+
+            take_error(error);
+            reg_read(MCU_IRQ_EN, stored);
+            if (!acked || error || stored[2:0] != 3'h2) begin
+                fail($sformatf("%s: ack %0b after %0d cycles, error %0b, MCU_IRQ_EN %0h",
+                               what, acked, cycles, error, stored[2:0]));
+            end
+            expect_read(IRQ_EN, 32'h7, 32'h6, $sformatf("%s: next read", what));
+            if (cycles < fewest) fewest = cycles;
+            if (cycles > most) most = cycles;
+        end
+        $display("write after a reg reset with a read taken: reg_ack %0d to %0d cycles after the release",
+                 fewest, most);
+        reg_write(MCU_IRQ_EN, 32'h0);
+    endtask
+
     // A short reg reset meets a core read near its answer. The write raised
     // just after it must be performed, without the error. The reset falls
     // just after a bp19_clk edge, so that the core sees reg_busy_rst as late
@@ -1660,6 +1738,7 @@ module adm_slice_tb;
         end
 
         reg_reset_with_ack_held();
+        reg_reset_with_read_taken();
         reg_reset_during_core_read();
 
         // Traffic after all the switching
