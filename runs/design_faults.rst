@@ -1,9 +1,9 @@
-============================
-Design faults mended for R56
-============================
+====================================
+Design faults mended for R56 and R57
+====================================
 
-1. Summary
-==========
+1. Summary of R56
+=================
 
 Eight faults of the release 1.3 RTL were seen at the pins, with
 INTERPRETERS = 2 and 4, and each broke a rule of the specification or the
@@ -71,8 +71,8 @@ each test.
      - overhead
      - 25cda1d, fb9a6f1
 
-2. Causes and mends
-===================
+2. Causes and mends for R56
+===========================
 
 2.1 Rate change
 ---------------
@@ -167,11 +167,105 @@ expected 00000015``, ``FAIL: capture frame 17 A1 word 1: 813bb602, expected
 6331378d`` and ``FAIL: capture frame 3 A1 word 0: 3aaceb7b, expected
 a353a446``.
 
-3. Not checked
-==============
+3. Not checked for R56
+======================
 
 The member masks of STS-48c and STM-16 and fault 7 on an STS-48c path were
 run only in uncommitted testbench copies. A rate change that turns a primary
 into a member is not tested at the pins. Each test was shown to fail on the
 unmended RTL with INTERPRETERS = 2. The merged RTL with
 INTERPRETERS = 4, set by a temporary edit, passes all eleven runs.
+
+4. Faults mended for R57
+========================
+
+Two more faults of the release 1.4 RTL were seen at the pins, with
+INTERPRETERS = 2 and 4. Each broke a rule of the specification or the
+interface specification, was mended at its cause and has a test that fails on
+the release 1.4 RTL and passes after the mend. Both mends went into layout
+R57, whose sign-off is in ``release.rst``, section 1.
+
+.. list-table:: Faults, mends and tests of R57
+   :header-rows: 1
+   :widths: 6 34 24 16 20
+
+   * - No.
+     - Fault
+     - Mended in
+     - Run
+     - Commit
+   * - 9
+     - a stale core acknowledge answers the first access after a reg reset
+       taken with the core clock stopped in mid-access
+     - adm_host, adm_regs, adm_slice
+     - clocks
+     - 9bb5eac
+   * - 10
+     - members of an STS-48c joined from justified or restarted paths out of
+       step with member 0
+     - adm_tsi_lane, adm_tsi
+     - recentre
+     - 37e50d1
+
+4.1 Host acknowledge with the core clock stopped
+------------------------------------------------
+
+The mend of section 2.4 waits for the end of reg_busy_rst, but a core whose
+clock is stopped sees neither the reg reset nor reg_busy_rst. When its clock
+returned the core still saw host_req high for the write held through the
+reset, finished the broken-off read and raised host_ack, and the host side
+completed the write on it without the error. The write was never performed.
+
+The core's synchronized copy of reg_busy_rst now returns to u_host, and the
+last stage of reg_busy_rst holds until that copy is seen. Once the core's
+copy is high the core masks the request, so it raises no acknowledge for the
+broken-off access. With the core clock running, reg_busy_rst still ends 4
+reg_clk cycles after the release. With the core clock stopped it lasts until
+the clock returns, and a core access is served if that is before the host
+timeout and ends with the error otherwise. A sequence bit returned with the
+acknowledge was tried on a copy of the RTL and failed with two reg resets in
+one stop, because the second start gave the write the read's bit again. The
+mend costs two flops.
+
+The clocks run stops sys78_clk 144 to 180 ns into a read of IRQ_EN in steps
+of 4 ns, holds a write of MCU_IRQ_EN through a 200 ns reg reset (two resets
+in every other round) and restarts the clock 0.8 to 7.55 us after the
+release. Before the mend six rounds failed, the first with
+``FAIL: write after a reg reset, sys78_clk stopped 156 ns into a read: ack 1
+after 83 cycles, error 0, MCU_IRQ_EN 0``. After it every round completes the
+write without the error, 34 to 203 reg_clk cycles after the release.
+
+4.2 Members of a joined STS-48c
+-------------------------------
+
+At an STS-48c start every member's read pointer was loaded with the store
+address of the J1 of lane 0, slot 0. That is a member's own address only
+while its write pointer keeps step with slot 0's, which the justifications,
+restarts and line losses of the former paths break. Lane 0's write of an
+STS-48c J1 now marks the members as an STS-3c primary marks its own. Slots 1
+to 11 of every lane take the address of their next write, and slot 0 of
+lanes 1 to 3, which writes its byte of the J1's column in the same cycle,
+takes it at once from a one-bit mark that replaces the 6-bit cat_j1_addr.
+
+The recentre run joins its STS-3c paths into one STS-48c while the line is
+lost, and later joins 48 STS-1 paths, of which timeslots 1, 6, 11 and so on
+to 46 took one justification each, into one STS-48c in mid-frame. Before the
+mend it read ``FAIL: recentre, STS-48c joined while the line was lost: 13722
+drop bus faults`` and ``FAIL: recentre, STS-48c joined from STS-1: 12777 drop
+bus faults``, and after it none, with about 15,000 payload bytes compared in
+each case.
+
+4.3 Not checked for R57
+-----------------------
+
+The justified paths settle for one frame before the join, not twelve. The
+line loss ahead of the committed cases leaves slots 1 to 11 one byte behind
+slot 0, so most members fail there before the mend, not only the justified
+ones. A copy of the run without the line loss, which failed on exactly the
+justified timeslots (11, 16, 21 and 26 first) and passed after the mend, and
+a copy with a change of STS3C before the join were run but are not
+committed. The same cause does not arise in STM-4, where an STS-48c request
+is ignored; a copy that joined justified STS-1 paths into STS-3c in STM-4
+passed before and after the mend. With the core clock stopped, every core
+access after a reg reset now waits for the clock or ends with the error
+after the timeout, as it would without a clock.
