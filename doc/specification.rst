@@ -373,14 +373,15 @@ slip                         2 and 61  below 2 or above 61, the path is realigne
 A path starts only in an SPE column of a drop frame whose H1 and H2 it sent as
 path AIS, and only while no new alignment is pending. Its source may still be
 in LOP or AIS with a candidate, whose alignment the store is written on
-(section 6.3). The J1 is read at the start point and the regenerated offset
-is set to the drop frame's position there. Every member starts at the same
-point, at the address where its own timeslot wrote its byte of the J1's
-column. From the start point the path reads on. It sends the J1 and SPE
-bytes while its source is in NORM, and path AIS until then. The next H1 carries NDF (1001), which comes up to 1.03
-frames after the J1 was written. The pipeline from a store write to the drop bus takes at least 21
-cycles in STM-16 and 12 in STM-4, and in steady state about 32 bytes of each
-timeslot are held, about 400 cycles in STM-16 and 105 in STM-4.
+(section 6.3). The J1 is read at the start point and the regenerated offset is
+set to the drop frame's position there. Every member starts at the same point,
+at the address where its own timeslot wrote its byte of the J1's column. From
+the start point the path reads on. It sends the J1 and SPE bytes while its
+source is in NORM, and path AIS until then. The next H1 carries NDF (1001),
+which comes up to 1.03 frames after the J1 was written. The pipeline from a
+store write to the drop bus takes at least 21 cycles in STM-16 and 12 in
+STM-4, and in steady state about 32 bytes of each timeslot are held, about 400
+cycles in STM-16 and 105 in STM-4.
 
 The justification is decided at the path's H1 on the drop side, from the fill
 seen there. It is taken only when the path has not justified and has not sent
