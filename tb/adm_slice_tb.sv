@@ -1809,6 +1809,7 @@ module adm_slice_tb;
         logic [31:0]    count_after;
         logic [31:0]    alarmed_count;
         logic [31:0]    status;
+        logic [31:0]    b3_under_lof[12];
         int             ais_before[$];
         int             watched[8] = '{3, 4, 8, 6, 1, 0, 2, 7};
         int             expected;
@@ -1952,6 +1953,7 @@ module adm_slice_tb;
         hold_host_clock(lost_at, 27.6);
         expect_read(LINE_ALARM, 32'h6, 32'h6, "LOF 24 frames after OOF");
         expect_read(LINE_STICKY, 32'h6, 32'h6, "LOF sticky");
+        for (int t = 0; t < 12; t++) reg_read(B3_COUNT + t, b3_under_lof[t]);
         foreach (scoreboard.paths[p]) begin
             scoreboard.paths[p].expect_traffic = 1'b0;
             ais_before.push_back(scoreboard.paths[p].ais_frames);
@@ -1974,6 +1976,12 @@ module adm_slice_tb;
         drop_sample = 1'b0;
         hold_host_clock(found_at, 24.6);
         expect_read(LINE_ALARM, 32'h6, 32'h4, "LOF 23.6 frames in frame");
+
+        // Every path is in AIS under LOF, so none marks its POH and no B3
+        // is checked, although the line has been in frame for 23 frames.
+        for (int t = 0; t < 12; t++) begin
+            expect_read(B3_COUNT + t, 32'hFFFF, b3_under_lof[t], $sformatf("B3 count of timeslot %0d in AIS", t));
+        end
         hold_host_clock(found_at, 25.5);
         expect_read(LINE_ALARM, 32'h6, 32'h0, "LOF cleared 24 frames in frame");
         if (!reg_irq) fail("line alarm interrupt lost while the host clock was held");
