@@ -110,3 +110,49 @@ never reset) changes no output, because every reader of word_col is gated by
 flops of the same reset that load together with it; a one-off equivalence of
 the route and capture blocks with and without its reset proved every output
 equal, and that check is not kept in the repository.
+
+Release 1.5
+===========
+
+On the RTL with the two mends for R57 the mutant check caught 29 of 30 and
+19 of 20 control mutants. Survivor 23 is the one of R56. Survivor 103 holds
+in_norm of u_ptr[0], lane 1, at 1 (rtl/adm_ptr_lane.v, line 319), so that
+lane marks SPE, POH and J1 bytes and writes its store while a path is in LOP
+or AIS, which specification 6.3 forbids. The pointers run put only
+timeslots 10 and 11 in LOP and AIS, and both are lanes of interpreter 1.
+
+Under LOF every path is in AIS, and the pointers run keeps LOF for 24 frames
+after the line is back in frame. The run now reads every B3 count when LOF is
+declared and again at 23.6 frames in frame, and none may change, because a
+path in AIS marks no J1 and has no B3 checked (specification 5.2). The
+mutant shows on timeslot 1, the primary of the STS-3c on lane 1. With
+in_norm held at 1 in interpreter 0, lane 1 only, on a copy of the RTL, and
+on the sign-off's own mutated netlist, the run fails with::
+
+    FAIL: B3 count of timeslot 1 in AIS: 0141 reads 00000065, expected 00000005 under mask 0000ffff
+
+Without the mutant the run passes, and its simulated time is unchanged at
+7717.7 us. The mutant check on the same draw is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - All mutants caught
+     - Control mutants caught
+     - Survivors
+   * - before the B3 check under LOF
+     - 29 of 30
+     - 19 of 20
+     - 23, 103
+   * - after it
+     - 29 of 30
+     - 20 of 20
+     - 23
+
+The eleven runs pass. Their times vary with the machine's load: the
+sign-off's bench check took 42.3 s and 26.9 s of simulation in two runs of
+the new testbench, and 35.8 s in a run of the testbench before the change
+made between them. Three pointers runs of each, taken in turns, took 4.2 to
+5.5 s with the check and 5.0 to 6.1 s without it. The gate-level runs,
+coverage and the four-state test were not repeated with the new check.
