@@ -12,25 +12,25 @@ two slices, one for the working line and one for the protection line. Each
 takes its line from a SerDes of its own, which sits in the notch of the
 slice's L-shaped outline, and drives its drop bus toward the switch fabric.
 
-Figures marked R56 were measured on layout R56, the layout of release 1.4.
-Release 1.3 was layout R54, release 1.2 layout R35, release 1.1 layout R29
-and release 1.0 layout R16. R56 is the RTL with eight design faults mended
-(run record of the design faults), synthesized, placed and routed again
-with the flow, constraints and settings of R54, except that the reg tree's
-scan arm takes a delay cell of its own (section 4.3). It keeps the RTL and
-placement of R55, the first build of these mends, whose placement estimate
-missed the shift balance of the clock trees. Like R54 it has two pointer
+Figures marked R57 were measured on layout R57. Release 1.4 was layout
+R56, release 1.3 layout R54, release 1.2 layout R35, release 1.1 layout R29
+and release 1.0 layout R16. R57 is the RTL of R56 with two more design
+faults mended, in the host link and in the interchanger's STS-48c join (run
+record of the design faults, section 4). It was synthesized, placed and
+routed again with the flow, constraints and settings of R56, so its
+placement, clock trees and routing are new. Like R54 it has two pointer
 interpreters, repairs timing once after the clock trees, carries groups of
 spare cells (adm_slice specification, section 12.5) and sizes its clock
-gate copies, levels and leaves to their loads. It keeps the outline, macro
-places, pins and power grid of R54, and its pin order file is the same but
-for the layout's checksum. Between R16 and R29 the core clock pins and
-reg_clk moved east along the north edge, the drop bus moved north on the
-east edge, every data port got a held buffer beside its pin and the clock
-trees were rebuilt. A figure that was not measured again on R56 is marked
-with the layout it was measured on.
+gate copies, levels and leaves to their loads, and like R56 its reg tree's
+scan arm takes a delay cell of its own (section 4.3). It keeps the outline,
+macro places, pins and power grid of R54, and its pin order file is the
+same but for the layout's checksum. Between R16 and R29 the core clock pins
+and reg_clk moved east along the north edge, the drop bus moved north on
+the east edge, every data port got a held buffer beside its pin and the
+clock trees were rebuilt. A figure that was not measured again on R57 is
+marked with the layout it was measured on.
 
-On the parasitics of the sign-off's slack run on R56, every clock tree meets
+On the parasitics of the sign-off's slack run on R57, every clock tree meets
 its insertion and skew limits in every mode (section 4.3). The sign-off
 verdicts of each release are in the README.
 
@@ -62,20 +62,20 @@ SRAM macros            u_es0 to u_es3 (1024 x 8), u_cap0, u_cap1, u_imem0,
 ---------
 
 ``make handoff`` builds the views into $(BUILD)/handoff, and the released
-text views are kept in views/. The views of R56 are listed below with the
+text views are kept in views/. The views of R57 are listed below with the
 sizes that ``make handoff`` wrote. The GDS, netlists and SPEF files are not
 kept in views/.
 
 =========================  =======================  ================================================================
 File                       Size                     Contents
 =========================  =======================  ================================================================
-adm_slice.gds              202.6 MB                 merged layout with the SRAMs, pins on datatypes 16 and 20
-adm_slice.lef              156.6 kB                 abstract with bounding box, pins and obstructions (section 2.2)
+adm_slice.gds              202.0 MB                 merged layout with the SRAMs, pins on datatypes 16 and 20
+adm_slice.lef              156.7 kB                 abstract with bounding box, pins and obstructions (section 2.2)
 adm_slice_MODE_CORNER.lib  135.4 to 144.5 kB        each mode (stm16, stm4, shift) at slow (ss, 1.60 V, 100 C),
                                                     typical (tt, 1.80 V, 25 C) and fast (ff, 1.95 V, -40 C)
-adm_slice.v                13.5 MB                  netlist without supply pins
+adm_slice.v                13.4 MB                  netlist without supply pins
 adm_slice.pg.v             73.3 MB                  netlist with supply pins, for LVS
-adm_slice.CORNER.spef      131.5 to 134.5 MB        each corner, max RC at slow, nominal at typical, min RC at fast
+adm_slice.CORNER.spef      130.7 to 133.7 MB        each corner, max RC at slow, nominal at typical, min RC at fast
 adm_slice_MODE.sdc         6.4 to 7.4 kB            each mode, stand-alone, with clocks, case analysis, port
                                                     budgets and the mean clock arrivals at all three corners
 adm_slice_pins.tsv         53.5 kB                  every pin shape with its side, order, direction, layer and box
@@ -112,7 +112,7 @@ insertion delays of sections 3.3 and 4.3 rest on them to that extent. Power
 and IR drop rest on the SRAM power of the analysis, so every figure of
 section 5 is an estimate. The slice's LVS treats the SRAMs as black boxes.
 
-The power and IR analysis of R56 used 100.9 mW for the nine SRAMs (the
+The power and IR analysis of R57 used 100.9 mW for the nine SRAMs (the
 sign-off's power run on the STM-16 workload, and the SRAM power view). That
 figure counts each macro twice, once with the power of its own typical
 Liberty view (31.9 mW in all) and once with its stated power (69 mW in all,
@@ -165,11 +165,9 @@ obstruction and is free to the router. A check that tests overlaps by
 bounding box reports the SerDes inside the slice. Both are therefore placed
 by hand and fixed, and that overlap is waived.
 
-In R56 one met4 pin on the north edge has block metal in its track, a VSS
-pin at x = 2,791.97 (y 2,615.3 to 2,616.9). It is reached from met5, which
-the abstract leaves open above it. The other 678 supply pins are reached
-along their straps (abstract of R56). R55 had every track clear, and R54
-had two met4 pins on the north edge reached from met5.
+In R57 all 679 supply pins are reached along their straps, with no block
+metal in their tracks (abstract of R57). R55 also had every track clear,
+while R56 had one met4 pin on the north edge reached from met5 and R54 two.
 
 The halo is 30 um on every edge and on both notch faces, and holds no cell
 of the top. It is derived from the grid. The top's straps end at a crossing
@@ -191,7 +189,7 @@ The SerDes keeps the halo from both notch faces, which leaves it at most
 The pin-order file counts the pins along each side, west to east on
 horizontal sides and south to north on vertical ones, and lists each supply
 pin under the side that its strap runs to. Edge pins touch the outline, and
-the notch pins stand 0.5 um back from the face. The signal pins of R56 are
+the notch pins stand 0.5 um back from the face. The signal pins of R57 are
 summarized below in that order, in the drawn orientation. In the mirrored
 slice x becomes 3,250 - x.
 
@@ -218,9 +216,9 @@ west, south edge         supply pins only
 The slice has 185 signal pins, and 339 VDD and 340 VSS pins (section 5.1),
 864 pin shapes in all. The drop bus leaves the east edge north of the
 capture SRAMs, and its last pin (drop_fsync) lies 140 um below the northeast
-corner. In R56 every data port, that is every port but the six clock
+corner. In R57 every data port, that is every port but the six clock
 inputs, meets one buf_4 placed 10.5 to 12.4 um from its pin (port table of
-R56). The buffer and its net to the pin are held against repair.
+R57). The buffer and its net to the pin are held against repair.
 
 3.2 Port budgets
 ----------------
@@ -252,25 +250,25 @@ each mode, and line_los and the three resets are asynchronous.
 3.3 Mean clock arrivals
 -----------------------
 
-The mean arrivals at the port registers are given below for R56, in ns
+The mean arrivals at the port registers are given below for R57, in ns
 after an ideal edge at the clock pin, as ``make handoff`` measured them for
 the views.
 
 =====  =========  ==============  ======  =======  =====
 Mode   Clock      Port registers  Slow    Typical  Fast
 =====  =========  ==============  ======  =======  =====
-stm16  sys78_clk  drop bus        2.752   1.535    1.038
-stm16  rx78_clk   line_data       1.659   0.923    0.619
-stm16  reg_clk    host port       1.475   0.825    0.558
-stm4   bp19_clk   drop bus        2.801   1.565    1.061
-stm4   rx19_clk   line_data       1.696   0.947    0.637
-stm4   reg_clk    host port       1.475   0.825    0.558
-shift  scan_clk   all ports       2.780   1.555    1.054
+stm16  sys78_clk  drop bus        2.560   1.430    0.968
+stm16  rx78_clk   line_data       1.632   0.909    0.610
+stm16  reg_clk    host port       1.747   0.969    0.652
+stm4   bp19_clk   drop bus        2.613   1.463    0.992
+stm4   rx19_clk   line_data       1.680   0.938    0.631
+stm4   reg_clk    host port       1.747   0.969    0.652
+shift  scan_clk   all ports       2.609   1.462    0.992
 =====  =========  ==============  ======  =======  =====
 
 The stand-alone SDC of each mode holds the same means at all three corners
 and takes the slow ones unless handoff_corner is set. The spread of the
-registers about these means was measured on R29 and not read again on R56.
+registers about these means was measured on R29 and not read again on R57.
 On R29 the sign-off, which drives every input through a buf_4, read the
 arrivals 0.04 to 0.16 ns later than the means. At the slow corner the
 registers of each group lay within 0.17 ns of their mean in the functional
@@ -339,26 +337,26 @@ The core tree is a trunk of clock inverters from the mux to 64 taps, with
 one clkbuf_16 level and a leaf below each tap (adm_slice specification,
 section 13). On the way to each part's sinks the trunk has branch points,
 which split it 2, 8 and 4 ways. The line and reg trees are built as in R29.
-As in R54, the clock gate copies, levels and leaves of R56 are sized to
+As in R54, the clock gate copies, levels and leaves of R57 are sized to
 their loads where every sink behind them keeps its room (specification,
 section 13.1). The insertion delay to the latest clock pin of each tree and
-the skew are given below for R56, from the clock report on the parasitics
-of the sign-off's slack run on R56 at the slow corner with 5% derate. The
+the skew are given below for R57, from the clock report on the parasitics
+of the sign-off's slack run on R57 at the slow corner with 5% derate. The
 limits are 3.5 ns of insertion, 0.6 ns of core skew and 0.5 ns of line
 skew, and every tree meets them in every mode.
 
 =====  ===============  ===============  ==============  =========  =========
 Mode   Core insertion   Line insertion   Reg insertion   Core skew  Line skew
 =====  ===============  ===============  ==============  =========  =========
-stm16  3.236 ns         2.315 ns         1.682 ns        0.486 ns   0.277 ns
-stm4   3.285 ns         2.339 ns         1.682 ns        0.486 ns   0.277 ns
-shift  3.284 ns         3.182 ns         2.344 ns        0.486 ns   0.277 ns
+stm16  3.119 ns         2.250 ns         2.032 ns        0.536 ns   0.305 ns
+stm4   3.187 ns         2.321 ns         2.032 ns        0.536 ns   0.305 ns
+shift  3.193 ns         3.166 ns         2.722 ns        0.536 ns   0.305 ns
 =====  ===============  ===============  ==============  =========  =========
 
-Timed with these trees at the slow corner, R56 has at least 0.708 ns of
-setup slack in stm16, 1.344 ns in stm4 and 4.269 ns in shift (the
-sign-off's slack run on R56). Its setup was repaired to a margin of 0.65 ns
-on the flow's estimate. Its worst hold slack is 0.125 ns, at the fast
+Timed with these trees at the slow corner, R57 has at least 0.758 ns of
+setup slack in stm16, 2.494 ns in stm4 and 4.266 ns in shift (the
+sign-off's slack run on R57). Its setup was repaired to a margin of 0.65 ns
+on the flow's estimate. Its worst hold slack is 0.103 ns, at the fast
 corner. For the top the insertion is a fixed delay within the Liberty arcs
 and the mean arrivals of section 3.3.
 
@@ -366,12 +364,11 @@ In shift mode the scan arms balance the three trees. scan_clk reaches the
 line mux through a clkbuf_16 at the pin and two clkinv_16 stages about
 1 mm apart. The line root's scan arm has no delay cell, and the reg root's
 has the RTL's clkbuf_2 and a clkdlybuf4s15_1 that the flow places beside
-it. The mean arrivals of the core, line and reg trees are then 3.087, 3.040
-and 2.296 ns (R56, clock report), a spread of 0.791 ns against a limit of
-1.0 ns. R55 had a clkbuf_2 in place of the delay cell, and its reg tree
-arrived 0.19 ns earlier, a spread of 0.981 ns. The clock-pin slew was not
-measured again on R56. The worst on R54 was 138 ps at the typical corner
-against 150 ps.
+it. The mean arrivals of the core, line and reg trees are then 2.903, 3.024
+and 2.617 ns (R57, clock report), a spread of 0.407 ns against a limit of
+1.0 ns. R55, which had a clkbuf_2 in place of the delay cell, had a spread
+of 0.981 ns. The clock-pin slew was not measured again on R57. The worst on
+R54 was 138 ps at the typical corner against 150 ps.
 
 4.4 Resets
 ----------
@@ -417,8 +414,8 @@ meets the outer edges, at the strap ends, and never on the notch faces. Each
 feed point is a supply pin, a square of the strap's width at the end of its
 strap. Because the grid trims each strap back to its last crossing, the pins
 lie 9 to 36 um inside the outline, and the top reaches each one along its
-strap's track on the same layer, or from met5 for the pin of section 2.2.
-The supply pins of R56 are given below, from its pin order file.
+strap's track on the same layer (section 2.2). The supply pins of R57 are
+given below, from its pin order file.
 
 ===========  =====  ====  ====  ================================================
 Edge         Layer  VDD   VSS   Track centres (um)
@@ -437,18 +434,18 @@ notch faces         none  none
 
 The specification allows 3% (54 mV) of static drop on each rail. The drops
 of the die's grid and of the slice add, so the slice takes 2% from its feed
-points and leaves 1% to the die. The shares and the R56 drop are given
+points and leaves 1% to the die. The shares and the R57 drop are given
 below.
 
 ============================  ===============  ===============
 Share                         VDD              VSS
 ============================  ===============  ===============
 slice, from its feed points   2% (36 mV)       2% (36 mV)
-slice in R56 (estimate)       0.51% (9.2 mV)   0.50% (9.0 mV)
+slice in R57 (estimate)       0.51% (9.2 mV)   0.50% (9.0 mV)
 die, to each feed point       1% (18 mV)       1% (18 mV)
 ============================  ===============  ===============
 
-The R56 figure is the sign-off's IR check in its power run on R56, static
+The R57 figure is the sign-off's IR check in its power run on R57, static
 at the typical corner with the STM-16 power of section 5.3, 100.9 mW of it
 in the SRAMs (section 1.3), and all feed points held at the ideal supply.
 The worst point of both rails is at u_imem1, near (1,704, 1,042). The die's
@@ -465,26 +462,26 @@ and the shift figure is scaled.
 =====  ===================================  ========  ========  ==================
 Mode   Clocks                               Power     Current   Basis
 =====  ===================================  ========  ========  ==================
-stm16  core and line 77.76 MHz, reg 25 MHz  179.8 mW  99.9 mA   R56 workload
-stm4   core and line 19.44 MHz, reg 25 MHz  44.9 mW   24.9 mA   R56 STM-4 run
-shift  all trees 25 MHz                     83.2 mW   46.2 mA   scaled from R56
+stm16  core and line 77.76 MHz, reg 25 MHz  179.1 mW  99.5 mA   R57 workload
+stm4   core and line 19.44 MHz, reg 25 MHz  44.7 mW   24.9 mA   R57 STM-4 run
+shift  all trees 25 MHz                     82.8 mW   46.0 mA   scaled from R57
 =====  ===================================  ========  ========  ==================
 
-The STM-16 figure is the result of the sign-off's power check on R56 at the
+The STM-16 figure is the result of the sign-off's power check on R57 at the
 typical corner with extracted wires, over the testbench's STM-16 workload,
 without glitch power. Of it, 100.9 mW is in the SRAMs (the stated 69 mW
-added to 31.9 mW from their typical views), 34.7 mW in the clock trees and
-their gates, 31.2 mW in the flops and 12.9 mW in the other logic, repair
-and port cells (R56's power table, runs/power_r56.rst). By kind, the check
-reads 80.4 mW of internal power, 30.3 mW of switching power and 0.12 mW of
-leakage, and adds the stated 69 mW of the SRAMs to these. With the stated
-69 mW alone for the SRAMs the STM-16 figure would be 31.9 mW lower. The
+added to 31.9 mW from their typical views), 34.1 mW in the clock trees and
+their gates, 31.2 mW in the flops and 12.8 mW in the other logic, repair
+and port cells (power table of R57). By kind, the check reads 80.1 mW of
+internal power, 29.9 mW of switching power and 0.12 mW of leakage, and
+adds the stated 69 mW of the SRAMs to these. With the stated 69 mW alone
+for the SRAMs the STM-16 figure would be 31.9 mW lower. The
 STM-4 figure comes from the same check on the testbench's STM-4 run:
-19.6 mW in the standard cells and 8.1 mW from the SRAMs' typical views, to
+19.4 mW in the standard cells and 8.1 mW from the SRAMs' typical views, to
 which the stated 69 mW is added scaled by 19.44 / 77.76 (17.3 mW), since
 the check adds it unscaled. The shift figure scales all but leakage of the
 STM-16 figure by 12.86 / 40 and doubles the share of the standard cells
-(78.9 mW in R56), because scan_en opens every clock gate and scan data
+(78.2 mW in R57), because scan_en opens every clock gate and scan data
 toggles the flops more often than traffic. The power of each group of
 cells is given in the specification, section 14.1. The die's two slices
 draw twice these figures.
@@ -497,12 +494,12 @@ synchronizers, the reset synchronizers and the clock muxes, and stitches
 eight chains by location after placement. Each chain starts at its end
 nearer the scan pins, behind a buffer beside its scan_in pin. A dlxtn lockup
 latch, open while the previous tree's clock is low, sits wherever a chain
-passes from one clock tree to another. R56 has 16,296 scan flops and two
+passes from one clock tree to another. R57 has 16,296 scan flops and two
 lockup latches, as given below from the chains traced in its final netlist.
 The 82 flops of the spare groups are on no chain.
 
 ================  ===========  =================================================
-Chains            Flops (R56)  Trees
+Chains            Flops (R57)  Trees
 ================  ===========  =================================================
 0 to 6            2,037 each   core
 7                 2,037        core (786), line (1,116) and reg (135), with a
@@ -517,7 +514,7 @@ Both are high in shift and low in the functional modes, where the
 constraints also take scan_in as low. Each scan_out is the last flop of its
 chain gated with scan_mode, and a buffer drives the pin from that gate. It
 is low outside scan mode. Shift runs at 25 MHz with the budgets of section
-3.2. A flush through all eight chains passed on the final netlist of R56
+3.2. A flush through all eight chains passed on the final netlist of R57
 (``make test-scan-flush``), and a cut chain fails it.
 
 Only shift is constrained. Capture, with scan_mode high and scan_en low, has
