@@ -803,28 +803,27 @@ the height, and the box keeps an aspect ratio of 1.238.
 Utilization is held to 45% at every stage, the routed layout included, with
 the spare cells counted and fill left out. The floorplan check
 (``make check-floorplan`` for the floorplan, placement and tree stages,
-``make check-floorplan-routed`` for the routed layout) reads release 1.4's
-layout R56 as given below, beside release 1.2's R35 and R50, whose
-placement release 1.3's R54 shares (45.5% routed).
+``make check-floorplan-routed`` for the routed layout) reads layout R57 as
+given below, beside release 1.2's R35 and R50, whose placement release
+1.3's R54 shares (45.5% routed).
 
 ==================  ========  ========  ========
-Stage               R35       R50       R56
+Stage               R35       R50       R57
 ==================  ========  ========  ========
 floorplan           43.0%     42.9%     43.1%
-after placement     44.3%     44.0%     44.2%
-after the trees     45.7%     45.5%     45.6%
+after placement     44.3%     44.0%     44.1%
+after the trees     45.7%     45.5%     45.5%
 routed              45.7%     45.5%     45.6%
 ==================  ========  ========  ========
 
-R56's routed layout misses the 45% by 0.6 points (about 44,000 um2 of
-cells). It has the placement of R55, which routed at 45.7%. Its trees and
-setup repair add 1.4 points after placement (100,000 um2) where the outline
-allowed 8% of the cells for them, and the clock gate copies alone take
-about 53,000 um2 (size table of R56). The mended RTL synthesizes to about
-9,900 um2 more than R54's. Three ways of repairing once all routed at 45.5%
-or 45.6% on R54's RTL (run record of the recovery), and the item is open.
-The rows hold 4.71 mm2, of which R56's placed cells, taps and spares fill
-19.3% after placement and 21.5% routed.
+R57's routed layout misses the 45% by 0.6 points (about 40,000 um2 of
+cells). Its trees and setup repair add 1.4 points after placement
+(98,000 um2) where the outline allowed 8% of the cells for them, and the
+clock gate copies alone take about 52,000 um2 (size table of R57). The
+mended RTL synthesizes to about 9,500 um2 more than R54's. Three ways of
+repairing once all routed at 45.5% or 45.6% on R54's RTL (run record of the
+recovery), and the item is open. The rows hold 4.71 mm2, of which R57's
+placed cells, taps and spares fill 19.3% after placement and 21.4% routed.
 
 12.2 Regions
 ------------
@@ -928,10 +927,11 @@ Release 1.2's layout R35 has 53,539 synthesized standard cells, 16,365
 flops and 72,629 placed logic cells. Release 1.3's layout R54 is built with
 INTERPRETERS = 2 and repairs setup once: 52,990 synthesized cells, 16,259
 flops and 70,614 placed logic cells, of which 400 are spare cells.
-Release 1.4's layout R56 is built the same way from the mended RTL:
-54,393 synthesized cells (1,403 more than R54), 16,404 flops (145 more) and
-71,557 placed logic cells, of which 410 are spare cells. The tables at the
-end of this section are taken from R56.
+Layout R57 is built the same way from the mended RTL, that of release 1.4
+with two more faults mended (run record of the design faults, section 4):
+54,500 synthesized cells (1,510 more than R54), 16,406 flops (147 more) and
+71,187 placed logic cells, of which 410 are spare cells. The tables at the
+end of this section are taken from R57.
 
 =========================  ==========  ================================
 Item                       Estimate    Planned size, measured on R16
@@ -942,9 +942,9 @@ placed logic cells         37,000      70,695
 =========================  ==========  ================================
 
 The flops follow from the state that sections 4 to 10 give, most of it held
-for every one of the 48 timeslots. The largest groups of R56's synthesized
+for every one of the 48 timeslots. The largest groups of R57's synthesized
 netlist are given below, and together they hold about 70% of the flops
-(11,488 of 16,404).
+(11,488 of 16,406).
 
 ================================================  ===============  ==========  ======
 Group                                             Unit             Section     Flops
@@ -989,8 +989,8 @@ get no group. The gates, the tie cell and its net are held against repair.
 The flops are left free: their clock pins hang on the core tree like any
 other flop, so a change needs no new clock wire, and a flop can join a scan
 chain by the same change. The spares count in the size table and in
-utilization. Which grid points qualify depends on the placement, so R56
-has 41 groups (410 cells, 4,104 um2) where R54 had 40. The groups of R56
+utilization. Which grid points qualify depends on the placement, so R57
+has 41 groups (410 cells, 4,104 um2) where R54 had 40. The groups of R57
 are listed below.
 
 .. include:: spare_cells.rst
@@ -1098,26 +1098,26 @@ stage of R16, R29 and R35 in all three modes.
 13.3 Measurements
 -----------------
 
-The routed trees of release 1.4's layout R56 measure as given below (clock
-report on the slow-corner parasitics of the sign-off's slack run on R56),
-with release 1.3's R54 after them.
+The routed trees of layout R57 measure as given below (clock report on the
+slow-corner parasitics of the sign-off's slack run on R57), with release
+1.3's R54 after them.
 
 =====  ==============  =========  ==============  =========  =============
 Mode   Core insertion  Core skew  Line insertion  Line skew  Reg insertion
 =====  ==============  =========  ==============  =========  =============
-stm16  3.236 ns        0.486 ns   2.315 ns        0.277 ns   1.682 ns
-stm4   3.285 ns        0.486 ns   2.339 ns        0.277 ns   1.682 ns
-shift  3.284 ns        0.486 ns   3.182 ns        0.277 ns   2.344 ns
+stm16  3.119 ns        0.536 ns   2.250 ns        0.305 ns   2.032 ns
+stm4   3.187 ns        0.536 ns   2.321 ns        0.305 ns   2.032 ns
+shift  3.193 ns        0.536 ns   3.166 ns        0.305 ns   2.722 ns
 =====  ==============  =========  ==============  =========  =============
 
-R56 meets every limit and the recovery's 3.4 ns insertion in every mode.
-The latest core sink is again in the MCU's register file. In shift its mean
-arrivals are 3.087 ns (core), 3.040 ns (line) and 2.296 ns (reg), a spread
-of 0.791 ns against 1.0 ns. Its placement estimate at the tree stage
-(floorplan check on R56) reads 3.214 / 3.270 / 3.260 ns on the core tree
-with 0.465 ns of skew and 2.375 / 2.412 / 3.193 ns on the line tree, and
-puts the shift spread at 0.817 ns, within the route gate's insertion, skew
-and balance.
+R57 meets every limit and the recovery's 3.4 ns insertion in every mode.
+Its latest core sink is the clock pin of the capture SRAM u_cap0, and its
+earliest a flop of spare group 205. In shift its mean arrivals are 2.903 ns
+(core), 3.024 ns (line) and 2.617 ns (reg), a spread of 0.407 ns against
+1.0 ns. Its placement estimate at the tree stage (floorplan check on R57)
+reads 2.996 / 3.082 / 3.065 ns on the core tree with 0.383 ns of skew and
+2.362 / 2.404 / 3.189 ns on the line tree, and puts the shift spread at
+0.376 ns, within the route gate's insertion, skew and balance.
 
 R54's routed trees (clock report on the sign-off parasitics of its whole
 sign-off run):
@@ -1177,8 +1177,8 @@ total                                   9                  69 mW
 
 The sign-off's power check adds these figures to the power that each
 macro's own Liberty view gives at the workload's activity, so its analysis
-of R56 on the STM-16 workload counts 100.9 mW for the nine SRAMs (31.9 mW
-from the views and 69 mW stated, power table of R56). The stated 69 mW is
+of R57 on the STM-16 workload counts 100.9 mW for the nine SRAMs (31.9 mW
+from the views and 69 mW stated, power table of R57). The stated 69 mW is
 the figure to use, and the power and IR figures of the analysis are
 conservative by about 32 mW. The SRAM power view (adm_slice_sram_power.tsv)
 gives each instance's figures.
@@ -1190,9 +1190,10 @@ Standard-cell power is the sign-off's power on the STM-16 workload at the
 typical corner, less the SRAMs as it counts them. Release 1.2's layout R35
 draws 86.317 mW of it in stm16, and the recovery aims at 10% less,
 77.685 mW or under. Release 1.3's layout R54 draws 78.541 mW in stm16 and
-19.536 mW in stm4 (R35: 21.450 mW). Release 1.4's layout R56 draws
-78.856 mW in stm16 and 19.551 mW in stm4. The groups below are from the
-power tables of R54 and R56 (``make power-table``, scripts/power_table.py),
+19.536 mW in stm4 (R35: 21.450 mW), and release 1.4's layout R56 draws
+78.856 mW and 19.551 mW. Layout R57 draws 78.171 mW in stm16, the lowest
+figure so far, and 19.409 mW in stm4. The groups below are from the
+power tables of R54 and R57 (``make power-table``, scripts/power_table.py),
 which also judge the aim.
 
 .. list-table:: Standard-cell power in stm16 by group (mW)
@@ -1202,52 +1203,52 @@ which also judge the aim.
    * - Group
      - R35
      - R54
-     - R56
+     - R57
    * - clock trunks and taps
      - 5.718
      - 5.653
-     - 5.636
+     - 5.430
    * - clock levels and leaves
      - 29.056
      - 21.852
-     - 21.592
+     - 21.279
    * - clock gates
      - 7.855
      - 7.774
-     - 7.499
+     - 7.402
    * - flops
      - 31.211
      - 30.673
-     - 31.212
+     - 31.217
    * - combinational logic
      - 4.871
      - 5.190
-     - 5.195
+     - 5.052
    * - repair buffers
      - 7.285
      - 6.883
-     - 7.196
+     - 7.280
    * - hold buffers
      - 0.053
      - 0.058
-     - 0.046
+     - 0.042
    * - other layout additions
      - 0.268
      - 0.458
-     - 0.481
+     - 0.471
    * - standard cells
      - 86.317
      - 78.541
-     - 78.856
+     - 78.171
 
 The trees' leaves and levels are where the power came back: a leaf, level
 or gate copy that the recovery takes down a size keeps its load, so what
 stays is the switching of the tree's nets and the latch of every gate copy,
-which moves at each clock edge whatever its size. R56 draws 0.315 mW more
-than R54. Its flops take 0.539 mW more, about half of it in its 145 added
-flops, and its repair buffers 0.313 mW more, while its trees and gates take
-0.552 mW less. The aim is missed by 1.171 mW on R56 (0.856 mW on R54) and
-stays open (run record of the recovery).
+which moves at each clock edge whatever its size. R57 draws 0.370 mW less
+than R54. Its trees and gates take 1.168 mW less, while its flops take
+0.544 mW more, about half of it in its 147 added flops, and its repair
+buffers 0.397 mW more. The aim is missed by 0.486 mW on R57 (0.856 mW on
+R54) and stays open (run record of the recovery).
 
 15. Verification
 ================
