@@ -367,8 +367,10 @@ has the RTL's clkbuf_2 and a clkdlybuf4s15_1 that the flow places beside
 it. The mean arrivals of the core, line and reg trees are then 2.903, 3.024
 and 2.617 ns (R57, clock report), a spread of 0.407 ns against a limit of
 1.0 ns. R55, which had a clkbuf_2 in place of the delay cell, had a spread
-of 0.981 ns. The clock-pin slew was not measured again on R57. The worst on
-R54 was 138 ps at the typical corner against 150 ps.
+of 0.981 ns. At the typical corner the worst flop clock pin has 144 ps of
+slew against 150 ps (sign-off clock check on R57), and the SRAM clock pin of
+u_cap0, on the same leaf as three FIFO flops, has 193 ps (timing report on
+R57), which misses the limit and is listed as open.
 
 4.4 Resets
 ----------

@@ -1256,8 +1256,8 @@ R54) and stays open (run record of the recovery).
 The self-checking testbench is written from this specification and the
 reference model and uses the model as its scoreboard. Every function that
 does not depend on the rate runs in STM-4. Its runs and their results on the
-RTL in the release run are given below. Every run passes, and together they
-take 31.3 s of simulation.
+RTL in the record run of release 1.5 are given below. Every run passes, and
+together they take 26.5 s of simulation.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1305,14 +1305,16 @@ take 31.3 s of simulation.
    * - clocks
      - each source clock stopped high and then low while selected, absent
        flag, error completion, switch away, core access; a reg reset while
-       the core holds an acknowledge; the core clock stopped in traffic
+       the core holds an acknowledge, and one taken while the core clock is
+       stopped in the middle of a read; the core clock stopped in traffic
        (every pointer offset kept) and the line clock stopped (no early
        path start)
      -
      - pass
    * - pointers
      - NDF, justifications at +39 and -39 ppm, justification patterns inside
-       the hold-off refused, LOP, AIS and recovery, OOF and LOF thresholds
+       the hold-off refused, LOP, AIS and recovery, OOF and LOF thresholds,
+       and no B3 count changed while LOF holds every path in AIS
      -
      - pass
    * - overhead
@@ -1375,14 +1377,14 @@ The other checks and their results are given below.
      - pass
    * - mutants
      - design faults inserted in all logic and in control logic
-     - 96.7% (29 of 30) / 90% (18 of 20)
+     - 96.7% (29 of 30) / 100% (20 of 20)
    * - coverage
      - line and branch coverage of the RTL over all runs
-     - 97.4% / 95.8%
+     - 97.6% / 96.0%
    * - equivalence
      - RTL against the synthesized and the final netlist, an x of the
        reference taken strictly
      - the synthesized netlist equals the RTL with an x of the reference taken strictly, and the sign-off proves the final netlist equal to the synthesized one
    * - scan flush
      - all eight chains on the final netlist, and a cut chain that must fail
-     - pass, chains of 2,032 and 2,033 flops; the cut chain fails as it must
+     - pass, eight chains of 2,037 flops; the cut chain fails as it must
