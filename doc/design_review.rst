@@ -17,9 +17,10 @@ The last column names the testbench run, project test, sign-off check or
 flow check that shows each case, with its result on the release run of
 release 1.2 (the whole sign-off of layout R35 from a clean checkout, with
 the project's own checks after it) unless the row names another run.
-Release 1.4's layout R56 passed the same checks in its release runs
-(runs/release.rst, section 1), with the rate change at 4.419 frames. Clock figures are at
-the slow corner with 5% derate, on the sign-off's parasitics.
+Release 1.5's layout R57 passed the same checks in its release runs
+(runs/release.rst, section 1), with the rate change at 4.419 frames. Clock
+figures are at the slow corner with 5% derate, on the sign-off's
+parasitics.
 
 2. Findings
 ===========

@@ -10,7 +10,7 @@ INTERPRETERS = 2 and 4, and each broke a rule of the specification or the
 interface specification. Each was mended at its cause, and each has a test in
 the testbench that fails on the RTL before its mend and passes after it. All
 mends went into one new layout, R56, whose sign-off is in ``release.rst``,
-section 1. R55 was its first build, whose placement estimate missed the
+section 2. R55 was its first build, whose placement estimate missed the
 shift balance of the route gate (Runs, section 3.2). The testbench gained the
 recentre run, so it now has eleven runs.
 
